@@ -1,0 +1,326 @@
+txbf specification
+==================
+
+txbf turns the compressed beamforming reports of one MU-MIMO sounding into regularized zero-forcing
+precoders for the 8-antenna 6 GHz radio of a Wi-Fi 7 access point. Up to eight stations send reports of one
+to four columns each, up to eight streams in all (K). For each of up to 128 subcarrier groups, txbf rebuilds
+the steering matrix V of every station, scales each stream by the square root of its SNR, stacks the
+streams into the channel of the group and computes
+
+    W = H^H (H H^H + diag(lambda_k))^-1
+
+with unit-norm columns, one column per stream. The ports, registers and the report format are given in the
+interface document (txbf interface). The names, units, memories and the first floorplan follow the
+chert-txbf architecture. This document gives the arithmetic, which the Python model in model/ follows
+operation for operation, the schedule and its cycle counts, the resets and the modes.
+
+Sounding flow
+-------------
+
+Software writes SIZES and DIAG_LOAD and then CTRL with the arm bit and a new sounding number. The core
+copies SIZES and DIAG_LOAD into its own registers when the arm takes effect, raises STATUS.busy and
+STATUS.armed and raises fb_tready.
+
+While reports arrive, txbf_ingest checks each header, unpacks the fields and passes the angles of each group
+to txbf_recon, which rebuilds V for that group and writes it unscaled into the banks of the station's
+streams. When the delta SNR part of the report arrives, txbf_recon reads each word of the station back,
+multiplies it by the stream's SNR mantissa and writes it again in the stack format. When the last configured
+report has been scaled, fb_tready falls and the compute phase starts.
+
+In the compute phase txbf_seq runs the lanes over the groups. For each group it rotates the eight antenna
+rows of the stacked channel into the triangular factor R, solves for each stream, forms the product with the
+channel and normalises each column. txbf_out sends the columns on pc_. After the last beat is accepted the
+core raises STATUS.done and IRQ_STATUS.done, and busy falls.
+
+Number formats and rounding
+---------------------------
+
+All arithmetic is two's complement fixed point. Formats are given below by their width and their fraction
+bits. The architecture's names for them (V in Q1.15, the stack in Q3.12, weights in Q1.11) count the
+integer bits with the sign for V and the weights, and without it for the stack. Every rounding point uses
+the same rule:
+
+    rnd(v, s) = floor((v + 2^(s-1)) / 2^s)        for v >= 0
+    rnd(v, s) = -floor((-v + 2^(s-1)) / 2^s)      for v < 0
+
+which rounds v / 2^s to the nearest integer with ties away from zero (s >= 1). sat_b(v) clamps v to
+[-2^(b-1), 2^(b-1)-1], and every clamp that changes a value sets STATUS.saturation for the sounding.
+Complex operations round and saturate the real and imaginary parts separately. msb(M) is the position of
+the highest set bit of M.
+
+=================== ===== ======== ==========================================================
+Quantity            Width Fraction Where
+=================== ===== ======== ==========================================================
+V (unscaled)        16    15       stack, first pass
+S (stack)           16    12       stack, after the scaling pass
+SNR mantissa m      20    17       unsigned, ingest and reconstructor
+operand x           18    12       operand registers (S sign-extended)
+R                   18    12       txbf_tri, diagonal real and non-negative
+c, s                18    16       coefficient registers at the lanes
+inverse diagonal y  18    16       unsigned, 1/R_jj = y 2^(e-16) with e from -6 to 11
+solve values        18    block    z, y and w, one exponent per column and stage
+weights o           12    11       pc_tdata
+=================== ===== ======== ==========================================================
+
+Tables
+------
+
+Three tables are generated, with the model's own functions, by model/gen_rtl_tables.py into
+rtl/txbf_tables_pkg.sv.
+
+- Sine table, 128 entries: TQ[n] = round(2^15 sin((2n+1) pi / 512)) for n = 0 to 127.
+- SNR table, for u = -72 to 243 (quarter decibels): 10^(u/80) = ma[u] 2^(ea[u]-15), with ea[u] the
+  exponent and ma[u] in [2^15, 2^16). ma[u] is rounded to nearest; a mantissa that rounds to 2^16 is
+  written as 2^15 with the exponent one higher.
+- Seed table, for i = 32 to 127: y0[i] = round(2^16 / sqrt((i + 0.5) / 128)) and
+  h[i] = round(y0[i]^3 / 2^33), the seed of 1/sqrt and half its cube.
+
+Reconstruction
+--------------
+
+For each group the reconstructor forms V (8 x Nc) by the standard Givens product,
+
+    V = prod(i=1..Nc) [ D_i prod(l=i+1..8) G(l,i)^T ] I(8 x Nc)
+
+where D_i multiplies rows i to 7 by exp(j phi(r,i)) and G(l,i) is the rotation by psi(l,i) in the plane of
+rows i and l (1-based, as in the standard). The factors are applied to the matrix X from the right: X starts
+as the 8 x Nc identity with 1.0 written as 32767, and for i = Nc down to 1, for l = 8 down to i+1,
+
+    X_i' = rnd(cos psi X_i - sin psi X_l, 15)
+    X_l' = rnd(sin psi X_i + cos psi X_l, 15)
+
+then for r = i to 7,
+
+    X_r' = rnd(exp(j phi(r,i)) X_r, 15)
+
+each part saturated to 16 bits. Only columns c >= i change in step i, since the others are still columns
+of the identity with zeros in rows i to 8. cos and sin are read from TQ: for psi with code q,
+sin = TQ[q] and cos = TQ[127-q]. For phi with code q, the quadrant is q[8:7] and n = q[6:0]:
+
+======== ============ ============
+Quadrant cos          sin
+======== ============ ============
+0        TQ[127-n]    TQ[n]
+1        -TQ[n]       TQ[127-n]
+2        -TQ[127-n]   -TQ[n]
+3        TQ[n]        -TQ[127-n]
+======== ============ ============
+
+Column c of the station's V goes to bank base + c. The word at address {g, h} (group g, half h) holds
+antennas 4h to 4h+3, antenna a in bits 32(a mod 4)+31 to 32(a mod 4), with I in the low 16 bits.
+
+SNR scaling
+-----------
+
+A stream's amplitude is 10^((avg + delta)/20) with both in decibels. With the average SNR code v and the
+delta SNR code d of a group, the quarter-decibel indices are s = 88 + v and u = s + 4d. The stream
+exponent is e_k = ea[s], from -2 to 8, and the mantissa of the group is
+
+    m = ma[u] << (ea[u] - e_k + 2)        (20 bits, value m 2^-17, from 0.40 to 4.48)
+
+since ea[u] - e_k lies between -2 and 2. The scaling pass writes each part of each stored V as
+
+    S = sat16(rnd(V m, 20))
+
+so S = V 10^((avg+delta)/20) 2^-e_k in Q3.12. The channel of the group is H[k][a] = conj(S[k][a]), and
+the regularization of stream k is lambda_k = lambda 4^-e_k, which cancels the stream exponent under the
+unit-norm columns.
+
+Diagonal load
+-------------
+
+R starts each group as diag(sigma_k), with sigma from DIAG_LOAD (unsigned, 18 bits, 12 fraction bits) and
+
+    sigma_k = sat18(rnd(sigma, e_k))    for e_k > 0
+    sigma_k = sat18(sigma)              for e_k = 0
+    sigma_k = sat18(sigma << -e_k)      for e_k < 0
+
+so that sigma_k^2 = lambda_k. The off-diagonal entries start at zero.
+
+Coefficient unit
+----------------
+
+coef(p) takes a non-negative integer p below 2^38 and returns the inverse square root as a mantissa y and
+an even shift k. For p = 0 it returns y = 2^17 - 1 and k = 18 and sets STATUS.saturation. Otherwise:
+
+1. k is the largest integer with q = p 4^k below 2^38, so q lies in [2^36, 2^38).
+2. mq = q >> 20 (18 bits) and i = q >> 31 (7 bits, 32 to 127).
+3. y = min(2^17 - 1, rnd(3 y0[i] 2^17 - mq h[i], 18)), one Newton step from the seed.
+
+Then 1/sqrt(p) = y 2^(k-35).
+
+Rotation
+~~~~~~~~
+
+For the diagonal R_jj (18 bits, 12 fraction bits) and the row entry x_j (18 bits, 12 fraction bits), p = R_jj^2 + re(x_j)^2 + im(x_j)^2 and
+(y, k) = coef(p). The unit returns
+
+    c = sat18(rnd(R_jj y, 19 - k))          16 fraction bits
+    s = sat18(rnd(x_j y, 19 - k))           16 fraction bits, each part
+    r = sat18(rnd(mq y, 15 + k))            18 bits, 12 fraction bits, the new R_jj
+    inverse diagonal (y, e = k - 7)         1/r = y 2^(e-16)
+
+For p = 0 it returns the identity rotation c = 65536, s = 0, r = 0. The recursion from the read of R_jj and
+x_j to c and s registered at every lane takes at most 16 cycles (see Schedule).
+
+QR update
+---------
+
+R is updated by the eight antenna rows of the group in order a = 0 to 7. Row a starts as
+x_l = S[l][a] (l = 0 to K-1, sign-extended to 18 bits, 12 fraction bits). For j = 0 to K-1, the unit forms the rotation of
+(R_jj, x_j), sets R_jj = r and keeps the inverse diagonal, and for l = j+1 to K-1 updates
+
+    R_jl' = sat18(rnd(c R_jl + conj(s) x_l, 16))
+    x_l'  = sat18(rnd(c x_l - s R_jl, 16))
+
+from the values before the update. After row 7, R and the inverse diagonals of the last rotation at each j
+are final. Then R^H R = diag(lambda_k) + H H^H up to rounding, since the rows rotated in are conj(H[:,a]).
+Any order of the rotations that keeps these dependencies gives the same bits.
+
+Solve
+-----
+
+For each stream k = 0 to K-1 the lanes solve (R^H R) y = e_k and form w = S^T y, which is column k of W
+before normalisation. Let y_j and e_j be the inverse diagonal of column j and emax the largest e_j of the
+group. Values of a stage are 18-bit mantissas sharing one block exponent for the column.
+
+Forward substitution (R^H z = e_k), with z in units of 2^(emax-12):
+
+    z_k = sat18(rnd(y_k, emax + 4 - e_k))
+    for j = k+1 to K-1:
+        t_j = sat18(rnd(-sum(i=k..j-1) conj(R_ij) z_i, 12 - e_j))
+        z_j = sat18(rnd(t_j y_j, 16))
+
+Block normalisation: let M be the largest of v and -v-1 over the real and imaginary parts of z_k to
+z_K-1. If M is zero nothing changes. If msb(M) is below 15, every z_j is shifted left by nz = 15 - msb(M)
+and the exponent of z falls by nz. If msb(M) is 16, every z_j becomes rnd(z_j, 1) and the exponent rises
+by one. Afterwards every part lies in [-2^16, 2^16]. Entries below k are zero.
+
+Back substitution (R y = z), with y in units of 2^(Ez + emax + 3) where Ez is the exponent of z after
+normalisation, for j = K-1 down to 0:
+
+    acc  = z_j shifted left by 9 - emax (or rnd(z_j, emax - 9) where emax > 9)
+           - sum(i=j+1..K-1) R_ji y_i
+    t_j  = sat18(rnd(acc, 12 - e_j))
+    y_j  = sat18(rnd(t_j y_j, 16))
+
+The values y are then normalised as z was, with their own shift.
+
+Product with the channel: let bS be msb of the largest of v and -v-1 over all parts of S of the group (0
+where S is zero) and Kb = ceil(log2 K). For each antenna a,
+
+    w_a = sat18(rnd(sum(j=0..K-1) S[j][a] y_j, bS + 2 + Kb))
+
+which cannot saturate, because each part of S y_j is at most 2^(bS+18) and the sum has K terms.
+
+Normalisation and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+    p = sum(a) re(w_a)^2 + im(w_a)^2,   (y, k) = coef(p)
+    o_a = sat12(rnd(w_a y, 24 - k))         11 fraction bits, each part
+
+The block exponents cancel here, since p and w share them. o_a is weight a of column k on pc_.
+
+Saturation points
+~~~~~~~~~~~~~~~~~
+
+STATUS.saturation is set by any clamp in the reconstructor (X), the scaling pass (S), the diagonal load
+(sigma_k), the rotation (c, s, r), the QR update (R, x), the solve (z, t, y) and the output (o), and by
+coef(0). The model asserts that no stack write saturates for SNR codes inside the range of the standard,
+since m stays below 4.48 and |V| is at most 1.
+
+Schedule
+--------
+
+Each lane performs one complex multiply per cycle (four 18 x 18 real multipliers) and accumulates into a
+40-bit accumulator. A lane operation is a chain of one to nine products followed by one rounding and
+saturation. The work of one group with K streams, counted in lane cycles, is:
+
+=========================== ======================================= =======
+Step                        Lane cycles                             K = 8
+=========================== ======================================= =======
+QR update                   8 rows x K(K-1)/2 pairs x 4             896
+forward substitution        sum over k of (1 + n + n(n+1)/2), n=K-1-k 120
+back substitution           K x K(K+1)/2                            288
+product with the channel    K x 8 x K                               512
+column norm                 K x 8                                   64
+=========================== ======================================= =======
+
+That is 1,880 lane cycles at K = 8, or 470 cycles a group at four lanes, against the limit of
+3,200/LANES (800 at four lanes). The output scaling runs in txbf_out on its own two multipliers, eight
+cycles a column. The coefficient unit is pipelined and accepts one rotation per cycle.
+
+txbf_seq interleaves the QR of group g+1 with the solve of group g on the same lanes, since the QR alone
+leaves lanes idle while it waits for coefficients. The triangular array is double-buffered for this, and the
+operand registers hold the channel of the group being solved and of the group being rotated.
+
+Coefficient recursion
+~~~~~~~~~~~~~~~~~~~~~
+
+The planned stages from the read of R_jj and x_j to c and s at every lane are:
+
+===== ==================================================================
+Cycle Stage
+===== ==================================================================
+1     R_jj and x_j registered at the coefficient unit
+2-3   three squares, two multiplier stages
+4     sum p
+5     leading-one detection and even shift, q
+6     seed table read (y0, h) and mq registered
+7-8   mq h, two multiplier stages
+9     Newton step and rounding, y
+10-11 R_jj y, x_j y and mq y, two multiplier stages
+12    rounding and saturation of c, s and r
+13    broadcast register
+14    coefficient registers at the lanes
+===== ==================================================================
+
+That is 14 cycles, within the 16 allowed. The RTL asserts the bound.
+
+Cycle counts
+~~~~~~~~~~~~
+
+The sustained workload is two 8x4 stations over 128 groups with pc_tready held high. The testbench reports
+LANES, group_cycles, sounding_cycles and sounding_total_cycles as the architecture defines them. The
+limits are group_cycles x LANES at most 3,200, sounding_cycles at most 396,000/LANES + 5,000 and
+sounding_total_cycles at most 159,375 (150 us).
+
+The reconstructor has sixteen real multipliers. For an 8x4 station a group needs 60 column rotations of
+eight real multiplies and 60 phase steps of four, 720 multiplies or 45 cycles, so two stations take about
+11,500 cycles at full use, within the 20,000 allowed. The scaling pass reads and writes each of the station's
+256 words in each of its banks, with the banks in parallel.
+
+Clocks and resets
+-----------------
+
+core_clk and cfg_clk come from one source, and the rising edges of cfg_clk fall on every other rising edge
+of core_clk. They are timed together as related clocks. The SoC must deliver them with at most 20 ps of
+skew between the two ports, and the constraints add that skew to the setup and hold uncertainty between the
+clocks in both directions. Events from the core to the cfg domain are levels that the cfg side samples or
+clears. Commands from the cfg side (arm, abort) cross as toggles, so a command is never lost or doubled
+across the 2:1 ratio.
+
+Each domain has its own synchronous reset, sampled only in its own domain. A reset port is registered once
+before it fans out. The enable of every clock gate includes its domain's reset, so that gated registers are
+reset too.
+
+While either reset is low, and for one cfg_clk cycle after both are high, the core loads its copies of the
+command toggles from the live toggles and issues no command. This way a reset of one domain alone never
+arms or aborts a sounding. While the core domain is in reset, the CSR block holds off writes.
+
+The minimum reset lengths are 8 core_clk cycles for core_rst_n and 4 cfg_clk cycles for cfg_rst_n. They
+cover the input register of the reset, the clock gate enables, the toggle copies and the skid buffer.
+
+Modes
+-----
+
+============ ========= =====================================================================
+Mode         scan_en   Clocks
+============ ========= =====================================================================
+func         0         core_clk 941 ps, cfg_clk 1,882 ps
+shift        1         both clock ports at 10 ns, scan chains shift
+============ ========= =====================================================================
+
+Every flip-flop becomes a scan flip-flop after the floorplan. Eight chains are stitched by location and
+balanced to within one flop, with a lockup latch wherever a chain passes from one clock tree to the other.
+Clock gates take scan_en on their test enable. The SRAMs keep ce and we low while scan_en is high.
