@@ -1,0 +1,320 @@
+"""Tests of the bit-exact model against its specification and a float64 reference."""
+
+import math
+import pathlib
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+
+import arith
+import tables
+
+# Output error accepted against the float reference on well-conditioned
+# channels, in output LSBs (2^-11): the worst weight, and the mean over
+# channels of each channel's worst weight.
+FLOAT_TOLERANCE_LSB = 8.0
+FLOAT_MEAN_TOLERANCE_LSB = 1.5
+WELL_CONDITIONED = 20.0
+
+
+# Float reference
+
+def float_precoder(S, sigma, stream_exponents):
+    """Unit-norm columns of W = H^H (H H^H + diag(lambda_k))^-1 for the stack values S."""
+    H = np.array([[complex(*S[k][a]) for a in range(8)] for k in range(len(S))]).conj() / 4096
+    lambdas = np.array([(sigma / 4096) ** 2 * 4.0 ** -e for e in stream_exponents])
+    A = H @ H.conj().T + np.diag(lambdas)
+    W = H.conj().T @ np.linalg.inv(A)
+    return W / np.linalg.norm(W, axis=0), np.linalg.cond(A)
+
+
+def to_complex(values, scale):
+    return np.array([complex(*v) for v in values]) / scale
+
+
+def random_stack(rng, streams, stream_exponents):
+    """Stack values of a random channel, unit-norm rows times an SNR mantissa in [0.4, 4.48)."""
+    S = []
+    for _ in range(streams):
+        row = rng.normal(size=8) + 1j * rng.normal(size=8)
+        row *= rng.uniform(0.4, 4.4) * 4096 / np.linalg.norm(row)
+        S.append([(int(round(v.real)), int(round(v.imag))) for v in row])
+    return S
+
+
+def model_precoder(S, sigma, stream_exponents):
+    K = len(S)
+    sigma_k = [arith.diagonal_load(sigma, e)[0] for e in stream_exponents]
+    R, inverse, saturated, _ = arith.qr_update(S, sigma_k, K)
+    columns = []
+    for k in range(K):
+        y, _, solve_sat = arith.solve_column(R, inverse, k)
+        w, product_sat = arith.product(S, y, K)
+        o, output_sat = arith.output(w)
+        saturated |= solve_sat or product_sat or output_sat
+        columns.append(o)
+    return columns, saturated
+
+
+# Integer primitives
+
+def test_rnd_ties_away_from_zero():
+    assert arith.rnd(5, 1) == 3
+    assert arith.rnd(-5, 1) == -3
+    assert arith.rnd(3, 1) == 2
+    assert arith.rnd(-3, 1) == -2
+    assert arith.rnd(6, 2) == 2
+    assert arith.rnd(-6, 2) == -2
+    assert arith.rnd(5, 2) == 1
+    assert arith.rnd(-5, 2) == -1
+    for value in range(-300, 300):
+        for shift in (1, 3, 5):
+            expected = math.copysign(math.floor(abs(value) / 2 ** shift + 0.5), value)
+            assert arith.rnd(value, shift) == expected
+    with pytest.raises(ValueError):
+        arith.rnd(1, 0)
+
+
+def test_sat_clamps_and_flags():
+    assert arith.sat(131071, 18) == (131071, False)
+    assert arith.sat(131072, 18) == (131071, True)
+    assert arith.sat(-131072, 18) == (-131072, False)
+    assert arith.sat(-131073, 18) == (-131072, True)
+    assert arith.sat(2048, 12) == (2047, True)
+
+
+def test_msb_and_part_bound():
+    assert arith.msb(1) == 0
+    assert arith.msb(65535) == 15
+    assert arith.msb(65536) == 16
+    assert arith.part_bound([(-32768, 5)]) == 32767
+    assert arith.part_bound([(3, -4), (0, 2)]) == 3
+    with pytest.raises(ValueError):
+        arith.msb(0)
+
+
+def test_lane_accumulator_width_is_checked():
+    with pytest.raises(OverflowError):
+        arith.lane_accumulate([((1 << 17, 0), (1, 0))])
+    with pytest.raises(OverflowError):
+        arith.lane_accumulate([((131071, 0), (131071, 0))] * 40)
+
+
+# Tables
+
+def test_tables_match_their_definitions():
+    for n in range(128):
+        assert tables.TQ[n] == round(32768 * math.sin((2 * n + 1) * math.pi / 512))
+    for u in range(-72, 244):
+        ma, ea = tables.SNR_MA[u], tables.SNR_EA[u]
+        assert 32768 <= ma < 65536
+        assert abs(ma * 2.0 ** (ea - 15) / 10 ** (u / 80) - 1) <= 2 ** -16
+    for i in range(32, 128):
+        y0 = tables.SEED_Y0[i]
+        assert y0 == round(65536 / math.sqrt((i + 0.5) / 128))
+        assert tables.SEED_H[i] == arith.rnd(y0 ** 3, 33)
+    assert tables.SNR_MA[0] == 32768 and tables.SNR_EA[0] == 0
+    assert tables.SNR_MA[240] == 64000 and tables.SNR_EA[240] == 9
+
+
+def test_generated_rtl_package_is_current(tmp_path):
+    import gen_rtl_tables
+    package = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "txbf_tables_pkg.sv"
+    assert package.read_text() == gen_rtl_tables.package_text()
+    assert "real" not in package.read_text().split()
+    assert "$" not in package.read_text()
+
+
+# Coefficient unit
+
+def test_coef_zero_saturates():
+    assert arith.coef(0) == ((1 << 17) - 1, 18, True)
+
+
+def test_coef_matches_inverse_sqrt():
+    # One Newton step from a 96-entry seed leaves at most 2^-13.4 relative
+    # error at the bottom of the seed range, and 2^-15 from q = 2^37 up.
+    worst_low = 0.0
+    worst_high = 0.0
+    rng = np.random.default_rng(11)
+    samples = [int(v) for v in rng.integers(1, 1 << 38, size=4000, dtype=np.int64)]
+    samples += [1, 2, 3, 4, (1 << 36) - 1, 1 << 36, (1 << 38) - 1]
+    samples += [(i << 31) + offset for i in range(32, 128) for offset in (0, 1 << 20, (1 << 31) - 1)]
+    for p in samples:
+        y, k, saturated = arith.coef(p)
+        assert not saturated
+        assert y < (1 << 17)
+        assert k % 1 == 0 and 0 <= k <= 18
+        error = abs(y * 2.0 ** (k - 35) * math.sqrt(p) - 1)
+        q = p << (2 * k)
+        if q >= 1 << 37:
+            worst_high = max(worst_high, error)
+        else:
+            worst_low = max(worst_low, error)
+    assert worst_high <= 2 ** -15
+    assert worst_low <= 2 ** -13.3
+
+
+def test_coef_clamp_never_acts():
+    # The largest Newton result of every seed interval sits at its lowest mq.
+    for i in range(32, 128):
+        newton = 3 * tables.SEED_Y0[i] * (1 << 17) - (i << 11) * tables.SEED_H[i]
+        assert arith.rnd(newton, 18) < (1 << 17) - 1
+
+
+def test_coef_rejects_out_of_range():
+    with pytest.raises(ValueError):
+        arith.coef(1 << 38)
+    with pytest.raises(ValueError):
+        arith.coef(-1)
+
+
+# Rotation
+
+def test_rotation_zeroes_the_entry():
+    rng = np.random.default_rng(3)
+    for _ in range(500):
+        r_jj = int(rng.integers(0, 60000))
+        x_j = (int(rng.integers(-60000, 60000)), int(rng.integers(-60000, 60000)))
+        rot = arith.rotation(r_jj, x_j)
+        assert not rot.saturated
+        radius = math.sqrt(r_jj ** 2 + x_j[0] ** 2 + x_j[1] ** 2)
+        assert abs(rot.c / 65536 - r_jj / radius) < 2 ** -13
+        assert abs(complex(*rot.s) / 65536 - complex(*x_j) / radius) < 2 ** -13
+        assert abs(rot.r - radius) <= 1 + radius * 2 ** -13
+        assert abs(rot.inv_y * 2.0 ** (rot.inv_e - 16) * rot.r / 4096 - 1) < 2 ** -12
+        # the rotated entry, -s R_jj + c x_j, vanishes to rounding
+        residual = (-rot.s[0] * r_jj + rot.c * x_j[0], -rot.s[1] * r_jj + rot.c * x_j[1])
+        assert max(abs(v) for v in residual) / 65536 <= 1 + radius * 2 ** -13
+
+
+def test_rotation_identity_for_zero_radius():
+    rot = arith.rotation(0, (0, 0))
+    assert rot.identity and rot.saturated
+    assert (rot.c, rot.s, rot.r) == (65536, (0, 0), 0)
+    assert (rot.inv_y, rot.inv_e) == ((1 << 17) - 1, 11)
+
+
+def test_diagonal_load_scales_by_stream_exponent():
+    assert arith.diagonal_load(4096, 0) == (4096, False)
+    assert arith.diagonal_load(4096, 3) == (512, False)
+    assert arith.diagonal_load(4099, 2) == (1025, False)
+    assert arith.diagonal_load(4096, -2) == (16384, False)
+    assert arith.diagonal_load(40000, -2) == ((1 << 17) - 1, True)
+    assert arith.diagonal_load((1 << 18) - 1, 0) == ((1 << 17) - 1, True)
+
+
+# QR update
+
+def test_qr_update_factors_the_gram_matrix():
+    rng = np.random.default_rng(5)
+    for K in (1, 3, 8):
+        exponents = [int(e) for e in rng.integers(-2, 9, size=K)]
+        S = random_stack(rng, K, exponents)
+        sigma = 2048
+        sigma_k = [arith.diagonal_load(sigma, e)[0] for e in exponents]
+        R, inverse, saturated, identities = arith.qr_update(S, sigma_k, K)
+        assert not saturated and identities == 0
+        Rf = np.array([[complex(*R[i][j]) if j >= i else 0 for j in range(K)]
+                       for i in range(K)]) / 4096
+        H = np.array([[complex(*S[k][a]) for a in range(8)] for k in range(K)]).conj() / 4096
+        A = H @ H.conj().T + np.diag([(s / 4096) ** 2 for s in sigma_k])
+        assert np.all(np.diag(Rf).imag == 0) and np.all(np.diag(Rf).real >= 0)
+        assert np.max(np.abs(Rf.conj().T @ Rf - A)) / np.max(np.abs(A)) < 2 ** -10
+        for j in range(K):
+            d, e = inverse[j]
+            assert abs(d * 2.0 ** (e - 16) * R[j][j][0] / 4096 - 1) < 2 ** -12
+
+
+def test_qr_update_with_zero_load_takes_identity_rotations():
+    rng = np.random.default_rng(6)
+    S = random_stack(rng, 4, [0] * 4)
+    _, _, saturated, identities = arith.qr_update(S, [0] * 4, 4)
+    # Row a leaves R_jj = 0 for j > a and zeroes its own later entries, so
+    # every pair j > a meets r = 0 (6 rotations for K = 4).
+    assert saturated and identities == 6
+
+
+# Solve, product and output against the float reference
+
+def test_block_normalise():
+    values, shift = arith.block_normalise([(0, 3), (-4, 0)])
+    assert values == [(0, 3 << 14), (-4 << 14, 0)] and shift == -14
+    values, shift = arith.block_normalise([(131071, -3), (-131072, 5)])
+    assert values == [(65536, -2), (-65536, 3)] and shift == 1
+    assert arith.block_normalise([(0, 0)]) == ([(0, 0)], 0)
+    assert arith.block_normalise([(40000, 0)]) == ([(40000, 0)], 0)
+
+
+def test_output_is_unit_norm():
+    rng = np.random.default_rng(8)
+    for _ in range(200):
+        w = [(int(rng.integers(-65536, 65537)), int(rng.integers(-65536, 65537))) for _ in range(8)]
+        scale = int(rng.integers(0, 16))
+        w = [(re >> scale, im >> scale) for re, im in w]
+        if all(v == (0, 0) for v in w):
+            continue
+        o, saturated = arith.output(w)
+        norm = math.sqrt(sum(re * re + im * im for re, im in o)) / 2048
+        assert abs(norm - 1) < 8 * 2 ** -11
+        assert not saturated or any(abs(v) >= 2047 for part in o for v in part)
+
+
+def test_pack_weights_round_trip():
+    weights = [(a * 100 - 400, -a * 37 + 2047 - 2048 * (a % 2)) for a in range(8)]
+    tdata = arith.pack_weights(weights)
+    assert tdata < 1 << 192
+    assert arith.unpack_weights(tdata) == weights
+    assert arith.pack_weights([(-1, 0)] + [(0, 0)] * 7) == 0xFFF
+    assert arith.pack_weights([(0, 0)] * 7 + [(0, -2048)]) == 0x800000 << (24 * 7)
+
+
+def test_matches_float_reference_on_well_conditioned_channels():
+    rng = np.random.default_rng(21)
+    worst = 0.0
+    channel_worst = []
+    while len(channel_worst) < 120:
+        K = int(rng.integers(1, 9))
+        exponents = [int(e) for e in rng.integers(-2, 9, size=K)]
+        S = random_stack(rng, K, exponents)
+        sigma = int(rng.integers(256, 4096))
+        reference, condition = float_precoder(S, sigma, exponents)
+        if condition > WELL_CONDITIONED:
+            continue
+        columns, saturated = model_precoder(S, sigma, exponents)
+        assert not saturated
+        errors = [np.max(np.abs(to_complex(columns[k], 2048) - reference[:, k])) * 2048
+                  for k in range(K)]
+        channel_worst.append(max(errors))
+    worst = max(channel_worst)
+    mean = float(np.mean(channel_worst))
+    print(f"error against float64 over {len(channel_worst)} channels: "
+          f"worst {worst:.2f} LSB, mean {mean:.2f} LSB")
+    assert worst <= FLOAT_TOLERANCE_LSB
+    assert mean <= FLOAT_MEAN_TOLERANCE_LSB
+
+
+def test_float_reference_check_can_fail():
+    rng = np.random.default_rng(22)
+    S = random_stack(rng, 4, [0] * 4)
+    reference, _ = float_precoder(S, 1024, [0] * 4)
+    columns, _ = model_precoder(S, 1024, [0] * 4)
+    # a precoder with two columns swapped must be rejected by the same measure
+    swapped = columns[1], columns[0]
+    error = np.max(np.abs(to_complex(swapped[0], 2048) - reference[:, 0])) * 2048
+    assert error > FLOAT_TOLERANCE_LSB
+
+
+def test_product_never_saturates():
+    rng = np.random.default_rng(9)
+    for _ in range(100):
+        K = int(rng.integers(1, 9))
+        S = [[(int(rng.integers(-32768, 32768)), int(rng.integers(-32768, 32768)))
+              for _ in range(8)] for _ in range(K)]
+        y = [(int(rng.integers(-65536, 65537)), int(rng.integers(-65536, 65537))) for _ in range(K)]
+        w, saturated = arith.product(S, y, K)
+        assert not saturated
+        assert arith.part_bound(w) <= 65536
