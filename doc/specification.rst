@@ -57,7 +57,7 @@ SNR mantissa m      20    17       unsigned, ingest and reconstructor
 operand x           18    12       operand registers (S sign-extended)
 R                   18    12       txbf_tri, diagonal real and non-negative
 c, s                18    16       coefficient registers at the lanes
-inverse diagonal y  18    16       unsigned, 1/R_jj = y 2^(e-16) with e from -6 to 11
+inverse diagonal d  18    16       unsigned, 1/R_jj = d 2^(e-16) with e from -6 to 11
 solve values        18    block    z, y and w, one exponent per column and stage
 weights o           12    11       pc_tdata
 =================== ===== ======== ==========================================================
@@ -147,7 +147,10 @@ an even shift k. For p = 0 it returns y = 2^17 - 1 and k = 18 and sets STATUS.sa
 2. mq = q >> 20 (18 bits) and i = q >> 31 (7 bits, 32 to 127).
 3. y = min(2^17 - 1, rnd(3 y0[i] 2^17 - mq h[i], 18)), one Newton step from the seed.
 
-Then 1/sqrt(p) = y 2^(k-35).
+Then 1/sqrt(p) = y 2^(k-35). The clamp in step 3 never acts, because the largest Newton result over
+the seed table is 131,060 (at the lowest mq of each seed interval), so it sets no saturation. The
+relative error of y 2^(k-35) against 1/sqrt(p) is at most 2^-13.4 for q below 2^37 (seed entries 32 to
+63) and 2^-15 above.
 
 Rotation
 ~~~~~~~~
@@ -158,10 +161,11 @@ For the diagonal R_jj (18 bits, 12 fraction bits) and the row entry x_j (18 bits
     c = sat18(rnd(R_jj y, 19 - k))          16 fraction bits
     s = sat18(rnd(x_j y, 19 - k))           16 fraction bits, each part
     r = sat18(rnd(mq y, 15 + k))            18 bits, 12 fraction bits, the new R_jj
-    inverse diagonal (y, e = k - 7)         1/r = y 2^(e-16)
+    inverse diagonal (d = y, e = k - 7)     1/r = d 2^(e-16)
 
-For p = 0 it returns the identity rotation c = 65536, s = 0, r = 0. The recursion from the read of R_jj and
-x_j to c and s registered at every lane takes at most 16 cycles (see Schedule).
+For p = 0 it returns the identity rotation c = 65536, s = 0, r = 0, with the inverse diagonal of coef(0),
+d = 2^17 - 1 and e = 11. The recursion from the read of R_jj and x_j to c and s registered at every lane
+takes at most 16 cycles (see Schedule).
 
 QR update
 ---------
@@ -181,15 +185,15 @@ Solve
 -----
 
 For each stream k = 0 to K-1 the lanes solve (R^H R) y = e_k and form w = S^T y, which is column k of W
-before normalisation. Let y_j and e_j be the inverse diagonal of column j and emax the largest e_j of the
+before normalisation. Let d_j and e_j be the inverse diagonal of column j and emax the largest e_j of the
 group. Values of a stage are 18-bit mantissas sharing one block exponent for the column.
 
 Forward substitution (R^H z = e_k), with z in units of 2^(emax-12):
 
-    z_k = sat18(rnd(y_k, emax + 4 - e_k))
+    z_k = sat18(rnd(d_k, emax + 4 - e_k))
     for j = k+1 to K-1:
         t_j = sat18(rnd(-sum(i=k..j-1) conj(R_ij) z_i, 12 - e_j))
-        z_j = sat18(rnd(t_j y_j, 16))
+        z_j = sat18(rnd(t_j d_j, 16))
 
 Block normalisation: let M be the largest of v and -v-1 over the real and imaginary parts of z_k to
 z_K-1. If M is zero nothing changes. If msb(M) is below 15, every z_j is shifted left by nz = 15 - msb(M)
@@ -202,7 +206,7 @@ normalisation, for j = K-1 down to 0:
     acc  = z_j shifted left by 9 - emax (or rnd(z_j, emax - 9) where emax > 9)
            - sum(i=j+1..K-1) R_ji y_i
     t_j  = sat18(rnd(acc, 12 - e_j))
-    y_j  = sat18(rnd(t_j y_j, 16))
+    y_j  = sat18(rnd(t_j d_j, 16))
 
 The values y are then normalised as z was, with their own shift.
 
