@@ -1,0 +1,50 @@
+# Tool commands for the Makefile. Everything that names our synthesis, layout, simulation and
+# equivalence tools stays in this file.
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+ASAP7_LEF := $(ASAP7)/lef
+
+# Synthesis at the slow corner: LVT first, then SLVT, the RVT clock gate and port driver, the SRAM
+SYNTH_LIBS = $(foreach vt,LVT SLVT,\
+               $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+             $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+             $(ASAP7_LIB)/fakeram_256x128.lib
+SYNTH_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+             $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(ASAP7_LEF)/fakeram_256x128.lef
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
+                 *_ASAP7_75t_R
+SYNTH_EFFORT ?= medium
+
+# $(call synthesize,OUTPUT_DIR,SOURCES,PARAMETERS)
+define synthesize
+mkdir -p $(1)
+SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
+  SYNTH_SOURCES="$(abspath $(2))" SYNTH_PARAMS="$(3)" \
+  SYNTH_SDC=$(abspath constraints/txbf_func.sdc) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" \
+  SYNTH_DONT_USE="$(strip $(SYNTH_DONT_USE))" \
+  $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+grep -E "FLOW-040|PROOF-001" $(1)/synth.log
+endef
+
+# Layout in OpenROAD-flow-scripts, with laypnr in place of openroad
+# $(call layout,NETLIST,VARIANT,TARGETS)
+define layout
+$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  SYNTH_NETLIST_FILES=$(abspath $(1)) FLOW_VARIANT=$(2) $(3)
+endef
