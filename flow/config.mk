@@ -1,0 +1,54 @@
+# Layout settings for txbf on asap7, by stage of the flow
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+TXBF_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = txbf
+export DESIGN_NICKNAME = txbf
+export PLATFORM = asap7
+
+# Inputs: the netlist comes from our own synthesis step
+export VERILOG_FILES =
+export SDC_FILE = $(TXBF_ROOT)/constraints/txbf_func.sdc
+export TXBF_SDC_FILE = $(SDC_FILE)
+
+# Libraries: LVT first, SLVT for repair, the slow corner for every stage up to placement.
+# The RVT view is loaded for the clock gate that the RTL instantiates and for the port driver.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+export ADDITIONAL_LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                         $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                         $(ASAP7_LIB)/fakeram_256x128.lib
+export ADDITIONAL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+
+# Cells that no step may add. DFFHQx4 and the other flops without a scan twin would escape the
+# scan swap, and RVT cells stay limited to what synthesis instantiated. The platform's own list is
+# assigned after this file, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* \
+                                 DHL* DLL* *_ASAP7_75t_R
+
+# Floorplan: the outline follows from the synthesized area, at 54% with a 4:1 aspect
+export TXBF_UTILIZATION = 0.54
+export TXBF_ASPECT = 4
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Macros, keep-outs and channel blockages
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# Taps and power grid
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+export SKIP_REPORT_METRICS = 1
