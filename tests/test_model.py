@@ -318,3 +318,198 @@ def test_product_never_saturates():
         w, saturated = arith.product(S, y, K)
         assert not saturated
         assert arith.part_bound(w) <= 65536
+
+
+# Reconstructor
+
+import recon
+import report
+
+
+def float_steering(nc, angle_set):
+    """V = prod(i) [D_i prod(l) G(l,i)^T] I(8 x nc) from the angle codes, in float64."""
+    V = np.eye(8, dtype=complex)
+    for i in range(1, nc + 1):
+        phis, psis = angle_set[i - 1]
+        D = np.eye(8, dtype=complex)
+        for r in range(i, 8):
+            D[r - 1, r - 1] = np.exp(1j * np.pi * (2 * phis[r - i] + 1) / 512)
+        factor = D
+        for l in range(i + 1, 9):
+            psi = np.pi * (2 * psis[l - i - 1] + 1) / 512
+            G = np.eye(8)
+            G[i - 1, i - 1] = G[l - 1, l - 1] = np.cos(psi)
+            G[i - 1, l - 1] = np.sin(psi)
+            G[l - 1, i - 1] = -np.sin(psi)
+            factor = factor @ G.T
+        V = V @ factor
+    return V[:, :nc]
+
+
+def random_angles(rng, nc):
+    return [([int(v) for v in rng.integers(0, 512, 8 - i)], [int(v) for v in rng.integers(0, 128, 8 - i)])
+            for i in range(1, nc + 1)]
+
+
+def test_angle_tables():
+    for code in range(512):
+        cos, sin = recon.phi_cos_sin(code)
+        angle = np.pi * (2 * code + 1) / 512
+        assert abs(cos / 32768 - math.cos(angle)) < 2 ** -15
+        assert abs(sin / 32768 - math.sin(angle)) < 2 ** -15
+    for code in range(128):
+        cos, sin = recon.psi_cos_sin(code)
+        angle = np.pi * (2 * code + 1) / 512
+        assert abs(cos / 32768 - math.cos(angle)) < 2 ** -15
+        assert abs(sin / 32768 - math.sin(angle)) < 2 ** -15
+
+
+def test_reconstruction_matches_standard_product():
+    rng = np.random.default_rng(31)
+    worst = 0.0
+    for _ in range(60):
+        nc = int(rng.integers(1, 5))
+        angle_set = random_angles(rng, nc)
+        V, saturated = recon.reconstruct_group(nc, angle_set)
+        assert not saturated
+        reference = float_steering(nc, angle_set)
+        model = np.array([[complex(*V[a][c]) for c in range(nc)] for a in range(8)]) / 32768
+        worst = max(worst, np.max(np.abs(model - reference)))
+        assert np.max(np.abs(model.conj().T @ model - np.eye(nc))) < 2 ** -11
+    assert worst < 16 * 2 ** -15
+
+
+def test_reconstruction_of_zero_angles_is_close_to_identity():
+    # psi codes 0 leave sin at 201/32768, so V is near the identity columns
+    angle_set = [([0] * (8 - i), [0] * (8 - i)) for i in range(1, 5)]
+    V, _ = recon.reconstruct_group(4, angle_set)
+    for c in range(4):
+        assert abs(V[c][c][0]) > 32700
+
+
+def test_snr_mantissa_range_and_no_stack_saturation():
+    # DR-2: every average and delta SNR code gives m in [0.40, 4.48) and no
+    # stack write saturates, even for the largest V parts.
+    low = high = None
+    for avg in range(-128, 128):
+        exponent = recon.stream_exponent(avg)
+        assert -2 <= exponent <= 8
+        base = tables.SNR_MA[88 + avg]
+        assert 32768 <= base < 65536
+        for delta in range(-8, 8):
+            mantissa, e_k = recon.snr_mantissa(avg, delta)
+            assert e_k == exponent and mantissa < 1 << 20
+            value = mantissa / 2 ** 17
+            low = value if low is None else min(low, value)
+            high = value if high is None else max(high, value)
+            expected = 10 ** ((22 + avg / 4 + delta) / 20) / 2 ** exponent
+            assert abs(value / expected - 1) < 2 ** -15
+            for part in (32767, -32768, -32767):
+                _, saturated = recon.scale_value(part, mantissa)
+                assert not saturated
+    assert 0.398 <= low < 0.40
+    assert 4.4 < high < 4.48
+    # the two cases of the design review, 24.0 dB + 7 dB and 30.25 dB - 8 dB
+    assert abs(recon.snr_mantissa(8, 7)[0] / 2 ** 17 - 4.44) < 0.01
+    assert abs(recon.snr_mantissa(33, -8)[0] / 2 ** 17 - 0.405) < 0.005
+
+
+def test_stack_word_layout():
+    column = [(a * 1000 - 3000, -a * 7 - 1) for a in range(8)]
+    word = recon.pack_word(column, 1)
+    assert word & 0xFFFF == 1000 and (word >> 16) & 0xFFFF == (-29) & 0xFFFF
+    assert (word >> 96) & 0xFFFF == 4000
+    stack = recon.Stack()
+    stack.write_column(3, 77, column)
+    assert stack.banks[3][154] == recon.pack_word(column, 0)
+    assert stack.banks[3][155] == word
+    assert stack.read_column(3, 77) == column
+
+
+# Report format and checks
+
+def random_report(rng, station, nc, sounding, groups, avg_range=(20, 61), delta_range=(-3, 4)):
+    return report.Report(
+        station, nc, sounding,
+        [int(v) for v in rng.integers(*avg_range, nc)],
+        [random_angles(rng, nc) for _ in range(groups)],
+        [[int(v) for v in rng.integers(*delta_range, nc)] for _ in range(groups)])
+
+
+def test_report_lengths():
+    assert [report.angle_pairs(nc) for nc in (1, 2, 3, 4)] == [7, 13, 18, 22]
+    assert report.body_beats(4, 128) == 737
+    assert report.body_bits(2, 1) == 16 + 16 * 13 + 8
+
+
+def test_report_round_trip():
+    rng = np.random.default_rng(41)
+    for nc, groups in ((1, 1), (2, 7), (4, 128)):
+        original = random_report(rng, 5, nc, 200, groups, (-128, 128), (-8, 8))
+        beats = report.encode(original)
+        assert len(beats) == 1 + report.body_beats(nc, groups)
+        assert [tlast for _, tlast in beats] == [False] * (len(beats) - 1) + [True]
+        assert beats[0][0] == 5 | ((nc - 1) << 3) | (200 << 8)
+        decoded = report.decode_body(5, nc, 200, groups, [tdata for tdata, _ in beats[1:]])
+        assert decoded.avg_snr == original.avg_snr
+        assert decoded.angles == original.angles
+        assert decoded.delta_snr == original.delta_snr
+
+
+def test_body_bits_are_lsb_first_in_standard_order():
+    angles = [[([1, 0, 0, 0, 0, 0, 0], [0] * 7)]]
+    single = report.Report(0, 1, 0, [-1], angles, [[-8]])
+    value, length = report.body_string(single)
+    assert length == 8 + 16 * 7 + 4
+    assert value & 0xFF == 0xFF
+    assert (value >> 8) & 0x1FF == 1
+    assert value >> (8 + 16 * 7) == 0x8
+
+
+def run_ingest(sizes, sounding, beats):
+    accepted = []
+    ingest = report.Ingest(report.Sizes(sizes), sounding, accepted.append)
+    for tdata, tlast in beats:
+        ingest.beat(tdata, tlast)
+    return ingest, accepted
+
+
+def test_ingest_checks_and_error_codes():
+    rng = np.random.default_rng(43)
+    sizes = report.Sizes.encode([2, 1], 3)
+    good0 = report.encode(random_report(rng, 0, 2, 9, 3))
+    good1 = report.encode(random_report(rng, 1, 1, 9, 3))
+
+    ingest, accepted = run_ingest(sizes, 9, good1 + good0)
+    assert ingest.complete and ingest.error == 0 and [r.station for r in accepted] == [1, 0]
+
+    stale = report.encode(random_report(rng, 0, 2, 8, 3))
+    ingest, accepted = run_ingest(sizes, 9, stale + good0 + good1)
+    assert ingest.complete and ingest.discarded_reports == 1 and len(accepted) == 2
+
+    out_of_range = report.encode(random_report(rng, 2, 1, 9, 3))
+    assert run_ingest(sizes, 9, good0 + out_of_range + good1)[0].error == 1
+    assert run_ingest(sizes, 9, good0 + good0 + good1)[0].error == 2
+    wrong_nc = report.encode(random_report(rng, 1, 2, 9, 3))
+    ingest, accepted = run_ingest(sizes, 9, good0 + wrong_nc + good1)
+    assert ingest.error == 3 and not ingest.complete and len(accepted) == 1
+
+    early = good1[:-2] + [(good1[-2][0], True)]
+    assert run_ingest(sizes, 9, good0 + early)[0].error == 4
+    late = good1[:-1] + [(good1[-1][0], False), (0, True)]
+    assert run_ingest(sizes, 9, good0 + late)[0].error == 4
+    header_only = [(good1[0][0], True)]
+    assert run_ingest(sizes, 9, good0 + header_only + good1)[0].error == 4
+
+    # the first failing check decides: a stale header with a bad station is no error
+    stale_bad = [(report.header_word(7, 4, 8), False), (0, True)]
+    ingest, _ = run_ingest(sizes, 9, stale_bad + good0 + good1)
+    assert ingest.complete and ingest.error == 0
+
+    # after an error every later report is discarded, good ones included
+    ingest, accepted = run_ingest(sizes, 9, good0 + good0 + good1)
+    assert len(accepted) == 1 and not ingest.complete
+
+    assert not report.Sizes(report.Sizes.encode([4, 4, 1], 1)).valid()
+    assert not report.Sizes(0).valid()
+    assert report.Sizes(0x00000001).valid()
