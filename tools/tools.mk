@@ -48,3 +48,8 @@ $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(FLOW_BUILD)) \
   SYNTH_NETLIST_FILES=$(abspath $(1)) FLOW_VARIANT=$(2) $(3)
 endef
+
+# $(call write_def,ODB,DEF)
+define write_def
+LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYPNR) -exit flow/write_def.tcl > $(2).log 2>&1 || (tail $(2).log; exit 1)
+endef
