@@ -22,8 +22,36 @@ synth: $(NETLIST)
 $(NETLIST): $(RTL_SOURCES) constraints/txbf_func.sdc tools/synth.tcl
 	$(call synthesize,$(SYNTH_DIR),$(RTL_SOURCES),$(TOP_PARAMETERS))
 
-floorplan: $(NETLIST)
+floorplan: $(RESULTS)/2_floorplan.odb
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/*.tcl flow/config.mk constraints/txbf_func.sdc
 	$(call layout,$(NETLIST),$(VARIANT),floorplan)
 
-place: $(NETLIST)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
 	$(call layout,$(NETLIST),$(VARIANT),place)
+
+# Floorplan and scan targets, checked on the floorplan and on the placed design
+CELL_LEFS = $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_LEF)/fakeram_256x128.lef
+FLOORPLAN_DEF := $(FLOW_BUILD)/$(TOP)_$(VARIANT)_floorplan.def
+PLACED_DEF := $(FLOW_BUILD)/$(TOP)_$(VARIANT)_placed.def
+SLICE_SITES ?=
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) --config flow/config.mk
+PLACED_CHECKS = --utilization 0.45 0.70 --chains 8 $(if $(SLICE_SITES),--sites $(SLICE_SITES))
+
+.PHONY: check-floorplan check-floorplan-selftest
+
+$(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb
+	$(call write_def,$<,$@)
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb
+	$(call write_def,$<,$@)
+
+check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
+	$(CHECK_FLOORPLAN) $(FLOORPLAN_DEF)
+	$(CHECK_FLOORPLAN) $(PLACED_CHECKS) $(PLACED_DEF)
+
+check-floorplan-selftest: $(PLACED_DEF)
+	python3 scripts/check_floorplan_selftest.py scripts/check_floorplan.py $(PLACED_DEF) \
+	  --lef $(CELL_LEFS) --config flow/config.mk $(PLACED_CHECKS)
