@@ -53,3 +53,10 @@ endef
 define write_def
 LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYPNR) -exit flow/write_def.tcl > $(2).log 2>&1 || (tail $(2).log; exit 1)
 endef
+
+# $(call report_timing,ODB,REPORT)
+define report_timing
+TIMING_LIBS="$(strip $(SYNTH_LIBS))" LAYOUT_ODB=$(1) TIMING_SDC=$(abspath constraints/txbf_func.sdc) \
+  TIMING_REPORT=$(2) FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit flow/report_timing.tcl > $(2).log 2>&1 || (tail $(2).log; exit 1)
+grep -E "^(worst slack|tns)" $(2).log
+endef
