@@ -55,3 +55,13 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 check-floorplan-selftest: $(PLACED_DEF)
 	python3 scripts/check_floorplan_selftest.py scripts/check_floorplan.py $(PLACED_DEF) \
 	  --lef $(CELL_LEFS) --config flow/config.mk $(PLACED_CHECKS)
+
+# Placed timing at the slow corner, worst paths and unit cell counts
+PLACED_TIMING := $(FLOW_BUILD)/$(TOP)_$(VARIANT)_placed_timing.txt
+
+.PHONY: place-report
+
+place-report: $(PLACED_DEF)
+	$(call report_timing,$(abspath $(RESULTS)/3_place.odb),$(abspath $(PLACED_TIMING)))
+	python3 scripts/report_units.py $(NETLIST) --lef $(CELL_LEFS) > $(FLOW_BUILD)/$(TOP)_$(VARIANT)_synth_units.txt
+	python3 scripts/report_units.py $(PLACED_DEF) --lef $(CELL_LEFS) | tee $(FLOW_BUILD)/$(TOP)_$(VARIANT)_placed_units.txt
