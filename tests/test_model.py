@@ -513,3 +513,142 @@ def test_ingest_checks_and_error_codes():
     assert not report.Sizes(report.Sizes.encode([4, 4, 1], 1)).valid()
     assert not report.Sizes(0).valid()
     assert report.Sizes(0x00000001).valid()
+
+
+# Whole block
+
+import txbf_model
+
+
+def sounding_beats(rng, ncs, groups, sounding, order=None, avg_range=(20, 61), delta_range=(-3, 4)):
+    reports = [random_report(rng, s, nc, sounding, groups, avg_range, delta_range)
+               for s, nc in enumerate(ncs)]
+    order = order or range(len(ncs))
+    return [beat for s in order for beat in report.encode(reports[s])]
+
+
+def test_block_output_format():
+    rng = np.random.default_rng(51)
+    ncs, groups = [2, 1], 3
+    beats = sounding_beats(rng, ncs, groups, 4)
+    result = txbf_model.run_sounding(report.Sizes.encode(ncs, groups), 8192, (4 << 8) | 1, beats)
+    assert result.done and result.error == 0
+    assert [(tuser >> 3, tuser & 7, tlast) for _, tlast, tuser in result.pc_beats] == [
+        (g, k, k == 2) for g in range(groups) for k in range(3)]
+    for tdata, _, _ in result.pc_beats:
+        weights = arith.unpack_weights(tdata)
+        norm = math.sqrt(sum(re * re + im * im for re, im in weights)) / 2048
+        assert abs(norm - 1) < 2 ** -8
+
+
+def test_block_matches_float_reference_per_group():
+    # The block path (reports, reconstructor, stack, compute) against float64
+    # on the stack values it wrote, for a well-conditioned two-stream sounding.
+    rng = np.random.default_rng(52)
+    ncs, groups = [1, 1], 16
+    sizes = report.Sizes.encode(ncs, groups)
+    beats = sounding_beats(rng, ncs, groups, 7)
+    block = txbf_model.Block(sizes, 8192, (7 << 8) | 1)
+    assert block.ingest(beats)
+    block.compute()
+    checked = 0
+    for g in range(groups):
+        S = [block.stack.read_column(k, g) for k in range(2)]
+        reference, condition = float_precoder(S, 8192, block.stream_exponents[:2])
+        if condition > WELL_CONDITIONED:
+            continue
+        for k in range(2):
+            tdata = block.result.pc_beats[2 * g + k][0]
+            model = to_complex(arith.unpack_weights(tdata), 2048)
+            assert np.max(np.abs(model - reference[:, k])) * 2048 <= FLOAT_TOLERANCE_LSB
+        checked += 1
+    assert checked >= 8
+
+
+def test_invalid_sizes_give_error_5():
+    for sizes in (0, report.Sizes.encode([4, 4, 1], 2), 9):
+        result = txbf_model.run_sounding(sizes, 0, 1, [])
+        assert result.error == 5 and not result.done and not result.pc_beats
+
+
+def test_reverse_station_order_gives_the_same_output():
+    # DR-7
+    rng = np.random.default_rng(53)
+    ncs, groups = [2, 2, 1], 5
+    reports = [random_report(rng, s, nc, 3, groups) for s, nc in enumerate(ncs)]
+    sizes = report.Sizes.encode(ncs, groups)
+    forward = txbf_model.run_sounding(sizes, 8192, (3 << 8) | 1,
+                                      [b for r in reports for b in report.encode(r)])
+    backward = txbf_model.run_sounding(sizes, 8192, (3 << 8) | 1,
+                                       [b for r in reversed(reports) for b in report.encode(r)])
+    assert forward.done and backward.done
+    assert forward.pc_beats == backward.pc_beats
+
+
+def decode_body_wrong_order(station, nc, sounding, groups, body_words):
+    """The parse order of DR-1: each group's delta SNR right after its angles."""
+    value = 0
+    for n, word in enumerate(body_words):
+        value |= word << (64 * n)
+    reader = report.BitReader(value)
+    avg_snr = [report.to_signed(reader.get(8), 8) for _ in range(nc)]
+    angles = []
+    deltas = []
+    for _ in range(groups):
+        angles.append([([reader.get(9) for _ in range(8 - i)], [reader.get(7) for _ in range(8 - i)])
+                       for i in range(1, nc + 1)])
+        deltas.append([report.to_signed(reader.get(4), 4) for _ in range(nc)])
+    assert reader.position == report.body_bits(nc, groups)
+    return report.Report(station, nc, sounding, avg_snr, angles, deltas)
+
+
+def test_wrong_delta_snr_order_changes_the_output(monkeypatch):
+    # DR-1: the same body length, no error, and different weights from group 1 on
+    rng = np.random.default_rng(54)
+    ncs, groups = [4, 4], 6
+    sizes = report.Sizes.encode(ncs, groups)
+    beats = sounding_beats(rng, ncs, groups, 2, delta_range=(-8, 8))
+    right = txbf_model.run_sounding(sizes, 8192, (2 << 8) | 1, beats)
+    monkeypatch.setattr(report, "decode_body", decode_body_wrong_order)
+    wrong = txbf_model.run_sounding(sizes, 8192, (2 << 8) | 1, beats)
+    assert right.done and wrong.done and wrong.error == 0
+    assert len(right.pc_beats) == len(wrong.pc_beats)
+    differing_groups = {tuser >> 3 for (a, _, tuser), (b, _, _) in zip(right.pc_beats, wrong.pc_beats)
+                        if a != b}
+    assert differing_groups >= set(range(1, groups))
+
+
+def test_zero_load_on_a_rank_deficient_channel():
+    # DR-6: r = 0 takes the identity rotation and sets the saturation status
+    rng = np.random.default_rng(55)
+    groups = 4
+    first = random_report(rng, 0, 2, 6, groups)
+    second = report.Report(1, 2, 6, first.avg_snr, first.angles, first.delta_snr)
+    beats = report.encode(first) + report.encode(second)
+    result = txbf_model.run_sounding(report.Sizes.encode([2, 2], groups), 0, (6 << 8) | 1, beats)
+    assert result.done and result.saturation
+    assert result.identity_rotations >= 6 * groups
+    assert "QR update" in result.saturation_sources
+    assert len(result.pc_beats) == 4 * groups
+
+
+def test_stale_report_is_discarded_without_error():
+    rng = np.random.default_rng(56)
+    ncs, groups = [1, 1], 2
+    sizes = report.Sizes.encode(ncs, groups)
+    good = sounding_beats(rng, ncs, groups, 12)
+    stale = report.encode(random_report(rng, 0, 1, 11, groups))
+    plain = txbf_model.run_sounding(sizes, 8192, (12 << 8) | 1, good)
+    with_stale = txbf_model.run_sounding(sizes, 8192, (12 << 8) | 1, stale + good)
+    assert with_stale.done and with_stale.error == 0 and with_stale.discarded_reports == 1
+    assert with_stale.pc_beats == plain.pc_beats
+
+
+def test_error_stops_the_sounding():
+    rng = np.random.default_rng(57)
+    ncs, groups = [1, 1], 2
+    sizes = report.Sizes.encode(ncs, groups)
+    first = report.encode(random_report(rng, 0, 1, 5, groups))
+    second = report.encode(random_report(rng, 1, 1, 5, groups))
+    result = txbf_model.run_sounding(sizes, 8192, (5 << 8) | 1, first + first + second)
+    assert result.error == 2 and not result.done and not result.pc_beats
