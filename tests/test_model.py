@@ -652,3 +652,111 @@ def test_error_stops_the_sounding():
     second = report.encode(random_report(rng, 1, 1, 5, groups))
     result = txbf_model.run_sounding(sizes, 8192, (5 << 8) | 1, first + first + second)
     assert result.error == 2 and not result.done and not result.pc_beats
+
+
+# Committed test cases
+
+import gen_cases
+
+CASES = pathlib.Path(__file__).resolve().parent / "cases"
+REQUIRED_CASES = {
+    "workload", "sizes_k1", "sizes_k3", "sizes_k5", "sizes_k8_rev", "sizes_k8_g1", "snr_extremes",
+    "lambda0_rank_deficient", "ill_conditioned", "malformed_then_good_a", "malformed_then_good_b",
+    "length_error", "repeated_station", "stale_report",
+}
+
+
+@pytest.fixture(scope="module")
+def generated():
+    return {case.name: case.run() for case in gen_cases.all_cases()}
+
+
+def test_cases_are_current(generated):
+    assert REQUIRED_CASES <= set(generated)
+    for name, case in generated.items():
+        for file_name, text in case.files().items():
+            path = CASES / name / file_name
+            assert path.exists(), f"{path} missing"
+            assert path.read_text() == text, f"{path} differs from model/gen_cases.py"
+
+
+def test_case_files_fit_the_bench(generated):
+    for name in generated:
+        cfg, fb_beats = txbf_model.read_case(CASES / name)
+        pc_lines = (CASES / name / "pc.hex").read_text().split()
+        assert len(cfg) == 8 and cfg[7] == 0
+        assert cfg[3] == len(fb_beats) < gen_cases.MAX_FB_LINES
+        assert cfg[4] == len(pc_lines) < gen_cases.MAX_PC_LINES
+        assert cfg[2] & 0xFF == 1
+        assert all(len(line) == 51 for line in pc_lines)
+        assert all(len(line) == 17 for line in (CASES / name / "fb.hex").read_text().split())
+
+
+def test_case_outcomes(generated):
+    expected_errors = {"malformed_then_good_a": 3, "length_error": 4, "length_error_late": 4,
+                       "repeated_station": 2}
+    for name, case in generated.items():
+        result = case.result
+        assert result.error == expected_errors.get(name, 0), name
+        assert result.done == (name not in expected_errors), name
+        assert "scaling" not in result.saturation_sources, name
+        assert "product" not in result.saturation_sources, name
+    assert not generated["workload"].result.saturation
+    assert generated["sizes_k8_rev"].reverse and generated["sizes_k5"].reverse
+    assert generated["stale_report"].result.discarded_reports == 1
+
+
+def test_snr_extremes_case_covers_the_ends():
+    # DR-1 and DR-2: both ends of both codes, and distinct delta SNRs per group
+    case = gen_cases.snr_extremes(0x17)
+    decoded = []
+    ingest = report.Ingest(report.Sizes(case.sizes), case.sounding, decoded.append)
+    for tdata, tlast in case.beats:
+        ingest.beat(tdata, tlast)
+    assert ingest.complete
+    averages = {code for item in decoded for code in item.avg_snr}
+    assert {-128, 127, 8, 33} <= averages
+    for item in decoded:
+        for c in range(4):
+            codes = {deltas[c] for deltas in item.delta_snr}
+            assert {-8, 7} <= codes
+        for g in range(1, item.groups):
+            assert len(set(item.delta_snr[g])) == 4
+            assert item.delta_snr[g] != item.delta_snr[g - 1]
+    # the mantissa extremes of the design review occur in this case
+    pairs = {(item.avg_snr[c], deltas[c]) for item in decoded for deltas in item.delta_snr for c in range(4)}
+    assert (8, 7) in pairs and (33, -8) in pairs
+
+
+def test_ill_conditioned_case(generated):
+    # DR-6: a condition number near 400 with a stream of e_k = 8; the case
+    # records whether the saturation status is set (it is not).
+    case = gen_cases.ill_conditioned(0x19)
+    assert 300 < float(np.median(case.conditions)) < 500
+    assert recon.stream_exponent(120) == 8
+    cfg, _ = txbf_model.read_case(CASES / "ill_conditioned")
+    assert (cfg[5] >> 8) & 1 == int(generated["ill_conditioned"].result.saturation) == 0
+
+
+def test_lambda0_case(generated):
+    result = generated["lambda0_rank_deficient"].result
+    assert result.saturation and result.identity_rotations > 0
+    cfg, _ = txbf_model.read_case(CASES / "lambda0_rank_deficient")
+    assert cfg[1] == 0 and (cfg[5] >> 8) & 1 == 1
+
+
+def test_case_check_command(tmp_path, monkeypatch, capsys):
+    monkeypatch.setattr(sys, "argv", ["txbf_model.py", str(CASES / "sizes_k5"), "--check"])
+    assert txbf_model.main() == 0
+
+    # the same check fails on a case whose expected output was altered
+    broken = tmp_path / "sizes_k5"
+    broken.mkdir()
+    for name in ("cfg.hex", "fb.hex"):
+        (broken / name).write_text((CASES / "sizes_k5" / name).read_text())
+    lines = (CASES / "sizes_k5" / "pc.hex").read_text().split()
+    lines[3] = lines[3][:-1] + ("0" if lines[3][-1] != "0" else "1")
+    (broken / "pc.hex").write_text("".join(line + "\n" for line in lines))
+    monkeypatch.setattr(sys, "argv", ["txbf_model.py", str(broken), "--check"])
+    assert txbf_model.main() == 1
+    assert "1 beats differ" in capsys.readouterr().err
