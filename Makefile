@@ -6,8 +6,7 @@ FLOW_BUILD := build/flow
 
 include tools/tools.mk
 
-RTL_PACKAGES = $(sort $(wildcard rtl/*_pkg.sv))
-RTL_SOURCES ?= $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv)))
+RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_PARAMETERS ?= LANES=$(LANES)
 VARIANT ?= base
 
@@ -65,3 +64,9 @@ place-report: $(PLACED_DEF)
 	$(call report_timing,$(abspath $(RESULTS)/3_place.odb),$(abspath $(PLACED_TIMING)))
 	python3 scripts/report_units.py $(NETLIST) --lef $(CELL_LEFS) > $(FLOW_BUILD)/$(TOP)_$(VARIANT)_synth_units.txt
 	python3 scripts/report_units.py $(PLACED_DEF) --lef $(CELL_LEFS) | tee $(FLOW_BUILD)/$(TOP)_$(VARIANT)_placed_units.txt
+
+# Sign-off's early run on the placed design: constraints, exceptions and taps
+.PHONY: early
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/early -j $(THREADS)
