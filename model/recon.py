@@ -149,4 +149,7 @@ class Stack:
             column, column_sat = scale_column(self.read_column(bank, group), mantissas[group])
             self.write_column(bank, group, column)
             saturated |= column_sat
+
+        # m below 4.48 and |V| at most 1 keep every stack write in range
+        assert not saturated, f"stack write saturated in bank {bank}"
         return saturated
