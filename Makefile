@@ -35,7 +35,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
 CELL_LEFS = $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_LEF)/fakeram_256x128.lef
 FLOORPLAN_DEF := $(FLOW_BUILD)/$(TOP)_$(VARIANT)_floorplan.def
 PLACED_DEF := $(FLOW_BUILD)/$(TOP)_$(VARIANT)_placed.def
-SLICE_SITES ?=
+SLICE_SITES ?= $(wildcard flow/slice_sites.tsv)
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) --config flow/config.mk
 PLACED_CHECKS = --utilization 0.45 0.70 --chains 8 $(if $(SLICE_SITES),--sites $(SLICE_SITES))
 
@@ -70,3 +70,10 @@ place-report: $(PLACED_DEF)
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/early -j $(THREADS)
+
+# Bit-slice sites from the synthesized register names; the results are committed
+.PHONY: slice-sites
+
+slice-sites: $(NETLIST) $(FLOORPLAN_DEF)
+	python3 scripts/gen_slice_sites.py --netlist $(NETLIST) --floorplan $(FLOORPLAN_DEF) \
+	  --lef $(CELL_LEFS) --tcl flow/slice_sites.tcl --table flow/slice_sites.tsv
