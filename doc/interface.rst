@@ -199,7 +199,7 @@ Code Cause
 2    station repeated
 3    Nc differs from SIZES
 4    report length differs from SIZES
-5    arm with invalid SIZES (K above 8, or stations above 8)
+5    arm with invalid SIZES (no station, more than 8 stations, or K above 8)
 6    write to SIZES, DIAG_LOAD or CTRL.arm while busy (the write changes nothing)
 ==== ==================================================================
 
