@@ -30,7 +30,7 @@ foreach pair $env(SYNTH_PARAMS) {
 read_rtl -top $env(SYNTH_TOP) {*}$params {*}$env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -effort $env(SYNTH_EFFORT)
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 # Results
 write_netlist -flat -paths $out/$env(SYNTH_TOP).v

@@ -60,3 +60,30 @@ TIMING_LIBS="$(strip $(SYNTH_LIBS))" LAYOUT_ODB=$(1) TIMING_SDC=$(abspath constr
   TIMING_REPORT=$(2) FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit flow/report_timing.tcl > $(2).log 2>&1 || (tail $(2).log; exit 1)
 grep -E "^(worst slack|tns)" $(2).log
 endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Equivalence of a layout's netlist with the RTL, scan held off and the scan outputs left out.
+# eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
+# folder with its inputs one level below.
+# $(call equivalence,FOLDER,SOURCES,PARAMETERS,ODB,SYNTHESIS_STAGES)
+define equivalence
+rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
+$(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach p,$(3),-G $(p)) \
+  --remove-port scan_out --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(2) > $(1)/ref.log 2>&1 || (tail $(1)/ref.log; exit 1)
+LAYOUT_ODB=$(4) LAYOUT_NETLIST=$(abspath $(1))/net/layout.v $(LAYPNR) -exit flow/write_netlist.tcl > $(1)/netlist.log 2>&1 || (tail $(1)/netlist.log; exit 1)
+python3 tools/eq_candidate.py $(1)/net/layout.v $(1)/net/candidate.v scan_out
+rm $(1)/net/layout.v
+printf '%s\n' \
+  "input_paths:" "  - ['ref/ref.v', 'ref/ref.v.boxes']" "  - ['net/candidate.v', 'ref/ref.v.boxes']" \
+  "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
+  "liberty_files: ['$(subst $(space),'$(comma)$(space)',$(strip $(SYNTH_LIBS)))']" \
+  "mode: replace" "golden_x: free" "coarse_cells: true" \
+  "clock: ['core_clk', 'cfg_clk']" "control_rule: off" "constants: {scan_en: 0}" \
+  "hints: ['stages']" "threads: $(THREADS)" "budget_wall_s: 3600" \
+  "report_json: report.json" "log_file: eqcheck.log" > $(1)/job.yaml
+cp -r $(5) $(1)/stages
+cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+endef
