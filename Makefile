@@ -77,3 +77,10 @@ early: $(PLACED_DEF)
 slice-sites: $(NETLIST) $(FLOORPLAN_DEF)
 	python3 scripts/gen_slice_sites.py --netlist $(NETLIST) --floorplan $(FLOORPLAN_DEF) \
 	  --lef $(CELL_LEFS) --tcl flow/slice_sites.tcl --table flow/slice_sites.tsv
+
+# Equivalence of the placed netlist with the RTL
+EQ_DIR := $(FLOW_BUILD)/eq_$(VARIANT)
+.PHONY: eqcheck
+
+eqcheck: $(RESULTS)/3_place.odb
+	$(call equivalence,$(EQ_DIR),$(abspath $(RTL_SOURCES)),$(TOP_PARAMETERS),$(abspath $<),$(SYNTH_DIR)/stages)
