@@ -28,8 +28,9 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/2_floorplan.odb: $(NETLIST) flow/*.tcl flow/config.mk constraints/txbf_func.sdc
 	$(call layout,$(NETLIST),$(VARIANT),floorplan)
 
+# The flow copies the netlist again on every call; -o keeps it from redoing the floorplan.
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
-	$(call layout,$(NETLIST),$(VARIANT),place)
+	$(call layout,$(NETLIST),$(VARIANT),-o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc place)
 
 # Floorplan and scan targets, checked on the floorplan and on the placed design
 CELL_LEFS = $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_LEF)/fakeram_256x128.lef
