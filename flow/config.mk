@@ -30,9 +30,11 @@ export ADDITIONAL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* \
                                  DHL* DLL* *_ASAP7_75t_R
 
-# Floorplan: the outline follows from the synthesized area, at 54% with a 4:1 aspect
+# Floorplan: the outline follows from the synthesized area, at 54% with a 4:1 aspect, until the
+# core's width and height (um) are frozen here at RTL freeze
 export TXBF_UTILIZATION = 0.54
 export TXBF_ASPECT = 4
+export TXBF_CORE_SIZE ?=
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
