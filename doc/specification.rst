@@ -54,10 +54,10 @@ Quantity            Width Fraction Where
 V (unscaled)        16    15       stack, first pass
 S (stack)           16    12       stack, after the scaling pass
 SNR mantissa m      20    17       unsigned, ingest and reconstructor
-operand x           18    12       operand registers (S sign-extended)
-R                   18    12       txbf_tri, diagonal real and non-negative
+operand x           18    13       operand registers (S shifted left by one)
+R                   18    13       txbf_tri, diagonal real and non-negative
 c, s                18    16       coefficient registers at the lanes
-inverse diagonal d  18    16       unsigned, 1/R_jj = d 2^(e-16) with e from -6 to 11
+inverse diagonal d  18    16       unsigned, 1/R_jj = d 2^(e-16) with e from -5 to 12
 solve values        18    block    z, y and w, one exponent per column and stage
 weights o           12    11       pc_tdata
 =================== ===== ======== ==========================================================
@@ -131,11 +131,11 @@ Diagonal load
 
 R starts each group as diag(sigma_k), with sigma from DIAG_LOAD (unsigned, 18 bits, 12 fraction bits) and
 
-    sigma_k = sat18(rnd(sigma, e_k))    for e_k > 0
-    sigma_k = sat18(sigma)              for e_k = 0
-    sigma_k = sat18(sigma << -e_k)      for e_k < 0
+    sigma_k = sat18(rnd(sigma, e_k - 1))      for e_k > 1
+    sigma_k = sat18(sigma << (1 - e_k))       for e_k <= 1
 
-so that sigma_k^2 = lambda_k. The off-diagonal entries start at zero.
+in the format of R (13 fraction bits), so that sigma_k^2 = lambda_k. sigma_k saturates from 16 up, which
+DIAG_LOAD can reach for a weak stream (e_k = -2 and sigma of 2.0 or more). The off-diagonal entries start at zero.
 
 Coefficient unit
 ----------------
@@ -155,24 +155,24 @@ relative error of y 2^(k-35) against 1/sqrt(p) is at most 2^-13.4 for q below 2^
 Rotation
 ~~~~~~~~
 
-For the diagonal R_jj (18 bits, 12 fraction bits) and the row entry x_j (18 bits, 12 fraction bits), p = R_jj^2 + re(x_j)^2 + im(x_j)^2 and
-(y, k) = coef(p). The unit returns
+For the diagonal R_jj and the row entry x_j (both 18 bits, 13 fraction bits),
+p = R_jj^2 + re(x_j)^2 + im(x_j)^2 and (y, k) = coef(p). The unit returns
 
     c = sat18(rnd(R_jj y, 19 - k))          16 fraction bits
     s = sat18(rnd(x_j y, 19 - k))           16 fraction bits, each part
-    r = sat18(rnd(mq y, 15 + k))            18 bits, 12 fraction bits, the new R_jj
-    inverse diagonal (d = y, e = k - 7)     1/r = d 2^(e-16)
+    r = sat18(rnd(mq y, 15 + k))            13 fraction bits, the new R_jj
+    inverse diagonal (d = y, e = k - 6)     1/r = d 2^(e-16)
 
 For p = 0 it returns the identity rotation c = 65536, s = 0, r = 0, with the inverse diagonal of coef(0),
-d = 2^17 - 1 and e = 11. The recursion from the read of R_jj and x_j to c and s registered at every lane
+d = 2^17 - 1 and e = 12. The recursion from the read of R_jj and x_j to c and s registered at every lane
 takes at most 16 cycles (see Schedule).
 
 QR update
 ---------
 
 R is updated by the eight antenna rows of the group in order a = 0 to 7. Row a starts as
-x_l = S[l][a] (l = 0 to K-1, sign-extended to 18 bits, 12 fraction bits). For j = 0 to K-1, the unit forms the rotation of
-(R_jj, x_j), sets R_jj = r and keeps the inverse diagonal, and for l = j+1 to K-1 updates
+x_l = S[l][a] shifted left by one (l = 0 to K-1, 18 bits, 13 fraction bits). For j = 0 to K-1, the unit
+forms the rotation of (R_jj, x_j), sets R_jj = r and keeps the inverse diagonal, and for l = j+1 to K-1 updates
 
     R_jl' = sat18(rnd(c R_jl + conj(s) x_l, 16))
     x_l'  = sat18(rnd(c x_l - s R_jl, 16))
@@ -185,15 +185,19 @@ Solve
 -----
 
 For each stream k = 0 to K-1 the lanes solve (R^H R) y = e_k and form w = S^T y, which is column k of W
-before normalisation. Let d_j and e_j be the inverse diagonal of column j and emax the largest e_j of the
-group. Values of a stage are 18-bit mantissas sharing one block exponent for the column.
+before normalisation. Let d_j and e_j be the inverse diagonal of column j, emax the largest e_j of the
+group, emax_k the largest e_j for j >= k, and ef = min(emax_k, e_k + 2). Values of a stage are 18-bit
+mantissas sharing one block exponent for the column.
 
-Forward substitution (R^H z = e_k), with z in units of 2^(emax-12):
+Forward substitution (R^H z = e_k), with z in units of 2^(ef-12):
 
-    z_k = sat18(rnd(d_k, emax + 4 - e_k))
+    z_k = sat18(rnd(d_k, ef + 4 - e_k))
     for j = k+1 to K-1:
-        t_j = sat18(rnd(-sum(i=k..j-1) conj(R_ij) z_i, 12 - e_j))
+        t_j = sat18(rnd(-sum(i=k..j-1) conj(R_ij) z_i, 13 - e_j))
         z_j = sat18(rnd(t_j d_j, 16))
+
+The exponent ef leaves four bits of headroom above z_k, but no more than the weakest of the remaining
+diagonals needs, so that a column of a strong stream keeps its precision.
 
 Block normalisation: let M be the largest of v and -v-1 over the real and imaginary parts of z_k to
 z_K-1. If M is zero nothing changes. If msb(M) is below 15, every z_j is shifted left by nz = 15 - msb(M)
@@ -203,19 +207,23 @@ by one. Afterwards every part lies in [-2^16, 2^16]. Entries below k are zero.
 Back substitution (R y = z), with y in units of 2^(Ez + emax + 3) where Ez is the exponent of z after
 normalisation, for j = K-1 down to 0:
 
-    acc  = z_j shifted left by 9 - emax (or rnd(z_j, emax - 9) where emax > 9)
+    acc  = z_j shifted left by 10 - emax (or rnd(z_j, emax - 10) where emax > 10)
            - sum(i=j+1..K-1) R_ji y_i
-    t_j  = sat18(rnd(acc, 12 - e_j))
+    t_j  = sat18(rnd(acc, 13 - e_j))
     y_j  = sat18(rnd(t_j d_j, 16))
 
 The values y are then normalised as z was, with their own shift.
 
-Product with the channel: let bS be msb of the largest of v and -v-1 over all parts of S of the group (0
-where S is zero) and Kb = ceil(log2 K). For each antenna a,
+Product with the channel: for each antenna a the lanes form the exact sum acc_a = sum(j=0..K-1) S[j][a] y_j
+(S with its 12 fraction bits). Let M be the largest of v and -v-1 over the parts of acc_0 to acc_7 and
+sw = msb(M) - 15. Then
 
-    w_a = sat18(rnd(sum(j=0..K-1) S[j][a] y_j, bS + 2 + Kb))
+    w_a = rnd(acc_a, sw)      where sw >= 1
+    w_a = acc_a               otherwise (all w are zero for M = 0)
 
-which cannot saturate, because each part of S y_j is at most 2^(bS+18) and the sum has K terms.
+which never needs a clamp, since M is below 2^(sw+16). The shift comes from the column's own sums rather
+than from a worst-case bound, which keeps about four more bits of w for a typical channel. The lanes keep
+the eight sums of a column until the shift is known.
 
 Normalisation and output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,7 +254,7 @@ Step                        Lane cycles                             K = 8
 QR update                   8 rows x K(K-1)/2 pairs x 4             896
 forward substitution        sum over k of (1 + n + n(n+1)/2), n=K-1-k 120
 back substitution           K x K(K+1)/2                            288
-product with the channel    K x 8 x K                               512
+product with the channel    K x 8 x K, sums held for the shift      512
 column norm                 K x 8                                   64
 =========================== ======================================= =======
 
