@@ -7,10 +7,11 @@ Slice members are found by register name in the synthesized netlist:
     triangular-array flops    u_tri.<word>[<bit>]              every flop of the array
 
 The last index of a register name is its bit, and the rest names its word; a register without an
-index is bit 0 of its own word. Bit i of every word sits in row band i, counted from the south
-edge of the slice area. The slices stand side by side from west to east: the first half of the
-lanes, the triangular array, the other lanes. Within a band, a slice's words fill its columns
-one row after another, in word order.
+index is bit 0 of its own word. Each slice splits the rows of the slice area into as many bands
+as its widest word has bits, and bit i of every word sits in band i, counted from the south. The
+slices stand side by side from west to east: the first half of the lanes, the triangular array,
+the other lanes. Within a band, a slice's words fill its columns one row after another, in word
+order.
 
 The script writes the placement commands (a Tcl file of the flow) and the site table that the
 floorplan check compares with the placed design.
@@ -94,8 +95,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--bank-width", type=float, default=16.72)
     parser.add_argument("--halo", type=float, default=1.0)
-    parser.add_argument("--band-floor", type=float, default=0.25, help="south end of the slice area, share of the core height")
-    parser.add_argument("--band-ceiling", type=float, default=0.80, help="north end of the slice area")
+    parser.add_argument("--band-floor", type=float, default=0.12, help="south end of the slice area, share of the core height")
+    parser.add_argument("--band-ceiling", type=float, default=0.88, help="north end of the slice area")
     parser.add_argument("--density", type=float, default=0.5, help="share of a slice column taken by its flops")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--table", required=True)
@@ -125,10 +126,10 @@ def main():
             hub_rows[y] = (orient, step, x1)
             hub_x1, hub_x2 = max(hub_x1, x1), min(hub_x2, x2)
     band_ys = sorted(hub_rows)
-    bits = 1 + max(bit for bits_of in slices.values() for bit in bits_of)
-    rows_per_band = len(band_ys) // bits
-    if rows_per_band < 1:
-        print(f"{bits} bit bands do not fit in {len(band_ys)} rows", file=sys.stderr)
+    bits = {key: 1 + max(bits_of) for key, bits_of in slices.items()}
+    rows_per_band = {key: len(band_ys) // count for key, count in bits.items()}
+    if min(rows_per_band.values()) < 1:
+        print(f"{max(bits.values())} bit bands do not fit in {len(band_ys)} rows", file=sys.stderr)
         return 1
 
     # West to east: half the lanes, the triangular array, the other lanes
@@ -136,7 +137,7 @@ def main():
     order = lanes[:len(lanes) // 2] + (["tri"] if "tri" in slices else []) + lanes[len(lanes) // 2:]
     pitch = max(widths[master] for bits_of in slices.values() for flops in bits_of.values()
                 for _, _, master in flops) / args.density
-    columns = {key: max(-(-len(flops) // rows_per_band) for flops in slices[key].values()) for key in order}
+    columns = {key: max(-(-len(flops) // rows_per_band[key]) for flops in slices[key].values()) for key in order}
     needed = sum(columns.values()) * pitch
     if needed > hub_x2 - hub_x1:
         print(f"slices need {needed:.1f} um of the hub's {hub_x2 - hub_x1:.1f} um", file=sys.stderr)
@@ -157,13 +158,14 @@ def main():
     sites = []
     x = hub_x1 + gap / 2
     for key in order:
-        for bit in range(bits):
+        height = rows_per_band[key]
+        for bit in range(bits[key]):
             flops = sorted(slices[key].get(bit, []), key=lambda flop: natural(flop[0]))
-            band = band_ys[bit * rows_per_band:(bit + 1) * rows_per_band]
+            band = band_ys[bit * height:(bit + 1) * height]
             for index, (word, instance, master) in enumerate(flops):
-                y = band[index % rows_per_band]
+                y = band[index % height]
                 orient, step, origin = hub_rows[y]
-                column_x = x + (index // rows_per_band) * pitch
+                column_x = x + (index // height) * pitch
                 site_x = free_site(column_x, y, widths[master], step, origin)
                 sites.append((instance, site_x, y, "R0" if orient == "N" else "MX", key, bit))
         x += columns[key] * pitch + gap
@@ -181,7 +183,8 @@ def main():
         table.write("# instance x_um y_um slice bit\n")
         for instance, site_x, y, orient, key, bit in sites:
             table.write(f"{db_name(instance)} {site_x:.3f} {y:.3f} {key} {bit}\n")
-    print(f"{len(sites)} slice flops in {len(order)} slices, {bits} bit bands of {rows_per_band} rows, "
+    print(f"{len(sites)} slice flops in {len(order)} slices, bands of {min(rows_per_band.values())} to "
+          f"{max(rows_per_band.values())} rows, "
           f"column pitch {pitch:.3f} um, {needed:.1f} of {hub_x2 - hub_x1:.1f} um")
     return 0
 
