@@ -400,9 +400,10 @@ module txbf_recon
       group <= fill_group;
     end
 
-    // Lane state. A column starts with its rows set to the identity column, which happens in the
-    // cycle that writes the last word of the previous column.
-    assign column_start = state == L_WRITE && lane_grant[j] && !half && column != 2'd0;
+    // Lane state. Rows 4 to 7 are final some cycles before a column's last operation, so their word
+    // is written while the pipeline drains. The word of rows 0 to 3 follows in the cycle after the
+    // last result, and the next column starts with its rows set to the identity column in that cycle.
+    assign column_start = state == L_WRITE && lane_grant[j] && column != 2'd0;
 
     always_ff @(posedge clk) begin
       if (reset || stop) begin
@@ -420,12 +421,12 @@ module txbf_recon
             end
           end
           L_DRAIN: begin
-            if (!s1_valid && !s2_valid && !op_valid && !m1_valid && !m2_valid) begin
+            if (!half && !s1_valid && !s2_valid && !op_valid && !m1_valid) begin
               state <= L_WRITE;
             end
           end
           default: begin
-            if (lane_grant[j] && !half) begin
+            if (lane_grant[j]) begin
               state <= column != 2'd0 ? L_RUN : L_IDLE;
             end
           end
@@ -468,7 +469,7 @@ module txbf_recon
     always_ff @(posedge clk) begin
       if (reset || stop || start) begin
         half <= 1'b1;
-      end else if (state == L_WRITE && lane_grant[j]) begin
+      end else if (lane_grant[j]) begin
         half <= !half;
       end
     end
@@ -817,7 +818,7 @@ module txbf_recon
     end
 
     // Column words: antennas 4 half to 4 half + 3
-    assign lane_request[j] = state == L_WRITE;
+    assign lane_request[j] = (state == L_DRAIN && half) || state == L_WRITE;
     assign lane_word[j] = half ? {row_im[7], row_re[7], row_im[6], row_re[6], row_im[5], row_re[5], row_im[4], row_re[4]}
                                : {row_im[3], row_re[3], row_im[2], row_re[2], row_im[1], row_re[1], row_im[0], row_re[0]};
     assign lane_bank[j] = base + 3'(column);
