@@ -135,7 +135,7 @@ R starts each group as diag(sigma_k), with sigma from DIAG_LOAD (unsigned, 18 bi
     sigma_k = sat18(sigma << (1 - e_k))       for e_k <= 1
 
 in the format of R (13 fraction bits), so that sigma_k^2 = lambda_k. sigma_k saturates from 16 up, which
-DIAG_LOAD can reach for a weak stream (e_k = -2 and sigma of 2.0 or more). The off-diagonal entries start at zero.
+DIAG_LOAD can reach for a weak stream (e_k = -2 and sigma of 4.0 or more). The off-diagonal entries start at zero.
 
 Coefficient unit
 ----------------
@@ -219,7 +219,7 @@ Product with the channel: for each antenna a the lanes form the exact sum acc_a 
 sw = msb(M) - 15. Then
 
     w_a = rnd(acc_a, sw)      where sw >= 1
-    w_a = acc_a               otherwise (all w are zero for M = 0)
+    w_a = acc_a               otherwise (for M = 0 every part is 0 or -1)
 
 which never needs a clamp, since M is below 2^(sw+16). The shift comes from the column's own sums rather
 than from a worst-case bound, which keeps about four more bits of w for a typical channel. The lanes keep
