@@ -324,6 +324,8 @@ module front_tb;
   always @(posedge core_clk) begin
     if (fb_tvalid && fb_tready) begin
       if (fb_sent == 0) fb_first_cycle = core_cycle;
+      // the source offers the next beat only after this one
+      if (fb_sent + 1 >= fb_count) fb_run = 1'b0;
       fb_sent++;
     end
     if (compute_start) begin
@@ -340,13 +342,6 @@ module front_tb;
     if (!fb_tvalid && fb_run && fb_sent < fb_count && $urandom_range(99) >= gap_pct) begin
       {fb_tlast, fb_tdata} = fb_mem[fb_sent][64:0];
       fb_tvalid = 1'b1;
-    end
-  end
-
-  // fb_sent moves at the edge; the source offers the next beat only after it
-  always @(posedge core_clk) begin
-    if (fb_tvalid && fb_tready && fb_sent + 1 >= fb_count) begin
-      fb_run = 1'b0;
     end
   end
 
