@@ -150,22 +150,22 @@ def rotation(r_jj, x_j):
 
     # r = 0 takes the identity so that a zero pivot never wipes the row
     if p == 0:
-        return Rotation(1 << 16, (0, 0), 0, y, k - 7, True, True)
+        return Rotation(1 << 16, (0, 0), 0, y, k - 6, True, True)
 
     c, c_sat = sat(rnd(r_jj * y, 19 - k), 18)
     s, s_sat = csat(crnd(cscale(x_j, y), 19 - k), 18)
     r, r_sat = sat(rnd(coef_mq(p) * y, 15 + k), 18)
     saturated = coef_saturated or c_sat or s_sat or r_sat
-    return Rotation(c, s, r, y, k - 7, saturated, False)
+    return Rotation(c, s, r, y, k - 6, saturated, False)
 
 
 # Diagonal load
 
 def diagonal_load(sigma, stream_exponent):
-    """sigma_k = sigma 2^-e_k in 18 bits, so that sigma_k^2 = lambda_k."""
-    if stream_exponent > 0:
-        return sat(rnd(sigma, stream_exponent), 18)
-    return sat(sigma << -stream_exponent, 18)
+    """sigma_k = sigma 2^-e_k in the format of R, so that sigma_k^2 = lambda_k."""
+    if stream_exponent > 1:
+        return sat(rnd(sigma, stream_exponent - 1), 18)
+    return sat(sigma << (1 - stream_exponent), 18)
 
 
 # QR update
@@ -195,7 +195,7 @@ def qr_update(S, sigma_k, streams):
     identities = 0
 
     for a in range(8):
-        x = [S[l][a] for l in range(K)]
+        x = [cshift(S[l][a], 1) for l in range(K)]
         for j in range(K):
             rot = rotation(R[j][j][0], x[j])
             saturated |= rot.saturated
@@ -228,20 +228,20 @@ def block_normalise(values):
     return list(values), 0
 
 
-def forward_substitution(R, inverse, k, emax):
-    """R^H z = e_k with z in units of 2^(emax-12)."""
+def forward_substitution(R, inverse, k, exponent):
+    """R^H z = e_k with z in units of 2^(exponent-12)."""
     K = len(R)
     z = [(0, 0)] * K
     saturated = False
 
     d_k, e_k = inverse[k]
-    z[k], z_sat = csat(((rnd(d_k, emax + 4 - e_k)), 0), 18)
+    z[k], z_sat = csat((rnd(d_k, exponent + 4 - e_k), 0), 18)
     saturated |= z_sat
 
     for j in range(k + 1, K):
         d_j, e_j = inverse[j]
         negated = lane_accumulate([(cconj(R[i][j]), z[i]) for i in range(k, j)])
-        t_j, t_sat = lane_result((-negated[0], -negated[1]), 12 - e_j)
+        t_j, t_sat = lane_result((-negated[0], -negated[1]), 13 - e_j)
         z[j], z_sat = lane_op([(t_j, (d_j, 0))], 16)
         saturated |= t_sat or z_sat
     return z, saturated
@@ -255,16 +255,21 @@ def back_substitution(R, inverse, z, emax):
 
     for j in range(K - 1, -1, -1):
         d_j, e_j = inverse[j]
-        if emax > 9:
-            preload = crnd(z[j], emax - 9)
+        if emax > 10:
+            preload = crnd(z[j], emax - 10)
         else:
-            preload = cshift(z[j], 9 - emax)
+            preload = cshift(z[j], 10 - emax)
         products = [((-R[j][i][0], -R[j][i][1]), y[i]) for i in range(j + 1, K)]
         accumulator = lane_accumulate(products, preload)
-        t_j, t_sat = lane_result(accumulator, 12 - e_j)
+        t_j, t_sat = lane_result(accumulator, 13 - e_j)
         y[j], y_sat = lane_op([(t_j, (d_j, 0))], 16)
         saturated |= t_sat or y_sat
     return y, saturated
+
+
+def forward_column_exponent(exponents, k):
+    """ef = min(emax_k, e_k + 2), the exponent of z before normalisation."""
+    return min(max(exponents[k:]), exponents[k] + 2)
 
 
 def solve_column(R, inverse, k):
@@ -272,11 +277,13 @@ def solve_column(R, inverse, k):
 
     Returns y, its block exponent in powers of two, and the saturation flag.
     """
-    emax = max(e for _, e in inverse)
+    exponents = [e for _, e in inverse]
+    emax = max(exponents)
+    forward_exponent = forward_column_exponent(exponents, k)
 
-    z, forward_sat = forward_substitution(R, inverse, k, emax)
+    z, forward_sat = forward_substitution(R, inverse, k, forward_exponent)
     z, z_shift = block_normalise(z)
-    z_exponent = emax - 12 + z_shift
+    z_exponent = forward_exponent - 12 + z_shift
 
     y, back_sat = back_substitution(R, inverse, z, emax)
     y, y_shift = block_normalise(y)
@@ -284,24 +291,25 @@ def solve_column(R, inverse, k):
     return y, y_exponent, forward_sat or back_sat
 
 
-def product_shift(S, streams):
-    """Rounding shift of the product with the channel, bS + 2 + Kb."""
-    bound = part_bound(S[j][a] for j in range(streams) for a in range(8))
-    top = msb(bound) if bound else 0
-    kb = (streams - 1).bit_length()
-    return top + 2 + kb
+def product_shift(sums):
+    """sw = msb(M) - 15 for the largest part M of the column's sums (0 for M = 0)."""
+    bound = part_bound(sums)
+    return msb(bound) - 15 if bound else 0
 
 
 def product(S, y, streams):
-    """w = S^T y, column k of W before normalisation."""
-    shift = product_shift(S, streams)
-    w = []
-    saturated = False
-    for a in range(8):
-        w_a, w_sat = lane_op([(S[j][a], y[j]) for j in range(streams)], shift)
-        w.append(w_a)
-        saturated |= w_sat
-    return w, saturated
+    """w = S^T y, column k of W before normalisation.
+
+    The lanes hold the eight exact sums until the shift is known. The result
+    needs no clamp, so a part outside 18 bits is a model error and raises.
+    """
+    sums = [lane_accumulate([(S[j][a], y[j]) for j in range(streams)]) for a in range(8)]
+    shift = product_shift(sums)
+    w = [crnd(total, shift) if shift >= 1 else total for total in sums]
+    for w_a in w:
+        check_width(w_a[0], OPERAND_BITS, "w")
+        check_width(w_a[1], OPERAND_BITS, "w")
+    return w
 
 
 # Normalisation and output

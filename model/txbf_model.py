@@ -102,10 +102,9 @@ class Block:
 
         for k in range(K):
             y, exponent, solve_sat = arith.solve_column(R, inverse, k)
-            w, product_sat = arith.product(S, y, K)
+            w = arith.product(S, y, K)
             weights, output_sat = arith.output(w)
             self.result.saturate(solve_sat, "solve")
-            self.result.saturate(product_sat, "product")
             self.result.saturate(output_sat, "output")
             tuser = (group << 3) | k
             self.result.pc_beats.append((arith.pack_weights(weights), k == K - 1, tuser))

@@ -2,6 +2,7 @@
 
 import math
 import pathlib
+from fractions import Fraction
 import sys
 
 import numpy as np
@@ -52,9 +53,8 @@ def model_precoder(S, sigma, stream_exponents):
     columns = []
     for k in range(K):
         y, _, solve_sat = arith.solve_column(R, inverse, k)
-        w, product_sat = arith.product(S, y, K)
-        o, output_sat = arith.output(w)
-        saturated |= solve_sat or product_sat or output_sat
+        o, output_sat = arith.output(arith.product(S, y, K))
+        saturated |= solve_sat or output_sat
         columns.append(o)
     return columns, saturated
 
@@ -185,7 +185,7 @@ def test_rotation_zeroes_the_entry():
         assert abs(rot.c / 65536 - r_jj / radius) < 2 ** -13
         assert abs(complex(*rot.s) / 65536 - complex(*x_j) / radius) < 2 ** -13
         assert abs(rot.r - radius) <= 1 + radius * 2 ** -13
-        assert abs(rot.inv_y * 2.0 ** (rot.inv_e - 16) * rot.r / 4096 - 1) < 2 ** -12
+        assert abs(rot.inv_y * 2.0 ** (rot.inv_e - 16) * rot.r / 8192 - 1) < 2 ** -12
         # the rotated entry, -s R_jj + c x_j, vanishes to rounding
         residual = (-rot.s[0] * r_jj + rot.c * x_j[0], -rot.s[1] * r_jj + rot.c * x_j[1])
         assert max(abs(v) for v in residual) / 65536 <= 1 + radius * 2 ** -13
@@ -195,15 +195,24 @@ def test_rotation_identity_for_zero_radius():
     rot = arith.rotation(0, (0, 0))
     assert rot.identity and rot.saturated
     assert (rot.c, rot.s, rot.r) == (65536, (0, 0), 0)
-    assert (rot.inv_y, rot.inv_e) == ((1 << 17) - 1, 11)
+    assert (rot.inv_y, rot.inv_e) == ((1 << 17) - 1, 12)
 
 
 def test_diagonal_load_scales_by_stream_exponent():
-    assert arith.diagonal_load(4096, 0) == (4096, False)
-    assert arith.diagonal_load(4096, 3) == (512, False)
-    assert arith.diagonal_load(4099, 2) == (1025, False)
-    assert arith.diagonal_load(4096, -2) == (16384, False)
-    assert arith.diagonal_load(40000, -2) == ((1 << 17) - 1, True)
+    # sigma has 12 fraction bits and sigma_k the 13 of R
+    assert arith.diagonal_load(4096, 0) == (8192, False)
+    assert arith.diagonal_load(4096, 1) == (4096, False)
+    assert arith.diagonal_load(4096, 3) == (1024, False)
+    assert arith.diagonal_load(4099, 3) == (1025, False)
+    assert arith.diagonal_load(4098, 3) == (1025, False)
+    assert arith.diagonal_load(4096, 8) == (32, False)
+    assert arith.diagonal_load(4096, -2) == (32768, False)
+
+    # sigma_k saturates from 16 up, for a weak stream from sigma = 4.0
+    assert arith.diagonal_load(8192, -2) == (65536, False)
+    assert arith.diagonal_load(16383, -2) == (131064, False)
+    assert arith.diagonal_load(16384, -2) == ((1 << 17) - 1, True)
+    assert arith.diagonal_load(65535, 0) == (131070, False)
     assert arith.diagonal_load((1 << 18) - 1, 0) == ((1 << 17) - 1, True)
 
 
@@ -219,14 +228,14 @@ def test_qr_update_factors_the_gram_matrix():
         R, inverse, saturated, identities = arith.qr_update(S, sigma_k, K)
         assert not saturated and identities == 0
         Rf = np.array([[complex(*R[i][j]) if j >= i else 0 for j in range(K)]
-                       for i in range(K)]) / 4096
+                       for i in range(K)]) / 8192
         H = np.array([[complex(*S[k][a]) for a in range(8)] for k in range(K)]).conj() / 4096
-        A = H @ H.conj().T + np.diag([(s / 4096) ** 2 for s in sigma_k])
+        A = H @ H.conj().T + np.diag([(s / 8192) ** 2 for s in sigma_k])
         assert np.all(np.diag(Rf).imag == 0) and np.all(np.diag(Rf).real >= 0)
         assert np.max(np.abs(Rf.conj().T @ Rf - A)) / np.max(np.abs(A)) < 2 ** -10
         for j in range(K):
             d, e = inverse[j]
-            assert abs(d * 2.0 ** (e - 16) * R[j][j][0] / 4096 - 1) < 2 ** -12
+            assert abs(d * 2.0 ** (e - 16) * R[j][j][0] / 8192 - 1) < 2 ** -12
 
 
 def test_qr_update_with_zero_load_takes_identity_rotations():
@@ -308,16 +317,91 @@ def test_float_reference_check_can_fail():
     assert error > FLOAT_TOLERANCE_LSB
 
 
-def test_product_never_saturates():
+def test_solve_exponents_against_float():
+    # The block exponent of y cancels at the output, so it is checked here on
+    # its own: y 2^exponent against column k of (R^H R)^-1 for the model's R.
+    rng = np.random.default_rng(23)
+    worst = 0.0
+    checked = 0
+    for _ in range(60):
+        K = int(rng.integers(1, 9))
+        exponents = [int(e) for e in rng.integers(-2, 9, size=K)]
+        S = random_stack(rng, K, exponents)
+        sigma_k = [arith.diagonal_load(int(rng.integers(256, 4096)), e)[0] for e in exponents]
+        R, inverse, _, _ = arith.qr_update(S, sigma_k, K)
+        Rf = np.array([[complex(*R[i][j]) if j >= i else 0 for j in range(K)]
+                       for i in range(K)]) / 8192
+        if np.linalg.cond(Rf) ** 2 > WELL_CONDITIONED:
+            continue
+        gram_inverse = np.linalg.inv(Rf.conj().T @ Rf)
+        checked += 1
+        for k in range(K):
+            assert arith.forward_column_exponent([e for _, e in inverse], k) == min(
+                max(e for _, e in inverse[k:]), inverse[k][1] + 2)
+            y, exponent, saturated = arith.solve_column(R, inverse, k)
+            assert not saturated
+            assert 2 ** 15 - 1 <= arith.part_bound(y) <= 2 ** 16
+            model = to_complex(y, 1) * 2.0 ** exponent
+            error = np.max(np.abs(model - gram_inverse[:, k])) / np.max(np.abs(gram_inverse[:, k]))
+            worst = max(worst, error)
+    assert checked >= 20 and worst < 2 ** -9
+
+
+def round_away(value, shift):
+    """Nearest integer of value / 2^shift with ties away from zero, by exact fractions."""
+    quotient = Fraction(abs(value), 2 ** shift)
+    return int(math.copysign(math.floor(quotient + Fraction(1, 2)), value))
+
+
+def exact_sums(S, y, K):
+    sums = []
+    for a in range(8):
+        re = sum(S[j][a][0] * y[j][0] - S[j][a][1] * y[j][1] for j in range(K))
+        im = sum(S[j][a][0] * y[j][1] + S[j][a][1] * y[j][0] for j in range(K))
+        sums.append((re, im))
+    return sums
+
+
+def test_product_shift_comes_from_the_sums():
+    # y spans the normalised range [-2^16, 2^16] down to a few LSBs, so both
+    # the rounding and the unshifted branch of the rule are taken.
     rng = np.random.default_rng(9)
-    for _ in range(100):
+    branches = set()
+    for _ in range(400):
         K = int(rng.integers(1, 9))
         S = [[(int(rng.integers(-32768, 32768)), int(rng.integers(-32768, 32768)))
               for _ in range(8)] for _ in range(K)]
-        y = [(int(rng.integers(-65536, 65537)), int(rng.integers(-65536, 65537))) for _ in range(K)]
-        w, saturated = arith.product(S, y, K)
-        assert not saturated
-        assert arith.part_bound(w) <= 65536
+        scale = int(rng.integers(0, 17))
+        y = [(int(rng.integers(-65536, 65537)) >> scale, int(rng.integers(-65536, 65537)) >> scale)
+             for _ in range(K)]
+        sums = exact_sums(S, y, K)
+        bound = arith.part_bound(sums)
+        w = arith.product(S, y, K)
+        if bound >= 1 << 16:
+            shift = bound.bit_length() - 1 - 15
+            assert w == [(round_away(re, shift), round_away(im, shift)) for re, im in sums]
+            assert 2 ** 15 - 1 <= arith.part_bound(w)
+            branches.add("rounded")
+        else:
+            assert w == sums
+            branches.add("exact")
+        assert all(-65536 <= part <= 65536 for value in w for part in value)
+    assert branches == {"rounded", "exact"}
+
+    # the ends of the rule: a sum of 2^17 - 1 rounds up to 2^16, -2^17 to -2^16
+    assert arith.product([[(1, 0)] * 8], [(131071, 0)], 1)[0] == (65536, 0)
+    assert arith.product([[(-2, 0)] * 8], [(65536, 0)], 1)[0] == (-65536, 0)
+    assert arith.product([[(1, 0)] * 8], [(65535, -3)], 1)[0] == (65535, -3)
+    assert arith.product([[(0, 0)] * 8], [(65535, -3)], 1) == [(0, 0)] * 8
+
+
+def test_product_width_check_fails_on_a_short_shift(monkeypatch):
+    S = [[(32767, 0)] * 8]
+    y = [(65536, 0)]
+    assert arith.product(S, y, 1)[0] == (65534, 0)
+    monkeypatch.setattr(arith, "product_shift", lambda sums: 1)
+    with pytest.raises(OverflowError):
+        arith.product(S, y, 1)
 
 
 # Reconstructor
@@ -700,8 +784,7 @@ def test_case_outcomes(generated):
         assert result.error == expected_errors.get(name, 0), name
         assert result.done == (name not in expected_errors), name
         assert "scaling" not in result.saturation_sources, name
-        assert "product" not in result.saturation_sources, name
-    assert not generated["workload"].result.saturation
+        assert result.saturation == (name == "lambda0_rank_deficient"), name
     assert generated["sizes_k8_rev"].reverse and generated["sizes_k5"].reverse
     assert generated["stale_report"].result.discarded_reports == 1
 
