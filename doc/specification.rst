@@ -241,6 +241,29 @@ STATUS.saturation is set by any clamp in the reconstructor (X), the scaling pass
 coef(0). The model asserts that no stack write saturates for SNR codes inside the range of the standard,
 since m stays below 4.48 and |V| is at most 1.
 
+Accuracy
+~~~~~~~~
+
+The output was measured against a float64 precoder computed from the same stack values and lambda_k,
+with unit-norm columns. The error of a group is the largest distance between a weight of the model and
+the same weight of the reference, in LSBs of 2^-11. The table gives its median and largest value over the
+groups of each set, as printed by ``python3 model/accuracy.py``. The random set holds 300 channels of 1 to
+8 streams with e_k from -2 to 8, sigma from 0.0625 to 1.0 and a condition number of H H^H + diag(lambda_k)
+of at most 20 (seed 77). No group of these sets saturates.
+
+======================================== ====== ====== =====
+Set                                      Groups Median Worst
+======================================== ====== ====== =====
+workload case                            128    6.9    78
+snr_extremes case                        128    78     780
+ill_conditioned case                     32     25     52
+random channels, condition number <= 20  300    0.70   7.6
+======================================== ====== ====== =====
+
+The cases are far from well conditioned. The median condition number of H H^H + diag(lambda_k) is about
+600 for the workload, 1,600 for snr_extremes and 1,900 for ill_conditioned, and the groups of snr_extremes
+mix streams with e_k = -2 and e_k = 8.
+
 Schedule
 --------
 
