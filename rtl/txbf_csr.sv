@@ -213,13 +213,22 @@ module txbf_csr #(
   assign done_view = status_done & !pending;
   assign saturation_view = status_saturation & !pending;
 
-  // Write channel: address and data are taken together, and the write acts in that cycle
-  logic write_ready;
-  logic write_fire;
-  logic [9:0] write_index;
+  // Write channel: address and data are taken together, and the write acts in that cycle. A write
+  // taken in the cycle in which a reset reaches the core waits in a register until the core has
+  // left its hold, so that it never acts while the core is in reset.
+  logic        write_ready;
+  logic        write_fire;
+  logic        write_waiting;
+  logic [9:0]  waiting_index;
+  logic [26:0] waiting_data;
+  logic        write_act;
+  logic [9:0]  write_index;
+  logic [26:0] write_value;
 
   assign write_fire = write_ready & csr_awvalid & csr_wvalid;
-  assign write_index = csr_awaddr[11:2];
+  assign write_act = (write_fire | write_waiting) & !hold;
+  assign write_index = write_waiting ? waiting_index : csr_awaddr[11:2];
+  assign write_value = write_waiting ? waiting_data : csr_wdata[26:0];
   assign csr_awready = write_ready;
   assign csr_wready = write_ready;
   assign csr_bresp = 2'b00;
@@ -227,14 +236,27 @@ module txbf_csr #(
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       write_ready <= 1'b0;
+      write_waiting <= 1'b0;
       csr_bvalid <= 1'b0;
     end else begin
-      write_ready <= csr_awvalid & csr_wvalid & !write_ready & !csr_bvalid & !hold;
-      if (write_fire) begin
+      write_ready <= csr_awvalid & csr_wvalid & !write_ready & !write_waiting & !csr_bvalid & !hold;
+      if (write_fire && hold) begin
+        write_waiting <= 1'b1;
+      end else if (write_act) begin
+        write_waiting <= 1'b0;
+      end
+      if (write_act) begin
         csr_bvalid <= 1'b1;
       end else if (csr_bready) begin
         csr_bvalid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (write_fire && hold) begin
+      waiting_index <= csr_awaddr[11:2];
+      waiting_data <= csr_wdata[26:0];
     end
   end
 
@@ -248,11 +270,11 @@ module txbf_csr #(
   logic refused;
   logic arm_accepted;
 
-  assign write_ctrl = write_fire && write_index == REG_CTRL;
-  assign write_sizes = write_fire && write_index == REG_SIZES;
-  assign write_diag = write_fire && write_index == REG_DIAG_LOAD;
-  assign abort_write = write_ctrl & csr_wdata[1];
-  assign arm_write = write_ctrl & csr_wdata[0] & !csr_wdata[1];
+  assign write_ctrl = write_act && write_index == REG_CTRL;
+  assign write_sizes = write_act && write_index == REG_SIZES;
+  assign write_diag = write_act && write_index == REG_DIAG_LOAD;
+  assign abort_write = write_ctrl & write_value[1];
+  assign arm_write = write_ctrl & write_value[0] & !write_value[1];
   assign sizes_valid = sizes_q[3:0] != 4'd0 && sizes_q[3:0] <= 4'd8 && sizes_streams <= 5'd8;
   assign refused = busy_view & (arm_write | write_sizes | write_diag);
   assign arm_accepted = arm_write & !busy_view;
@@ -264,18 +286,18 @@ module txbf_csr #(
       sizes_q <= 27'd1;
       diag_q <= '0;
       irq_enable_q <= '0;
-    end else if (write_fire && !refused) begin
+    end else if (write_act && !refused) begin
       if (write_index == REG_CTRL) begin
-        sounding_q <= csr_wdata[15:8];
+        sounding_q <= write_value[15:8];
       end
       if (write_index == REG_SIZES) begin
-        sizes_q <= csr_wdata[26:0];
+        sizes_q <= write_value;
       end
       if (write_index == REG_DIAG_LOAD) begin
-        diag_q <= csr_wdata[17:0];
+        diag_q <= write_value[17:0];
       end
       if (write_index == REG_IRQ_ENABLE) begin
-        irq_enable_q <= csr_wdata[1:0];
+        irq_enable_q <= write_value[1:0];
       end
     end
   end
@@ -333,7 +355,7 @@ module txbf_csr #(
   // Interrupt
   assign irq_set[0] = done_event;
   assign irq_set[1] = (arm_accepted & !sizes_valid) | refused_first | core_error_new;
-  assign irq_clear = (write_fire && write_index == REG_IRQ_STATUS) ? csr_wdata[1:0] : 2'b00;
+  assign irq_clear = (write_act && write_index == REG_IRQ_STATUS) ? write_value[1:0] : 2'b00;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin

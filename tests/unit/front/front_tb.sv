@@ -278,6 +278,43 @@ module front_tb;
     csr_bready = 1'b0;
   endtask
 
+  // Write without the leading sync, for a caller that stands just after a cfg_clk edge. Gives the core
+  // cycle at which the response was seen, or -1 if a cfg reset ended the transfer.
+  task automatic csr_write_at(input logic [11:0] addr, input logic [31:0] data, output int b_core);
+    int waited;
+    b_core = -1;
+    csr_awaddr = addr;
+    csr_wdata = data;
+    csr_awvalid = 1'b1;
+    csr_wvalid = 1'b1;
+    csr_bready = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (csr_bvalid && csr_bready) begin
+        b_core = core_cycle;
+        break;
+      end
+      if (!cfg_rst_n) break;
+      if (csr_awvalid && csr_awready) begin
+        @(negedge core_clk);
+        csr_awvalid = 1'b0;
+        csr_wvalid = 1'b0;
+      end else begin
+        @(negedge core_clk);
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("write of %h to %h not answered", data, addr));
+        break;
+      end
+    end
+    @(negedge core_clk);
+    csr_awvalid = 1'b0;
+    csr_wvalid = 1'b0;
+    csr_bready = 1'b0;
+  endtask
+
   task automatic csr_read(input logic [11:0] addr, output logic [31:0] data);
     int waited;
     cfg_sync();
@@ -381,6 +418,130 @@ module front_tb;
     end
   end
 
+  // Resets
+  int core_release_cycle = 0;
+  int core_low = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low <= core_low + 1;
+      if (core_low >= 2 && fb_tready !== 1'b0) fail("fb_tready high in core reset");
+    end else begin
+      if (core_low > 0) core_release_cycle <= core_cycle;
+      core_low <= 0;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (!core_rst_n && core_low >= 4 && {csr_awready, csr_wready} !== 2'b00) fail("write taken while the core is in reset");
+  end
+
+  task automatic reset_pulse(input int kind);
+    if (kind != 1) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      if (kind == 2) cfg_rst_n = 1'b0;
+      fb_run = 1'b0;
+      repeat (8) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+    end else begin
+      cfg_sync();
+      cfg_rst_n = 1'b0;
+      repeat (4) @(posedge cfg_clk);
+      @(negedge core_clk);
+      cfg_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic load(input int number);
+    string folder;
+    folder = $sformatf("case%0d/", number);
+    $readmemh({folder, "cfg.hex"}, cfg);
+    fb_count = int'(cfg[3]);
+    word_count = int'(cfg[4]);
+    $readmemh({folder, "fb.hex"}, fb_mem, 0, fb_count - 1);
+    if (word_count > 0) $readmemh({folder, "stack.hex"}, words, 0, word_count - 1);
+    $readmemh({folder, "exp.hex"}, exponents);
+  endtask
+
+  task automatic finish_sounding(input string what);
+    logic [31:0] status;
+    int          waited;
+    waited = 0;
+    while (fb_sent < fb_count && waited < 100000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    do begin
+      csr_read(A_STATUS, status);
+      waited++;
+    end while (status[0] && waited < 200000);
+    if (status[2:0] !== 3'b010 || status[7:4] !== 4'd0) fail($sformatf("%s: STATUS %h at the end", what, status));
+  endtask
+
+  // An arm write with a reset at each offset from its start: a core reset holds the write off and
+  // the arm acts if its response came after the reset; a cfg reset keeps every arm that an earlier
+  // offset kept; both resets together leave nothing armed.
+  task automatic crossing(input int number);
+    logic [31:0] status;
+    int          b_core;
+    bit          armed;
+    bit          expect_armed;
+    int          kept_from;
+    int          kept;
+    string       kinds [3] = '{"core reset", "cfg reset", "both resets"};
+    load(number);
+    for (int kind = 0; kind < 3; kind++) begin
+      kept_from = -1;
+      kept = 0;
+      for (int offset = 0; offset < (kind == 0 ? 20 : 10); offset++) begin
+        csr_write(A_SIZES, cfg[0]);
+        fb_sent = 0;
+        fb_run = 1'b1;
+        cfg_sync();
+        fork
+          csr_write_at(A_CTRL, cfg[2], b_core);
+          begin
+            repeat (kind == 0 ? offset : 2 * offset) @(negedge core_clk);
+            reset_pulse(kind);
+            if (kind != 1) begin
+              fb_sent = 0;
+              fb_run = 1'b1;
+            end
+          end
+        join
+        repeat (30) @(posedge cfg_clk);
+        csr_read(A_STATUS, status);
+        armed = status[0] || fb_sent > 0;
+        if (kind == 0) begin
+          if (b_core < 0) fail($sformatf("core reset at offset %0d: the arm write was lost", offset));
+          expect_armed = b_core >= core_release_cycle;
+        end else if (kind == 1) begin
+          expect_armed = b_core >= 0 && armed;
+          if (expect_armed && kept_from < 0) kept_from = offset;
+          if (!expect_armed && kept_from >= 0) fail($sformatf("cfg reset at offset %0d lost an arm that offset %0d kept", offset, kept_from));
+        end else begin
+          expect_armed = 1'b0;
+        end
+        if (armed != expect_armed) begin
+          fail($sformatf("%s at offset %0d: armed %b, expected %b (response at %0d, release at %0d)",
+                         kinds[kind], offset, armed, expect_armed, b_core, core_release_cycle));
+        end
+        if (armed) begin
+          kept++;
+        end else begin
+          csr_write(A_SIZES, cfg[0]);
+          csr_write(A_CTRL, cfg[2]);
+          fb_run = 1'b1;
+        end
+        finish_sounding($sformatf("%s offset %0d", kinds[kind], offset));
+      end
+      $display("%s: %0d arms kept", kinds[kind], kept);
+    end
+  endtask
+
   task automatic play(input int number);
     string        folder;
     logic [31:0]  status;
@@ -463,8 +624,12 @@ module front_tb;
 
     fork
       begin
-        for (int n = 0; n < int'(count[0]); n++) begin
-          play(n);
+        if ($test$plusargs("crossing")) begin
+          crossing(3);
+        end else begin
+          for (int n = 0; n < int'(count[0]); n++) begin
+            play(n);
+          end
         end
       end
       begin
