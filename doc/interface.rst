@@ -132,7 +132,8 @@ State                                             fb_tready
 core domain in reset                              low
 idle after reset, or after done                   low (the report waits for the next arm)
 armed, collecting reports                         high, except for back-pressure from the
-                                                  reconstructor
+                                                  reconstructor and a few cycles after each
+                                                  fb_tlast while the report is closed
 all reports received, compute running             low
 stopped by an error or abort, until the next arm  high (reports are discarded)
 ================================================= ============================================
@@ -161,8 +162,8 @@ streams follow the column order of its V matrix.
 Registers
 ---------
 
-The AXI4-Lite slave decodes addresses 0x000 to 0x01C (12-bit byte addresses, word aligned). Other
-addresses read as zero and ignore writes. csr_wstrb is ignored, so every write is a whole word. A write
+The AXI4-Lite slave decodes addresses 0x000 to 0x01C (12-bit byte addresses). Address bits 1:0 are not
+decoded, so 0x005 reaches CTRL. Other addresses read as zero and ignore writes. csr_wstrb is ignored, so every write is a whole word. A write
 takes effect in the cycle of its response. Every response is OKAY.
 
 ========= ============ ====== ==========================================================================
@@ -179,13 +180,16 @@ Address   Register     Access Fields
 0x01C     CYCLES       RO     core cycles from the arm to done of the last sounding
 ========= ============ ====== ==========================================================================
 
-CTRL bits 0 and 1 read as zero. CTRL.sounding reads back as written. Reset values are zero, except SIZES,
+CTRL bits 0 and 1 read as zero. CTRL.sounding reads back as written. A CTRL write with neither command bit
+only sets the sounding number. The core compares reports with the number that it copied at the arm. Reset values are zero, except SIZES,
 which resets to one station of one column and one group (0x00000001).
 
 STATUS.busy is high from the arm until the last precoder beat has been accepted, or, after an error or an
 abort, until both streams are idle. STATUS.done rises with the last accepted precoder beat of a sounding
 that had no error or abort. STATUS.armed is high while reports are being collected. STATUS.error and
-STATUS.saturation are cleared by an arm. csr_irq is high while any bit of IRQ_STATUS is set with its
+STATUS.saturation are cleared by an arm, and so is STATUS.done. An arm refused with error 5 clears them
+too before it sets the error. Error 6 leaves a running sounding alone, and its done still rises.
+CYCLES is a core-domain register, so a reset of the cfg domain alone leaves it at the last count. csr_irq is high while any bit of IRQ_STATUS is set with its
 IRQ_ENABLE bit. IRQ_STATUS.done is set with STATUS.done, and IRQ_STATUS.error with the first error.
 
 Error codes
@@ -211,12 +215,14 @@ Case                                                   Outcome
 ====================================================== ===========================================
 write and read in the same cycle                       both are served; the read returns the value
                                                        from before the write
-arm and abort in one CTRL write                        abort wins, nothing is armed
+arm and abort in one CTRL write                        abort wins, nothing is armed, the sounding
+                                                       number is taken
 abort while idle                                       no effect
 arm while busy                                         error 6, the running sounding goes on
 write to IRQ_STATUS in the cycle that sets a bit       the new bit stays set
-write while the core domain is in reset                held off: csr_awready and csr_wready stay low
-                                                       until the core reset has ended
+write while either domain is in reset                  held off: csr_awready and csr_wready stay low
+                                                       until one cfg_clk cycle after both resets
+                                                       have ended
 two reports on fb_ (one transfer at a time)            handled in arrival order
 pc_tready low                                          compute stalls, nothing is dropped
 ====================================================== ===========================================
