@@ -52,7 +52,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/slices.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -144,21 +144,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 utl::report "Scan stitch: $count flops in $chains chains, $lockups lockup latches"
 
 # Buffer tree on scan_en: loads are clustered by place, 24 to a buffer, level by level up to
-# the port or its input buffer.
-set enable_net [[$block findBTerm scan_en] getNet]
-set port_loads [$enable_net getITerms]
-if {[llength $port_loads] == 1} {
-  set port_buffer [[lindex $port_loads 0] getInst]
-  if {[string match BUF* [[$port_buffer getMaster] getName]]} {
-    set enable_net [[$port_buffer findITerm Y] getNet]
+# the port. Buffers that placement's virtual repair left on the net are taken out first.
+proc enable_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend loads {*}[enable_loads $output]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      lappend loads $iterm
+    }
   }
+  return $loads
 }
+
+set enable_net [[$block findBTerm scan_en] getNet]
+$enable_net setDoNotTouch 0
 set loads {}
-foreach iterm [$enable_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $iterm $x $y]
-  }
+foreach iterm [enable_loads $enable_net] {
+  lassign [[$iterm getInst] getLocation] x y
+  lappend loads [list $iterm $x $y]
 }
 set level 0
 while {[llength $loads] > 24} {
