@@ -21,7 +21,6 @@ module txbf_tb;
   localparam int PC_MAX = 1100;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CFG_RESET_CYCLES = 4;
-  localparam int SOUNDING_LIMIT = 400000;
 
   string test_name = "workload";
   int seed = 1;
@@ -170,6 +169,7 @@ module txbf_tb;
   int fb_count = 0;
   int pc_count = 0;
   logic [7:0] case_number = '0;
+  int sounding_limit = 20000;
 
   // feedback source
   bit fb_run = 1'b0;
@@ -205,7 +205,7 @@ module txbf_tb;
   bit pc_open = 1'b0;
   int pc_got = 0;
   int pc_stall_pct = 0;
-  bit pc_hold_low = 1'b0;
+  int pc_hold_from = 1 << 30;
   int pc_first_cycle = -1;
   int pc_last_cycle = -1;
   int group_first_last = -1;
@@ -216,7 +216,7 @@ module txbf_tb;
   logic [202:0] pc_held = '0;
 
   always @(negedge core_clk) begin
-    pc_tready = !pc_hold_low && $urandom_range(99) >= pc_stall_pct;
+    pc_tready = pc_got < pc_hold_from && $urandom_range(99) >= pc_stall_pct;
   end
 
   function automatic void take_beat();
@@ -545,6 +545,7 @@ module txbf_tb;
   // cases
   task automatic load_case(input string name);
     string folder;
+    fb_run = 1'b0;
     folder = {"tests/cases/", name, "/"};
     for (int i = 0; i < 8; i++) case_cfg[i] = '0;
     $readmemh({folder, "cfg.hex"}, case_cfg);
@@ -558,6 +559,7 @@ module txbf_tb;
     if (pc_count > 0) $readmemh({folder, "pc.hex"}, pc_mem);
     case_name = name;
     case_number = case_cfg[2][15:8];
+    sounding_limit = 20000 + 40 * fb_count + 400 * pc_count;
   endtask
 
   // the header of every report that carries the case's own sounding number takes the given one
@@ -630,12 +632,15 @@ module txbf_tb;
 
   task automatic wait_core(input string what, input int limit, ref int counter, input int target);
     int waited;
+    logic [31:0] status;
     waited = 0;
     while (counter < target) begin
       @(posedge core_clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("case %s: %s stopped at %0d of %0d", case_name, what, counter, target));
+        csr_rd(A_STATUS, status);
+        fail($sformatf("case %s: %s stopped at %0d of %0d (STATUS %h, fb_tvalid %b fb_tready %b pc_tvalid %b pc_tready %b)",
+                       case_name, what, counter, target, status, fb_tvalid, fb_tready, pc_tvalid, pc_tready));
         finish_bench();
       end
     end
@@ -696,8 +701,8 @@ module txbf_tb;
     logic [31:0] status;
     bit expect_done;
     expect_done = case_cfg[6][0];
-    wait_core("feedback", SOUNDING_LIMIT, fb_sent, fb_count);
-    if (expect_done) wait_core("precoder", SOUNDING_LIMIT, pc_got, pc_count);
+    wait_core("feedback", sounding_limit, fb_sent, fb_count);
+    if (expect_done) wait_core("precoder", sounding_limit, pc_got, pc_count);
     do_wait_idle(status);
     if (fb_first_cycle < arm_core_cycle) begin
       fail($sformatf("case %s: a report was taken at core cycle %0d, before the arm at %0d", case_name, fb_first_cycle, arm_core_cycle));
@@ -826,6 +831,7 @@ module txbf_tb;
       "crossing": test_crossing();
       "csr": test_csr();
       "order": test_order();
+      "case": test_case();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -18,13 +18,13 @@
     mode = pc_count > 0 ? $urandom_range(2) : $urandom_range(1);
     if (mode == 0) begin
       target = $urandom_range(fb_count - 1);
-      wait_core("feedback", SOUNDING_LIMIT, fb_sent, target);
+      wait_core("feedback", sounding_limit, fb_sent, target);
     end else if (mode == 1) begin
-      wait_core("feedback", SOUNDING_LIMIT, fb_sent, fb_count);
+      wait_core("feedback", sounding_limit, fb_sent, fb_count);
       core_wait($urandom_range(400));
     end else begin
       target = $urandom_range(latest_beat < pc_count - 1 ? latest_beat : pc_count - 1);
-      wait_core("precoder", SOUNDING_LIMIT, pc_got, target);
+      wait_core("precoder", sounding_limit, pc_got, target);
     end
     core_wait($urandom_range(7));
   endtask
@@ -131,6 +131,8 @@
     play(tiny_case, 1'b1);
     arm_invalid(32'h0000_0FF3);
     play(tiny_case, 1'b1);
+    arm_invalid(32'h0000_0000);
+    play(tiny_case, 1'b1);
   endtask
 
   task automatic test_abort();
@@ -143,7 +145,7 @@
       start_sounding(pick_number());
       wait_random_point(pc_count);
       csr_wr(A_CTRL, {16'h0, case_number, 8'h02});
-      wait_core("discarded feedback", SOUNDING_LIMIT, fb_sent, fb_count);
+      wait_core("discarded feedback", sounding_limit, fb_sent, fb_count);
       wait_idle(status);
       core_wait(60);
       pc_open = 1'b0;
@@ -234,9 +236,9 @@
     // one abort and one arm before, so that both command toggles have moved
     load_case(tiny_case);
     start_sounding(pick_number());
-    wait_core("feedback", SOUNDING_LIMIT, fb_sent, 2);
+    wait_core("feedback", sounding_limit, fb_sent, 2);
     csr_wr(A_CTRL, {16'h0, case_number, 8'h02});
-    wait_core("discarded feedback", SOUNDING_LIMIT, fb_sent, fb_count);
+    wait_core("discarded feedback", sounding_limit, fb_sent, fb_count);
     wait_idle(status);
     dut_stopped = 1'b1;
 
@@ -257,8 +259,8 @@
       expect_reg(A_DIAG, 32'h3FFFF, 32'h0, "DIAG_LOAD after cfg reset");
       expect_reg(A_IRQ_EN, 32'h3, 32'h3, "IRQ_ENABLE written after cfg reset");
       if (!done_before) expect_reg(A_IRQ_ST, 32'h3, 32'h0, "IRQ_STATUS after cfg reset");
-      wait_core("feedback", SOUNDING_LIMIT, fb_sent, fb_count);
-      wait_core("precoder", SOUNDING_LIMIT, pc_got, pc_count);
+      wait_core("feedback", sounding_limit, fb_sent, fb_count);
+      wait_core("precoder", sounding_limit, pc_got, pc_count);
       wait_idle(status);
       check_end(status, 1'b1, 1'b0, !done_before);
       dut_stopped = 1'b0;
@@ -497,7 +499,7 @@
     load_case("sizes_k3");
     pc_stall_pct = 70;
     start_sounding(pick_number());
-    wait_core("precoder", SOUNDING_LIMIT, pc_got, 1);
+    wait_core("precoder", sounding_limit, pc_got, 1);
     read_status(status);
     if (status[2:0] !== 3'b001 || status[7:4] !== 4'd0) fail($sformatf("STATUS %h during compute", status));
     expect_reg(A_ID, 32'hFFFF_FF00, 32'h7B0F_0100, "ID during compute");
@@ -515,7 +517,7 @@
     expect_reg(A_CTRL, 32'hFF00, {16'h0, number, 8'h00}, "CTRL after an arm while busy");
     csr_rd(A_IRQ_ST, irq_status);
     if (irq_status[1] !== 1'b1) fail("IRQ_STATUS.error not set by a write while busy");
-    wait_core("precoder", SOUNDING_LIMIT, pc_got, pc_count);
+    wait_core("precoder", sounding_limit, pc_got, pc_count);
     wait_idle(status);
     if (status[7:4] !== 4'd6) fail($sformatf("STATUS %h after a sounding with refused writes", status));
     $display("sounding with refused writes: %0d precoder beats, status %h", pc_got, status);
@@ -533,10 +535,10 @@
     boundary = 0;
     for (int offset = -5; offset <= 5; offset++) begin
       load_case(tiny_case);
-      pc_hold_low = 1'b1;
-      start_sounding(pick_number());
       last_beat = pc_count - 1;
-      wait_core("precoder", SOUNDING_LIMIT, pc_got, last_beat);
+      pc_hold_from = last_beat;
+      start_sounding(pick_number());
+      wait_core("precoder", sounding_limit, pc_got, last_beat);
       while (pc_tvalid !== 1'b1) @(posedge core_clk);
       write_delay = offset < 0 ? 0 : offset;
       release_delay = offset < 0 ? -offset : 0;
@@ -544,8 +546,8 @@
       irq_first_cfg = -1;
       fork
         begin
-          cfg_wait(release_delay);
-          pc_hold_low = 1'b0;
+          cfg_wait(release_delay + 1);
+          pc_hold_from = 1 << 30;
         end
         begin
           cfg_wait(write_delay);
@@ -588,4 +590,13 @@
     arm_case();
     end_sounding(1'b1);
     watch_fb_quiet = 1'b0;
+  endtask
+
+  // one case by name (+case=NAME), for looking into a failure
+  task automatic test_case();
+    string name;
+    name = tiny_case;
+    void'($value$plusargs("case=%s", name));
+    csr_wr(A_IRQ_EN, 32'h3);
+    play(name, 1'b1);
   endtask
