@@ -37,7 +37,7 @@ module txbf_ingest
   // compute side
   output logic         compute_start,
   output logic         compute_abort,
-  output logic [39:0]  stream_exp,
+  output logic [3:0]   stream_exp [8],
   input  logic         compute_busy,
   input  logic         compute_done,
   input  logic         compute_sat,
@@ -217,17 +217,14 @@ module txbf_ingest
 
   logic [9:0] expected_beats;
   logic [9:0] body_count;
-  logic       in_report;
   logic       append;
   logic       unpack_room;
   logic       unpack_finished;
   logic       header_ok;
   logic       all_received;
   logic       report_complete;
-  logic       in_report_next;
 
   assign all_received = received == 8'((9'd1 << stations) - 9'd1);
-  assign in_report_next = pop ? !head_last : in_report;
 
   always_comb begin
     pop = 1'b0;
@@ -287,14 +284,11 @@ module txbf_ingest
   always_ff @(posedge clk) begin
     if (reset) begin
       parse <= P_HEADER;
-      in_report <= 1'b0;
       last_pending <= 1'b0;
       received <= '0;
       expected_beats <= '0;
       body_count <= '0;
     end else begin
-      in_report <= in_report_next;
-
       if (fire && fb_tlast && state != S_STOP) begin
         last_pending <= 1'b1;
       end else if (state != S_COLLECT || parse_error || report_complete) begin
@@ -303,8 +297,9 @@ module txbf_ingest
         last_pending <= 1'b0;
       end
 
+      // after an arm the next beat is a header
       if (arm_command) begin
-        parse <= in_report_next ? P_DISCARD : P_HEADER;
+        parse <= P_HEADER;
         received <= '0;
       end else if (state == S_COLLECT) begin
         case (parse)
@@ -567,11 +562,14 @@ module txbf_ingest
     end
   end
 
+  // e_k runs from -2 to 8, so its low four bits name it, 14 and 15 standing for -2 and -1.
   always_ff @(posedge clk) begin
     if (reset) begin
-      stream_exp <= '0;
+      for (int k = 0; k < 8; k++) begin
+        stream_exp[k] <= '0;
+      end
     end else if (lookup && field_kind == F_AVERAGE) begin
-      stream_exp[5*(report_base_q + 3'(field_column)) +: 5] <= table_exponent;
+      stream_exp[report_base_q + 3'(field_column)] <= table_exponent[3:0];
     end
   end
 

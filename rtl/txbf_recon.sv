@@ -172,7 +172,10 @@ module txbf_recon
   assign pass_conflict = pp_valid[7] && pp_bank[7] == pass_base + 3'(pass_column);
   assign pass_group_end = pass_half && pass_column == pass_ncm1;
   assign pass_issue = pass_active && pass_have && !pass_issued && !pass_conflict;
-  assign scale_ready = pass_active && !pass_issued && (!pass_have || (pass_issue && pass_group_end));
+  // The next group's mantissas are taken with the last word of this group, but not after the
+  // report's last group: with one group per report they may already belong to the next report.
+  assign scale_ready = pass_active && !pass_issued
+                       && (!pass_have || (pass_issue && pass_group_end && pass_group != groups_minus1));
   assign scale_fire = scale_valid & scale_ready;
 
   txbf_clock_gate u_pass_gate (

@@ -79,6 +79,10 @@ def soundings(rng):
 
     cases.append(good([4, 4], 128))
 
+    # one group: the next report's mantissas are ready before this report's pass ends
+    cases.append(good([4, 4], 1))
+    cases.append(good([2, 1, 1, 3], 1, order=[3, 0, 2, 1]))
+
     # reverse order with another sounding's report in between
     sounding = next_number()
     reports = [random_report(rng, s, nc, sounding, 20) for s, nc in enumerate([1, 3, 2])]
