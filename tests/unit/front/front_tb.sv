@@ -77,7 +77,7 @@ module front_tb;
   logic         status_saturation;
   logic         compute_start;
   logic         compute_abort;
-  logic [39:0]  stream_exp;
+  logic [3:0]   stream_exp [8];
   logic         compute_busy = 1'b0;
   logic         compute_done = 1'b0;
   logic         angle_valid;
@@ -399,8 +399,8 @@ module front_tb;
       if (word !== words[n][127:0]) fail($sformatf("stack word %h is %h, model %h", key, word, words[n][127:0]));
     end
     for (int k = 0; k < 8; k++) begin
-      if (k < int'(streams) && stream_exp[5*k +: 5] !== exponents[k][4:0]) begin
-        fail($sformatf("stream %0d exponent %0d, model %0d", k, $signed(stream_exp[5*k +: 5]), $signed(exponents[k][4:0])));
+      if (k < int'(streams) && stream_exp[k] !== exponents[k][3:0]) begin
+        fail($sformatf("stream %0d exponent code %0d, model %0d", k, stream_exp[k], exponents[k][3:0]));
       end
     end
     @(negedge core_clk);
