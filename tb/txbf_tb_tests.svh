@@ -311,10 +311,11 @@
       end_sounding(1'b1);
     end
 
-    // after one arm and one abort, each reset alone and both together
+    // After arms and one abort, each reset alone and both together. Each arm moves the arm toggle, so
+    // one and then two soundings leave it at both values whatever came before.
     for (int round = 0; round < 2; round++) begin
       csr_wr(A_IRQ_EN, 32'h3);
-      play(tiny_case, 1'b1);
+      repeat (round + 1) play(tiny_case, 1'b1);
       csr_wr(A_CTRL, {16'h0, case_number, 8'h02});
       core_wait(40);
       read_status(status);
