@@ -120,7 +120,19 @@
     // a header with station 7 while SIZES has two stations
     load_case(tiny_case);
     fb_mem[0][2:0] = 3'd7;
+    case_name = {tiny_case, " with station 7"};
     case_cfg[5] = 32'h10;
+    case_cfg[6] = 32'h0;
+    pc_count = 0;
+    start_sounding(pick_number());
+    end_sounding(1'b0);
+    play(tiny_case, 1'b1);
+
+    // fb_tlast on a header beat
+    load_case(tiny_case);
+    fb_mem[0][64] = 1'b1;
+    case_name = {tiny_case, " with fb_tlast on its header"};
+    case_cfg[5] = 32'h40;
     case_cfg[6] = 32'h0;
     pc_count = 0;
     start_sounding(pick_number());
@@ -394,7 +406,7 @@
         end
         end_sounding(1'b0);
       end
-      $display("%s: %0d of %0d offsets kept the arm (cfg reset: first at offset %0d)", kinds[kind], core_arms, offsets, armed_from);
+      $display("%s: %0d of %0d offsets kept the arm", kinds[kind], core_arms, offsets);
     end
   endtask
 
