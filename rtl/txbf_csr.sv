@@ -225,12 +225,14 @@ module txbf_csr #(
   logic [9:0]  write_index;
   logic [26:0] write_value;
 
-  assign write_fire = write_ready & csr_awvalid & csr_wvalid;
+  assign write_fire = csr_awready & csr_awvalid & csr_wvalid;
   assign write_act = (write_fire | write_waiting) & !hold;
   assign write_index = write_waiting ? waiting_index : csr_awaddr[11:2];
   assign write_value = write_waiting ? waiting_data : csr_wdata[26:0];
-  assign csr_awready = write_ready;
-  assign csr_wready = write_ready;
+  // The registered reset also shuts the ready outputs, so that nothing is taken in the cycle in which
+  // the reset first acts.
+  assign csr_awready = write_ready & !cfg_reset;
+  assign csr_wready = write_ready & !cfg_reset;
   assign csr_bresp = 2'b00;
 
   always_ff @(posedge cfg_clk) begin
@@ -373,8 +375,8 @@ module txbf_csr #(
   logic [31:0] read_value;
   logic        read_clk;
 
-  assign read_fire = read_ready & csr_arvalid;
-  assign csr_arready = read_ready;
+  assign read_fire = csr_arready & csr_arvalid;
+  assign csr_arready = read_ready & !cfg_reset;
   assign csr_rresp = 2'b00;
 
   always_ff @(posedge cfg_clk) begin

@@ -117,8 +117,10 @@ module txbf_ingest
   logic        head_valid;
   logic [1:0]  queue_count_next;
 
-  assign fb_tready = ready_q;
-  assign fire = fb_tvalid & ready_q;
+  // The registered reset also shuts fb_tready, so that no beat is taken in the cycle in which the
+  // reset first acts.
+  assign fb_tready = ready_q & !reset;
+  assign fire = fb_tvalid & fb_tready;
   assign head_valid = queue_count != 2'd0;
   assign head_data = queue_data[queue_read];
   assign head_last = queue_last[queue_read];
