@@ -18,8 +18,15 @@ RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(VARIANT)
 
 synth: $(NETLIST)
 
+# Synthesis reads a copy of the RTL, which the equivalence check then proves against, so that
+# edits made after synthesis cannot fail or pass the check by accident.
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_SOURCES)))
+
 $(NETLIST): $(RTL_SOURCES) constraints/txbf_func.sdc tools/synth.tcl
-	$(call synthesize,$(SYNTH_DIR),$(RTL_SOURCES),$(TOP_PARAMETERS))
+	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_SOURCES) $(SYNTH_DIR)/rtl/
+	git rev-parse HEAD > $(SYNTH_DIR)/rtl/commit.txt
+	git status --short -- $(RTL_SOURCES) >> $(SYNTH_DIR)/rtl/commit.txt
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_RTL),$(TOP_PARAMETERS))
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -85,4 +92,4 @@ EQ_DIR := $(FLOW_BUILD)/eq_$(VARIANT)
 .PHONY: eqcheck
 
 eqcheck: $(RESULTS)/3_place.odb
-	$(call equivalence,$(EQ_DIR),$(abspath $(RTL_SOURCES)),$(TOP_PARAMETERS),$(abspath $<),$(SYNTH_DIR)/stages)
+	$(call equivalence,$(EQ_DIR),$(abspath $(SYNTH_RTL)),$(TOP_PARAMETERS),$(abspath $<),$(SYNTH_DIR)/stages)

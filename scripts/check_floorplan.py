@@ -259,16 +259,20 @@ def check_chains(design, checker, count):
         if inst != "PIN" and pin in ("Y", "Q", "QN", "GCLK"):
             driver_of[net] = (inst, design.components.get(inst, ("", None))[0])
 
+    port_of = {net: pin for (inst, pin), net in net_of.items() if inst == "PIN"}
+    clock_of = {}
+
     def clock_port(net):
+        start = net
+        if start in clock_of:
+            return clock_of[start]
         for _ in range(64):
-            ports = [pin for inst, pin in design.nets.get(net, []) if inst == "PIN"]
-            if ports:
-                return ports[0]
-            if net not in driver_of:
-                return None
+            if net in port_of or net not in driver_of:
+                break
             inst, master = driver_of[net]
             net = net_of.get((inst, "CLK" if master.startswith("ICG") else "A"))
-        return None
+        clock_of[start] = port_of.get(net)
+        return clock_of[start]
 
     def next_element(net, chain):
         """The next chain element behind a net, through repair buffers."""
@@ -276,7 +280,7 @@ def check_chains(design, checker, count):
         for _ in range(8):
             ahead = []
             for net in frontier:
-                if ("PIN", f"scan_out[{chain}]") in design.nets.get(net, []):
+                if port_of.get(net) == f"scan_out[{chain}]":
                     return "out", None
                 for inst, pin, master in loads_of.get(net, []):
                     if pin == "SI" and master.startswith("SDFH"):
