@@ -282,25 +282,50 @@ module txbf_csr #(
   assign arm_accepted = arm_write & !busy_view;
 
   // Configuration registers
+  logic sizes_clk;
+  logic diag_clk;
+
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       sounding_q <= '0;
-      sizes_q <= 27'd1;
-      diag_q <= '0;
       irq_enable_q <= '0;
     end else if (write_act && !refused) begin
       if (write_index == REG_CTRL) begin
         sounding_q <= write_value[15:8];
       end
-      if (write_index == REG_SIZES) begin
-        sizes_q <= write_value;
-      end
-      if (write_index == REG_DIAG_LOAD) begin
-        diag_q <= write_value[17:0];
-      end
       if (write_index == REG_IRQ_ENABLE) begin
         irq_enable_q <= write_value[1:0];
       end
+    end
+  end
+
+  txbf_clock_gate u_sizes_gate (
+    .clk      (cfg_clk),
+    .enable   ((write_sizes && !refused) || cfg_reset),
+    .scan_en  (scan_en),
+    .clk_gated(sizes_clk)
+  );
+
+  always_ff @(posedge sizes_clk) begin
+    if (cfg_reset) begin
+      sizes_q <= 27'd1;
+    end else begin
+      sizes_q <= write_value;
+    end
+  end
+
+  txbf_clock_gate u_diag_gate (
+    .clk      (cfg_clk),
+    .enable   ((write_diag && !refused) || cfg_reset),
+    .scan_en  (scan_en),
+    .clk_gated(diag_clk)
+  );
+
+  always_ff @(posedge diag_clk) begin
+    if (cfg_reset) begin
+      diag_q <= '0;
+    end else begin
+      diag_q <= write_value[17:0];
     end
   end
 

@@ -525,14 +525,21 @@ module txbf_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      field_kind <= next_kind;
-      field_value <= next_value;
-      field_column <= column;
-      field_group <= group;
-      field_group_last <= next_group_last;
-    end
+  logic field_clk;
+
+  txbf_clock_gate u_field_gate (
+    .clk      (clk),
+    .enable   (take | reset),
+    .scan_en  (scan_en),
+    .clk_gated(field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    field_kind <= next_kind;
+    field_value <= next_value;
+    field_column <= column;
+    field_group <= group;
+    field_group_last <= next_group_last;
   end
 
   // ---------------------------------------------------------------------------------------------

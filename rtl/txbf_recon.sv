@@ -261,22 +261,56 @@ module txbf_recon
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass_issue) begin
-      pp_bank[1] <= pass_base + 3'(pass_column);
-      pp_addr[1] <= {pass_group, pass_half};
-      pp_m[1] <= pass_m[pass_column];
+  for (genvar k = 1; k <= 7; k++) begin : g_pass_stage
+    logic        stage_clk;
+    logic        load;
+    logic [2:0]  bank;
+    logic [7:0]  addr;
+    logic [2:0]  bank_in;
+    logic [7:0]  addr_in;
+
+    if (k == 1) begin : g_first
+      assign load = pass_issue;
+      assign bank_in = pass_base + 3'(pass_column);
+      assign addr_in = {pass_group, pass_half};
+    end else begin : g_next
+      assign load = pp_valid[k-1];
+      assign bank_in = pp_bank[k-1];
+      assign addr_in = pp_addr[k-1];
     end
-    for (int k = 2; k <= 7; k++) begin
-      if (pp_valid[k-1]) begin
-        pp_bank[k] <= pp_bank[k-1];
-        pp_addr[k] <= pp_addr[k-1];
-      end
+
+    txbf_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (load | reset),
+      .scan_en  (scan_en),
+      .clk_gated(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      bank <= bank_in;
+      addr <= addr_in;
     end
-    for (int k = 2; k <= 4; k++) begin
-      if (pp_valid[k-1]) begin
-        pp_m[k] <= pp_m[k-1];
+
+    assign pp_bank[k] = bank;
+    assign pp_addr[k] = addr;
+
+    // the mantissa travels as far as the lanes' operand stage
+    if (k == 1) begin : g_mantissa_first
+      logic [19:0] m;
+
+      always_ff @(posedge stage_clk) begin
+        m <= pass_m[pass_column];
       end
+
+      assign pp_m[k] = m;
+    end else if (k <= 4) begin : g_mantissa
+      logic [19:0] m;
+
+      always_ff @(posedge stage_clk) begin
+        m <= pp_m[k-1];
+      end
+
+      assign pp_m[k] = m;
     end
   end
 
@@ -548,15 +582,23 @@ module txbf_recon
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (issue_valid) begin
-        s1_kind <= issue_kind;
-        s1_row_a <= issue_row_a;
-        s1_row_b <= issue_row_b;
-        s1_dest <= issue_dest;
-        s1_index <= issue_index;
-        s1_phi <= issue_phi;
-      end
+    logic s1_clk;
+    logic s2_clk;
+
+    txbf_clock_gate u_s1_gate (
+      .clk      (clk),
+      .enable   (issue_valid | reset),
+      .scan_en  (scan_en),
+      .clk_gated(s1_clk)
+    );
+
+    always_ff @(posedge s1_clk) begin
+      s1_kind <= issue_kind;
+      s1_row_a <= issue_row_a;
+      s1_row_b <= issue_row_b;
+      s1_dest <= issue_dest;
+      s1_index <= issue_index;
+      s1_phi <= issue_phi;
     end
 
     // Stage 2: angle fetch
@@ -568,14 +610,19 @@ module txbf_recon
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (s1_valid) begin
-        s2_kind <= s1_kind;
-        s2_row_a <= s1_row_a;
-        s2_row_b <= s1_row_b;
-        s2_dest <= s1_dest;
-        s2_angle <= s1_phi ? phi[s1_index] : {2'b00, psi[s1_index]};
-      end
+    txbf_clock_gate u_s2_gate (
+      .clk      (clk),
+      .enable   (s1_valid | reset),
+      .scan_en  (scan_en),
+      .clk_gated(s2_clk)
+    );
+
+    always_ff @(posedge s2_clk) begin
+      s2_kind <= s1_kind;
+      s2_row_a <= s1_row_a;
+      s2_row_b <= s1_row_b;
+      s2_dest <= s1_dest;
+      s2_angle <= s1_phi ? phi[s1_index] : {2'b00, psi[s1_index]};
     end
 
     // Stage 3: coefficients from the quarter-wave table, and the operands
