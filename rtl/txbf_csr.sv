@@ -1,9 +1,9 @@
-// Register block. The AXI4-Lite slave and the registers run on cfg_clk; arm and abort cross into the
+// Register block. The AXI4-Lite slave and the registers run on cfg_clk, arm and abort cross into the
 // core domain as toggles, and the core keeps its own copies of SIZES, DIAG_LOAD and the sounding
-// number from the arm on. The two clocks are timed together, so core levels are read directly on
-// cfg_clk edges; each of them is a level that holds for at least one cfg_clk cycle.
-// While either reset is in force, and for a cfg_clk cycle after, the core follows the toggles
-// without acting on them, and writes wait until the core has left that state.
+// number from the arm on. The two clocks are timed together, so the cfg side reads core levels
+// directly, and each of them holds for at least one cfg_clk cycle. While either reset is in force,
+// and for a cfg_clk cycle after, the core follows the toggles without acting on them, and writes
+// wait until the core has left that state.
 
 module txbf_csr #(
   parameter int LANES = 4

@@ -1,9 +1,9 @@
-// Feedback ingest and sounding control. Beats enter a two-entry queue behind a registered fb_tready;
+// Feedback ingest and sounding control. Beats enter a two-entry queue behind a registered fb_tready,
 // the parser checks each header in the order of the interface, and body beats fill a two-beat bit
-// buffer from which the unpacker takes one field per cycle: average SNRs, then the angle sets in
-// standard order for the reconstructor, then the delta SNRs, which become SNR mantissas.
-// The sounding state machine arms, collects, starts the compute phase once every report is scaled,
-// and stops on an error or an abort, after which reports are discarded until the next arm.
+// buffer from which the unpacker takes one field per cycle (average SNRs, the angle sets for the
+// reconstructor, then the delta SNRs, which become SNR mantissas). The sounding state machine arms,
+// collects, starts the compute phase once every report is scaled, and stops on an error or an abort,
+// after which reports are discarded until the next arm.
 
 module txbf_ingest
   import txbf_tables_pkg::*;

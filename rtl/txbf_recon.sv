@@ -1,11 +1,11 @@
-// Reconstructor. Angle sets fill a group buffer; each of four lanes takes a whole group and rebuilds
-// its columns one after another, column c as the chain of Givens rotations and phase steps of the
-// standard product applied to the identity column, then writes the two words of the column unscaled.
-// A lane has four multipliers (two dot products of two terms) and issues in a fixed three-slot
-// pattern, rotation row i, rotation row l, phase of a finished row, which keeps the multipliers
-// busy with a three-cycle loop through the row registers. When every group of a report has been
-// written, the scaling pass reads each word back, multiplies it by the SNR mantissa of its stream
-// and group on the lanes' multipliers and writes it again.
+// Reconstructor. Angle sets fill a group buffer, and each of four lanes takes a whole group and
+// rebuilds its columns one after another, column c as the chain of Givens rotations and phase steps
+// of the standard product applied to the identity column, then writes the column's two words
+// unscaled. A lane has four multipliers (two dot products of two terms) and issues in a fixed pattern
+// of three slots (rotation row i, rotation row l, phase of a finished row), which matches its
+// three-cycle loop through the row registers. When every group of a report has been written, the
+// scaling pass reads each word back, scales it by the SNR mantissa of its stream and group on the
+// same multipliers and writes it again.
 
 module txbf_recon
   import txbf_tables_pkg::*;
@@ -160,14 +160,14 @@ module txbf_recon
   logic        pass_clk;
   logic        pipe_busy;
 
-  // Issue stages 1 to 7 of the pass; stage 1 is the read request, stage 4 meets the read data at the
+  // Issue stages 1 to 7 of the pass. Stage 1 is the read request, stage 4 meets the read data at the
   // lanes and stage 7 the result.
   logic        pp_valid [1:7];
   logic [2:0]  pp_bank [1:7];
   logic [7:0]  pp_addr [1:7];
   logic [19:0] pp_m [1:4];
 
-  // A write goes to the stack seven cycles after the read of its word; a read that would meet it
+  // A write goes to the stack seven cycles after the read of its word, and a read that would meet it
   // on the same bank waits a cycle.
   assign pass_conflict = pp_valid[7] && pp_bank[7] == pass_base + 3'(pass_column);
   assign pass_group_end = pass_half && pass_column == pass_ncm1;
@@ -330,7 +330,7 @@ module txbf_recon
   logic [7:0]        lane_addr [LANES];
   logic [31:0]       lane_result [LANES];
 
-  // Fixed priority; a lane asks twice per column, so none waits long.
+  // Fixed priority, since a lane asks only twice per column
   always_comb begin
     lane_grant = '0;
     for (int j = LANES - 1; j >= 0; j--) begin
@@ -533,7 +533,7 @@ module txbf_recon
     assign step_base = pair_base(step, ncm1);
     assign next_step_base = pair_base(step + 2'd1, ncm1);
 
-    // Slot pattern. The phase slot of rotation l phases row l+1 of this step; those of l = 8 and
+    // Slot pattern. The phase slot of rotation l phases row l+1 of this step. Those of l = 8 and
     // l = 7 phase the last two rows of the previous step, and two tail slots the last two of step 1.
     always_comb begin
       issue_valid = state == L_RUN;
@@ -709,7 +709,7 @@ module txbf_recon
         x_re2 <= '0;
         x_im2 <= '0;
       end else begin
-        // rotation rows i and l: (c, -s) and (s, c); phase: re (c, -s), im (s, c)
+        // coefficient pairs (c, -s) and (s, c)
         k_re1 <= 21'(s2_kind == K_ROW_L ? sin_value : cos_value);
         k_re2 <= s2_kind == K_ROW_L ? cos_value : sin_negated;
         k_im1 <= 21'(s2_kind == K_ROW_I ? cos_value : sin_value);

@@ -1,7 +1,8 @@
-// Channel stack: eight single-port banks, one per stacked stream, with their request registers in the
-// bank channels. The reconstructor writes through one broadcast write port and reads during its scaling
-// pass; the compute side owns the read port once the compute phase has started. A read returns its word
-// three cycles after the request, through an AND-OR chain over the banks into one read register.
+// Channel stack of eight single-port banks, one per stacked stream, with their request registers in
+// the bank channels. The reconstructor writes through one broadcast write port and reads during its
+// scaling pass, and the compute side owns the read port once the compute phase has started. A read
+// returns its word three cycles after the request, through an AND-OR chain over the banks into one
+// read register.
 
 module txbf_stack (
   input  logic         clk,
