@@ -68,7 +68,7 @@ comma := ,
 # Equivalence of a layout's netlist with the RTL, scan held off and the scan outputs left out.
 # eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
 # folder with its inputs one level below.
-# $(call equivalence,FOLDER,SOURCES,PARAMETERS,ODB,SYNTHESIS_STAGES)
+# $(call equivalence,FOLDER,SOURCES,PARAMETERS,ODB,SYNTHESIS_STAGES,RESETS)
 define equivalence
 rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
 $(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach p,$(3),-G $(p)) \
@@ -83,6 +83,7 @@ printf '%s\n' \
   "mode: replace" "golden_x: free" "coarse_cells: true" \
   "clock: ['core_clk', 'cfg_clk']" "control_rule: off" "constants: {scan_en: 0}" \
   "hints: ['stages']" "threads: $(THREADS)" "budget_wall_s: 3600" \
+  $(if $(6),"reset: {$(6)}" "reset_cycles: 8") \
   "report_json: report.json" "log_file: eqcheck.log" > $(1)/job.yaml
 cp -r $(5) $(1)/stages
 cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
