@@ -87,9 +87,11 @@ slice-sites: $(NETLIST) $(FLOORPLAN_DEF)
 	python3 scripts/gen_slice_sites.py --netlist $(NETLIST) --floorplan $(FLOORPLAN_DEF) \
 	  --lef $(CELL_LEFS) --tcl flow/slice_sites.tcl --table flow/slice_sites.tsv
 
-# Equivalence of the placed netlist with the RTL
-EQ_DIR := $(FLOW_BUILD)/eq_$(VARIANT)
+# Equivalence of the placed netlist with the RTL; EQ_RESETS (such as "core_rst_n: 0, cfg_rst_n: 0")
+# makes it a claim from the end of the resets on
+EQ_RESETS ?=
+EQ_DIR := $(FLOW_BUILD)/eq_$(VARIANT)$(if $(EQ_RESETS),_reset)
 .PHONY: eqcheck
 
 eqcheck: $(RESULTS)/3_place.odb
-	$(call equivalence,$(EQ_DIR),$(abspath $(SYNTH_RTL)),$(TOP_PARAMETERS),$(abspath $<),$(SYNTH_DIR)/stages)
+	$(call equivalence,$(EQ_DIR),$(abspath $(SYNTH_RTL)),$(TOP_PARAMETERS),$(abspath $<),$(SYNTH_DIR)/stages,$(EQ_RESETS))
