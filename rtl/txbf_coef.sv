@@ -28,7 +28,6 @@ module txbf_coef
 
   // new diagonal and inverse diagonal, valid in cycle 12
   output logic        diag_wr_valid,
-  output logic [2:0]  diag_wr_row,
   output logic [2:0]  diag_wr_col,
   output logic [17:0] diag_wr_r,
   output logic [16:0] diag_wr_y,
@@ -557,11 +556,10 @@ module txbf_coef
   end
 
   assign diag_wr_valid = s12_valid_q && !s12_norm_q;
-  assign diag_wr_row = s12_row_q;
   assign diag_wr_col = s12_col_q;
   assign diag_wr_r = s12_r_q;
   assign diag_wr_y = s12_y_q;
-  assign diag_wr_e = s12_k_q - 5'd7;
+  assign diag_wr_e = s12_k_q - 5'd6;
   assign nrm_out_valid = s12_valid_q && s12_norm_q;
   assign nrm_out_lane = s12_col_q;
   assign nrm_out_y = s12_y_q;

@@ -3,7 +3,7 @@
 // Each cycle the lane takes one complex product A*B (or conj(A)*B) of 18-bit operands, adds or
 // subtracts it into a 40-bit accumulator that the first product of an operation loads with an
 // optional preload, and rounds the finished sum by rnd(v, s) with ties away from zero before
-// saturating it to 18 bits. The multipliers split B into a signed high and an unsigned low nine-bit
+// saturating it to 18 bits. The unrounded sum is also given out, one cycle earlier. The multipliers split B into a signed high and an unsigned low nine-bit
 // half, so each real product takes two stages: partial products, then their sum. No register here
 // is reset, because the sequencer tracks which results are valid.
 
@@ -22,15 +22,16 @@ module txbf_lane (
 
   // preload of the accumulator with the first product
   input  logic        op_pre_en,
-  input  logic [17:0] op_pre_re,
-  input  logic [17:0] op_pre_im,
+  input  logic [37:0] op_pre_re,
+  input  logic [37:0] op_pre_im,
   input  logic [4:0]  op_pre_shift,
 
   // result five cycles after the last product's operands
   output logic [17:0] res_re,
   output logic [17:0] res_im,
   output logic        res_sat,
-  output logic [40:0] res_raw
+  output logic [40:0] res_raw_re,
+  output logic [40:0] res_raw_im
 );
 
   // Operand stage
@@ -43,8 +44,8 @@ module txbf_lane (
   logic        pipe_op_first_q;
   logic [4:0]  pipe_op_shift_q;
   logic        pipe_op_pre_en_q;
-  logic [17:0] pipe_op_pre_re_q;
-  logic [17:0] pipe_op_pre_im_q;
+  logic [37:0] pipe_op_pre_re_q;
+  logic [37:0] pipe_op_pre_im_q;
   logic [4:0]  pipe_op_pre_shift_q;
 
   always_ff @(posedge clk) begin
@@ -89,29 +90,32 @@ module txbf_lane (
   assign ir_hi = $signed(pipe_a_im_q) * b_re_hi;
   assign ir_lo = $signed(pipe_a_im_q) * b_re_lo;
 
-  // Preload, shifted left by the code or rounded right by one or two bits (codes -1, -2)
-  logic signed [18:0] pre_part [2];
+  // Preload, shifted left by the code, or an 18-bit value rounded right by one or two bits
+  // (codes -1 and -2)
+  logic signed [37:0] pre_part [2];
+  logic signed [18:0] pre_low [2];
   logic signed [18:0] pre_biased [2];
   logic signed [18:0] pre_half [2];
   logic signed [18:0] pre_quarter [2];
-  logic signed [33:0] pre_shifted [2];
+  logic signed [39:0] pre_shifted [2];
 
-  assign pre_part[0] = 19'($signed(pipe_op_pre_re_q));
-  assign pre_part[1] = 19'($signed(pipe_op_pre_im_q));
+  assign pre_part[0] = $signed(pipe_op_pre_re_q);
+  assign pre_part[1] = $signed(pipe_op_pre_im_q);
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      pre_biased[part] = pre_part[part] - $signed({18'd0, pre_part[part][18]});
+      pre_low[part] = 19'($signed(pre_part[part][17:0]));
+      pre_biased[part] = pre_low[part] - $signed({18'd0, pre_low[part][18]});
       pre_half[part] = (pre_biased[part] + 19'sd1) >>> 1;
       pre_quarter[part] = (pre_biased[part] + 19'sd2) >>> 2;
       pre_shifted[part] = '0;
       if (pipe_op_pre_en_q) begin
         if (!pipe_op_pre_shift_q[4]) begin
-          pre_shifted[part] = 34'(pre_part[part]) <<< pipe_op_pre_shift_q[3:0];
+          pre_shifted[part] = 40'(pre_part[part]) <<< pipe_op_pre_shift_q[3:0];
         end else if (pipe_op_pre_shift_q[0]) begin
-          pre_shifted[part] = 34'(pre_half[part]);
+          pre_shifted[part] = 40'(pre_half[part]);
         end else begin
-          pre_shifted[part] = 34'(pre_quarter[part]);
+          pre_shifted[part] = 40'(pre_quarter[part]);
         end
       end
     end
@@ -130,8 +134,8 @@ module txbf_lane (
   logic        pipe_m1_sub_q;
   logic        pipe_m1_first_q;
   logic [4:0]  pipe_m1_shift_q;
-  logic signed [33:0] pipe_m1_pre_re_q;
-  logic signed [33:0] pipe_m1_pre_im_q;
+  logic signed [39:0] pipe_m1_pre_re_q;
+  logic signed [39:0] pipe_m1_pre_im_q;
 
   always_ff @(posedge clk) begin
     pipe_m1_rr_hi_q <= rr_hi;
@@ -173,8 +177,8 @@ module txbf_lane (
   logic        pipe_m2_sub_q;
   logic        pipe_m2_first_q;
   logic [4:0]  pipe_m2_shift_q;
-  logic signed [33:0] pipe_m2_pre_re_q;
-  logic signed [33:0] pipe_m2_pre_im_q;
+  logic signed [39:0] pipe_m2_pre_re_q;
+  logic signed [39:0] pipe_m2_pre_im_q;
 
   always_ff @(posedge clk) begin
     pipe_m2_re_q <= sum_re;
@@ -195,8 +199,8 @@ module txbf_lane (
   logic [39:0] addend_re;
   logic [39:0] addend_im;
 
-  assign base_re = pipe_m2_first_q ? 40'(pipe_m2_pre_re_q) : pipe_acc_re_q;
-  assign base_im = pipe_m2_first_q ? 40'(pipe_m2_pre_im_q) : pipe_acc_im_q;
+  assign base_re = pipe_m2_first_q ? pipe_m2_pre_re_q : pipe_acc_re_q;
+  assign base_im = pipe_m2_first_q ? pipe_m2_pre_im_q : pipe_acc_im_q;
   assign addend_re = 40'(pipe_m2_re_q) ^ {40{pipe_m2_sub_q}};
   assign addend_im = 40'(pipe_m2_im_q) ^ {40{pipe_m2_sub_q}};
 
@@ -257,6 +261,7 @@ module txbf_lane (
   assign res_re = pipe_res_re_q;
   assign res_im = pipe_res_im_q;
   assign res_sat = pipe_res_sat_q;
-  assign res_raw = pipe_rnd_re_q;
+  assign res_raw_re = pipe_rnd_re_q;
+  assign res_raw_im = pipe_rnd_im_q;
 
 endmodule

@@ -16,9 +16,11 @@ VFLAGS := --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-sty
 COMPUTE_RTL := $(RTL)/txbf_tables_pkg.sv $(RTL)/txbf_lane.sv $(RTL)/txbf_coef.sv $(RTL)/txbf_tri.sv \
                $(RTL)/txbf_opnd.sv $(RTL)/txbf_seq.sv $(RTL)/txbf_out.sv
 
-.PHONY: all lint lane coef core clean
+CORE_BUILD := $(BUILD)/core$(LANES)
 
-all: lint lane coef core
+.PHONY: all lint lane coef core workload clean
+
+all: lint lane coef core workload
 
 lint:
 	$(VERILATOR) --lint-only -Wall $(RTL)/txbf_lane.sv
@@ -37,6 +39,27 @@ coef: $(BUILD)/vectors/lane_ops.txt
 	mkdir -p $(BUILD)/coef
 	cd $(BUILD)/coef && $(VERILATOR) $(VFLAGS) --top-module tb_coef $(RTL)/txbf_tables_pkg.sv $(RTL)/txbf_coef.sv $(HERE)/tb_coef.sv -o tb_coef > build.log
 	cd $(BUILD)/coef && ./obj_dir/tb_coef +vectors=$(BUILD)/vectors
+
+$(BUILD)/core_vectors/cases.txt: $(HERE)/core_vectors.py $(ROOT)/model/arith.py $(ROOT)/model/txbf_model.py
+	python3 $(HERE)/core_vectors.py $(BUILD)/core_vectors --seed $(SEED) --groups $(GROUPS)
+
+$(BUILD)/core_workload/cases.txt: $(HERE)/core_vectors.py $(ROOT)/model/arith.py $(ROOT)/model/txbf_model.py
+	python3 $(HERE)/core_vectors.py $(BUILD)/core_workload --seed $(SEED) --workload
+
+$(CORE_BUILD)/obj_dir/tb_core: $(COMPUTE_RTL) $(HERE)/compute_core.sv $(HERE)/tb_core.sv
+	mkdir -p $(CORE_BUILD)
+	cd $(CORE_BUILD) && $(VERILATOR) $(VFLAGS) -GLANES=$(LANES) --top-module tb_core $(COMPUTE_RTL) \
+	  $(HERE)/compute_core.sv $(HERE)/tb_core.sv -o tb_core > build.log
+
+# every K, back-pressure, and an abort in every case
+core: $(CORE_BUILD)/obj_dir/tb_core $(BUILD)/core_vectors/cases.txt
+	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=16
+	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=16 +ready=30 +seed=$(SEED)
+	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=16 +ready=70 +abort=0 +seed=$(SEED)
+
+# two 8x4 stations over 128 groups with pc_tready high
+workload: $(CORE_BUILD)/obj_dir/tb_core $(BUILD)/core_workload/cases.txt
+	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_workload +cases=1
 
 clean:
 	rm -rf $(BUILD)

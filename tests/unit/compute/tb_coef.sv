@@ -14,7 +14,6 @@ module tb_coef;
   logic [2:0]  nrm_lane;
   logic [37:0] nrm_p;
   logic        diag_wr_valid;
-  logic [2:0]  diag_wr_row;
   logic [2:0]  diag_wr_col;
   logic [17:0] diag_wr_r;
   logic [16:0] diag_wr_y;
@@ -71,8 +70,7 @@ module tb_coef;
   always @(posedge clk) begin
     if (diag_wr_valid) begin
       if (diag_wr_r !== rot_r[rot_diag_seen] || diag_wr_y !== rot_y[rot_diag_seen]
-          || diag_wr_e !== rot_e[rot_diag_seen] || diag_wr_col !== 3'(rot_diag_seen)
-          || diag_wr_row !== 3'(rot_diag_seen >> 3)) begin
+          || diag_wr_e !== rot_e[rot_diag_seen] || diag_wr_col !== 3'(rot_diag_seen)) begin
         errors++;
         $display("rotation %0d: r %h y %h e %h, expected %h %h %h", rot_diag_seen, diag_wr_r,
                  diag_wr_y, diag_wr_e, rot_r[rot_diag_seen], rot_y[rot_diag_seen],

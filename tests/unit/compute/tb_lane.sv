@@ -12,13 +12,14 @@ module tb_lane;
   logic        op_first;
   logic [4:0]  op_shift;
   logic        op_pre_en;
-  logic [17:0] op_pre_re;
-  logic [17:0] op_pre_im;
+  logic [37:0] op_pre_re;
+  logic [37:0] op_pre_im;
   logic [4:0]  op_pre_shift;
   logic [17:0] res_re;
   logic [17:0] res_im;
   logic        res_sat;
-  logic [40:0] res_raw;
+  logic [40:0] res_raw_re;
+  logic [40:0] res_raw_im;
 
   txbf_lane dut (.*);
 
@@ -31,7 +32,8 @@ module tb_lane;
   logic [17:0] due_im [DEPTH];
   logic        due_sat [DEPTH];
   logic        due_raw_check [DEPTH];
-  logic [40:0] due_raw [DEPTH];
+  logic [40:0] due_raw_re [DEPTH];
+  logic [40:0] due_raw_im [DEPTH];
 
   int cycle = 0;
   int checked = 0;
@@ -51,10 +53,10 @@ module tb_lane;
     end
     if (due_raw_check[(cycle + 1) % DEPTH]) begin
       due_raw_check[(cycle + 1) % DEPTH] <= 1'b0;
-      if (res_raw !== due_raw[(cycle + 1) % DEPTH]) begin
+      if (res_raw_re !== due_raw_re[(cycle + 1) % DEPTH] || res_raw_im !== due_raw_im[(cycle + 1) % DEPTH]) begin
         errors <= errors + 1;
-        $display("lane raw mismatch at cycle %0d: got %h, expected %h", cycle, res_raw,
-                 due_raw[(cycle + 1) % DEPTH]);
+        $display("lane raw mismatch at cycle %0d: got %h %h, expected %h %h", cycle, res_raw_re,
+                 res_raw_im, due_raw_re[(cycle + 1) % DEPTH], due_raw_im[(cycle + 1) % DEPTH]);
       end
     end
     cycle <= cycle + 1;
@@ -66,13 +68,14 @@ module tb_lane;
     int length;
     int shift;
     int pre_en;
-    int pre_re;
-    int pre_im;
+    longint pre_re;
+    longint pre_im;
     int pre_code;
     int exp_re;
     int exp_im;
     int exp_sat;
-    longint exp_raw;
+    longint exp_raw_re;
+    longint exp_raw_im;
     int a_re;
     int a_im;
     int b_re;
@@ -95,8 +98,8 @@ module tb_lane;
     end
     op_first = 1'b0;
     @(posedge clk);
-    while ($fscanf(file, "%d %h %d %h %h %h %h %h %d %h", length, shift, pre_en, pre_re, pre_im,
-                   pre_code, exp_re, exp_im, exp_sat, exp_raw) == 10) begin
+    while ($fscanf(file, "%d %h %d %h %h %h %h %h %d %h %h", length, shift, pre_en, pre_re, pre_im,
+                   pre_code, exp_re, exp_im, exp_sat, exp_raw_re, exp_raw_im) == 11) begin
       for (int p = 0; p < length; p++) begin
         count = $fscanf(file, "%h %h %h %h %d %d", a_re, a_im, b_re, b_im, conj, sub);
         if (count != 6) begin
@@ -111,8 +114,8 @@ module tb_lane;
         op_first <= p == 0;
         op_shift <= 5'(shift);
         op_pre_en <= 1'(pre_en);
-        op_pre_re <= 18'(pre_re);
-        op_pre_im <= 18'(pre_im);
+        op_pre_re <= 38'(pre_re);
+        op_pre_im <= 38'(pre_im);
         op_pre_shift <= 5'(pre_code);
         if (p == length - 1) begin
           due[(cycle + 6) % DEPTH] = 1'b1;
@@ -121,7 +124,8 @@ module tb_lane;
           due_sat[(cycle + 6) % DEPTH] = 1'(exp_sat);
           if (shift == 0) begin
             due_raw_check[(cycle + 6) % DEPTH] = 1'b1;
-            due_raw[(cycle + 6) % DEPTH] = 41'(exp_raw);
+            due_raw_re[(cycle + 6) % DEPTH] = 41'(exp_raw_re);
+            due_raw_im[(cycle + 6) % DEPTH] = 41'(exp_raw_im);
           end
         end
         @(posedge clk);

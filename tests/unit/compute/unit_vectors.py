@@ -60,7 +60,7 @@ def write_coef(directory, rng, count):
 # Lane operations
 
 def lane_expected(products, shift, preload):
-    """Products are (a, b, conj, sub); the result is (re, im, saturated, raw real part)."""
+    """Products are (a, b, conj, sub); the result is (re, im), saturated and the raw sum."""
     re, im = preload
     for a, b, conj, sub in products:
         product = arith.cmul(arith.cconj(a) if conj else a, b)
@@ -73,7 +73,7 @@ def lane_expected(products, shift, preload):
         result, saturated = arith.csat((re, im), 18)
     else:
         result, saturated = arith.lane_result((re, im), shift)
-    return result, saturated, re
+    return result, saturated, (re, im)
 
 
 def preload_value(z, code):
@@ -112,9 +112,11 @@ def lane_operations(rng, count):
         ops.append(([(random_complex(rng), random_complex(rng), False, True) for _ in range(3)], 5,
                     (z, code)))
     ops.append(([((0, 0), random_complex(rng), False, False)], 12, (random_complex(rng, 17), 3)))
-    # product with the channel and a column norm
+    # product with the channel, kept whole, then rounded by the column's shift from a raw preload
     ops.append(([(random_complex(rng, 16), random_complex(rng, 17), False, False) for _ in range(8)],
-                20, None))
+                0, None))
+    ops.append(([((0, 0), random_complex(rng), False, False)], 13, (random_complex(rng, 37), 0)))
+    ops.append(([((0, 0), random_complex(rng), False, False)], 0, (random_complex(rng, 17), 0)))
     w = [random_complex(rng, 17) for _ in range(8)]
     ops.append(([(w_a, w_a, True, False) for w_a in w], 0, None))
     # saturating results
@@ -129,6 +131,8 @@ def lane_operations(rng, count):
         preload = None
         if rng.random() < 0.3:
             preload = (random_complex(rng, 17), rng.randint(-2, 15))
+        elif rng.random() < 0.1:
+            preload = (random_complex(rng, 37), 0)
         ops.append((products, shift, preload))
     return ops
 
@@ -144,9 +148,9 @@ def write_lane(directory, rng, count):
                 value = preload_value(z, code)
                 enable = 1
             (re, im), saturated, raw = lane_expected(products, shift, value)
-            out.write(f"{len(products)} {field(shift, 5)} {enable} {field(z[0], 18)} {field(z[1], 18)} "
+            out.write(f"{len(products)} {field(shift, 5)} {enable} {field(z[0], 38)} {field(z[1], 38)} "
                       f"{field(code, 5)} {field(re, 18)} {field(im, 18)} {int(saturated)} "
-                      f"{field(raw, 41)}\n")
+                      f"{field(raw[0], 41)} {field(raw[1], 41)}\n")
             for a, b, conj, sub in products:
                 out.write(f"{field(a[0], 18)} {field(a[1], 18)} {field(b[0], 18)} {field(b[1], 18)} "
                           f"{int(conj)} {int(sub)}\n")
