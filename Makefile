@@ -36,7 +36,7 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) flow/*.tcl flow/config.mk constraints/txb
 	$(call layout,$(NETLIST),$(VARIANT),floorplan)
 
 # The flow copies the netlist again on every call; -o keeps it from redoing the floorplan.
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pre_place.tcl flow/slices.tcl flow/scan_stitch.tcl $(wildcard flow/slice_sites.tcl)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pre_place.tcl flow/slices.tcl flow/bank_registers.tcl flow/scan_stitch.tcl $(wildcard flow/slice_sites.tcl)
 	rm -f $(RESULTS)/3_*
 	$(call layout,$(NETLIST),$(VARIANT),-o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc place)
 

@@ -43,8 +43,9 @@ export MAX_ROUTING_LAYER = M7
 
 # Macros, keep-outs and channel blockages
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
+export TXBF_BANK_HALO = 1.0
+export MACRO_ROWS_HALO_X = $(TXBF_BANK_HALO)
+export MACRO_ROWS_HALO_Y = $(TXBF_BANK_HALO)
 
 # Taps and power grid
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

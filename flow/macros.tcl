@@ -44,8 +44,9 @@ dict for {index inst} $banks {
 
 # Channel blockages: the channels hold the banks' own registers and read bus leg, and are kept
 # half empty so that the pin escapes of both banks can route. They stop short of the end caps
-# at the row ends, which the placement check would else count as blocked.
-set inset [expr {$::env(MACRO_ROWS_HALO_X) + 0.5}]
+# and of the bank registers beside the pins, which the placement check would else count as
+# blocked.
+set inset [expr {$::env(TXBF_BANK_HALO) + 2.0}]
 foreach x $pair_x {
   set x1 [expr {round(($x + $bank_width + $inset) * $dbu)}]
   set x2 [expr {round(($x + $bank_width + $channel - $inset) * $dbu)}]
