@@ -274,7 +274,7 @@
       wait_core("feedback", sounding_limit, fb_sent, fb_count);
       wait_core("precoder", sounding_limit, pc_got, pc_count);
       wait_idle(status);
-      check_end(status, 1'b1, 1'b0, !done_before);
+      check_end(status, 1'b1, 1'b1, !done_before);
       dut_stopped = 1'b0;
       $display("case %s through cfg reset: %0d precoder beats, status %h", case_name, pc_got, status);
     end
@@ -465,6 +465,10 @@
     expect_reg(12'h020, 32'hFFFF_FFFF, 32'h0, "address 020 after a write");
     expect_reg(A_SIZES, 32'h7FF_FFFF, sizes, "SIZES after writes elsewhere");
     expect_reg(A_DIAG, 32'h3FFFF, diag, "DIAG_LOAD after writes elsewhere");
+    expect_reg(A_SIZES | 12'h3, 32'h7FF_FFFF, sizes, "SIZES at an unaligned address");
+    diag = {14'h0, 18'($urandom)};
+    csr_wr(A_DIAG | 12'h2, diag);
+    expect_reg(A_DIAG, 32'h3FFFF, diag, "DIAG_LOAD written at an unaligned address");
     csr_random_ready = 1'b0;
 
     // a write and a read of one register that meet
@@ -497,6 +501,7 @@
     csr_wr(A_DIAG, case_cfg[1]);
     csr_wr(A_CTRL, {16'h0, case_number, 8'h03});
     phantom_check("arm with abort");
+    expect_reg(A_CTRL, 32'hFFFF, {16'h0, case_number, 8'h00}, "CTRL after arm with abort");
     csr_wr(A_IRQ_EN, 32'h3);
     arm_case();
     end_sounding(1'b1);
@@ -512,6 +517,10 @@
     load_case("sizes_k3");
     pc_stall_pct = 70;
     start_sounding(pick_number());
+    wait_core("feedback", sounding_limit, fb_sent, 2);
+    number = case_number + 8'd5;
+    csr_wr(A_CTRL, {16'h0, number, 8'h00});
+    expect_reg(A_CTRL, 32'hFFFF, {16'h0, number, 8'h00}, "CTRL.sounding written while reports arrive");
     wait_core("precoder", sounding_limit, pc_got, 1);
     read_status(status);
     if (status[2:0] !== 3'b001 || status[7:4] !== 4'd0) fail($sformatf("STATUS %h during compute", status));
@@ -525,14 +534,15 @@
     expect_reg(A_SIZES, 32'h7FF_FFFF, case_cfg[0], "SIZES after a write while busy");
     csr_wr(A_DIAG, case_cfg[1] ^ 32'h155);
     expect_reg(A_DIAG, 32'h3FFFF, case_cfg[1], "DIAG_LOAD after a write while busy");
-    number = case_number;
-    csr_wr(A_CTRL, {16'h0, case_number + 8'd1, 8'h01});
+    csr_wr(A_CTRL, {16'h0, number + 8'd1, 8'h01});
     expect_reg(A_CTRL, 32'hFF00, {16'h0, number, 8'h00}, "CTRL after an arm while busy");
     csr_rd(A_IRQ_ST, irq_status);
     if (irq_status[1] !== 1'b1) fail("IRQ_STATUS.error not set by a write while busy");
     wait_core("precoder", sounding_limit, pc_got, pc_count);
     wait_idle(status);
-    if (status[7:4] !== 4'd6) fail($sformatf("STATUS %h after a sounding with refused writes", status));
+    if (status[8:0] !== {case_cfg[5][8], 4'd6, 4'b0010}) fail($sformatf("STATUS %h after a sounding with refused writes", status));
+    csr_rd(A_IRQ_ST, irq_status);
+    if (irq_status[1:0] !== 2'b11) fail($sformatf("IRQ_STATUS %b after a sounding with refused writes", irq_status[1:0]));
     $display("sounding with refused writes: %0d precoder beats, status %h", pc_got, status);
     csr_wr(A_IRQ_ST, 32'h3);
     pc_stall_pct = 0;
