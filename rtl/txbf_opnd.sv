@@ -7,7 +7,7 @@
 // column norm p.
 // Every cycle this unit forms the two operands, the preload and the rounding shift of each lane
 // from the sequencer's read control, and it writes each lane's result where the write-back record
-// points. Lane l serves QR columns l + LANES n and solve columns l + LANES r.
+// points. Lane l serves QR columns 7 - l - LANES n and solve columns l + LANES r.
 
 module txbf_opnd #(
   parameter int LANES = 4
@@ -239,8 +239,8 @@ module txbf_opnd #(
       x_im = '0;
       for (int n = 0; n * LANES + lane < 8; n++) begin
         if (rd_n == 2'(n)) begin
-          x_re = x_re_q[rd_row][n * LANES + lane];
-          x_im = x_im_q[rd_row][n * LANES + lane];
+          x_re = x_re_q[rd_row][7 - n * LANES - lane];
+          x_im = x_im_q[rd_row][7 - n * LANES - lane];
         end
       end
       w_re = w_re_q[lane][rd_ant];
@@ -360,16 +360,16 @@ module txbf_opnd #(
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [3:0] column;
-      logic [3:0] qr_column;
+      logic signed [4:0] qr_column;
       column = 4'(wb_round) * 4'(LANES) + 4'(lane);
-      qr_column = 4'(wb_n) * 4'(LANES) + 4'(lane);
+      qr_column = 5'sd7 - 5'(lane) - $signed(5'(wb_n) * 5'(LANES));
       wb_write[lane] = 1'b0;
       wb_count_sat[lane] = 1'b0;
       if (wb_valid) begin
         case (wb_kind)
           KIND_PAIR: begin
-            wb_write[lane] = qr_column < 4'd8;
-            wb_count_sat[lane] = qr_column > 4'(wb_j) && qr_column < k_streams;
+            wb_write[lane] = qr_column >= 5'sd0;
+            wb_count_sat[lane] = qr_column > $signed({2'b00, wb_j}) && qr_column < $signed({1'b0, k_streams});
           end
           KIND_FT: begin
             wb_write[lane] = column < 4'(wb_j) && column < k_streams;
@@ -414,10 +414,10 @@ module txbf_opnd #(
         if (load_x && ld_bank_q[2] == 3'(l) && ld_half_q[2] == 1'(a / 4)) begin
           x_re_q[a][l] <= {stack_rd_data[32 * (a % 4) + 15], stack_rd_data[32 * (a % 4) +: 16], 1'b0};
           x_im_q[a][l] <= {stack_rd_data[32 * (a % 4) + 31], stack_rd_data[32 * (a % 4) + 16 +: 16], 1'b0};
-        end else if (wb_write[l % LANES] && wb_kind == KIND_PAIR && !wb_rop && wb_row == 3'(a)
-                     && wb_n == 2'(l / LANES)) begin
-          x_re_q[a][l] <= res_re[l % LANES];
-          x_im_q[a][l] <= res_im[l % LANES];
+        end else if (wb_write[(7 - l) % LANES] && wb_kind == KIND_PAIR && !wb_rop && wb_row == 3'(a)
+                     && wb_n == 2'((7 - l) / LANES)) begin
+          x_re_q[a][l] <= res_re[(7 - l) % LANES];
+          x_im_q[a][l] <= res_im[(7 - l) % LANES];
         end
       end
     end

@@ -135,12 +135,12 @@ module txbf_seq #(
   logic [3:0]  k_q;
   logic [6:0]  glast_q;
   logic [1:0]  rounds;
-  logic [1:0]  n_max;
+  logic [1:0]  n_low;
   logic        finish;
 
   assign reset_q = core_reset || clear_q;
   assign rounds = 2'((k_q + 4'(LANES) - 4'd1) / 4'(LANES));
-  assign n_max = 2'((k_q - 4'd1) / 4'(LANES));
+  assign n_low = 2'((4'd8 - k_q) / 4'(LANES));
   assign finish = busy_q && (out_done || (abort_q && out_abort_idle));
 
   always_ff @(posedge clk) begin
@@ -153,7 +153,7 @@ module txbf_seq #(
     end else begin
       busy_q <= compute_start || (busy_q && !finish);
       abort_q <= busy_q && !finish && (abort_q || compute_abort);
-      done_q <= busy_q && out_done;
+      done_q <= busy_q && out_done && !abort_q;
       clear_q <= finish;
       sat_q <= lane_sat || coef_sat || out_sat || sigma_sat;
     end
@@ -174,8 +174,10 @@ module txbf_seq #(
   assign last_group = glast_q;
   assign abort_req = abort_q;
 
-  function automatic logic [1:0] first_n(input logic [2:0] j);
-    first_n = 2'((4'(j) + 4'd1) / 4'(LANES));
+  // Lane l takes the QR columns 7 - l - LANES n, so the columns j+1 to 7 of rotation j fill the
+  // lanes from n = 0 up. The operation with column j+1 goes first, since the next rotation waits for it.
+  function automatic logic [1:0] top_n(input logic [2:0] j);
+    top_n = 2'((4'd6 - 4'(j)) / 4'(LANES));
   endfunction
 
   // Decision stage: everything below is decided in one cycle and takes effect in the next
@@ -252,7 +254,7 @@ module txbf_seq #(
       if (a > 0) begin
         diag_ready = row_rots_q[a - 1] > 4'(j) + 4'd1
                      || (row_rots_q[a - 1] == 4'(j) + 4'd1 && rot_wait_q[a - 1] == 4'd0);
-        r_ready = pair_done_valid_q[a - 1] && pair_done_q[a - 1] >= {j, row_n_q[a]};
+        r_ready = pair_done_valid_q[a - 1] && pair_done_q[a - 1] >= {j, ~row_n_q[a]};
       end
       slot_ready = slot_wait_q[a] == 4'd0;
       rot_ready[a] = row_state_q[a] == ROW_ROT && x_ready && diag_ready;
@@ -260,10 +262,12 @@ module txbf_seq #(
     end
   end
 
+  logic pair_any;
+
   always_comb begin
     rot_pick = 1'b0;
     rot_pick_row = '0;
-    pair_pick = 1'b0;
+    pair_any = 1'b0;
     pair_pick_row = '0;
     for (int a = 7; a >= 0; a--) begin
       if (rot_ready[a]) begin
@@ -271,7 +275,7 @@ module txbf_seq #(
         rot_pick_row = 3'(a);
       end
       if (pair_ready[a]) begin
-        pair_pick = c_free;
+        pair_any = 1'b1;
         pair_pick_row = 3'(a);
       end
     end
@@ -366,8 +370,10 @@ module txbf_seq #(
   end
 
   // the oldest group first, then the lowest round
+  logic solve_any;
+
   always_comb begin
-    solve_pick = 1'b0;
+    solve_any = 1'b0;
     solve_pick_round = '0;
     for (int r = ROUNDS - 1; r >= 0; r--) begin
       logic older;
@@ -380,9 +386,25 @@ module txbf_seq #(
         end
       end
       if (st_ready[r] && older) begin
-        solve_pick = c_free && !pair_pick;
+        solve_any = 1'b1;
         solve_pick_round = ROUND_BITS'(r);
       end
+    end
+  end
+
+  // the QR and the solve take turns when both have an operation ready
+  logic solve_turn_q;
+
+  assign pair_pick = c_free && pair_any && !(solve_turn_q && solve_any);
+  assign solve_pick = c_free && solve_any && !(!solve_turn_q && pair_any);
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      solve_turn_q <= 1'b0;
+    end else if (pair_pick) begin
+      solve_turn_q <= 1'b1;
+    end else if (solve_pick) begin
+      solve_turn_q <= 1'b0;
     end
   end
 
@@ -598,17 +620,17 @@ module txbf_seq #(
             row_state_q[a] <= ROW_DONE;
           end else begin
             row_state_q[a] <= ROW_PAIR;
-            row_n_q[a] <= first_n(row_j_q[a]);
+            row_n_q[a] <= top_n(row_j_q[a]);
           end
         end else if (pair_pick && pair_pick_row == 3'(a)) begin
-          if (row_n_q[a] == first_n(row_j_q[a])) begin
+          if (row_n_q[a] == top_n(row_j_q[a])) begin
             x_wait_q[a] <= WAIT_X;
           end
-          if (row_n_q[a] == n_max) begin
+          if (row_n_q[a] == n_low) begin
             row_j_q[a] <= row_j_q[a] + 3'd1;
             row_state_q[a] <= ROW_ROT;
           end else begin
-            row_n_q[a] <= row_n_q[a] + 2'd1;
+            row_n_q[a] <= row_n_q[a] - 2'd1;
           end
         end
         if (pdl_valid_q[PAIR_DONE_DELAY - 1] && pdl_row_q[PAIR_DONE_DELAY - 1] == 3'(a) && !qr_start) begin
@@ -625,7 +647,7 @@ module txbf_seq #(
 
   always_ff @(posedge clk) begin
     pdl_row_q[0] <= pair_pick_row;
-    pdl_pos_q[0] <= {row_j_q[pair_pick_row], row_n_q[pair_pick_row]};
+    pdl_pos_q[0] <= {row_j_q[pair_pick_row], ~row_n_q[pair_pick_row]};
     for (int d = 1; d < PAIR_DONE_DELAY; d++) begin
       pdl_row_q[d] <= pdl_row_q[d - 1];
       pdl_pos_q[d] <= pdl_pos_q[d - 1];

@@ -3,7 +3,7 @@
 // Two buffers each hold the upper triangle of R (18-bit I/Q, real diagonal), the inverse diagonal d
 // and its exponent e, the largest e of the group and the forward exponent of each column. The QR of one group writes the buffer that the
 // sequencer names qr_buf while the solve of the group before reads the other. Each lane reads and
-// writes only the columns l = lane + LANES n of the QR buffer, and the solve reads one entry at a time
+// writes only the columns l = 7 - lane - LANES n of the QR buffer, and the solve reads one entry at a time
 // that every lane receives.
 
 module txbf_tri #(
@@ -119,15 +119,15 @@ module txbf_tri #(
           end else if (row == col && diag_wr_valid && qr_buf == 1'(b) && diag_wr_col == 3'(row)) begin
             re_q[b][row][col] <= diag_wr_r;
           end else if (row != col && qr_buf == 1'(b) && wb_valid && wb_kind == KIND_PAIR && wb_rop
-                       && wb_j == 3'(row) && wb_n == 2'(col / LANES)) begin
-            re_q[b][row][col] <= res_re[col % LANES];
+                       && wb_j == 3'(row) && wb_n == 2'((7 - col) / LANES)) begin
+            re_q[b][row][col] <= res_re[(7 - col) % LANES];
           end
           if (row != col) begin
             if (qr_init && qr_buf == 1'(b)) begin
               im_q[b][row][col] <= 18'd0;
             end else if (qr_buf == 1'(b) && wb_valid && wb_kind == KIND_PAIR && wb_rop
-                         && wb_j == 3'(row) && wb_n == 2'(col / LANES)) begin
-              im_q[b][row][col] <= res_im[col % LANES];
+                         && wb_j == 3'(row) && wb_n == 2'((7 - col) / LANES)) begin
+              im_q[b][row][col] <= res_im[(7 - col) % LANES];
             end
           end
         end
@@ -175,16 +175,16 @@ module txbf_tri #(
   // Rotation read of the diagonal
   assign rot_diag = re_q[qr_buf][rot_col][rot_col];
 
-  // Lane reads: column l = lane + LANES n, row j
+  // Lane reads: column l = 7 - lane - LANES n, row j
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       tri_lane_re[lane] = '0;
       tri_lane_im[lane] = '0;
       for (int n = 0; n * LANES + lane < 8; n++) begin
-        for (int row = 0; row < n * LANES + lane; row++) begin
+        for (int row = 0; row < 7 - n * LANES - lane; row++) begin
           if (rd_n == 2'(n) && rd_j == 3'(row)) begin
-            tri_lane_re[lane] = re_q[qr_buf][row][n * LANES + lane];
-            tri_lane_im[lane] = im_q[qr_buf][row][n * LANES + lane];
+            tri_lane_re[lane] = re_q[qr_buf][row][7 - n * LANES - lane];
+            tri_lane_im[lane] = im_q[qr_buf][row][7 - n * LANES - lane];
           end
         end
       end

@@ -67,6 +67,28 @@ module tb_coef;
   int         slot_index;
   int         broadcasts = 0;
 
+  // Recursion: cycles from the read of R_jj and x_j to the coefficient registers, counting the read
+  // cycle as cycle 0
+  int cycle = 0;
+  int read_cycle [MAX_VECTORS];
+  int longest = 0;
+  int shortest = 1000;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rot_valid && !reset) begin
+      read_cycle[rot_sent_q] <= cycle;
+    end
+  end
+
+  int rot_sent_q = 0;
+
+  always @(posedge clk) begin
+    if (rot_valid && !reset) begin
+      rot_sent_q <= rot_sent_q + 1;
+    end
+  end
+
   always @(posedge clk) begin
     if (diag_wr_valid) begin
       if (diag_wr_r !== rot_r[rot_diag_seen] || diag_wr_y !== rot_y[rot_diag_seen]
@@ -98,6 +120,12 @@ module tb_coef;
         $display("rotation %0d: c %h s %h %h, expected %h %h %h", slot_index, slot_c[last_slot_row],
                  slot_s_re[last_slot_row], slot_s_im[last_slot_row], rot_c[slot_index],
                  rot_sr[slot_index], rot_si[slot_index]);
+      end
+      if (cycle - read_cycle[slot_index] > longest) begin
+        longest = cycle - read_cycle[slot_index];
+      end
+      if (cycle - read_cycle[slot_index] < shortest) begin
+        shortest = cycle - read_cycle[slot_index];
       end
       rot_slot_seen++;
     end
@@ -201,6 +229,7 @@ module tb_coef;
     rot_valid <= 1'b0;
     nrm_valid <= 1'b0;
     repeat (20) @(posedge clk);
+    $display("coef recursion: coefficient registers valid %0d to %0d cycles after the diagonal read", shortest, longest);
     $display("coef: %0d rotations (%0d diagonals, %0d coefficient sets), %0d norms, %0d/%0d saturations, %0d errors",
              rot_count, rot_diag_seen, rot_slot_seen, nrm_count, sat_seen, sat_expected, errors);
     if (errors != 0 || rot_diag_seen != rot_count || rot_slot_seen != rot_count || nrm_seen != nrm_count

@@ -108,6 +108,54 @@ module tb_core;
     end
   end
 
+  // Schedule trace: group starts and ends of the QR and of each solve round, and lane use
+  int trace = 0;
+  int busy_lanes = 0;
+  int idle_lanes = 0;
+
+  always @(posedge clk) begin
+    if (trace != 0 && compute_busy) begin
+      if (dut.u_seq.c_valid_q) begin
+        busy_lanes <= busy_lanes + 1;
+      end else begin
+        idle_lanes <= idle_lanes + 1;
+      end
+      if (dut.u_seq.qr_start) begin
+        $display("%0d qr start %0d", cycle, dut.u_seq.qr_next_q);
+      end
+      if (dut.u_seq.qr_end) begin
+        $display("%0d qr end", cycle);
+      end
+      for (int r = 0; r < (8 + LANES - 1) / LANES; r++) begin
+        if (dut.u_seq.st_start[r]) begin
+          $display("%0d round %0d start group %0d", cycle, r, dut.u_seq.st_next_q[r]);
+        end
+      end
+      if (dut.u_seq.solve_pick && dut.u_seq.st_kind[dut.u_seq.solve_pick_round] == 4'd8) begin
+        $display("%0d round %0d norm", cycle, dut.u_seq.solve_pick_round);
+      end
+      if (dut.u_seq.solve_pick && dut.u_seq.st_kind[dut.u_seq.solve_pick_round] == 4'd5
+          && dut.u_seq.st_j_q[dut.u_seq.solve_pick_round] == 3'd0) begin
+        $display("%0d round %0d releases R", cycle, dut.u_seq.solve_pick_round);
+      end
+    end
+  end
+
+  // No control output is unknown once the reset has been applied
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !core_reset
+        && $isunknown({compute_busy, compute_done, compute_sat, pc_tvalid, pc_tlast, pc_tuser, stack_rd_en,
+                       stack_rd_bank, stack_rd_addr})) begin
+      errors <= errors + 1;
+      $display("unknown control output at cycle %0d", cycle);
+    end
+  end
+
   // back-pressure
   always @(negedge clk) begin
     pc_tready <= ($urandom % 100) < ready_percent;
@@ -231,6 +279,9 @@ module tb_core;
     if (!$value$plusargs("ready=%d", ready_percent)) begin
       ready_percent = 100;
     end
+    if (!$value$plusargs("trace=%d", trace)) begin
+      trace = 0;
+    end
     if (!$value$plusargs("abort=%d", abort_after)) begin
       abort_after = -1;
     end
@@ -246,6 +297,9 @@ module tb_core;
     for (int c = 0; c < cases; c++) begin
       name = $sformatf("%s/case%0d", directory, c);
       play_case(name, abort_after < 0 ? -1 : (abort_after + c) % 9);
+    end
+    if (trace != 0) begin
+      $display("lanes busy %0d idle %0d cycles", busy_lanes, idle_lanes);
     end
     $display("core LANES=%0d: %0d cases, %0d errors", LANES, cases, errors);
     if (errors != 0) begin
