@@ -721,8 +721,8 @@ module txbf_tb;
 
   task automatic do_play(input string name, input bit check_cycles);
     load_case(name);
-    watch_fb_quiet = case_cfg[6][0];
     start_sounding(pick_number());
+    watch_fb_quiet = case_cfg[6][0];
     do_end_sounding(check_cycles);
     watch_fb_quiet = 1'b0;
   endtask

@@ -45,8 +45,8 @@
     load_case("workload");
     if (case_cfg[0][26:20] != 7'd127) fail("the workload case does not have 128 groups");
     csr_wr(A_IRQ_EN, 32'h1);
-    watch_fb_quiet = 1'b1;
     start_sounding(pick_number());
+    watch_fb_quiet = 1'b1;
     reads = 0;
     do begin
       read_status(status);
