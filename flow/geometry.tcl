@@ -1,4 +1,4 @@
-# Floorplan geometry shared by the pin, macro and check steps (microns)
+# Floorplan geometry shared by the pin and macro steps (microns)
 
 # From west to east: the CSR, reset and scan strip, two bank pairs, the hub, two bank pairs.
 # Each pair faces its pin edges across a shared channel, and neighbouring pairs abut back to back.
