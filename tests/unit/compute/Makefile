@@ -52,11 +52,12 @@ $(CORE_BUILD)/obj_dir/tb_core: $(COMPUTE_RTL) $(HERE)/compute_core.sv $(HERE)/tb
 	cd $(CORE_BUILD) && $(VERILATOR) $(VFLAGS) -GLANES=$(LANES) --top-module tb_core $(COMPUTE_RTL) \
 	  $(HERE)/compute_core.sv $(HERE)/tb_core.sv -o tb_core > build.log
 
-# every K, back-pressure, and an abort in every case
+# every K, back-pressure, an abort in every case, and a core reset in every case
 core: $(CORE_BUILD)/obj_dir/tb_core $(BUILD)/core_vectors/cases.txt
 	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=16
 	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=16 +ready=30 +seed=$(SEED)
 	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=16 +ready=70 +abort=0 +seed=$(SEED)
+	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=16 +ready=80 +reset=50 +seed=$(SEED)
 
 # the same in four states, where no control output may be unknown after the reset
 core4state: $(BUILD)/core_vectors/cases.txt

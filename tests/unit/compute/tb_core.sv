@@ -161,7 +161,7 @@ module tb_core;
     pc_tready <= ($urandom % 100) < ready_percent;
   end
 
-  task automatic play_case(input string folder, input int abort_at);
+  task automatic play_case(input string folder, input int abort_at, input int reset_at);
     int file;
     int streams;
     int groups_minus1;
@@ -226,6 +226,28 @@ module tb_core;
     @(negedge clk);
     compute_start = 1'b0;
 
+    // a core reset in mid-sounding, after which the sounding runs again from its start
+    if (reset_at > 0) begin
+      repeat (reset_at) @(negedge clk);
+      core_reset = 1'b1;
+      repeat (8) begin
+        @(negedge clk);
+        if (pc_tvalid || stack_rd_en || compute_busy) begin
+          errors++;
+          $display("%s: pc_tvalid, a stack read or busy during the core reset", folder);
+        end
+      end
+      core_reset = 1'b0;
+      @(negedge clk);
+      received = 0;
+      dones = 0;
+      sats = 0;
+      compute_start = 1'b1;
+      start_cycle = cycle;
+      @(negedge clk);
+      compute_start = 1'b0;
+    end
+
     timeout = 4000 * (groups_minus1 + 2);
     while (compute_busy && cycle - start_cycle < timeout) begin
       if (abort_after >= 0 && received == abort_after && !compute_abort) begin
@@ -269,6 +291,7 @@ module tb_core;
     int cases;
     int abort_after;
     int seed;
+    int reset_at;
 
     if (!$value$plusargs("dir=%s", directory)) begin
       directory = ".";
@@ -281,6 +304,9 @@ module tb_core;
     end
     if (!$value$plusargs("trace=%d", trace)) begin
       trace = 0;
+    end
+    if (!$value$plusargs("reset=%d", reset_at)) begin
+      reset_at = 0;
     end
     if (!$value$plusargs("abort=%d", abort_after)) begin
       abort_after = -1;
@@ -296,7 +322,7 @@ module tb_core;
     repeat (3) @(negedge clk);
     for (int c = 0; c < cases; c++) begin
       name = $sformatf("%s/case%0d", directory, c);
-      play_case(name, abort_after < 0 ? -1 : (abort_after + c) % 9);
+      play_case(name, abort_after < 0 ? -1 : (abort_after + c) % 9, reset_at == 0 ? 0 : reset_at + 37 * c);
     end
     if (trace != 0) begin
       $display("lanes busy %0d idle %0d cycles", busy_lanes, idle_lanes);
