@@ -1,7 +1,7 @@
 # txbf build: synthesis, layout and the project's own checks
 
 TOP := txbf
-LANES ?= 4
+LANES ?= 3
 FLOW_BUILD := build/flow
 
 include tools/tools.mk

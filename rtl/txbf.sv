@@ -4,7 +4,7 @@
 // the interrupt are on cfg_clk, everything else on core_clk.
 
 module txbf #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
