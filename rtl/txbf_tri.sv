@@ -64,39 +64,53 @@ module txbf_tri #(
   localparam logic [3:0] KIND_PAIR = 4'd0;
   localparam logic [3:0] KIND_BT = 4'd4;
 
-  // Diagonal load in the format of R: sigma_k = sigma 2^(1 - e_k), saturated to 18 bits
+  // Diagonal load in the format of R: sigma_k = sigma 2^(1 - e_k), saturated to 18 bits. The
+  // settings are registered at the start and sigma_k follows one cycle later, before the first
+  // group needs it.
+  logic [17:0] sigma_q;
+  logic [3:0]  exp_q [8];
+  logic [3:0]  streams_q;
+  logic        check_q;
   logic [17:0] sigma_k_q [8];
   logic        sigma_sat_q;
   logic [17:0] sigma_k [8];
   logic [7:0]  sigma_over;
+
+  always_ff @(posedge clk) begin
+    if (compute_start) begin
+      sigma_q <= sigma;
+      exp_q <= stream_exp;
+      streams_q <= k_streams;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       logic signed [4:0] exponent;
       logic [20:0] scaled;
       // e_k runs from -2 to 8, so codes 14 and 15 are the negative ones
-      exponent = stream_exp[k] >= 4'd14 ? $signed({1'b1, stream_exp[k]}) : $signed({1'b0, stream_exp[k]});
+      exponent = exp_q[k] >= 4'd14 ? $signed({1'b1, exp_q[k]}) : $signed({1'b0, exp_q[k]});
       if (exponent > 5'sd1) begin
-        scaled = (21'(sigma) + (21'd1 << (exponent - 5'sd2))) >> (exponent - 5'sd1);
+        scaled = (21'(sigma_q) + (21'd1 << (exponent - 5'sd2))) >> (exponent - 5'sd1);
       end else begin
-        scaled = 21'(sigma) << (5'sd1 - exponent);
+        scaled = 21'(sigma_q) << (5'sd1 - exponent);
       end
-      sigma_over[k] = scaled > 21'h1ffff && 4'(k) < k_streams;
+      sigma_over[k] = scaled > 21'h1ffff && 4'(k) < streams_q;
       sigma_k[k] = scaled > 21'h1ffff ? 18'h1ffff : scaled[17:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (compute_start) begin
-      sigma_k_q <= sigma_k;
-    end
+    sigma_k_q <= sigma_k;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      check_q <= 1'b0;
       sigma_sat_q <= 1'b0;
     end else begin
-      sigma_sat_q <= compute_start && sigma_over != 8'd0;
+      check_q <= compute_start;
+      sigma_sat_q <= check_q && sigma_over != 8'd0;
     end
   end
 
@@ -146,19 +160,27 @@ module txbf_tri #(
     end
   end
 
-  // Largest exponent of the finished group, and ef = min(max e_i over i >= j, e_j + 2) of each column
+  // Largest exponent of the finished group, and ef = min(max e_i over i >= j, e_j + 2) of each column,
+  // with the suffix maxima taken in three levels
   logic signed [4:0] emax;
-  logic signed [4:0] suffix_max [8];
+  logic signed [4:0] suffix_max [4][8];
   logic signed [4:0] forward_exponent [8];
 
   always_comb begin
-    emax = -5'sd8;
-    for (int j = 7; j >= 0; j--) begin
-      if (4'(j) < k_streams && $signed(e_q[qr_buf][j]) > emax) begin
-        emax = $signed(e_q[qr_buf][j]);
+    for (int j = 0; j < 8; j++) begin
+      suffix_max[0][j] = 4'(j) < streams_q ? $signed(e_q[qr_buf][j]) : -5'sd8;
+    end
+    for (int level = 1; level < 4; level++) begin
+      for (int j = 0; j < 8; j++) begin
+        suffix_max[level][j] = suffix_max[level - 1][j];
+        if (j + (1 << (level - 1)) < 8 && suffix_max[level - 1][j + (1 << (level - 1))] > suffix_max[level][j]) begin
+          suffix_max[level][j] = suffix_max[level - 1][j + (1 << (level - 1))];
+        end
       end
-      suffix_max[j] = emax;
-      forward_exponent[j] = suffix_max[j] < $signed(e_q[qr_buf][j]) + 5'sd2 ? suffix_max[j]
+    end
+    emax = suffix_max[3][0];
+    for (int j = 0; j < 8; j++) begin
+      forward_exponent[j] = suffix_max[3][j] < $signed(e_q[qr_buf][j]) + 5'sd2 ? suffix_max[3][j]
                             : $signed(e_q[qr_buf][j]) + 5'sd2;
     end
   end
