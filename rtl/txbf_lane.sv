@@ -1,11 +1,12 @@
 // Complex multiply-accumulate lane
 //
-// Each cycle the lane takes one complex product A*B (or conj(A)*B) of 18-bit operands, adds or
-// subtracts it into a 40-bit accumulator that the first product of an operation loads with an
-// optional preload, and rounds the finished sum by rnd(v, s) with ties away from zero before
-// saturating it to 18 bits. The unrounded sum is also given out, one cycle earlier. The multipliers split B into a signed high and an unsigned low nine-bit
-// half, so each real product takes two stages: partial products, then their sum. No register here
-// is reset, because the sequencer tracks which results are valid.
+// Each cycle the lane takes one complex product A*B (or conj(A)*B) of 18-bit operands and adds or
+// subtracts it into a 40-bit accumulator, which the first product of an operation loads with the
+// preload instead. The multipliers split B into a signed high and an unsigned low nine-bit half, so
+// each real product takes two stages. The finished sum is rounded by rnd(v, s) with ties away from
+// zero and saturated to 18 bits in one stage: it is shifted right by s - 1 first, and the rounding
+// increment then needs only a short adder. The unrounded sum is given out a cycle earlier. No
+// register here is reset, because the sequencer tracks which results are valid.
 
 module txbf_lane (
   input  logic        clk,
@@ -20,18 +21,18 @@ module txbf_lane (
   input  logic        op_first,
   input  logic [4:0]  op_shift,
 
-  // preload of the accumulator with the first product
+  // preload, given two cycles after the operands of the operation's first product
   input  logic        op_pre_en,
   input  logic [37:0] op_pre_re,
   input  logic [37:0] op_pre_im,
   input  logic [4:0]  op_pre_shift,
 
-  // result five cycles after the last product's operands
+  // result four cycles after the last product's operands are registered, whole sum one earlier
   output logic [17:0] res_re,
   output logic [17:0] res_im,
   output logic        res_sat,
-  output logic [40:0] res_raw_re,
-  output logic [40:0] res_raw_im
+  output logic [39:0] res_raw_re,
+  output logic [39:0] res_raw_im
 );
 
   // Operand stage
@@ -43,10 +44,6 @@ module txbf_lane (
   logic        pipe_op_sub_q;
   logic        pipe_op_first_q;
   logic [4:0]  pipe_op_shift_q;
-  logic        pipe_op_pre_en_q;
-  logic [37:0] pipe_op_pre_re_q;
-  logic [37:0] pipe_op_pre_im_q;
-  logic [4:0]  pipe_op_pre_shift_q;
 
   always_ff @(posedge clk) begin
     pipe_a_re_q <= op_a_re;
@@ -57,10 +54,6 @@ module txbf_lane (
     pipe_op_sub_q <= op_sub;
     pipe_op_first_q <= op_first;
     pipe_op_shift_q <= op_shift;
-    pipe_op_pre_en_q <= op_pre_en;
-    pipe_op_pre_re_q <= op_pre_re;
-    pipe_op_pre_im_q <= op_pre_im;
-    pipe_op_pre_shift_q <= op_pre_shift;
   end
 
   // Partial products, A times each half of B
@@ -90,37 +83,6 @@ module txbf_lane (
   assign ir_hi = $signed(pipe_a_im_q) * b_re_hi;
   assign ir_lo = $signed(pipe_a_im_q) * b_re_lo;
 
-  // Preload, shifted left by the code, or an 18-bit value rounded right by one or two bits
-  // (codes -1 and -2)
-  logic signed [37:0] pre_part [2];
-  logic signed [18:0] pre_low [2];
-  logic signed [18:0] pre_biased [2];
-  logic signed [18:0] pre_half [2];
-  logic signed [18:0] pre_quarter [2];
-  logic signed [39:0] pre_shifted [2];
-
-  assign pre_part[0] = $signed(pipe_op_pre_re_q);
-  assign pre_part[1] = $signed(pipe_op_pre_im_q);
-
-  always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      pre_low[part] = 19'($signed(pre_part[part][17:0]));
-      pre_biased[part] = pre_low[part] - $signed({18'd0, pre_low[part][18]});
-      pre_half[part] = (pre_biased[part] + 19'sd1) >>> 1;
-      pre_quarter[part] = (pre_biased[part] + 19'sd2) >>> 2;
-      pre_shifted[part] = '0;
-      if (pipe_op_pre_en_q) begin
-        if (!pipe_op_pre_shift_q[4]) begin
-          pre_shifted[part] = 40'(pre_part[part]) <<< pipe_op_pre_shift_q[3:0];
-        end else if (pipe_op_pre_shift_q[0]) begin
-          pre_shifted[part] = 40'(pre_half[part]);
-        end else begin
-          pre_shifted[part] = 40'(pre_quarter[part]);
-        end
-      end
-    end
-  end
-
   // Partial product stage
   logic signed [26:0] pipe_m1_rr_hi_q;
   logic signed [26:0] pipe_m1_rr_lo_q;
@@ -134,8 +96,6 @@ module txbf_lane (
   logic        pipe_m1_sub_q;
   logic        pipe_m1_first_q;
   logic [4:0]  pipe_m1_shift_q;
-  logic signed [39:0] pipe_m1_pre_re_q;
-  logic signed [39:0] pipe_m1_pre_im_q;
 
   always_ff @(posedge clk) begin
     pipe_m1_rr_hi_q <= rr_hi;
@@ -150,8 +110,6 @@ module txbf_lane (
     pipe_m1_sub_q <= pipe_op_sub_q;
     pipe_m1_first_q <= pipe_op_first_q;
     pipe_m1_shift_q <= pipe_op_shift_q;
-    pipe_m1_pre_re_q <= pre_shifted[0];
-    pipe_m1_pre_im_q <= pre_shifted[1];
   end
 
   // Real products and their complex sums
@@ -171,14 +129,45 @@ module txbf_lane (
   assign sum_re = pipe_m1_conj_q ? 37'(prod_rr) + 37'(prod_ii) : 37'(prod_rr) - 37'(prod_ii);
   assign sum_im = pipe_m1_conj_q ? 37'(prod_ri) - 37'(prod_ir) : 37'(prod_ri) + 37'(prod_ir);
 
-  // Product stage
+  // Preload, shifted left by the code, or an 18-bit value rounded right by one or two bits
+  // (codes -1 and -2)
+  logic signed [37:0] pre_part [2];
+  logic signed [18:0] pre_low [2];
+  logic signed [18:0] pre_biased [2];
+  logic signed [18:0] pre_half [2];
+  logic signed [18:0] pre_quarter [2];
+  logic signed [39:0] pre_shifted [2];
+
+  assign pre_part[0] = $signed(op_pre_re);
+  assign pre_part[1] = $signed(op_pre_im);
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      pre_low[part] = 19'($signed(pre_part[part][17:0]));
+      pre_biased[part] = pre_low[part] - $signed({18'd0, pre_low[part][18]});
+      pre_half[part] = (pre_biased[part] + 19'sd1) >>> 1;
+      pre_quarter[part] = (pre_biased[part] + 19'sd2) >>> 2;
+      pre_shifted[part] = '0;
+      if (op_pre_en) begin
+        if (!op_pre_shift[4]) begin
+          pre_shifted[part] = 40'(pre_part[part]) <<< op_pre_shift[3:0];
+        end else if (op_pre_shift[0]) begin
+          pre_shifted[part] = 40'(pre_half[part]);
+        end else begin
+          pre_shifted[part] = 40'(pre_quarter[part]);
+        end
+      end
+    end
+  end
+
+  // Product and preload stage
   logic signed [36:0] pipe_m2_re_q;
   logic signed [36:0] pipe_m2_im_q;
   logic        pipe_m2_sub_q;
   logic        pipe_m2_first_q;
   logic [4:0]  pipe_m2_shift_q;
-  logic signed [39:0] pipe_m2_pre_re_q;
-  logic signed [39:0] pipe_m2_pre_im_q;
+  logic signed [39:0] pipe_pre_re_q;
+  logic signed [39:0] pipe_pre_im_q;
 
   always_ff @(posedge clk) begin
     pipe_m2_re_q <= sum_re;
@@ -186,8 +175,8 @@ module txbf_lane (
     pipe_m2_sub_q <= pipe_m1_sub_q;
     pipe_m2_first_q <= pipe_m1_first_q;
     pipe_m2_shift_q <= pipe_m1_shift_q;
-    pipe_m2_pre_re_q <= pipe_m1_pre_re_q;
-    pipe_m2_pre_im_q <= pipe_m1_pre_im_q;
+    pipe_pre_re_q <= pre_shifted[0];
+    pipe_pre_im_q <= pre_shifted[1];
   end
 
   // Accumulation; a subtracted product is added inverted with a carry in
@@ -199,8 +188,8 @@ module txbf_lane (
   logic [39:0] addend_re;
   logic [39:0] addend_im;
 
-  assign base_re = pipe_m2_first_q ? pipe_m2_pre_re_q : pipe_acc_re_q;
-  assign base_im = pipe_m2_first_q ? pipe_m2_pre_im_q : pipe_acc_im_q;
+  assign base_re = pipe_m2_first_q ? pipe_pre_re_q : pipe_acc_re_q;
+  assign base_im = pipe_m2_first_q ? pipe_pre_im_q : pipe_acc_im_q;
   assign addend_re = 40'(pipe_m2_re_q) ^ {40{pipe_m2_sub_q}};
   assign addend_im = 40'(pipe_m2_im_q) ^ {40{pipe_m2_sub_q}};
 
@@ -210,58 +199,63 @@ module txbf_lane (
     pipe_acc_shift_q <= pipe_m2_shift_q;
   end
 
-  // Rounding bias: 2^(s-1) less one for a negative sum, none for s = 0
-  logic [40:0] bias_re;
-  logic [40:0] bias_im;
+  // Rounding: with q = v >> (s-1), rnd(v, s) = (q + 1) >> 1, except that a negative v whose bits
+  // below s-1 are all zero takes (q + 0) >> 1. A shift of zero passes v through.
+  logic [39:0] acc_part [2];
+  logic [17:0] rounded [2];
+  logic [1:0]  over;
+
+  assign acc_part[0] = pipe_acc_re_q;
+  assign acc_part[1] = pipe_acc_im_q;
 
   always_comb begin
-    bias_re = '0;
-    bias_im = '0;
-    if (pipe_acc_shift_q != 5'd0) begin
-      bias_re = (41'd1 << (pipe_acc_shift_q - 5'd1)) - 41'(pipe_acc_re_q[39]);
-      bias_im = (41'd1 << (pipe_acc_shift_q - 5'd1)) - 41'(pipe_acc_im_q[39]);
+    for (int part = 0; part < 2; part++) begin
+      logic signed [39:0] value;
+      logic signed [39:0] quotient;
+      logic [39:0] below;
+      logic signed [20:0] low;
+      logic signed [20:0] stepped;
+      logic        increment;
+      value = $signed(acc_part[part]);
+      if (pipe_acc_shift_q == 5'd0) begin
+        quotient = value;
+        below = '0;
+        increment = 1'b0;
+      end else begin
+        quotient = value >>> (pipe_acc_shift_q - 5'd1);
+        below = acc_part[part] & ~({40{1'b1}} << (pipe_acc_shift_q - 5'd1));
+        increment = !value[39] || below != 40'd0;
+      end
+      low = 21'($signed(quotient[19:0]));
+      if (pipe_acc_shift_q == 5'd0) begin
+        stepped = low;
+        over[part] = quotient[39:17] != {23{quotient[39]}};
+      end else begin
+        stepped = (low + $signed({20'd0, increment})) >>> 1;
+        over[part] = quotient[39:19] != {21{quotient[39]}} || stepped[20:17] != {4{stepped[20]}};
+      end
+      if (over[part]) begin
+        rounded[part] = {value[39], {17{!value[39]}}};
+      end else begin
+        rounded[part] = stepped[17:0];
+      end
     end
   end
-
-  logic [40:0] pipe_rnd_re_q;
-  logic [40:0] pipe_rnd_im_q;
-  logic [4:0]  pipe_rnd_shift_q;
-
-  always_ff @(posedge clk) begin
-    pipe_rnd_re_q <= 41'($signed(pipe_acc_re_q)) + bias_re;
-    pipe_rnd_im_q <= 41'($signed(pipe_acc_im_q)) + bias_im;
-    pipe_rnd_shift_q <= pipe_acc_shift_q;
-  end
-
-  // Shift and saturation to 18 bits
-  logic signed [40:0] shifted_re;
-  logic signed [40:0] shifted_im;
-  logic        over_re;
-  logic        over_im;
-  logic [17:0] clamp_re;
-  logic [17:0] clamp_im;
-
-  assign shifted_re = $signed(pipe_rnd_re_q) >>> pipe_rnd_shift_q;
-  assign shifted_im = $signed(pipe_rnd_im_q) >>> pipe_rnd_shift_q;
-  assign over_re = shifted_re[40:17] != {24{shifted_re[40]}};
-  assign over_im = shifted_im[40:17] != {24{shifted_im[40]}};
-  assign clamp_re = over_re ? {shifted_re[40], {17{!shifted_re[40]}}} : shifted_re[17:0];
-  assign clamp_im = over_im ? {shifted_im[40], {17{!shifted_im[40]}}} : shifted_im[17:0];
 
   logic [17:0] pipe_res_re_q;
   logic [17:0] pipe_res_im_q;
   logic        pipe_res_sat_q;
 
   always_ff @(posedge clk) begin
-    pipe_res_re_q <= clamp_re;
-    pipe_res_im_q <= clamp_im;
-    pipe_res_sat_q <= over_re || over_im;
+    pipe_res_re_q <= rounded[0];
+    pipe_res_im_q <= rounded[1];
+    pipe_res_sat_q <= over != 2'b00;
   end
 
   assign res_re = pipe_res_re_q;
   assign res_im = pipe_res_im_q;
   assign res_sat = pipe_res_sat_q;
-  assign res_raw_re = pipe_rnd_re_q;
-  assign res_raw_im = pipe_rnd_im_q;
+  assign res_raw_re = pipe_acc_re_q;
+  assign res_raw_im = pipe_acc_im_q;
 
 endmodule

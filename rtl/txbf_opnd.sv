@@ -66,8 +66,8 @@ module txbf_opnd #(
   input  logic [17:0] res_re [LANES],
   input  logic [17:0] res_im [LANES],
   input  logic        res_sat [LANES],
-  input  logic [40:0] res_raw_re [LANES],
-  input  logic [40:0] res_raw_im [LANES],
+  input  logic [39:0] res_raw_re [LANES],
+  input  logic [39:0] res_raw_im [LANES],
   input  logic        wb_valid,
   input  logic [3:0]  wb_kind,
   input  logic        wb_rop,
@@ -124,6 +124,34 @@ module txbf_opnd #(
   logic        norm_round_q [8];
   logic [35:0] sum_bound_q [LANES];
   logic [4:0]  sum_shift_q [LANES];
+
+  // The preload of an operation's first product reaches the lane two cycles after its operands
+  logic        pre_valid_q [2];
+  logic        pre_rw_q [2];
+  logic [2:0]  pre_index_q [2];
+  logic [1:0]  pre_round_q [2];
+  logic [4:0]  pre_code_q [2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pre_valid_q[0] <= 1'b0;
+      pre_valid_q[1] <= 1'b0;
+    end else begin
+      pre_valid_q[0] <= (rd_kind == KIND_BT && rd_pre) || (rd_kind == KIND_RW);
+      pre_valid_q[1] <= pre_valid_q[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pre_rw_q[0] <= rd_kind == KIND_RW;
+    pre_index_q[0] <= rd_kind == KIND_RW ? rd_ant : rd_j;
+    pre_round_q[0] <= rd_round;
+    pre_code_q[0] <= rd_kind == KIND_RW ? 5'd0 : 5'd10 - sv_emax;
+    pre_rw_q[1] <= pre_rw_q[0];
+    pre_index_q[1] <= pre_index_q[0];
+    pre_round_q[1] <= pre_round_q[0];
+    pre_code_q[1] <= pre_code_q[0];
+  end
 
   // Stack data arrive three cycles after the request
   logic        ld_valid_q [3];
@@ -201,21 +229,23 @@ module txbf_opnd #(
   // Operands of each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_operand
     logic [3:0]  column;
-    logic        active;
     logic [17:0] v_i_re;
     logic [17:0] v_i_im;
     logic [17:0] v_j_re;
     logic [17:0] v_j_im;
     logic [17:0] x_re;
     logic [17:0] x_im;
-    logic [36:0] w_re;
-    logic [36:0] w_im;
+    logic [17:0] w_re;
+    logic [17:0] w_im;
+    logic [17:0] v_pre_re;
+    logic [17:0] v_pre_im;
+    logic [36:0] w_pre_re;
+    logic [36:0] w_pre_im;
     logic [3:0]  nz;
     logic        nz_round;
     logic [4:0]  e_shift;
 
     assign column = 4'(rd_round) * 4'(LANES) + 4'(lane);
-    assign active = column < k_streams;
     assign e_shift = 5'd13 - sv_e;
 
     always_comb begin
@@ -243,8 +273,31 @@ module txbf_opnd #(
           x_im = x_im_q[rd_row][7 - n * LANES - lane];
         end
       end
-      w_re = w_re_q[lane][rd_ant];
-      w_im = w_im_q[lane][rd_ant];
+      w_re = w_re_q[lane][rd_ant][17:0];
+      w_im = w_im_q[lane][rd_ant][17:0];
+      v_pre_re = '0;
+      v_pre_im = '0;
+      for (int r = 0; r < ROUNDS; r++) begin
+        if (r * LANES + lane < 8 && pre_round_q[1] == 2'(r)) begin
+          v_pre_re = v_re_q[r * LANES + lane][pre_index_q[1]];
+          v_pre_im = v_im_q[r * LANES + lane][pre_index_q[1]];
+        end
+      end
+      w_pre_re = w_re_q[lane][pre_index_q[1]];
+      w_pre_im = w_im_q[lane][pre_index_q[1]];
+    end
+
+    // preload: z_j of back substitution, or the whole sum that the rounding pass takes
+    always_comb begin
+      op_pre_en[lane] = pre_valid_q[1] && 4'(pre_round_q[1]) * 4'(LANES) + 4'(lane) < k_streams;
+      op_pre_shift[lane] = pre_code_q[1];
+      if (pre_rw_q[1]) begin
+        op_pre_re[lane] = 38'($signed(w_pre_re));
+        op_pre_im[lane] = 38'($signed(w_pre_im));
+      end else begin
+        op_pre_re[lane] = 38'($signed(v_pre_re));
+        op_pre_im[lane] = 38'($signed(v_pre_im));
+      end
     end
 
     always_comb begin
@@ -256,10 +309,6 @@ module txbf_opnd #(
       op_sub[lane] = 1'b0;
       op_first[lane] = rd_first;
       op_shift[lane] = 5'd16;
-      op_pre_en[lane] = 1'b0;
-      op_pre_re[lane] = 38'($signed(v_j_re));
-      op_pre_im[lane] = 38'($signed(v_j_im));
-      op_pre_shift[lane] = 5'd10 - sv_emax;
       case (rd_kind)
         KIND_PAIR: begin
           // c x_l - s R_jl, then c R_jl + conj(s) x_l
@@ -314,7 +363,6 @@ module txbf_opnd #(
           op_b_im[lane] = v_i_im;
           op_sub[lane] = 1'b1;
           op_shift[lane] = e_shift;
-          op_pre_en[lane] = rd_pre;
         end
         KIND_BY: begin
           op_a_re[lane] = {1'b0, sv_y};
@@ -329,27 +377,20 @@ module txbf_opnd #(
           op_shift[lane] = 5'd0;
         end
         KIND_RW: begin
-          // the whole sum as the preload, rounded by the column's shift
-          op_pre_en[lane] = 1'b1;
-          op_pre_re[lane] = 38'($signed(w_re));
-          op_pre_im[lane] = 38'($signed(w_im));
-          op_pre_shift[lane] = 5'd0;
+          // no product: the whole sum comes as the preload, rounded by the column's shift
           op_shift[lane] = sum_shift_q[lane];
         end
         KIND_NORM: begin
-          op_a_re[lane] = w_re[17:0];
-          op_a_im[lane] = w_im[17:0];
-          op_b_re[lane] = w_re[17:0];
-          op_b_im[lane] = w_im[17:0];
+          op_a_re[lane] = w_re;
+          op_a_im[lane] = w_im;
+          op_b_re[lane] = w_re;
+          op_b_im[lane] = w_im;
           op_conj[lane] = 1'b1;
           op_shift[lane] = 5'd0;
         end
         default: begin
         end
       endcase
-      if (!active && rd_kind != KIND_PAIR) begin
-        op_pre_en[lane] = 1'b0;
-      end
     end
   end
 

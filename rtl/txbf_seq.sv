@@ -119,11 +119,11 @@ module txbf_seq #(
   localparam logic [3:0] PH_NORM = 4'd8;
 
   // Fixed latencies, counted from the decision cycle: an operation decided in cycle t reads its
-  // first operands in cycle t + 2, and a result is readable seven cycles after its last read.
-  localparam logic [3:0] WAIT_X = 4'd8;
+  // first operands in cycle t + 2, and a result is readable six cycles after its last read.
+  localparam logic [3:0] WAIT_X = 4'd7;
   localparam logic [3:0] WAIT_ROT = 4'd12;
-  localparam logic [3:0] WAIT_NORM = 4'd13;
-  localparam int PAIR_DONE_DELAY = 8;
+  localparam logic [3:0] WAIT_NORM = 4'd12;
+  localparam int PAIR_DONE_DELAY = 7;
 
   // Sounding state
   logic        busy_q;
@@ -688,7 +688,7 @@ module txbf_seq #(
           st_a_q[r] <= '0;
           st_wait_q[r] <= '0;
         end else if (solve_pick && solve_pick_round == ROUND_BITS'(r)) begin
-          st_wait_q[r] <= st_nprod[r] + 4'd6;
+          st_wait_q[r] <= st_nprod[r] + 4'd5;
           case (st_phase_q[r])
             PH_FT: begin
               st_phase_q[r] <= PH_FZ;
@@ -883,10 +883,10 @@ module txbf_seq #(
   assign rd_sbuf = rd_sbuf_q;
   assign rd_pre = rd_pre_q;
 
-  // Write-back records, from the read of the last product to the lane result six cycles later, or
+  // Write-back records, from the read of the last product to the lane result five cycles later, or
   // to the whole sum of a product or a norm one cycle earlier
-  localparam int WB_DELAY = 7;
-  localparam int RAW_DELAY = 6;
+  localparam int WB_DELAY = 6;
+  localparam int RAW_DELAY = 5;
 
   logic        wbl_valid_q [WB_DELAY];
   logic        wbl_raw_q [WB_DELAY];

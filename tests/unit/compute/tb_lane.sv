@@ -18,8 +18,8 @@ module tb_lane;
   logic [17:0] res_re;
   logic [17:0] res_im;
   logic        res_sat;
-  logic [40:0] res_raw_re;
-  logic [40:0] res_raw_im;
+  logic [39:0] res_raw_re;
+  logic [39:0] res_raw_im;
 
   txbf_lane dut (.*);
 
@@ -32,8 +32,14 @@ module tb_lane;
   logic [17:0] due_im [DEPTH];
   logic        due_sat [DEPTH];
   logic        due_raw_check [DEPTH];
-  logic [40:0] due_raw_re [DEPTH];
-  logic [40:0] due_raw_im [DEPTH];
+  logic [39:0] due_raw_re [DEPTH];
+  logic [39:0] due_raw_im [DEPTH];
+
+  // preloads, due two cycles after the first product's operands
+  logic        pre_due [DEPTH];
+  logic [37:0] pre_due_re [DEPTH];
+  logic [37:0] pre_due_im [DEPTH];
+  logic [4:0]  pre_due_code [DEPTH];
 
   int cycle = 0;
   int checked = 0;
@@ -62,6 +68,14 @@ module tb_lane;
     cycle <= cycle + 1;
   end
 
+  always @(posedge clk) begin
+    op_pre_en <= pre_due[(cycle + 1) % DEPTH];
+    op_pre_re <= pre_due_re[(cycle + 1) % DEPTH];
+    op_pre_im <= pre_due_im[(cycle + 1) % DEPTH];
+    op_pre_shift <= pre_due_code[(cycle + 1) % DEPTH];
+    pre_due[(cycle + 1) % DEPTH] <= 1'b0;
+  end
+
   initial begin
     int file;
     int count;
@@ -88,6 +102,7 @@ module tb_lane;
     for (int i = 0; i < DEPTH; i++) begin
       due[i] = 1'b0;
       due_raw_check[i] = 1'b0;
+      pre_due[i] = 1'b0;
     end
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "lane_ops.txt";
@@ -113,19 +128,21 @@ module tb_lane;
         op_sub <= 1'(sub);
         op_first <= p == 0;
         op_shift <= 5'(shift);
-        op_pre_en <= 1'(pre_en);
-        op_pre_re <= 38'(pre_re);
-        op_pre_im <= 38'(pre_im);
-        op_pre_shift <= 5'(pre_code);
+        if (p == 0) begin
+          pre_due[(cycle + 2) % DEPTH] = 1'(pre_en);
+          pre_due_re[(cycle + 2) % DEPTH] = 38'(pre_re);
+          pre_due_im[(cycle + 2) % DEPTH] = 38'(pre_im);
+          pre_due_code[(cycle + 2) % DEPTH] = 5'(pre_code);
+        end
         if (p == length - 1) begin
-          due[(cycle + 6) % DEPTH] = 1'b1;
-          due_re[(cycle + 6) % DEPTH] = 18'(exp_re);
-          due_im[(cycle + 6) % DEPTH] = 18'(exp_im);
-          due_sat[(cycle + 6) % DEPTH] = 1'(exp_sat);
+          due[(cycle + 5) % DEPTH] = 1'b1;
+          due_re[(cycle + 5) % DEPTH] = 18'(exp_re);
+          due_im[(cycle + 5) % DEPTH] = 18'(exp_im);
+          due_sat[(cycle + 5) % DEPTH] = 1'(exp_sat);
           if (shift == 0) begin
-            due_raw_check[(cycle + 6) % DEPTH] = 1'b1;
-            due_raw_re[(cycle + 6) % DEPTH] = 41'(exp_raw_re);
-            due_raw_im[(cycle + 6) % DEPTH] = 41'(exp_raw_im);
+            due_raw_check[(cycle + 5) % DEPTH] = 1'b1;
+            due_raw_re[(cycle + 5) % DEPTH] = 40'(exp_raw_re);
+            due_raw_im[(cycle + 5) % DEPTH] = 40'(exp_raw_im);
           end
         end
         @(posedge clk);
