@@ -31,8 +31,8 @@ module txbf_lane (
   output logic [17:0] res_re,
   output logic [17:0] res_im,
   output logic        res_sat,
-  output logic [39:0] res_raw_re,
-  output logic [39:0] res_raw_im
+  output logic [40:0] res_raw_re,
+  output logic [40:0] res_raw_im
 );
 
   // Operand stage
@@ -255,7 +255,7 @@ module txbf_lane (
   assign res_re = pipe_res_re_q;
   assign res_im = pipe_res_im_q;
   assign res_sat = pipe_res_sat_q;
-  assign res_raw_re = pipe_acc_re_q;
-  assign res_raw_im = pipe_acc_im_q;
+  assign res_raw_re = 41'($signed(pipe_acc_re_q));
+  assign res_raw_im = 41'($signed(pipe_acc_im_q));
 
 endmodule

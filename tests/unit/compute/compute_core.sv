@@ -110,8 +110,8 @@ module compute_core #(
   logic [17:0] res_re [LANES];
   logic [17:0] res_im [LANES];
   logic        res_sat [LANES];
-  logic [39:0] res_raw_re [LANES];
-  logic [39:0] res_raw_im [LANES];
+  logic [40:0] res_raw_re [LANES];
+  logic [40:0] res_raw_im [LANES];
   logic        lane_sat;
   logic [17:0] rot_x_re;
   logic [17:0] rot_x_im;

@@ -18,8 +18,8 @@ module tb_lane;
   logic [17:0] res_re;
   logic [17:0] res_im;
   logic        res_sat;
-  logic [39:0] res_raw_re;
-  logic [39:0] res_raw_im;
+  logic [40:0] res_raw_re;
+  logic [40:0] res_raw_im;
 
   txbf_lane dut (.*);
 
@@ -32,8 +32,8 @@ module tb_lane;
   logic [17:0] due_im [DEPTH];
   logic        due_sat [DEPTH];
   logic        due_raw_check [DEPTH];
-  logic [39:0] due_raw_re [DEPTH];
-  logic [39:0] due_raw_im [DEPTH];
+  logic [40:0] due_raw_re [DEPTH];
+  logic [40:0] due_raw_im [DEPTH];
 
   // preloads, due two cycles after the first product's operands
   logic        pre_due [DEPTH];
@@ -141,8 +141,8 @@ module tb_lane;
           due_sat[(cycle + 5) % DEPTH] = 1'(exp_sat);
           if (shift == 0) begin
             due_raw_check[(cycle + 5) % DEPTH] = 1'b1;
-            due_raw_re[(cycle + 5) % DEPTH] = 40'(exp_raw_re);
-            due_raw_im[(cycle + 5) % DEPTH] = 40'(exp_raw_im);
+            due_raw_re[(cycle + 5) % DEPTH] = 41'(exp_raw_re);
+            due_raw_im[(cycle + 5) % DEPTH] = 41'(exp_raw_im);
           end
         end
         @(posedge clk);

@@ -150,7 +150,7 @@ def write_lane(directory, rng, count):
             (re, im), saturated, raw = lane_expected(products, shift, value)
             out.write(f"{len(products)} {field(shift, 5)} {enable} {field(z[0], 38)} {field(z[1], 38)} "
                       f"{field(code, 5)} {field(re, 18)} {field(im, 18)} {int(saturated)} "
-                      f"{field(raw[0], 40)} {field(raw[1], 40)}\n")
+                      f"{field(raw[0], 41)} {field(raw[1], 41)}\n")
             for a, b, conj, sub in products:
                 out.write(f"{field(a[0], 18)} {field(a[1], 18)} {field(b[0], 18)} {field(b[1], 18)} "
                           f"{int(conj)} {int(sub)}\n")
