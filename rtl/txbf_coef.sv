@@ -1,10 +1,9 @@
 // Coefficient unit
 //
-// A rotation enters with R_jj and x_j, which are read in cycle 0 and registered in cycle 1. The unit
-// forms p = R_jj^2 + |x_j|^2, normalises it by an even shift, reads the 1/sqrt seed and half its cube,
-// and takes one Newton step, which needs the single product mq h. It then rounds c, s and the new
-// diagonal r, writes r and the inverse diagonal to the triangular array at the end of cycle 12 and
-// the coefficients of the row into the lane registers in cycle 14. A column norm p from the lanes
+// A rotation reads R_jj and x_j in cycle 0, forms p = R_jj^2 + |x_j|^2, normalises it by an even
+// shift and takes one Newton step from the seed table, which needs the single product mq h. It writes
+// the new diagonal r and the inverse diagonal to the triangular array at the end of cycle 12 and c and
+// s into the row's coefficient registers at the lanes in cycle 14. A column norm p from the lanes
 // enters in cycle 4 and leaves as (y, k) in cycle 12.
 
 module txbf_coef

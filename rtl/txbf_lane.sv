@@ -1,12 +1,10 @@
 // Complex multiply-accumulate lane
 //
-// Each cycle the lane takes one complex product A*B (or conj(A)*B) of 18-bit operands and adds or
-// subtracts it into a 40-bit accumulator, which the first product of an operation loads with the
-// preload instead. The multipliers split B into a signed high and an unsigned low nine-bit half, so
-// each real product takes two stages. The finished sum is rounded by rnd(v, s) with ties away from
-// zero and saturated to 18 bits in one stage: it is shifted right by s - 1 first, and the rounding
-// increment then needs only a short adder. The unrounded sum is given out a cycle earlier. No
-// register here is reset, because the sequencer tracks which results are valid.
+// Each cycle the lane adds or subtracts one complex product A*B (or conj(A)*B) of 18-bit operands
+// into a 40-bit accumulator, which the first product of an operation loads with the preload instead;
+// each real product takes two stages, with B split into a signed high and an unsigned low half. The
+// sum is then shifted right by s - 1 and finished to rnd(v, s) with a short increment and saturated to
+// 18 bits in one stage. No register here is reset, because the sequencer tracks which results count.
 
 module txbf_lane (
   input  logic        clk,

@@ -1,13 +1,11 @@
 // Operand registers
 //
-// The rows x of the group being rotated and the channel S of the group being solved arrive from
-// the stack read port, three cycles after each request. The solve keeps one vector v per column
-// (z, then t and y in place), each lane the eight whole sums of its column's product with the
-// channel, which a second pass rounds in place to w once their common shift is known, and the
-// column norm p.
-// Every cycle this unit forms the two operands, the preload and the rounding shift of each lane
-// from the sequencer's read control, and it writes each lane's result where the write-back record
-// points. Lane l serves QR columns 7 - l - LANES n and solve columns l + LANES r.
+// The rows x of the group being rotated and the channel S of the group being solved arrive from the
+// stack read port three cycles after each request. The solve keeps one vector v per column (z, then t
+// and y in place) and, in each lane, the eight whole sums of its column's product with the channel,
+// which a second pass rounds in place to w once their common shift is known. Every cycle this unit
+// forms each lane's operands, preload and shift from the read control, and writes each lane's result
+// where the write-back record points.
 
 module txbf_opnd #(
   parameter int LANES = 4

@@ -1,11 +1,9 @@
 // Output stage
 //
-// The columns leave in order of group and stream. A column starts once its 1/||w|| has come back
-// from the coefficient unit and the skid buffer has room for its beat; its eight weights are then
-// read from the lane that holds them, one a cycle, scaled on two multipliers by
-// o_a = sat12(rnd(w_a y, 24 - k)) and gathered into one beat. Four beats wait in the skid buffer,
-// whose head drives pc_, and a beat stays there until it is accepted. After an abort the stage
-// finishes the group that it has begun and starts no other.
+// The columns leave in order of group and stream: once a column's 1/||w|| is back and a beat slot is
+// free, its eight weights are read one a cycle, scaled by o_a = sat12(rnd(w_a y, 24 - k)) on two
+// multipliers and gathered into one beat. The head of a four-entry skid buffer drives pc_ and holds a
+// beat until it is accepted. After an abort the stage finishes the group that it has begun.
 
 module txbf_out #(
   parameter int LANES = 4

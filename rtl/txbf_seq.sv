@@ -1,12 +1,10 @@
 // Compute sequencer
 //
-// The QR of one group and the solve of the group before it share the lanes, which run in lock step
-// and take one operation at a time, lanes first. Each of the eight antenna rows of the QR issues its
-// rotations to the coefficient unit and then its row updates to the lanes, as soon as the rows and
-// the diagonal that they need are written. Each round of LANES solve columns runs its own program of
-// forward and back substitution, normalisation, product with the channel and column norm, and waits
-// only for its own results. Every wait is a countdown set when the producing operation is issued,
-// since all latencies are fixed.
+// The lanes run in lock step on one operation at a time, and the QR of one group and the solve of the
+// group before it take turns on them. Each antenna row of the QR issues its rotations to the
+// coefficient unit and then its row updates, as soon as the entries that they need are written, and
+// each round of LANES solve columns runs its own program from forward substitution to the column norm.
+// Every wait is a countdown set when the producing operation issues, since all latencies are fixed.
 
 module txbf_seq #(
   parameter int LANES = 4
@@ -757,7 +755,7 @@ module txbf_seq #(
         end else begin
           w_round_q <= w_round_q + 2'd1;
         end
-      end else if (solve_pick && st_phase_q[solve_pick_round] == PH_PW && st_a_q[solve_pick_round] == 3'd0) begin
+      end else if (solve_pick && st_kind[solve_pick_round] == KIND_PW && st_a_q[solve_pick_round] == 3'd0) begin
         w_busy_q <= 1'b1;
       end
 

@@ -1,10 +1,10 @@
 // Triangular factor array
 //
 // Two buffers each hold the upper triangle of R (18-bit I/Q, real diagonal), the inverse diagonal d
-// and its exponent e, the largest e of the group and the forward exponent of each column. The QR of one group writes the buffer that the
-// sequencer names qr_buf while the solve of the group before reads the other. Each lane reads and
-// writes only the columns l = 7 - lane - LANES n of the QR buffer, and the solve reads one entry at a time
-// that every lane receives.
+// and its exponent e, the largest e and the forward exponent of each column. The QR of one group
+// writes the buffer named by qr_buf while the solve of the group before reads the other. Each lane
+// reads and writes the columns 7 - lane - LANES n of the QR buffer, and the solve reads one entry a
+// cycle for all lanes.
 
 module txbf_tri #(
   parameter int LANES = 4
@@ -172,9 +172,11 @@ module txbf_tri #(
     end
     for (int level = 1; level < 4; level++) begin
       for (int j = 0; j < 8; j++) begin
+        int step;
+        step = 1 << (level - 1);
         suffix_max[level][j] = suffix_max[level - 1][j];
-        if (j + (1 << (level - 1)) < 8 && suffix_max[level - 1][j + (1 << (level - 1))] > suffix_max[level][j]) begin
-          suffix_max[level][j] = suffix_max[level - 1][j + (1 << (level - 1))];
+        if (j + step < 8 && suffix_max[level - 1][j + step] > suffix_max[level][j]) begin
+          suffix_max[level][j] = suffix_max[level - 1][j + step];
         end
       end
     end

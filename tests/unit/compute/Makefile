@@ -12,7 +12,7 @@ THREADS ?= 4
 
 VERILATOR ?= verilator
 SIMULATOR ?= poppy
-VFLAGS := --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
+VFLAGS := --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY
 
 COMPUTE_RTL := $(RTL)/txbf_tables_pkg.sv $(RTL)/txbf_lane.sv $(RTL)/txbf_coef.sv $(RTL)/txbf_tri.sv \
                $(RTL)/txbf_opnd.sv $(RTL)/txbf_seq.sv $(RTL)/txbf_out.sv
