@@ -54,16 +54,16 @@ $(CORE_BUILD)/obj_dir/tb_core: $(COMPUTE_RTL) $(HERE)/compute_core.sv $(HERE)/tb
 
 # every K, back-pressure, an abort in every case, and a core reset in every case
 core: $(CORE_BUILD)/obj_dir/tb_core $(BUILD)/core_vectors/cases.txt
-	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=16
-	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=16 +ready=30 +seed=$(SEED)
-	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=16 +ready=70 +abort=0 +seed=$(SEED)
-	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=16 +ready=80 +reset=50 +seed=$(SEED)
+	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=18
+	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=18 +ready=30 +seed=$(SEED)
+	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=18 +ready=70 +abort=0 +seed=$(SEED)
+	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=18 +ready=80 +reset=50 +seed=$(SEED)
 
 # the same in four states, where no control output may be unknown after the reset
 core4state: $(BUILD)/core_vectors/cases.txt
 	mkdir -p $(BUILD)/core4state
 	cd $(BUILD)/core4state && $(SIMULATOR) sim $(COMPUTE_RTL) $(HERE)/compute_core.sv $(HERE)/tb_core.sv \
-	  --top tb_core -G LANES=$(LANES) +dir=$(BUILD)/core_vectors +cases=16 +ready=50 +abort=2 +seed=$(SEED)
+	  --top tb_core -G LANES=$(LANES) +dir=$(BUILD)/core_vectors +cases=18 +ready=50 +abort=2 +seed=$(SEED)
 
 # two 8x4 stations over 128 groups with pc_tready high
 workload: $(CORE_BUILD)/obj_dir/tb_core $(BUILD)/core_workload/cases.txt

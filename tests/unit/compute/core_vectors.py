@@ -64,6 +64,10 @@ def write_case(directory, rng, streams, groups, style):
     if style in ("rank", "zero"):
         sigma = rng.choice([0, sigma])
     exponents = [rng.randint(-2, 8) for _ in range(8)]
+    if style == "load":
+        # a weak stream (e_k = -2) with a load of 4.0 or more saturates sigma_k
+        sigma = rng.randint(1 << 14, (1 << 18) - 1)
+        exponents[rng.randrange(streams)] = -2
     while True:
         stack_columns = {}
         for g in range(groups):
@@ -111,7 +115,7 @@ def main():
         for streams in range(1, 9):
             cases.append((streams, arguments.groups, "normal"))
         cases += [(8, 3, "rank"), (5, 3, "rank"), (8, 2, "zero"), (3, 2, "zero"), (8, 2, "tiny"),
-                  (4, 2, "tiny"), (8, 1, "normal"), (2, 1, "normal")]
+                  (4, 2, "tiny"), (8, 1, "normal"), (2, 1, "normal"), (8, 2, "load"), (3, 2, "load")]
     arguments.directory.mkdir(parents=True, exist_ok=True)
     with open(arguments.directory / "cases.txt", "w") as out:
         for index, (streams, groups, style) in enumerate(cases):
