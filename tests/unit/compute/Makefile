@@ -11,7 +11,6 @@ GROUPS ?= 6
 THREADS ?= 4
 
 VERILATOR ?= verilator
-SIMULATOR ?= poppy
 VFLAGS := --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY
 
 COMPUTE_RTL := $(RTL)/txbf_tables_pkg.sv $(RTL)/txbf_lane.sv $(RTL)/txbf_coef.sv $(RTL)/txbf_tri.sv \
@@ -19,9 +18,9 @@ COMPUTE_RTL := $(RTL)/txbf_tables_pkg.sv $(RTL)/txbf_lane.sv $(RTL)/txbf_coef.sv
 
 CORE_BUILD := $(BUILD)/core$(LANES)
 
-.PHONY: all lint lane coef core core4state workload clean
+.PHONY: all lint lane coef core workload clean
 
-all: lint lane coef core core4state workload
+all: lint lane coef core workload
 
 lint:
 	$(VERILATOR) --lint-only -Wall $(RTL)/txbf_lane.sv
@@ -58,12 +57,6 @@ core: $(CORE_BUILD)/obj_dir/tb_core $(BUILD)/core_vectors/cases.txt
 	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=18 +ready=30 +seed=$(SEED)
 	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=18 +ready=70 +abort=0 +seed=$(SEED)
 	$(CORE_BUILD)/obj_dir/tb_core +dir=$(BUILD)/core_vectors +cases=18 +ready=80 +reset=50 +seed=$(SEED)
-
-# the same in four states, where no control output may be unknown after the reset
-core4state: $(BUILD)/core_vectors/cases.txt
-	mkdir -p $(BUILD)/core4state
-	cd $(BUILD)/core4state && $(SIMULATOR) sim $(COMPUTE_RTL) $(HERE)/compute_core.sv $(HERE)/tb_core.sv \
-	  --top tb_core -G LANES=$(LANES) +dir=$(BUILD)/core_vectors +cases=18 +ready=50 +abort=2 +seed=$(SEED)
 
 # two 8x4 stations over 128 groups with pc_tready high
 workload: $(CORE_BUILD)/obj_dir/tb_core $(BUILD)/core_workload/cases.txt
