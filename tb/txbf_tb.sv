@@ -727,7 +727,8 @@ module txbf_tb;
     watch_fb_quiet = 1'b0;
   endtask
 
-    // The longer procedures run in one process too, and the tasks below call them
+  // The longer procedures run in one process too, so that each is compiled once. The tasks below
+  // hand them their arguments.
   typedef enum int {RUN_END, RUN_ARM, RUN_PLAY, RUN_IDLE, RUN_CHECK} run_t;
   run_t run_what = RUN_END;
   bit run_request = 1'b0;
