@@ -147,21 +147,52 @@
     play(tiny_case, 1'b1);
   endtask
 
+  // Beats of one group, from the first pc_tlast of the case
+  function automatic int group_beats();
+    for (int i = 0; i < pc_count; i++) begin
+      if (pc_mem[i][202]) return i + 1;
+    end
+    return pc_count;
+  endfunction
+
+  // Half the rounds hold the stream that the abort must stop, so that the abort surely acts: the
+  // feedback source while reports are still missing, or pc_tready while at least two groups remain.
   task automatic test_abort();
     logic [31:0] status;
     logic [31:0] irq_status;
+    bit certain;
+    int target;
+    int kept_gap;
+    int kept_stall;
     csr_wr(A_IRQ_EN, 32'h3);
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 10; round++) begin
       load_case(pick_short());
       random_pressure();
       start_sounding(pick_number());
-      wait_random_point(pc_count);
+      certain = round % 2 == 1;
+      kept_gap = fb_gap_pct;
+      kept_stall = pc_stall_pct;
+      if (!certain) begin
+        wait_random_point(pc_count);
+      end else if (round % 4 == 1 || pc_count < 3 * group_beats()) begin
+        target = $urandom_range(fb_count - 3);
+        wait_core("feedback", sounding_limit, fb_sent, target);
+        fb_gap_pct = 100;
+      end else begin
+        target = $urandom_range(pc_count - 2 * group_beats());
+        wait_core("precoder", sounding_limit, pc_got, target);
+        pc_stall_pct = 100;
+      end
       csr_wr(A_CTRL, {16'h0, case_number, 8'h02});
+      core_wait(40);
+      fb_gap_pct = kept_gap;
+      pc_stall_pct = kept_stall;
       wait_core("discarded feedback", sounding_limit, fb_sent, fb_count);
       wait_idle(status);
       core_wait(60);
       pc_open = 1'b0;
       if (status[7:4] !== 4'd0) fail($sformatf("abort of %s: STATUS.error %0d", case_name, status[7:4]));
+      if (certain && (status[ST_DONE] || pc_got == pc_count)) fail($sformatf("abort of %s had no effect: done %b after %0d of %0d beats", case_name, status[ST_DONE], pc_got, pc_count));
       if (status[ST_DONE]) begin
         if (pc_got != pc_count) fail($sformatf("abort of %s: done after %0d of %0d beats", case_name, pc_got, pc_count));
       end else begin
@@ -410,6 +441,80 @@
     end
   endtask
 
+  // Two reads back to back with csr_rready held low: the second address may wait, but both answers
+  // come in order. The channels are driven here directly, so the read process must be idle.
+  task automatic pipelined_reads(input logic [31:0] sizes);
+    logic [31:0] answers [2];
+    int taken;
+    int answered;
+    int waited;
+    taken = 0;
+    answered = 0;
+    waited = 0;
+    cfg_sync();
+    csr_araddr = A_ID;
+    csr_arvalid = 1'b1;
+    csr_rready = 1'b0;
+    while (answered < 2 && waited < 100) begin
+      @(posedge cfg_clk);
+      waited++;
+      if (csr_rvalid === 1'b1 && csr_rready) begin
+        answers[answered] = csr_rdata;
+        answered++;
+      end
+      if (csr_arvalid && csr_arready === 1'b1) taken++;
+      @(negedge core_clk);
+      if (taken == 1) csr_araddr = A_SIZES;
+      csr_arvalid = taken < 2;
+      csr_rready = waited > 6 && waited % 3 == 0;
+    end
+    @(negedge core_clk);
+    csr_arvalid = 1'b0;
+    csr_rready = 1'b0;
+    if (answered < 2) fail($sformatf("two reads in flight: %0d answers", answered));
+    else if (answers[0][31:8] !== 24'h7B0F01 || (answers[1] & 32'h7FF_FFFF) !== (sizes & 32'h7FF_FFFF)) begin
+      fail($sformatf("two reads in flight answered %h and %h", answers[0], answers[1]));
+    end
+  endtask
+
+  // Two writes back to back with csr_bready held low: both take effect, in order.
+  task automatic pipelined_writes();
+    int aw_taken;
+    int w_taken;
+    int answered;
+    int waited;
+    aw_taken = 0;
+    w_taken = 0;
+    answered = 0;
+    waited = 0;
+    cfg_sync();
+    csr_awaddr = A_IRQ_EN;
+    csr_wdata = 32'h1;
+    csr_wstrb = 4'hF;
+    csr_awvalid = 1'b1;
+    csr_wvalid = 1'b1;
+    csr_bready = 1'b0;
+    while (answered < 2 && waited < 100) begin
+      @(posedge cfg_clk);
+      waited++;
+      if (csr_bvalid === 1'b1 && csr_bready) answered++;
+      if (csr_awvalid && csr_awready === 1'b1) aw_taken++;
+      if (csr_wvalid && csr_wready === 1'b1) w_taken++;
+      @(negedge core_clk);
+      if (w_taken == 1) csr_wdata = 32'h2;
+      csr_awvalid = aw_taken < 2;
+      csr_wvalid = w_taken < 2;
+      csr_bready = waited > 6 && waited % 3 == 0;
+    end
+    @(negedge core_clk);
+    csr_awvalid = 1'b0;
+    csr_wvalid = 1'b0;
+    csr_bready = 1'b0;
+    if (answered < 2) fail($sformatf("two writes in flight: %0d answers", answered));
+    irq_enable_now = 2'b10;
+    expect_reg(A_IRQ_EN, 32'h3, 32'h2, "IRQ_ENABLE after two writes in flight");
+  endtask
+
   // register map, requests that meet, busy writes and the interrupt
   task automatic test_csr();
     logic [31:0] data;
@@ -492,6 +597,10 @@
       end
     end
     if (claims < 2) fail("the write and read that meet were not tested");
+
+    // a second request while the response of the first waits
+    pipelined_reads(sizes);
+    pipelined_writes();
 
     // arm and abort in one write arm nothing
     load_case(tiny_case);
