@@ -589,8 +589,14 @@ module txbf_ingest
     .clk_gated(scale_clk)
   );
 
+  // The column is decoded with constant slices, since the variable-offset write came out of the
+  // netlist writer as a negative part-select that the simulator reads as zero for columns above 0.
   always_ff @(posedge scale_clk) begin
-    scale_m[20*field_column +: 20] <= mantissa;
+    for (int c = 0; c < 4; c++) begin
+      if (field_column == 2'(c)) begin
+        scale_m[20*c +: 20] <= mantissa;
+      end
+    end
   end
 
   // The set is offered once the mantissa of the report's last column is in.
