@@ -95,3 +95,22 @@ EQ_DIR := $(FLOW_BUILD)/eq_$(VARIANT)$(if $(EQ_RESETS),_reset)
 
 eqcheck: $(RESULTS)/3_place.odb
 	$(call equivalence,$(EQ_DIR),$(abspath $(SYNTH_RTL)),$(TOP_PARAMETERS),$(abspath $<),$(SYNTH_DIR)/stages,$(EQ_RESETS))
+
+# Continuous integration: the model's tests, the bench and its mutants, the flow through global
+# placement with the project's checks, the early sign-off run and the equivalence of the placed netlist
+CI_OUT := build/ci
+CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early eqcheck
+.PHONY: ci model-tests function
+
+model-tests:
+	python3 -m pytest -q tests/test_model.py
+
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/function -j $(THREADS)
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "ci: make $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: 0 passed, 1 failed: $$step"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
