@@ -223,7 +223,7 @@ write to IRQ_STATUS in the cycle that sets a bit       the new bit stays set
 write while either domain is in reset                  held off: csr_awready and csr_wready stay low
                                                        until one cfg_clk cycle after both resets
                                                        have ended
-two reports on fb_ (one transfer at a time)            handled in arrival order
+two reports on ``fb_`` (one transfer at a time)            handled in arrival order
 pc_tready low                                          compute stalls, nothing is dropped
 ====================================================== ===========================================
 

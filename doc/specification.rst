@@ -5,7 +5,7 @@ txbf turns the compressed beamforming reports of one MU-MIMO sounding into regul
 precoders for the 8-antenna 6 GHz radio of a Wi-Fi 7 access point. Up to eight stations send reports of one
 to four columns each, up to eight streams in all (K). For each of up to 128 subcarrier groups, txbf rebuilds
 the steering matrix V of every station, scales each stream by the square root of its SNR, stacks the
-streams into the channel of the group and computes
+streams into the channel of the group and computes::
 
     W = H^H (H H^H + diag(lambda_k))^-1
 
@@ -29,7 +29,7 @@ report has been scaled, fb_tready falls and the compute phase starts.
 
 In the compute phase txbf_seq runs the lanes over the groups. For each group it rotates the eight antenna
 rows of the stacked channel into the triangular factor R, solves for each stream, forms the product with the
-channel and normalises each column. txbf_out sends the columns on pc_. After the last beat is accepted the
+channel and normalises each column. txbf_out sends the columns on ``pc_``. After the last beat is accepted the
 core raises STATUS.done and IRQ_STATUS.done, and busy falls.
 
 Number formats and rounding
@@ -38,7 +38,7 @@ Number formats and rounding
 All arithmetic is two's complement fixed point. Formats are given below by their width and their fraction
 bits. The architecture's names for them (V in Q1.15, the stack in Q3.12, weights in Q1.11) count the
 integer bits with the sign for V and the weights, and without it for the stack. Every rounding point uses
-the same rule:
+the same rule::
 
     rnd(v, s) = floor((v + 2^(s-1)) / 2^s)        for v >= 0
     rnd(v, s) = -floor((-v + 2^(s-1)) / 2^s)      for v < 0
@@ -78,18 +78,18 @@ rtl/txbf_tables_pkg.sv.
 Reconstruction
 --------------
 
-For each group the reconstructor forms V (8 x Nc) by the standard Givens product,
+For each group the reconstructor forms V (8 x Nc) by the standard Givens product::
 
     V = prod(i=1..Nc) [ D_i prod(l=i+1..8) G(l,i)^T ] I(8 x Nc)
 
 where D_i multiplies rows i to 7 by exp(j phi(r,i)) and G(l,i) is the rotation by psi(l,i) in the plane of
 rows i and l (1-based, as in the standard). The factors are applied to the matrix X from the right: X starts
-as the 8 x Nc identity with 1.0 written as 32767, and for i = Nc down to 1, for l = 8 down to i+1,
+as the 8 x Nc identity with 1.0 written as 32767, and for i = Nc down to 1, for l = 8 down to i+1::
 
     X_i' = rnd(cos psi X_i - sin psi X_l, 15)
     X_l' = rnd(sin psi X_i + cos psi X_l, 15)
 
-then for r = i to 7,
+then for r = i to 7::
 
     X_r' = rnd(exp(j phi(r,i)) X_r, 15)
 
@@ -114,11 +114,11 @@ SNR scaling
 
 A stream's amplitude is 10^((avg + delta)/20) with both in decibels. With the average SNR code v and the
 delta SNR code d of a group, the quarter-decibel indices are s = 88 + v and u = s + 4d. The stream
-exponent is e_k = ea[s], from -2 to 8, and the mantissa of the group is
+exponent is e_k = ea[s], from -2 to 8, and the mantissa of the group is::
 
     m = ma[u] << (ea[u] - e_k + 2)        (20 bits, value m 2^-17, from 0.40 to 4.48)
 
-since ea[u] - e_k lies between -2 and 2. The scaling pass writes each part of each stored V as
+since ea[u] - e_k lies between -2 and 2. The scaling pass writes each part of each stored V as::
 
     S = sat16(rnd(V m, 20))
 
@@ -129,7 +129,7 @@ unit-norm columns.
 Diagonal load
 -------------
 
-R starts each group as diag(sigma_k), with sigma from DIAG_LOAD (unsigned, 18 bits, 12 fraction bits) and
+R starts each group as diag(sigma_k), with sigma from DIAG_LOAD (unsigned, 18 bits, 12 fraction bits) and::
 
     sigma_k = sat18(rnd(sigma, e_k - 1))      for e_k > 1
     sigma_k = sat18(sigma << (1 - e_k))       for e_k <= 1
@@ -156,7 +156,7 @@ Rotation
 ~~~~~~~~
 
 For the diagonal R_jj and the row entry x_j (both 18 bits, 13 fraction bits),
-p = R_jj^2 + re(x_j)^2 + im(x_j)^2 and (y, k) = coef(p). The unit returns
+p = R_jj^2 + re(x_j)^2 + im(x_j)^2 and (y, k) = coef(p). The unit returns::
 
     c = sat18(rnd(R_jj y, 19 - k))          16 fraction bits
     s = sat18(rnd(x_j y, 19 - k))           16 fraction bits, each part
@@ -172,7 +172,7 @@ QR update
 
 R is updated by the eight antenna rows of the group in order a = 0 to 7. Row a starts as
 x_l = S[l][a] shifted left by one (l = 0 to K-1, 18 bits, 13 fraction bits). For j = 0 to K-1, the unit
-forms the rotation of (R_jj, x_j), sets R_jj = r and keeps the inverse diagonal, and for l = j+1 to K-1 updates
+forms the rotation of (R_jj, x_j), sets R_jj = r and keeps the inverse diagonal, and for l = j+1 to K-1 updates::
 
     R_jl' = sat18(rnd(c R_jl + conj(s) x_l, 16))
     x_l'  = sat18(rnd(c x_l - s R_jl, 16))
@@ -189,7 +189,7 @@ before normalisation. Let d_j and e_j be the inverse diagonal of column j, emax 
 group, emax_k the largest e_j for j >= k, and ef = min(emax_k, e_k + 2). Values of a stage are 18-bit
 mantissas sharing one block exponent for the column.
 
-Forward substitution (R^H z = e_k), with z in units of 2^(ef-12):
+Forward substitution (R^H z = e_k), with z in units of 2^(ef-12)::
 
     z_k = sat18(rnd(d_k, ef + 4 - e_k))
     for j = k+1 to K-1:
@@ -205,7 +205,7 @@ and the exponent of z falls by nz. If msb(M) is 16, every z_j becomes rnd(z_j, 1
 by one. Afterwards every part lies in [-2^16, 2^16]. Entries below k are zero.
 
 Back substitution (R y = z), with y in units of 2^(Ez + emax + 3) where Ez is the exponent of z after
-normalisation, for j = K-1 down to 0:
+normalisation, for j = K-1 down to 0::
 
     acc  = z_j shifted left by 10 - emax (or rnd(z_j, emax - 10) where emax > 10)
            - sum(i=j+1..K-1) R_ji y_i
@@ -216,7 +216,7 @@ The values y are then normalised as z was, with their own shift.
 
 Product with the channel: for each antenna a the lanes form the exact sum acc_a = sum(j=0..K-1) S[j][a] y_j
 (S with its 12 fraction bits). Let M be the largest of v and -v-1 over the parts of acc_0 to acc_7 and
-sw = msb(M) - 15. Then
+sw = msb(M) - 15. Then::
 
     w_a = rnd(acc_a, sw)      where sw >= 1
     w_a = acc_a               otherwise (for M = 0 every part is 0 or -1)
@@ -228,10 +228,12 @@ the eight sums of a column until the shift is known.
 Normalisation and output
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+::
+
     p = sum(a) re(w_a)^2 + im(w_a)^2,   (y, k) = coef(p)
     o_a = sat12(rnd(w_a y, 24 - k))         11 fraction bits, each part
 
-The block exponents cancel here, since p and w share them. o_a is weight a of column k on pc_.
+The block exponents cancel here, since p and w share them. o_a is weight a of column k on ``pc_``.
 
 Saturation points
 ~~~~~~~~~~~~~~~~~
@@ -239,7 +241,7 @@ Saturation points
 STATUS.saturation is set by any clamp in the reconstructor (X), the scaling pass (S), the diagonal load
 (sigma_k), the rotation (c, s, r), the QR update (R, x), the solve (z, t, y) and the output (o), and by
 coef(0). The model asserts that no stack write saturates for SNR codes inside the range of the standard,
-since m stays below 4.48 and |V| is at most 1.
+since m stays below 4.48 and abs(V) is at most 1.
 
 Accuracy
 ~~~~~~~~
@@ -271,15 +273,15 @@ Each lane performs one complex multiply per cycle (four 18 x 18 real multipliers
 40-bit accumulator. A lane operation is a chain of one to nine products followed by one rounding and
 saturation. The work of one group with K streams, counted in lane cycles, is:
 
-=========================== ======================================= =======
-Step                        Lane cycles                             K = 8
-=========================== ======================================= =======
-QR update                   8 rows x K(K-1)/2 pairs x 4             896
-forward substitution        sum over k of (1 + n + n(n+1)/2), n=K-1-k 120
-back substitution           K x K(K+1)/2                            288
-product with the channel    K x 8 x K, sums held for the shift      512
-column norm                 K x 8                                   64
-=========================== ======================================= =======
+=========================== =========================================== =======
+Step                        Lane cycles                                 K = 8
+=========================== =========================================== =======
+QR update                   8 rows x K(K-1)/2 pairs x 4                 896
+forward substitution        sum over k of 1 + n + n(n+1)/2, n = K-1-k   120
+back substitution           K x K(K+1)/2                                288
+product with the channel    K x 8 x K, sums held for the shift          512
+column norm                 K x 8                                       64
+=========================== =========================================== =======
 
 That is 1,880 lane cycles at K = 8, or 470 cycles a group at four lanes, against the limit of
 3,200/LANES (800 at four lanes). The output scaling runs in txbf_out on its own two multipliers, eight
@@ -324,6 +326,41 @@ The reconstructor has sixteen real multipliers. For an 8x4 station a group needs
 eight real multiplies and 60 phase steps of four, 720 multiplies or 45 cycles, so two stations take about
 11,500 cycles at full use, within the 20,000 allowed. The scaling pass reads and writes each of the station's
 256 words in each of its banks, with the banks in parallel.
+
+Size and lane count
+-------------------
+
+LANES is the only sizing parameter. It was set from the cell count of the first full synthesis at the slow
+corner, by unit, with the flow's synthesis settings (``make synth place-report`` at three lanes, RTL of
+commit 1cea39c):
+
+=================== ============== =============== =======
+Unit                Cells          Area um2        Flops
+=================== ============== =============== =======
+txbf_opnd           28,566         4,412           8,885
+txbf_recon          24,699         3,700           4,714
+txbf_coef           12,671         1,842           2,199
+txbf_tri            10,109         1,520           2,946
+txbf_lane, each     7,380 to 8,213 1,017 to 1,121  587
+txbf_out            6,891          990             1,438
+txbf_seq            3,385          448             691
+txbf_stack          3,205          11,746          1,248
+txbf_ingest         2,738          386             535
+txbf_csr            882            127             239
+top level           5,289          517             0
+total               122,025        28,923          24,656
+=================== ============== =============== =======
+
+The stack's area includes the eight banks (11,008 um2). At four and five lanes the total was 124,933 and
+133,235 cells on an earlier RTL, so each lane adds about 8,000 cells. Every choice is far above the planned
+51,000, and three lanes come nearest, so LANES is 3. The flip-flops explain most of the difference. The
+operand registers hold the rows of the group being rotated, the channel of the group being solved and
+one solve vector for each of the eight columns (8,885 flops), and the reconstructor keeps the 8 x 4 matrix of
+each of its two lane pipelines with their operands. These serve the interleaved schedule and the
+reconstructor's budget, so the count is reported as it is rather than cut.
+
+At three lanes the workload measures 858.3 cycles a group (2,575 x LANES against 3,200), 110,596 sounding
+cycles (limit 137,000) and 126,520 cycles in all (limit 159,375).
 
 Clocks and resets
 -----------------
