@@ -4,7 +4,7 @@ design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/txbf/base/1_synth.v"
+synth = "build/flow/synth_base/txbf.v"
 def = "build/flow/results/asap7/txbf/base/6_final.def"
 gds = "build/flow/results/asap7/txbf/base/6_final.gds"
 
