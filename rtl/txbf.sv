@@ -140,6 +140,7 @@ module txbf #(
   txbf_ingest u_ingest (
     .clk              (core_clk),
     .reset            (core_reset),
+    .reset_port_n     (core_rst_n),
     .scan_en          (scan_en),
     .fb_tdata         (fb_tdata),
     .fb_tvalid        (fb_tvalid),
@@ -196,6 +197,7 @@ module txbf #(
   txbf_recon u_recon (
     .clk          (core_clk),
     .reset        (core_reset),
+    .reset_port_n (core_rst_n),
     .scan_en      (scan_en),
     .groups_minus1(groups_minus1),
     .angle_valid  (angle_valid),
@@ -226,6 +228,7 @@ module txbf #(
   txbf_stack u_stack (
     .clk          (core_clk),
     .reset        (core_reset),
+    .reset_port_n (core_rst_n),
     .scan_en      (scan_en),
     .write_en     (write_en),
     .write_bank   (write_bank),
@@ -437,6 +440,7 @@ module txbf #(
   txbf_coef u_coef (
     .clk          (core_clk),
     .reset        (ctl_reset),
+    .reset_port_n (core_rst_n),
     .rot_valid    (rot_valid),
     .rot_row      (rot_row),
     .rot_col      (rot_col),

@@ -11,6 +11,8 @@ module txbf_coef
 (
   input  logic        clk,
   input  logic        reset,
+  // Assertions only. Unlike the registered reset, the port is defined from the first edge.
+  input  logic        reset_port_n,
 
   // rotation, read in cycle 0
   input  logic        rot_valid,
@@ -609,7 +611,7 @@ module txbf_coef
   // The coefficients of a rotation must reach the lane registers within the recursion bound
   /* verilator lint_off TICKCOUNT */
   always_ff @(posedge clk) begin
-    if (!reset && bc_valid_q) begin
+    if (!reset && reset_port_n && bc_valid_q) begin
       recursion_bound: assert (RECURSION_CYCLES <= RECURSION_BOUND
                                && $past(rot_valid, RECURSION_CYCLES - 1)
                                && $past(rot_row, RECURSION_CYCLES - 1) == bc_row_q);
@@ -619,14 +621,14 @@ module txbf_coef
 
   // A norm enters cycle 4 only when no rotation is in cycle 3
   always_ff @(posedge clk) begin
-    if (!reset && nrm_valid) begin
+    if (!reset && reset_port_n && nrm_valid) begin
       norm_slot_free: assert (!s3_valid_q);
     end
   end
 
   // The Newton step never goes negative for a valid p
   always_ff @(posedge clk) begin
-    if (!reset && s8_valid_q && !s8_zero_q) begin
+    if (!reset && reset_port_n && s8_valid_q && !s8_zero_q) begin
       newton_positive: assert (!newton[37]);
     end
   end

@@ -10,6 +10,8 @@ module txbf_ingest
 (
   input  logic         clk,
   input  logic         reset,
+  // Assertions only. Unlike the registered reset, the port is defined from the first edge.
+  input  logic         reset_port_n,
   input  logic         scan_en,
 
   // feedback stream
@@ -612,7 +614,7 @@ module txbf_ingest
 
   // The lookup table covers every index that the field widths allow.
   always_ff @(posedge clk) begin
-    if (!reset && lookup && field_kind == F_DELTA) begin
+    if (!reset && reset_port_n && lookup && field_kind == F_DELTA) begin
       assert (mantissa_shift >= 6'sd0 && mantissa_shift <= 6'sd4) else $error("SNR mantissa shift out of range");
     end
   end

@@ -12,6 +12,8 @@ module txbf_recon
 (
   input  logic         clk,
   input  logic         reset,
+  // Assertions only. Unlike the registered reset, the port is defined from the first edge.
+  input  logic         reset_port_n,
   input  logic         scan_en,
   input  logic [6:0]   groups_minus1,
 
@@ -861,7 +863,7 @@ module txbf_recon
     assign early_b = (op_valid && !op_scale && op_dest == s2_row_b) || (m1_valid && !m1_scale && m1_dest == s2_row_b);
 
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!reset && reset_port_n) begin
         assert (!(read_a && early_a) && !(read_b && early_b))
           else $error("reconstructor lane %0d reads a row before its write", j);
       end
@@ -949,7 +951,7 @@ module txbf_recon
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_port_n) begin
       assert (!(pass_write && (|lane_grant))) else $error("reconstructor write port claimed twice");
     end
   end

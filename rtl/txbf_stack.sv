@@ -7,6 +7,8 @@
 module txbf_stack (
   input  logic         clk,
   input  logic         reset,
+  // Assertions only. Unlike the registered reset, the port is defined from the first edge.
+  input  logic         reset_port_n,
   input  logic         scan_en,
 
   // reconstructor
@@ -105,7 +107,7 @@ module txbf_stack (
 
     // The two sides never meet on one bank in one cycle.
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!reset && reset_port_n) begin
         assert (!(write_hit && read_hit)) else $error("stack bank %0d read and written in one cycle", b);
       end
     end
@@ -126,7 +128,7 @@ module txbf_stack (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_port_n) begin
       assert (!(recon_rd_en && stack_rd_en)) else $error("stack read port requested by both sides");
     end
   end

@@ -146,7 +146,7 @@ module compute_core #(
   );
 
   txbf_coef u_coef (
-    .clk, .reset(ctl_reset), .rot_valid, .rot_row, .rot_col, .rot_diag, .rot_x_re, .rot_x_im,
+    .clk, .reset(ctl_reset), .reset_port_n(!core_reset), .rot_valid, .rot_row, .rot_col, .rot_diag, .rot_x_re, .rot_x_im,
     .nrm_valid, .nrm_lane, .nrm_p, .diag_wr_valid, .diag_wr_col, .diag_wr_r, .diag_wr_y,
     .diag_wr_e, .slot_c, .slot_s_re, .slot_s_im, .nrm_out_valid, .nrm_out_lane, .nrm_out_y, .nrm_out_k,
     .coef_sat

@@ -4,6 +4,7 @@ module tb_coef;
 
   logic        clk = 1'b0;
   logic        reset = 1'b1;
+  logic        reset_port_n;
   logic        rot_valid = 1'b0;
   logic [2:0]  rot_row;
   logic [2:0]  rot_col;
@@ -26,6 +27,8 @@ module tb_coef;
   logic [16:0] nrm_out_y;
   logic [4:0]  nrm_out_k;
   logic        coef_sat;
+
+  assign reset_port_n = !reset;
 
   txbf_coef dut (.*);
 

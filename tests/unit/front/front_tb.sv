@@ -150,6 +150,7 @@ module front_tb;
   txbf_ingest u_ingest (
     .clk              (core_clk),
     .reset            (core_reset),
+    .reset_port_n     (core_rst_n),
     .scan_en          (1'b0),
     .fb_tdata         (fb_tdata),
     .fb_tvalid        (fb_tvalid),
@@ -193,6 +194,7 @@ module front_tb;
   txbf_recon u_recon (
     .clk          (core_clk),
     .reset        (core_reset),
+    .reset_port_n (core_rst_n),
     .scan_en      (1'b0),
     .groups_minus1(groups_minus1),
     .angle_valid  (angle_valid),
@@ -223,6 +225,7 @@ module front_tb;
   txbf_stack u_stack (
     .clk          (core_clk),
     .reset        (core_reset),
+    .reset_port_n (core_rst_n),
     .scan_en      (1'b0),
     .write_en     (write_en),
     .write_bank   (write_bank),

@@ -60,6 +60,7 @@ module recon_tb;
   txbf_recon dut (
     .clk          (clk),
     .reset        (reset),
+    .reset_port_n (!reset),
     .scan_en      (1'b0),
     .groups_minus1(counts[2][6:0]),
     .angle_valid  (angle_valid),
@@ -90,6 +91,7 @@ module recon_tb;
   txbf_stack u_stack (
     .clk          (clk),
     .reset        (reset),
+    .reset_port_n (!reset),
     .scan_en      (1'b0),
     .write_en     (write_en),
     .write_bank   (write_bank),
