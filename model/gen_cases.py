@@ -109,6 +109,18 @@ def lambda0_rank_deficient(sounding):
     return Case("lambda0_rank_deficient", [2, 2], groups, 0, sounding, beats_of([first, second]))
 
 
+def strong_load(sounding, sigma=124928):
+    # One stream at 23.75 dB + 7 dB, where e_k = 1, split evenly over antennas
+    # 0 and 1 (psi(2,1) near pi/4, the other psi codes 0), under a diagonal load
+    # of sigma_k = 15.25. R_00 ends just below the clamp at 16 without
+    # saturating, but R_00^2 + |S_00|^2 lies above it, so a stray rotation of
+    # the final R_00 with row 0 would saturate.
+    groups = 2
+    angles = [[([0] * 7, [63] + [0] * 6)] for _ in range(groups)]
+    first = Report(0, 1, sounding, [-41], angles, [[7] for _ in range(groups)])
+    return Case("strong_load", [1], groups, sigma, sounding, beats_of([first]))
+
+
 def steering_condition(angle_sets):
     columns = []
     for nc, angle_set in angle_sets:
@@ -226,6 +238,7 @@ def all_cases():
         length_error_late(0x1D),
         repeated_station(0x1E),
         stale_report(0x1F),
+        strong_load(0x20),
     ]
 
 

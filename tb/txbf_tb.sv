@@ -709,6 +709,7 @@ module txbf_tb;
     end
     if (pc_got != (expect_done ? pc_count : 0)) fail($sformatf("case %s: %0d precoder beats of %0d", case_name, pc_got, pc_count));
     do_check_end(status, expect_done, check_cycles, 1'b1);
+    expect_reg(A_STATUS, 32'h1F7, status, "STATUS some cycles after the end of the sounding");
     if (status[7:4] != 4'd0) begin
       dut_stopped = 1'b1;
       if (status[7:4] < 4'd5) begin

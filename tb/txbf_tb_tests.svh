@@ -2,7 +2,7 @@
 
   string tiny_case = "sizes_k8_g1";
   string size_cases [5] = '{"sizes_k1", "sizes_k3", "sizes_k5", "sizes_k8_rev", "sizes_k8_g1"};
-  string numeric_cases [3] = '{"snr_extremes", "lambda0_rank_deficient", "ill_conditioned"};
+  string numeric_cases [4] = '{"snr_extremes", "lambda0_rank_deficient", "ill_conditioned", "strong_load"};
   string error_cases [3] = '{"length_error", "length_error_late", "repeated_station"};
   string short_cases [3] = '{"sizes_k5", "sizes_k8_g1", "ill_conditioned"};
   bit weather_on = 1'b0;
@@ -215,6 +215,7 @@
   task automatic test_reset_core();
     logic [31:0] status;
     logic [31:0] kept_sizes;
+    bit kept_sat;
     logic [31:0] diag;
     write_info_t info;
     string next_case;
@@ -225,6 +226,7 @@
       random_pressure();
       start_sounding(pick_number());
       kept_sizes = case_cfg[0];
+      kept_sat = case_cfg[5][8];
       next_case = pick_short();
       wait_random_point(pc_count);
       diag = {14'h0, 18'($urandom)};
@@ -254,6 +256,7 @@
       read_status(status);
       if (status[ST_BUSY] !== 1'b0 || status[ST_ARMED] !== 1'b0) fail($sformatf("STATUS %h after core reset", status));
       if (!finished && status[ST_DONE] !== 1'b0) fail($sformatf("STATUS %h: done after a sounding that core reset ended", status));
+      if (status[ST_SAT] !== 1'b0 && !kept_sat) fail($sformatf("STATUS %h: saturation after a core reset in a sounding that saturates nowhere", status));
       expect_reg(A_DIAG, 32'h3FFFF, diag, "DIAG_LOAD written during core reset");
       expect_reg(A_SIZES, 32'h7FFFFFF, kept_sizes, "SIZES kept over core reset");
       expect_reg(A_IRQ_EN, 32'h3, 32'h3, "IRQ_ENABLE kept over core reset");
@@ -732,3 +735,4 @@
     csr_wr(A_IRQ_EN, 32'h3);
     play(name, 1'b1);
   endtask
+
