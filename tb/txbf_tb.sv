@@ -267,7 +267,9 @@ module txbf_tb;
     end
     pc_waiting = core_rst_n && pc_tvalid === 1'b1 && !pc_tready;
     pc_held = {pc_tlast, pc_tuser, pc_tdata};
-    if (pc_tvalid === 1'b1 && pc_tready) take_beat();
+    // No beat is counted while the core is in reset. From a random start the outputs hold random
+    // values until the reset has passed its input register, and the reset checks above judge them.
+    if (core_rst_n && pc_tvalid === 1'b1 && pc_tready) take_beat();
     if (watch_fb_quiet && pc_got > 0 && fb_tready !== 1'b0) fail("fb_tready high during compute or after done");
   end
 
@@ -834,6 +836,7 @@ module txbf_tb;
       "csr": test_csr();
       "order": test_order();
       "case": test_case();
+      "probe": test_probe();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
