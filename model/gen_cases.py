@@ -224,6 +224,7 @@ def all_cases():
     return [
         sizes_case("workload", 101, [4, 4], 128, 0x11),
         sizes_case("sizes_k1", 102, [1], 1, 0x12),
+        sizes_case("sizes_k2", 119, [2], 6, 0x21),
         sizes_case("sizes_k3", 103, [2, 1], 128, 0x13),
         sizes_case("sizes_k5", 104, [2, 2, 1], 7, 0x14, reverse=True),
         # 117 groups keep four Nc = 2 reports under the bench's 1,600 fb lines

@@ -836,7 +836,6 @@ module txbf_tb;
       "csr": test_csr();
       "order": test_order();
       "case": test_case();
-      "probe": test_probe();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

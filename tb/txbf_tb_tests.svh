@@ -269,6 +269,24 @@
       end_sounding(1'b1);
       watch_fb_quiet = 1'b0;
     end
+
+    // A core reset every fourth cycle across one group of a two-stream sounding, each followed by
+    // the same sounding: whatever the sequencer held at the reset must not reach the next one.
+    for (int offset = 0; offset < 136; offset += 4) begin
+      load_case("sizes_k2");
+      start_sounding(pick_number());
+      wait_core("precoder", sounding_limit, pc_got, 1);
+      core_wait(offset);
+      fork
+        core_reset_pulse(CORE_RESET_CYCLES);
+        begin
+          core_wait(3);
+          pc_count = pc_got;
+        end
+      join
+      core_wait(20);
+      play("sizes_k2", 1'b1);
+    end
   endtask
 
   // the core goes on with its sounding through a cfg reset
@@ -735,4 +753,5 @@
     csr_wr(A_IRQ_EN, 32'h3);
     play(name, 1'b1);
   endtask
+
 
