@@ -1,7 +1,7 @@
 // Tests of txbf_tb, one per run
 
   string tiny_case = "sizes_k8_g1";
-  string size_cases [5] = '{"sizes_k1", "sizes_k3", "sizes_k5", "sizes_k8_rev", "sizes_k8_g1"};
+  string size_cases [6] = '{"sizes_k1", "sizes_k2", "sizes_k3", "sizes_k5", "sizes_k8_rev", "sizes_k8_g1"};
   string numeric_cases [4] = '{"snr_extremes", "lambda0_rank_deficient", "ill_conditioned", "strong_load"};
   string error_cases [3] = '{"length_error", "length_error_late", "repeated_station"};
   string short_cases [3] = '{"sizes_k5", "sizes_k8_g1", "ill_conditioned"};
