@@ -11,6 +11,13 @@ read_lef {*}$env(SYNTH_LEFS)
 # Cells barred from mapping. DFFHQx4 and the other flops without a scan twin would block the
 # scan swap after the floorplan, and RVT stays for the instantiated clock gate and the port driver.
 set_dont_use $env(SYNTH_DONT_USE)
+
+# Inferred clock gates, when a cell is given
+if {$env(SYNTH_CLOCK_GATE) ne ""} {
+  unset_dont_use $env(SYNTH_CLOCK_GATE)
+  set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
+}
+
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # Registers keep their names, polarity and count, so that the sign-off's register check and the

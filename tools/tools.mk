@@ -29,6 +29,11 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* D
                  *_ASAP7_75t_R
 SYNTH_EFFORT ?= medium
 
+# Clock gates inferred on register enables, off while empty; the cell named here is taken off
+# the dont-use list for synthesis only. Synthesis ties the SE pin of the gates that it infers low,
+# which would stop the gated flops in scan shift, so clock_gate_scan.py moves them to scan_en.
+SYNTH_CLOCK_GATE ?=
+
 # $(call synthesize,OUTPUT_DIR,SOURCES,PARAMETERS)
 define synthesize
 mkdir -p $(1)
@@ -36,8 +41,9 @@ SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
   SYNTH_SOURCES="$(abspath $(2))" SYNTH_PARAMS="$(3)" \
   SYNTH_SDC=$(abspath constraints/txbf_func.sdc) SYNTH_EFFORT=$(SYNTH_EFFORT) \
   SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" \
-  SYNTH_DONT_USE="$(strip $(SYNTH_DONT_USE))" \
+  SYNTH_DONT_USE="$(strip $(SYNTH_DONT_USE))" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
   $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+$(if $(SYNTH_CLOCK_GATE),python3 tools/clock_gate_scan.py $(1)/$(TOP).v scan_en)
 grep -E "FLOW-040|PROOF-001" $(1)/synth.log
 endef
 
