@@ -29,10 +29,10 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* D
                  *_ASAP7_75t_R
 SYNTH_EFFORT ?= medium
 
-# Clock gates inferred on register enables, off while empty; the cell named here is taken off
+# Clock gates inferred on register enables (empty turns them off); the cell named here is taken off
 # the dont-use list for synthesis only. Synthesis ties the SE pin of the gates that it infers low,
 # which would stop the gated flops in scan shift, so clock_gate_scan.py moves them to scan_en.
-SYNTH_CLOCK_GATE ?=
+SYNTH_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
 
 # $(call synthesize,OUTPUT_DIR,SOURCES,PARAMETERS)
 define synthesize
