@@ -94,3 +94,9 @@ printf '%s\n' \
 cp -r $(5) $(1)/stages
 cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
+
+# Scan shift of a layout netlist in zero delay with the kit's cell models; scan_shift_sim.py fills
+# in {files}, {top} and {seed}
+SCAN_THREADS ?= 2
+SCAN_SIMULATOR = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(SCAN_THREADS) \
+                 --build-threads $(SCAN_THREADS) -f {files} --top {top} --seed {seed}
