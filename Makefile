@@ -96,6 +96,21 @@ EQ_DIR := $(FLOW_BUILD)/eq_$(VARIANT)$(if $(EQ_RESETS),_reset)
 eqcheck: $(RESULTS)/3_place.odb
 	$(call equivalence,$(EQ_DIR),$(abspath $(SYNTH_RTL)),$(TOP_PARAMETERS),$(abspath $<),$(SYNTH_DIR)/stages,$(EQ_RESETS))
 
+# Scan chains of a layout netlist, traced from scan_in to scan_out and shifted in the simulator.
+# SCAN_NETLIST takes any netlist that the layout flow writes; the routed one is the default.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_DIR ?= $(FLOW_BUILD)/scan_$(VARIANT)
+SCAN_EXTRA_CYCLES ?= 512
+SCAN_SEED ?= 1
+SCAN_MODELS = $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v) $(ASAP7)/verilog/stdcell/empty.v
+.PHONY: scan-sim
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) --out $(SCAN_DIR) --chains 8 \
+	  --models $(SCAN_MODELS) --macro-model $(ASAP7)/verilog/fakeram_256x128.v \
+	  --testbench tb/txbf_scan_tb.sv --extra-cycles $(SCAN_EXTRA_CYCLES) --seed $(SCAN_SEED) \
+	  --simulator "$(SCAN_SIMULATOR)"
+
 # Continuous integration: the model's tests, the bench and its mutants, the flow through global
 # placement with the project's checks and the early sign-off run. The equivalence check of the
 # placed netlist stays out until it reaches a verdict (runs/equivalence.rst).
