@@ -79,10 +79,14 @@ module txbf_scan_tb;
     return state;
   endfunction
 
-  // Both clock ports run at 10 ns and rise together, as in the shift constraints. Each cycle sets the
-  // scan inputs with the clocks low, pulses the clocks and reads the scan outputs once the lockup
-  // latches are open again. After the rising edge of cycle n, a chain of L flops shows the bit that
-  // went in at cycle n - L + 1.
+  // Both clock ports run at 10 ns, as in the shift constraints. Each cycle sets the scan inputs with
+  // the clocks low, pulses the clocks and reads the scan outputs once the lockup latches are open
+  // again. After the rising edge of cycle n, a chain of L flops shows the bit that went in at cycle
+  // n - L + 1.
+  //
+  // The constraints let the two ports arrive apart in this mode too. Each clock leads the other by
+  // 100 ps in every other cycle, so that a chain passing from one tree to the other shifts only
+  // because its lockup latch holds the bit.
   initial begin
     logic [31:0] state;
     int total;
@@ -93,9 +97,15 @@ module txbf_scan_tb;
       sent[cycle] = state[SCAN_CHAINS-1:0];
       scan_in = sent[cycle];
       #2ns;
+      if (cycle % 2 == 0) begin
+        cfg_clk = 1'b1;
+      end else begin
+        core_clk = 1'b1;
+      end
+      #100ps;
       core_clk = 1'b1;
       cfg_clk = 1'b1;
-      #5ns;
+      #4900ps;
       core_clk = 1'b0;
       cfg_clk = 1'b0;
       #2ns;
