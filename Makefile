@@ -36,9 +36,32 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) flow/*.tcl flow/config.mk constraints/txb
 	$(call layout,$(NETLIST),$(VARIANT),floorplan)
 
 # The flow copies the netlist again on every call; -o keeps it from redoing the floorplan.
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pre_place.tcl flow/slices.tcl flow/bank_registers.tcl flow/scan_stitch.tcl $(wildcard flow/slice_sites.tcl)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pre_place.tcl flow/place_repair.tcl flow/slices.tcl flow/bank_registers.tcl flow/scan_stitch.tcl $(wildcard flow/slice_sites.tcl)
 	rm -f $(RESULTS)/3_*
 	$(call layout,$(NETLIST),$(VARIANT),-o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc place)
+
+# Clock trees, routing and the final database with its GDS. Each call names the synthesized
+# netlist and SDC as old, so that the flow starts from the stage before.
+KEEP_SYNTH = -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
+.PHONY: cts route final
+
+cts: $(RESULTS)/4_cts.odb
+
+route: $(RESULTS)/5_route.odb
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl
+	rm -f $(RESULTS)/4_*
+	$(call layout,$(NETLIST),$(VARIANT),$(KEEP_SYNTH) cts)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_*
+	$(call layout,$(NETLIST),$(VARIANT),$(KEEP_SYNTH) route)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_rc.tcl
+	rm -f $(RESULTS)/6_*
+	$(call layout,$(NETLIST),$(VARIANT),$(KEEP_SYNTH) finish)
 
 # Floorplan and scan targets, checked on the floorplan and on the placed design
 CELL_LEFS = $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_LEF)/fakeram_256x128.lef
@@ -138,3 +161,79 @@ picture: $(PLACED_DEF)
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=$(abspath $(FLOW_BUILD))/$(TOP)_$(VARIANT)_placed.png LAYOUT_WIDTH=2000 \
 	  LAYOUT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+# Hand-off views of the routed block: LEF abstract, netlist and SDC, with SPEF and Liberty at SS, TT and FF.
+# Each corner is written in a session of its own, because with several corners loaded the fast model
+# takes the slow clock-to-output. The models come from the func SDC without its set_driving_cell lines,
+# since the timing model would otherwise count the clock port's driver into every arc.
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_DIR ?= build/views
+VIEWS_CORNERS := ss tt ff
+VIEWS_PARASITICS ?= extract
+VIEWS_CLOCKS ?= propagated
+VIEWS_SDC := $(VIEWS_DIR)/$(TOP)_views.sdc
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+# Cell libraries of one corner (SS, TT or FF); the SRAM has a typical model only
+corner_libs = $(foreach vt,LVT SLVT,\
+                $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+              $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib \
+              $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+              $(ASAP7_LIB)/fakeram_256x128.lib
+VIEWS_LIBS_ss = $(call corner_libs,SS)
+VIEWS_LIBS_tt = $(call corner_libs,TT)
+VIEWS_LIBS_ff = $(call corner_libs,FF)
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY)
+	python3 scripts/check_views.py --slow $(VIEWS_DIR)/$(TOP)_ss.lib \
+	  --typical $(VIEWS_DIR)/$(TOP)_tt.lib --fast $(VIEWS_DIR)/$(TOP)_ff.lib
+	ls -l $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_LIBERTY) \
+	  $(VIEWS_LIBERTY:.lib=.spef)
+
+$(VIEWS_SDC): constraints/txbf_func.sdc
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_ODB) constraints/txbf_func.sdc flow/write_views.tcl
+	mkdir -p $(@D)
+	$(call write_views,$(abspath $(VIEWS_ODB)),$(VIEWS_LIBS_ss))
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SDC) flow/write_corner_views.tcl
+	$(call write_corner_views,$(abspath $(VIEWS_ODB)),$*,$(VIEWS_LIBS_$*))
+
+# Four-state reset simulation: from a start with every register unknown, each reset alone and both
+# together, after which every control output must be known and idle. reset-x runs the RTL and
+# reset-x-netlist the synthesized netlist, with the kit's cell models copied for each Vt.
+RESET_X_DIR ?= build/reset_x
+RESET_X_TB := tb/txbf_reset_x_tb.sv
+ASAP7_MODELS := $(ASAP7)/verilog
+STDCELL_MODELS = $(wildcard $(ASAP7_MODELS)/stdcell/asap7sc7p5t_*_RVT_*.v)
+.PHONY: reset-x reset-x-netlist
+
+reset-x:
+	rm -rf $(RESET_X_DIR)/rtl && mkdir -p $(RESET_X_DIR)/rtl
+	printf '%s\n' $(RTL_SOURCES) $(ASAP7_MODELS)/fakeram_256x128.v \
+	  "-v $(ASAP7_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" $(RESET_X_TB) > $(RESET_X_DIR)/rtl/files.f
+	$(call simulate_x,$(RESET_X_DIR)/rtl,txbf_reset_x_tb,)
+
+reset-x-netlist:
+	@test -s $(NETLIST) || { echo "reset-x-netlist: no netlist at $(NETLIST)"; exit 1; }
+	rm -rf $(RESET_X_DIR)/netlist && mkdir -p $(RESET_X_DIR)/netlist/cells
+	printf '%s\n' $(NETLIST) $(ASAP7_MODELS)/fakeram_256x128.v > $(RESET_X_DIR)/netlist/files.f
+	for model in $(STDCELL_MODELS); do \
+	  echo "-v $$model" >> $(RESET_X_DIR)/netlist/files.f; \
+	  for vt in L SL; do \
+	    copy=$(RESET_X_DIR)/netlist/cells/$${vt}_$$(basename $$model); \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy; \
+	    echo "-v $$copy" >> $(RESET_X_DIR)/netlist/files.f; \
+	  done; \
+	done
+	echo $(RESET_X_TB) >> $(RESET_X_DIR)/netlist/files.f
+	$(call simulate_x,$(RESET_X_DIR)/netlist,txbf_reset_x_tb,netlist)

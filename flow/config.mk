@@ -22,6 +22,15 @@ export ADDITIONAL_LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LE
 export ADDITIONAL_LIBS = $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                          $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
                          $(ASAP7_LIB)/fakeram_256x128.lib
+# Corners from the placement on: setup at the slow corner, hold at the fast one. The SRAM has a
+# typical view only, which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                        $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                        $(ASAP7_LIB)/fakeram_256x128.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+                        $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+                        $(ASAP7_LIB)/fakeram_256x128.lib
 export ADDITIONAL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
 
 # Cells that no step may add. DFFHQx4 and the other flops without a scan twin would escape the
@@ -55,5 +64,19 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Repair margins (ps): hold at the fast corner keeps a little over the uncertainty for the
+# router's detours
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Clock trees, then repair with the SDC read again so that port budgets follow the tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Routing and final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
 
 export SKIP_REPORT_METRICS = 1

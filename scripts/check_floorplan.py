@@ -275,9 +275,9 @@ def check_chains(design, checker, count):
         return clock_of[start]
 
     def next_element(net, chain):
-        """The next chain element behind a net, through repair buffers."""
+        """The next chain element behind a net, through repair buffers and inverters."""
         frontier = [net]
-        for _ in range(8):
+        for _ in range(16):
             ahead = []
             for net in frontier:
                 if port_of.get(net) == f"scan_out[{chain}]":
@@ -287,7 +287,7 @@ def check_chains(design, checker, count):
                         return "flop", inst
                     if pin == "D" and master.startswith("DLL"):
                         return "latch", inst
-                    if pin == "A" and master.startswith(("BUF", "HB")):
+                    if pin == "A" and master.startswith(("BUF", "HB", "INV")):
                         ahead.append(net_of.get((inst, "Y")))
             frontier = ahead
         return None, None
