@@ -67,6 +67,24 @@ TIMING_LIBS="$(strip $(SYNTH_LIBS))" LAYOUT_ODB=$(1) TIMING_SDC=$(abspath constr
 grep -E "^(worst slack|tns)" $(2).log
 endef
 
+# Typical corner, for the clock-pin slew limit and the clock tree report
+TYPICAL_LIBS = $(foreach vt,LVT SLVT,\
+                 $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+                 $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                 $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+                 $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+                 $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+               $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+               $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+               $(ASAP7_LIB)/fakeram_256x128.lib
+
+# $(call clock_report,ODB,SDC,REPORT,SLEW_LIMIT_PS,SPEF)
+define clock_report
+CLOCK_LIBS="$(strip $(TYPICAL_LIBS))" LAYOUT_ODB=$(1) CLOCK_SDC=$(2) CLOCK_REPORT=$(3) \
+  CLOCK_SLEW_LIMIT=$(4) CLOCK_SPEF=$(5) CLOCK_RC=$(ASAP7)/setRC.tcl $(LAYPNR) -exit scripts/clock_report.tcl > $(3).log 2>&1; \
+  status=$$?; cat $(3); [ $$status -eq 0 ] || (tail -5 $(3).log; exit 1)
+endef
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
