@@ -237,3 +237,13 @@ reset-x-netlist:
 	done
 	echo $(RESET_X_TB) >> $(RESET_X_DIR)/netlist/files.f
 	$(call simulate_x,$(RESET_X_DIR)/netlist,txbf_reset_x_tb,netlist)
+
+# Clock trees at the typical corner: insertion delay and skew, the skew between the trees at the
+# registers that cross, and clock-pin slew against its limit of 60 ps
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+CLOCK_SLEW_LIMIT_PS ?= 60
+.PHONY: clock-report
+
+clock-report: $(CLOCK_ODB)
+	$(call clock_report,$(abspath $(CLOCK_ODB)),$(abspath constraints/txbf_func.sdc),$(abspath $(FLOW_BUILD))/$(TOP)_$(VARIANT)_clocks.txt,$(CLOCK_SLEW_LIMIT_PS),$(CLOCK_SPEF))
