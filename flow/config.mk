@@ -76,7 +76,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
-# Routing and final report
+# Routing, fill and final report. The RTL's clock gates are RVT, so their rows take RVT fill.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                      $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
 
 export SKIP_REPORT_METRICS = 1
