@@ -41,6 +41,7 @@ synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 # Results
 write_netlist -flat -paths $out/$env(SYNTH_TOP).v
+write_hints $out/hints
 write_register_record -flat $out/registers.tsv
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
