@@ -113,6 +113,23 @@ cp -r $(5) $(1)/stages
 cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
 
+# Hand-off views, see the Makefile
+# $(call write_views,ODB,LIBS) and $(call write_corner_views,ODB,CORNER,LIBS)
+VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_TOP=$(TOP) VIEWS_CLOCKS=$(VIEWS_CLOCKS) FLOW_HOME=$(FLOW_HOME)
+
+define write_views
+$(VIEWS_ENV) VIEWS_ODB=$(1) VIEWS_LIBS="$(strip $(2))" VIEWS_FUNC_SDC=$(abspath constraints/txbf_func.sdc) \
+  $(LAYPNR) -threads $(THREADS) -exit flow/write_views.tcl > $(VIEWS_DIR)/$(TOP)_views.log 2>&1 \
+  || (tail $(VIEWS_DIR)/$(TOP)_views.log; exit 1)
+endef
+
+define write_corner_views
+$(VIEWS_ENV) VIEWS_ODB=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(strip $(3))" VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
+  VIEWS_PARASITICS=$(VIEWS_PARASITICS) $(LAYPNR) -threads $(THREADS) -exit flow/write_corner_views.tcl \
+  > $(VIEWS_DIR)/$(TOP)_$(2).log 2>&1 || (tail $(VIEWS_DIR)/$(TOP)_$(2).log; exit 1)
+grep -E '^views:' $(VIEWS_DIR)/$(TOP)_$(2).log || true
+endef
+
 # Scan shift of a layout netlist in zero delay with the kit's cell models; scan_shift_sim.py fills
 # in {files}, {top} and {seed}
 SCAN_THREADS ?= 2
