@@ -1,0 +1,30 @@
+# Parasitics and timing model of the block at one corner
+
+foreach lib $::env(VIEWS_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEWS_ODB)
+read_sdc $::env(VIEWS_SDC)
+if {$::env(VIEWS_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+set corner $::env(VIEWS_CORNER)
+set out $::env(VIEWS_DIR)/$::env(VIEWS_TOP)_$corner
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/setRC.tcl
+
+# Parasitics
+if {$::env(VIEWS_PARASITICS) eq "extract"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out.spef
+} else {
+  puts "views: $corner parasitics are the placement estimate, not an extraction; these views are not for hand-off"
+  estimate_parasitics -placement -spef_file $out.spef
+}
+read_spef $out.spef
+
+# Timing model
+write_timing_model -library_name $::env(VIEWS_TOP)_$corner -cell_name $::env(VIEWS_TOP) $out.lib
+report_checks -path_delay max -to [all_outputs] -format end -group_path_count 3
+report_checks -path_delay min -to [all_outputs] -format end -group_path_count 3
