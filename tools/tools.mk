@@ -114,13 +114,13 @@ cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?;
 endef
 
 # Hand-off views, see the Makefile
-# $(call write_views,ODB,LIBS) and $(call write_corner_views,ODB,CORNER,LIBS)
+# $(call write_views,ODB,LIBS,SPEF) and $(call write_corner_views,ODB,CORNER,LIBS)
 VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_TOP=$(TOP) VIEWS_CLOCKS=$(VIEWS_CLOCKS) FLOW_HOME=$(FLOW_HOME)
 
 define write_views
-$(VIEWS_ENV) VIEWS_ODB=$(1) VIEWS_LIBS="$(strip $(2))" VIEWS_FUNC_SDC=$(abspath constraints/txbf_func.sdc) \
-  $(LAYPNR) -threads $(THREADS) -exit flow/write_views.tcl > $(VIEWS_DIR)/$(TOP)_views.log 2>&1 \
-  || (tail $(VIEWS_DIR)/$(TOP)_views.log; exit 1)
+$(VIEWS_ENV) VIEWS_ODB=$(1) VIEWS_LIBS="$(strip $(2))" VIEWS_SPEF=$(abspath $(3)) \
+  VIEWS_FUNC_SDC=$(abspath constraints/txbf_func.sdc) $(LAYPNR) -threads $(THREADS) -exit flow/write_views.tcl \
+  > $(VIEWS_DIR)/$(TOP)_views.log 2>&1 || (tail $(VIEWS_DIR)/$(TOP)_views.log; exit 1)
 endef
 
 define write_corner_views
