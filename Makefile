@@ -201,9 +201,8 @@ $(VIEWS_SDC): constraints/txbf_func.sdc
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_ODB) constraints/txbf_func.sdc flow/write_views.tcl
-	mkdir -p $(@D)
-	$(call write_views,$(abspath $(VIEWS_ODB)),$(VIEWS_LIBS_ss))
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_ODB) $(VIEWS_DIR)/$(TOP)_ss.lib constraints/txbf_func.sdc flow/write_views.tcl
+	$(call write_views,$(abspath $(VIEWS_ODB)),$(VIEWS_LIBS_ss),$(VIEWS_DIR)/$(TOP)_ss.spef)
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SDC) flow/write_corner_views.tcl
 	$(call write_corner_views,$(abspath $(VIEWS_ODB)),$*,$(VIEWS_LIBS_$*))

@@ -4,10 +4,6 @@ foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEWS_ODB)
-read_sdc $::env(VIEWS_SDC)
-if {$::env(VIEWS_CLOCKS) eq "propagated"} {
-  set_propagated_clock [all_clocks]
-}
 
 set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_DIR)/$::env(VIEWS_TOP)_$corner
@@ -23,6 +19,14 @@ if {$::env(VIEWS_PARASITICS) eq "extract"} {
   estimate_parasitics -placement -spef_file $out.spef
 }
 read_spef $out.spef
+
+# Constraints, after the parasitics because the port delays behind a tree are set from the
+# registers' clock arrivals, as sign-off reads them
+set ::clock_tree_built [expr {$::env(VIEWS_CLOCKS) eq "propagated"}]
+read_sdc $::env(VIEWS_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # Timing model
 write_timing_model -library_name $::env(VIEWS_TOP)_$corner -cell_name $::env(VIEWS_TOP) $out.lib
