@@ -189,8 +189,8 @@ def main():
     parser.add_argument('--typical', required=True)
     parser.add_argument('--fast', required=True)
     parser.add_argument('--sta', default='sta')
-    # The right models sit 15% and more below SS, while a fast model written with the slow corner loaded
-    # beside it came within 1 to 2% of SS on most arcs.
+    # Right models sat 9% and more below SS, while a fast model written with the slow corner loaded beside
+    # it came within 1 to 3% of SS on most arcs, and above it on some.
     parser.add_argument('--margin', type=float, default=0.05)
     arguments = parser.parse_args()
 
