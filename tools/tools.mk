@@ -92,25 +92,44 @@ comma := ,
 # Equivalence of a layout's netlist with the RTL, scan held off and the scan outputs left out.
 # eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
 # folder with its inputs one level below.
-# $(call equivalence,FOLDER,SOURCES,PARAMETERS,ODB,SYNTHESIS_STAGES,RESETS)
+# The claim starts after both resets, because registers without a reset may power up where the RTL
+# has no matching state. The reference holds x where an array is read past its end or below the
+# triangle (the findings list them), and golden_x: dont_care lets the netlist take any value there.
+# The synthesis hints guide the search, and their first lines name the keys that clock gating needs.
+# $(call equivalence,FOLDER,SOURCES,PARAMETERS,NETLIST_COMMAND,SYNTHESIS_HINTS,RESETS[,CANDIDATE_OPTIONS])
+# leaves the exit code in FOLDER/status
+EQ_BUDGET ?= 1200
+
 define equivalence
 rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
 $(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach p,$(3),-G $(p)) \
   --remove-port scan_out --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(2) > $(1)/ref.log 2>&1 || (tail $(1)/ref.log; exit 1)
-LAYOUT_ODB=$(4) LAYOUT_NETLIST=$(abspath $(1))/net/layout.v $(LAYPNR) -exit flow/write_netlist.tcl > $(1)/netlist.log 2>&1 || (tail $(1)/netlist.log; exit 1)
-python3 tools/eq_candidate.py $(1)/net/layout.v $(1)/net/candidate.v scan_out
+$(4)
+python3 tools/eq_candidate.py $(1)/net/layout.v $(1)/net/candidate.v scan_out $(7)
 rm $(1)/net/layout.v
+cp -r $(5) $(1)/hints
 printf '%s\n' \
   "input_paths:" "  - ['ref/ref.v', 'ref/ref.v.boxes']" "  - ['net/candidate.v', 'ref/ref.v.boxes']" \
   "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
   "liberty_files: ['$(subst $(space),'$(comma)$(space)',$(strip $(SYNTH_LIBS)))']" \
-  "mode: replace" "golden_x: free" "coarse_cells: true" \
+  "mode: replace" "golden_x: dont_care" "coarse_cells: true" \
   "clock: ['core_clk', 'cfg_clk']" "control_rule: off" "constants: {scan_en: 0}" \
-  "hints: ['stages']" "threads: $(THREADS)" "budget_wall_s: 3600" \
-  $(if $(6),"reset: {$(6)}" "reset_cycles: 8") \
+  "reset: {$(6)}" "reset_cycles: 8" \
+  "hints: ['hints']" "threads: $(THREADS)" "budget_wall_s: $(EQ_BUDGET)" \
   "report_json: report.json" "log_file: eqcheck.log" > $(1)/job.yaml
-cp -r $(5) $(1)/stages
-cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+sed -n 's/^# the job needs //p' $(1)/hints/hints.lec >> $(1)/job.yaml
+cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; echo $$status > status; \
+  tail -5 run.log | cut -c 1-400; exit $$status
+endef
+
+# The netlist of a layout database, and the synthesized netlist as it stands, for $(call equivalence)
+# $(call layout_netlist,ODB,FOLDER) and $(call synthesis_netlist,NETLIST,FOLDER)
+define layout_netlist
+LAYOUT_ODB=$(1) LAYOUT_NETLIST=$(abspath $(2))/net/layout.v $(LAYPNR) -exit flow/write_netlist.tcl > $(2)/netlist.log 2>&1 || (tail $(2)/netlist.log; exit 1)
+endef
+
+define synthesis_netlist
+cp $(1) $(2)/net/layout.v
 endef
 
 # Hand-off views, see the Makefile
