@@ -307,7 +307,7 @@ def trace_chain(netlist, cells, chain, clocks):
     flops = []
     latches = []
     inversions = 0
-    buffers = 0
+    repeaters = 0
     pending_latch = None
     last_flop = None
     seen = set()
@@ -320,7 +320,7 @@ def trace_chain(netlist, cells, chain, clocks):
                             f"its net {net} reaches {len(sinks)} scan inputs ({names})")
         kind, name, path_inversions, stages = sinks[0]
         inversions += path_inversions
-        buffers += stages
+        repeaters += stages
         if kind == "port":
             if name != f"scan_out[{chain}]":
                 raise ScanError(f"chain {chain} ends at {name}, after {len(flops)} flops")
@@ -347,7 +347,7 @@ def trace_chain(netlist, cells, chain, clocks):
         where = f"{kind} {name}"
         if net is None:
             raise ScanError(f"chain {chain}: {name} has no output net")
-    return {"flops": flops, "latches": latches, "inversions": inversions, "buffers": buffers}
+    return {"flops": flops, "latches": latches, "inversions": inversions, "repeaters": repeaters}
 
 
 def check_enables(netlist, cells):
@@ -395,14 +395,14 @@ def trace(netlist, cells, chains):
 
 
 def report(traced, clocks, netlist, cells):
-    lines = ["chain  flops  buffers  inversions  parity  lockup latches  clocks"]
+    lines = ["chain  flops  repeaters  inversions  parity  lockup latches  clocks"]
     for chain, result in enumerate(traced):
         domains = defaultdict(int)
         for flop in result["flops"]:
             domains[clock_of(netlist, cells, flop, clocks)] += 1
         parity = "inverted" if result["inversions"] % 2 else "true"
         counts = ", ".join(f"{clock} {count}" for clock, count in sorted(domains.items()))
-        lines.append(f"{chain:>5}  {len(result['flops']):>5}  {result['buffers']:>7}  {result['inversions']:>10}  "
+        lines.append(f"{chain:>5}  {len(result['flops']):>5}  {result['repeaters']:>9}  {result['inversions']:>10}  "
                      f"{parity:>6}  {len(result['latches']):>14}  {counts}")
         if result["latches"]:
             latches = " ".join(f"{name} ({clock})" for name, clock in result["latches"])
