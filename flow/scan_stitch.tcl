@@ -90,13 +90,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend ordered {*}[serpentine $members $band]
   }
 
-  # Scan input port to the first flop
+  # Scan input port to the first flop, through a buffer beside the port
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   set source [$in_term getNet]
   if {$source eq "NULL"} {
     set source [odb::dbNet_create $block "scan_in\[$chain\]"]
     $in_term connect $source
   }
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  [$port_buffer findITerm A] connect $source
+  set source [odb::dbNet_create $block "scan_in_buffer_$chain.y"]
+  [$port_buffer findITerm Y] connect $source
+  lassign [$in_term getFirstPinLocation] found port_x port_y
+  $port_buffer setLocation [expr {max($port_x, [[$block getCoreArea] xMin])}] $port_y
+  $port_buffer setPlacementStatus PLACED
   set previous ""
   foreach flop $ordered {
     lassign $flop inst x y clock

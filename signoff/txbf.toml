@@ -1,7 +1,8 @@
 # txbf sign-off configuration: paths and lists that follow the implementation
-include = "signoff/txbf.limits.toml"
+include = ["signoff/txbf.limits.toml", "signoff/txbf_supply.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
+patience = 2
 
 [files]
 synth = "build/flow/synth_base/txbf.v"
@@ -24,3 +25,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the eight chains are put in after the floorplan, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes from the cfg_clk flops to the core_clk flops; it holds the data for half a cycle of the launching clock"
