@@ -246,3 +246,9 @@ CLOCK_SLEW_LIMIT_PS ?= 60
 
 clock-report: $(CLOCK_ODB)
 	$(call clock_report,$(abspath $(CLOCK_ODB)),$(abspath constraints/txbf_func.sdc),$(abspath $(FLOW_BUILD))/$(TOP)_$(VARIANT)_clocks.txt,$(CLOCK_SLEW_LIMIT_PS),$(CLOCK_SPEF))
+
+# Supply feed points for the drop analysis, from the routed DEF's M9 straps; the result is committed
+.PHONY: supply-points
+
+supply-points: $(RESULTS)/6_final.gds
+	python3 scripts/gen_supply_points.py --def $(RESULTS)/6_final.def --rows 30 90 --out signoff/txbf_supply.toml
