@@ -154,3 +154,16 @@ endef
 SCAN_THREADS ?= 2
 SCAN_SIMULATOR = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(SCAN_THREADS) \
                  --build-threads $(SCAN_THREADS) -f {files} --top {top} --seed {seed}
+
+# Four-state simulation of a testbench from an unknown start, with no randomization. The design's own
+# assertions are left out, because before its reset a domain holds unknown data that they would judge.
+# A netlist runs in zero delay, with the specify blocks of the cell models off.
+# $(call simulate_x,FOLDER,TOP,NETLIST) reads FOLDER/files.f; NETLIST is non-empty for a netlist
+SIM_X_THREADS ?= 2
+
+define simulate_x
+$(POPPY) sim --no-assert $(if $(3),-nospecify) --threads $(SIM_X_THREADS) --build-threads $(SIM_X_THREADS) \
+  -f $(1)/files.f --top $(2) > $(1)/sim.log 2>&1; status=$$?; \
+  grep -E "RESET-X|ERROR" $(1)/sim.log | head -20; \
+  test $$status -eq 0 && grep -q "^RESET-X PASS" $(1)/sim.log
+endef
