@@ -252,3 +252,15 @@ clock-report: $(CLOCK_ODB)
 
 supply-points: $(RESULTS)/6_final.gds
 	python3 scripts/gen_supply_points.py --def $(RESULTS)/6_final.def --rows 30 90 --out signoff/txbf_supply.toml
+
+# Density map of the placed design and congestion map of the final global route (SVG, and PNG where
+# ImageMagick is installed)
+GRT_CONGESTION := build/flow/reports/asap7/$(TOP)/$(VARIANT)/congestion_post_recover_power.rpt
+.PHONY: maps
+
+maps: $(PLACED_DEF) $(RESULTS)/5_route.odb
+	python3 scripts/layout_maps.py $(PLACED_DEF) --lef $(CELL_LEFS) \
+	  --density $(FLOW_BUILD)/$(TOP)_$(VARIANT)_density.svg \
+	  --congestion $(FLOW_BUILD)/$(TOP)_$(VARIANT)_congestion.svg --congestion-report $(GRT_CONGESTION)
+	for map in density congestion; do \
+	  magick $(FLOW_BUILD)/$(TOP)_$(VARIANT)_$$map.svg $(FLOW_BUILD)/$(TOP)_$(VARIANT)_$$map.png; done
