@@ -12,7 +12,8 @@ streams into the channel of the group and computes::
 with unit-norm columns, one column per stream. The ports, registers and the report format are given in the
 interface document (txbf interface). The names, units, memories and the first floorplan follow the
 chert-txbf architecture. This document gives the arithmetic, which the Python model in model/ follows
-operation for operation, the schedule and its cycle counts, the resets and the modes.
+operation for operation, the schedule and its cycle counts, the resets and the modes, and the floorplan,
+power grid and clock trees of the layout.
 
 Sounding flow
 -------------
@@ -396,3 +397,249 @@ shift        1         both clock ports at 10 ns, scan chains shift
 Every flip-flop becomes a scan flip-flop after the floorplan. Eight chains are stitched by location and
 balanced to within one flop, with a lockup latch wherever a chain passes from one clock tree to the other.
 Clock gates take scan_en on their test enable. The SRAMs keep ce and we low while scan_en is high.
+
+Floorplan
+---------
+
+The block is a 4:1 strip with its long edges north and south, between the MAC and the TX baseband.
+flow/outline.tcl derives the core from the synthesized netlist. It adds up the area of the standard cells,
+the area that the scan swap will add (each flop against its SDFH twin) and the area of the banks, and
+divides the sum by the starting utilization of 54%. The height is the square root of a quarter of that
+area, rounded up to whole rows of 0.27 um, and the width is the area over the height, rounded up to whole
+sites of 0.054 um. The current netlist gives:
+
+============================= ===================================================
+Quantity                      Value
+============================= ===================================================
+standard cells                16,306.0 um2 (24,656 flops)
+added by the scan swap        1,797.4 um2
+banks                         11,235.8 um2 (8 x 16.72 x 84 um)
+sum                           29,339.2 um2
+core at 54%                   54,331.9 um2
+height                        432 rows, 116.640 um
+width                         8,627 sites, 465.858 um
+core                          465.858 x 116.640 um, 54,337.7 um2, utilization 54.0%
+die                           470.178 x 120.960 um
+============================= ===================================================
+
+The margin between core and die is 2.16 um on every side. That is 8 rows and 45 tracks of M4 (0.048 um),
+so the banks, which stand on the core's south edge, have their M4 pins on track. The outline follows the
+netlist in this way until RTL freeze. It is fixed at RTL freeze by setting TXBF_CORE_SIZE in
+flow/config.mk to the core's width and height, and it never grows after that.
+
+The architecture's first floorplan was near 375 x 94 um, because it expected about 7,800 um2 of cells.
+Synthesis gives 16,306 um2 and the scan flops add 1,797 um2, so the core is about 24% longer and 24% taller
+than planned. The banks keep their 84 um of height, which now leaves 32.6 um of full-width rows above them
+instead of 10 um.
+
+Columns
+~~~~~~~
+
+flow/geometry.tcl divides the core from west to east. Each bank pair is two banks of 16.72 um and a 14 um
+channel, 47.44 um in all, and the hub takes what the west strip and the four pairs leave
+(465.858 - 12 - 4 x 47.44 = 264.1 um). x is given in the die's frame.
+
+============== ================ ======== ==========================================================
+Region         x (um)           Width um Contents
+============== ================ ======== ==========================================================
+west strip     2.16 to 14.16    12.00    CSR, reset and scan logic
+pair B0, B1    14.16 to 61.60   47.44    B0 mirrored, channel, B1
+pair B2, B3    61.60 to 109.04  47.44    B2 mirrored, channel, B3
+hub            109.04 to 373.14 264.10   ingest, reconstructor, operand registers, coefficient
+                                         unit, lanes, triangular array, output stage
+pair B4, B5    373.14 to 420.58 47.44    B4 mirrored, channel, B5
+pair B6, B7    420.58 to 468.02 47.44    B6 mirrored, channel, B7
+============== ================ ======== ==========================================================
+
+Apart from the slices and the bank registers, the placer arranges the units freely, and the rows above
+the banks are open to all of them. In the current placement the CSR block sits at the north end of the
+west strip and the sequencer mostly above the west pairs. The architecture planned a hub of about 170 um
+at 45% density. After placement in the current run the hub holds 16,841 um2, which is 90% of the placed
+cell area and 55% of the hub's 30,804 um2.
+
+Bank pairs
+~~~~~~~~~~
+
+flow/macros.tcl finds the eight banks by their index in the stack and places them on the core's south
+edge (y from 2.16 to 86.16 um). The SRAM's pins are on its west edge, so the west bank of each pair is
+mirrored (MY) and both pin edges face the pair's channel. The backs of neighbouring pairs abut, and B3 and
+B4 turn their backs to the hub. Rows stop 1 um from every bank, which leaves 12 um of rows in each
+channel.
+
+The channels hold the banks' own request registers and their legs of the read bus. Each channel carries a
+placement blockage of at most 50% density over the bank height, 3 um in from each bank (the 1 um halo and
+2 um for the end caps and bank registers), so that the pin escapes of both banks can route. The channel of
+B0 and B1 has its centre 71 um from the hub's west edge, and that of B6 and B7 is as far from the east
+edge. The architecture estimated about 80 um for the far bank's read.
+
+flow/bank_registers.tcl runs before global placement. It fixes every flop that drives an SRAM input pin,
+directly or through one buffer or inverter, beside that pin in the nearest row, 1.2 um from the bank's
+edge. These are the 8 address and 128 write data flops of each bank, 1,088 in all. The ce and we flops
+are not among them, since a gate with scan_en stands between them and the pin.
+
+Taps and end caps stand every 25 um in each row and at both ends of every row segment, around the banks
+too (flow/tapcell.tcl).
+
+Pins
+~~~~
+
+flow/pins.tcl places the ports by edge. On the north and south edges the pins are vertical M5 shapes over
+the hub, from x = 109.04 to 373.14 um. Their pitch is the hub's width over the pin count, rounded down to
+whole M5 tracks of 0.048 um, and the first pin is half a pitch in. The west edge has horizontal M4 pins
+over the core's height, top down.
+
+===== ===== ===================================================================== ===== ========
+Edge  Layer Ports, in order                                                       Pins  Pitch um
+===== ===== ===================================================================== ===== ========
+south M5    pc_tdata[0] to pc_tdata[191], pc_tvalid, pc_tlast, pc_tuser[0] to     205   1.248
+            pc_tuser[9], pc_tready, west to east
+north M5    fb_tdata[0] to fb_tdata[63], fb_tvalid, fb_tlast, fb_tready, west to  67    3.936
+            east
+west  M4    core_clk, cfg_clk, core_rst_n, cfg_rst_n, the AXI4-Lite channels aw,  128   0.864
+            w, b, ar and r (each with address, data, strobe and response, then
+            valid and ready), csr_irq, scan_en, scan_in, scan_out, north to south
+===== ===== ===================================================================== ===== ========
+
+The south order is the spatial mapper's bit order, with pc_tdata[0] at x = 109.66 um. The clocks and
+resets come first on the west edge, so they enter the rows above the banks. The script stops with an
+error when a port has found no edge.
+
+Bit-slice sites
+~~~~~~~~~~~~~~~
+
+Every lane pipeline register and every flop of the triangular array is placed FIRM at a bit-ordered site
+before global placement (flow/slices.tcl). ``make slice-sites`` derives the sites with
+scripts/gen_slice_sites.py from the register names of the synthesized netlist and from the rows, banks and
+taps of the floorplan. It writes the placement commands (flow/slice_sites.tcl) and the site table
+(flow/slice_sites.tsv), against which ``make check-floorplan`` holds the placed design.
+
+The slice area is the hub between B3 and B4, 1 um clear of each, which is 262.1 um wide, over the middle
+40% of the core's height (173 rows from y = 37.26 um). The widest word of every slice has 40 bits, so each
+bit gets a band of 4 rows, and bit i of every word of a slice sits in band i counted from the south. The
+column pitch of 2.916 um is the widest scan flop (1.458 um) at half density. The slices stand side by side
+from west to east, with the rest of the width shared out as equal gaps between them.
+
+======= ===== ==== ======= ==============
+Slice   Flops Bits Columns x (um)
+======= ===== ==== ======= ==============
+lane 0  587   40   9       116.2 to 142.5
+tri     2,946 40   46      154.8 to 288.9
+lane 1  587   40   9       301.2 to 327.4
+lane 2  587   40   9       339.7 to 366.0
+total   4,707      73      212.9 of 262.1
+======= ===== ==== ======= ==============
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, and M1 is used only inside the cells and for the rails. M8 and M9 carry the
+supply grid alone. The banks block M1 to M4, so only M5 to M7 cross them and M6 is the only horizontal
+signal layer there. Most of the strip's traffic runs east to west, from the pairs into the hub and along
+the slices. The global router therefore keeps 10% of the horizontal layers (M2, M4 and M6) in reserve and
+25% of the vertical ones.
+
+Power grid
+----------
+
+flow/pdn.tcl builds one grid for the core and one for the banks. Every pitch below is that of a VDD and
+VSS pair, and each is a whole number of rows (5.4 um is 20 rows).
+
+===== ========== ======== ======== ======== =========== ======================================
+Layer Direction  Width um Space um Pitch um Share       Use
+===== ========== ======== ======== ======== =========== ======================================
+M1    horizontal 0.018             0.54     6.7%        cell rails along every row
+M2    horizontal 0.018             0.54     6.7%        over the M1 rails
+M5    vertical   0.120    0.072    5.4      4.4%        87 straps a rail, onto the rails and the
+                                                        banks' M4 rails
+M6    horizontal 0.288    0.096    10.8     5.3%        11 straps a rail
+M7    vertical   0.544    0.224    21.6     5.0%        22 straps a rail
+M8    horizontal 1.600    1.600    21.6     14.8%       6 straps a rail
+M9    vertical   1.600    1.600    21.6     14.8%       22 straps a rail, the block's supply pins
+===== ========== ======== ======== ======== =========== ======================================
+
+The share is the part of the layer that both rails take. M3 and M4 carry no straps and stay free for
+signals. M6 is the only horizontal signal layer over the banks, so its straps are half as dense as those
+on M5. M7 to M9 share one pitch of 21.6 um.
+
+M1 connects to M2 along the rails, and M2 to M5 by via stacks wherever a strap crosses a rail. Each layer
+then connects to the next one up. Between M6 and M7 the cut pitch is set to 0.078 um and between M8 and
+M9 to 0.114 um, because the default via arrays there break the cut spacing of the rule deck. The banks
+have a grid of their own, which joins their M4 supply rails to the M5 straps that cross them. The core's
+rails stop at the banks' 1 um halo.
+
+Supply feed
+~~~~~~~~~~~
+
+The block has no ring. The SoC feeds it through the bumps over it, down to the M9 straps. For sign-off
+this is modelled by scripts/gen_supply_points.py, which reads the M9 straps of the routed DEF and writes
+the feed points into signoff/txbf_supply.toml (``make supply-points``). One bump column stands over each
+M9 strap pair, with VDD and VSS on alternate pairs, so each rail has a column every 43.2 um. The bumps
+are in two rows at y = 30 and 90 um. That gives 11 columns and 22 feed points per rail, VDD at
+x = 11.36 + 43.2k um and VSS at x = 29.76 + 43.2k um (k = 0 to 10). The txbf integration notes (Supplies)
+state this as a requirement on the SoC.
+
+The static IR drop must stay within 3% per rail, with 3.0 mW for each SRAM, fed from these points. The
+measured drop is given in the run records.
+
+Clock trees
+-----------
+
+Both clock ports are at the top of the west edge. A tree is built for each clock after placement, from
+BUFx4, BUFx8 and BUFx12f in LVT only. In the current run the core_clk tree has 3,190 buffers in ten levels
+for 24,523 sinks, and the cfg_clk tree 19 buffers in four levels for 142 sinks.
+
+The trees pass through the clock gates to the registers behind them. Of the 2,314 clock gates (ICGx1),
+2,227 are inferred by synthesis on register enables, most of them in the operand registers (1,393) and
+the triangular array (438). The other 87 are instantiated in the RTL through txbf_clock_gate, mostly in
+the reconstructor and the stack, and are RVT cells. The SRAM clock pins are on the ungated core_clk, and
+the bank's ce selects an access.
+
+Once the trees are built, flow/post_cts.tcl reads the SDC again with clock_tree_built set. The port delays
+then count from the mean clock arrival at each clock's registers, as sign-off reads them. With the clocks
+propagated, setup and hold are repaired at the slow and fast corners with a hold margin of 10 ps (a little
+over the 8 ps hold uncertainty, for the router's detours), and detailed placement legalizes the cells that
+the repair added.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+``make clock-report`` measures the trees at the typical corner on placement parasitics. On the tree of
+the current run:
+
+======== ========= ====== ====== ======= ====== =======
+Clock    Sinks     Count  Min ps Mean ps Max ps Skew ps
+======== ========= ====== ====== ======= ====== =======
+core_clk registers 24,515 257.5  269.4   289.8  32.3
+core_clk SRAMs     8      248.9  254.1   258.8  9.9
+cfg_clk  registers 141    81.4   84.2    88.7   7.2
+======== ========= ====== ====== ======= ====== =======
+
+The worst clock-pin slew is 27.6 ps (u_opnd.sum_shift_q[1][4]) against the limit of 60 ps at the
+typical corner. The SRAMs are clocked 10.6 to 20.5 ps before the mean of the core_clk registers. The
+bank request registers lose that much setup into the SRAM, and the read into the hub gains it.
+
+Between the trees
+~~~~~~~~~~~~~~~~~
+
+At the registers that cross between the domains, the report takes the capture register's clock arrival
+less the launch register's:
+
+=========== ===== ====== ======= ======
+Direction   Pairs Min ps Mean ps Max ps
+=========== ===== ====== ======= ======
+core_to_cfg 280   -200.6 -194.0  -184.0
+cfg_to_core 137   190.9  193.8   200.4
+=========== ===== ====== ======= ======
+
+In both directions the core_clk register is clocked 184 to 200.6 ps after the cfg_clk register, since the
+core_clk tree is far larger. A core-to-cfg path loses this offset from its setup and gains it in hold.
+From a core_clk edge to the next cfg_clk edge 941 ps later, such a path keeps at worst
+941 - 48 - 200.6 = 692 ps, after 28 ps of setup uncertainty and 20 ps of port skew. A cfg-to-core path
+gains the offset in setup, but in hold it must now be longer than about 200 ps plus the 28 ps of hold
+uncertainty and port skew, and the hold repair adds delay cells to those paths to cover it.
+
+The offset comes on top of the 20 ps of port skew in Clocks and resets. The SoC's skew is carried in the
+uncertainty between the clocks, and the offset of the trees in the propagated clocks, so timing sees both.
+The port budgets are not affected, because they count from each clock's own mean arrival. Balancing the two
+trees, by delaying the root of the cfg_clk tree by about the difference of the means (185 ps), is not done
+yet.
