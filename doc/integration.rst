@@ -44,11 +44,33 @@ pc_tdata[191], then pc_tvalid, pc_tlast, pc_tuser and pc_tready, in the spatial 
 Supplies
 --------
 
-VDD and VSS pins are on M9. M8 and M9 carry only the supply mesh, and signals stay on M1 to M7. The
-static IR-drop limit of the block is 3% per rail with 3.0 mW for each SRAM. It has not been measured yet.
+VDD and VSS pins are on M9, as 22 vertical straps of 1.6 um for each rail at a pitch of 21.6 um. The VSS
+straps are centred at x = 8.16 + 21.6k um and the VDD straps 3.2 um east of them (k = 0 to 21), in the
+block's frame. M8 and M9 carry only the supply grid, and signals stay on M2 to M7. The block has no ring.
+
+The SoC feeds the block through the bumps over it, and the block's drop analysis assumes one bump column
+over every M9 strap pair, with VDD and VSS on alternate pairs, in two rows at y = 30 and 90 um. The SoC
+must feed each rail at least at these points:
+
+===== ======================================= ================ ======
+Rail  Columns, x (um)                         Rows, y (um)     Points
+===== ======================================= ================ ======
+VDD   11.36 + 43.2k, k = 0 to 10              30 and 90        22
+VSS   29.76 + 43.2k, k = 0 to 10              30 and 90        22
+===== ======================================= ================ ======
+
+signoff/txbf_supply.toml holds these points, written from the routed layout by ``make supply-points``. The
+static IR-drop limit of the block is 3% per rail with 3.0 mW for each SRAM, measured from these points.
+The drop in the SoC's own grid and bumps adds to it, so the chip's budget must leave the block its 3%. The
+measured drop is given in the run records.
 
 State of the views
 ------------------
 
-The outline is not frozen yet (476.7 x 119.3 um from the trial placement). No LEF, Liberty, SPEF or GDS
-has been written yet.
+The outline is derived from the synthesized area until RTL freeze, and is fixed at RTL freeze. The current
+one has a core of 465.858 x 116.640 um and a die of 470.178 x 120.960 um, with the banks and pins as
+the txbf specification (Floorplan) places them. ``make views`` writes the LEF abstract, the netlist, the
+SDC, and SPEF and Liberty at SS, TT and FF from the routed database into build/views/, and the flow
+writes the GDS. The run record of the hand-off views gives the first set and the check of the models. The
+SRAM has a typical model only, so the SS and FF arcs through the banks are estimates. No top has placed
+the abstract yet.
