@@ -121,12 +121,14 @@ module txbf_tb;
     if (!core_rst_n) begin
       if (core_low >= 2 && fb_tready !== 1'b0) fail("fb_tready not low in core reset");
       if (core_low >= 2 && pc_tvalid !== 1'b0) fail("pc_tvalid not low in core reset");
+      if (core_low >= 2 && {pc_tlast, pc_tuser} !== 11'd0) fail($sformatf("output not cleared in core reset: pc_tlast %b pc_tuser %h", pc_tlast, pc_tuser));
       if (core_low >= CORE_RESET_CYCLES - 1) core_was_reset <= 1'b1;
       core_low <= core_low + 1;
       core_high <= 0;
     end else begin
       if (core_was_reset && core_high < 2 && fb_tready !== 1'b0) fail("fb_tready high right after core reset");
       if (core_was_reset && core_high < 4 && pc_tvalid !== 1'b0) fail("pc_tvalid high right after core reset");
+      if (core_was_reset && core_high < 4 && {pc_tlast, pc_tuser} !== 11'd0) fail("pc_tlast or pc_tuser set right after core reset");
       if (core_was_reset && $isunknown({fb_tready, pc_tvalid})) fail("fb_tready or pc_tvalid unknown");
       if (core_low > 0) core_release_cycle <= core_cycle;
       core_low <= 0;

@@ -207,6 +207,27 @@
       $display("abort of %s after %0d feedback and %0d precoder beats: status %h", case_name, fb_sent, pc_got, status);
     end
     no_pressure();
+
+    // An abort while two whole groups wait in the skid buffer behind a low pc_tready. No group is
+    // begun, so nothing more is computed, but the four waiting beats must still leave.
+    load_case("sizes_k2");
+    pc_hold_from = group_beats();
+    start_sounding(pick_number());
+    wait_core("precoder", sounding_limit, pc_got, pc_hold_from);
+    core_wait(3000);
+    csr_wr(A_CTRL, {16'h0, case_number, 8'h02});
+    core_wait(40);
+    pc_hold_from = 1 << 30;
+    wait_idle(status);
+    core_wait(60);
+    pc_open = 1'b0;
+    if (pc_got != 3 * group_beats() || status[ST_DONE] || status[7:4] !== 4'd0) begin
+      fail($sformatf("abort with a full skid buffer: %0d precoder beats of %0d, STATUS %h", pc_got, 3 * group_beats(), status));
+    end
+    csr_rd(A_IRQ_ST, irq_status);
+    if (irq_status[1:0] !== 2'b00) fail($sformatf("abort with a full skid buffer: IRQ_STATUS %b", irq_status[1:0]));
+    dut_stopped = 1'b1;
+    $display("abort with a full skid buffer: %0d precoder beats, status %h", pc_got, status);
     play(tiny_case, 1'b1);
     play("sizes_k3", 1'b1);
   endtask
