@@ -83,6 +83,12 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) $(FLOORPLAN_DEF)
 	$(CHECK_FLOORPLAN) $(PLACED_CHECKS) $(PLACED_DEF)
 
+# The same targets on the routed design: slice sites, chains through hold buffers, layers
+.PHONY: check-routed
+
+check-routed: $(RESULTS)/6_final.gds
+	$(CHECK_FLOORPLAN) $(PLACED_CHECKS) $(RESULTS)/6_final.def
+
 check-floorplan-selftest: $(PLACED_DEF)
 	python3 scripts/check_floorplan_selftest.py scripts/check_floorplan.py $(PLACED_DEF) \
 	  --lef $(CELL_LEFS) --config flow/config.mk $(PLACED_CHECKS)

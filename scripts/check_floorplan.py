@@ -277,7 +277,7 @@ def check_chains(design, checker, count):
     def next_element(net, chain):
         """The next chain element behind a net, through repair buffers and inverters."""
         frontier = [net]
-        for _ in range(16):
+        for _ in range(64):
             ahead = []
             for net in frontier:
                 if port_of.get(net) == f"scan_out[{chain}]":
