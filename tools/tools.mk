@@ -92,10 +92,12 @@ comma := ,
 # Equivalence of a layout's netlist with the RTL, scan held off and the scan outputs left out.
 # eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
 # folder with its inputs one level below.
-# The claim starts after both resets, because registers without a reset may power up where the RTL
-# has no matching state. The reference holds x where an array is read past its end or below the
-# triangle (the findings list them), and golden_x: dont_care lets the netlist take any value there.
-# The synthesis hints guide the search, and their first lines name the keys that clock gating needs.
+# The reference holds x where an array is read past its end (txbf_recon's angle buffers) or below
+# the triangle, as the findings list. Under golden_x: free the netlist would have to match every
+# value of those x, which no register pairing survives, so the job takes them as don't-care.
+# The synthesis hints only guide the search. Their first lines ask for clock_gates: as_enables,
+# which the proof has not needed, so the clock gates are compared as cells.
+# RESETS (such as "core_rst_n: 0, cfg_rst_n: 0") makes the claim start after the resets.
 # $(call equivalence,FOLDER,SOURCES,PARAMETERS,NETLIST_COMMAND,SYNTHESIS_HINTS,RESETS[,CANDIDATE_OPTIONS])
 # leaves the exit code in FOLDER/status
 EQ_BUDGET ?= 1200
@@ -114,10 +116,9 @@ printf '%s\n' \
   "liberty_files: ['$(subst $(space),'$(comma)$(space)',$(strip $(SYNTH_LIBS)))']" \
   "mode: replace" "golden_x: dont_care" "coarse_cells: true" \
   "clock: ['core_clk', 'cfg_clk']" "control_rule: off" "constants: {scan_en: 0}" \
-  "reset: {$(6)}" "reset_cycles: 8" \
+  $(if $(6),"reset: {$(6)}" "reset_cycles: 8") \
   "hints: ['hints']" "threads: $(THREADS)" "budget_wall_s: $(EQ_BUDGET)" \
   "report_json: report.json" "log_file: eqcheck.log" > $(1)/job.yaml
-sed -n 's/^# the job needs //p' $(1)/hints/hints.lec >> $(1)/job.yaml
 cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; echo $$status > status; \
   tail -5 run.log | cut -c 1-400; exit $$status
 endef
