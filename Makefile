@@ -116,14 +116,26 @@ slice-sites: $(NETLIST) $(FLOORPLAN_DEF)
 	python3 scripts/gen_slice_sites.py --netlist $(NETLIST) --floorplan $(FLOORPLAN_DEF) \
 	  --lef $(CELL_LEFS) --tcl flow/slice_sites.tcl --table flow/slice_sites.tsv
 
-# Equivalence of the placed netlist with the RTL; EQ_RESETS (such as "core_rst_n: 0, cfg_rst_n: 0")
-# makes it a claim from the end of the resets on
+# Equivalence of the placed netlist with the RTL from any power-up; EQ_RESETS (such as
+# "core_rst_n: 0, cfg_rst_n: 0") makes it a claim from the end of the resets on
 EQ_RESETS ?=
-EQ_DIR := $(FLOW_BUILD)/eq_$(VARIANT)$(if $(EQ_RESETS),_reset)
-.PHONY: eqcheck
+EQ_DIR ?= $(FLOW_BUILD)/eq_$(VARIANT)
+EQ_HINTS = $(SYNTH_DIR)/hints
+EQ_CANDIDATE ?=
+EQ_CHECK = $(call equivalence,$(1),$(abspath $(SYNTH_RTL)),$(TOP_PARAMETERS),$(2),$(EQ_HINTS),$(EQ_RESETS),$(EQ_CANDIDATE))
+.PHONY: eqcheck eqcheck-synth eqcheck-selftest
 
 eqcheck: $(RESULTS)/3_place.odb
-	$(call equivalence,$(EQ_DIR),$(abspath $(SYNTH_RTL)),$(TOP_PARAMETERS),$(abspath $<),$(SYNTH_DIR)/stages,$(EQ_RESETS))
+	$(call EQ_CHECK,$(EQ_DIR),$(call layout_netlist,$(abspath $<),$(EQ_DIR)))
+
+eqcheck-synth: $(NETLIST)
+	$(call EQ_CHECK,$(EQ_DIR)_synth,$(call synthesis_netlist,$<,$(EQ_DIR)_synth))
+
+# The placed netlist with the gate in front of csr_awready changed between AND and OR; this passes
+# only if the check finds the difference (exit 1).
+eqcheck-selftest: $(RESULTS)/3_place.odb
+	-$(MAKE) --no-print-directory eqcheck -o $< EQ_DIR=$(EQ_DIR)_changed EQ_CANDIDATE="--change-gate csr_awready"
+	test "$$(cat $(EQ_DIR)_changed/status)" = 1
 
 # Scan chains of a layout netlist, traced from scan_in to scan_out and shifted in the simulator.
 # SCAN_NETLIST takes any netlist that the layout flow writes; the routed one is the default.
