@@ -53,7 +53,9 @@ Findings
      - Every clock gate enable includes its domain's reset.
      - Four-state reset simulation and gate-level runs from random starts, checking that no control output
        is unknown or active after reset.
-     - open: four-state and random-start runs pass, gate-level runs not finished
+     - open: the four-state reset simulation passes on the RTL and the synthesized netlist (make reset-x and
+       reset-x-netlist, f0b0c59), with the cfg reset applied before the core's outputs are judged. The
+       bench on netlists from random starts has not run yet.
    * - DR-5
      - high
      - After an ingest error the next station's report is parsed as the first of a new sounding and fails

@@ -9,7 +9,7 @@ Check         Result                                                  Run
 ============= ======================================================= ==================
 bench         12 of 12 runs pass, 16 to 19 s of simulation             1cea39c, 80ff560
 coverage      lines 99.2%, branches 98.4% (limit 90%)                  1cea39c
-mutants       27 of 30 caught, 16 of 20 in control logic               c0e3c39
+mutants       28 of 30 caught, 17 of 20 in control logic               10f4f7c
 ============= ======================================================= ==================
 
 The workload run at three lanes prints lanes 3, group_cycles 858.3, sounding_cycles 110,596 and
@@ -24,22 +24,129 @@ at a negative offset that Verilator evaluates as zero, so only column 0 was ever
 through fixed slices in a loop (ec67852), the whole Yosys-read design passes all twelve runs, and the
 mutant run draws and judges its mutants.
 
-Survivors of that run:
-
-======================================================== =========== ====================================
-Mutant                                                   Kind        Place
-======================================================== =========== ====================================
-constant bit of ``s3_valid_q <= 1'b0``                   all         txbf_coef.sv:136
-``state != L_IDLE || s1_valid || s2_valid`` stuck at 0   all         txbf_recon.sv:876
-qr_start stuck at 0 in the reset branch                  all         txbf_seq.sv:581
-constant bit in the skid buffer's loop                   control     txbf_out.sv:337
-``column < k_streams`` stuck at 1                        control     txbf_opnd.sv:421
-write enable of x_im_q inverted                          control     txbf_opnd.sv:456
-``!m2_scale`` stuck at 1                                 control     txbf_recon.sv:828
-======================================================== =========== ====================================
-
-The bars pass, but each survivor still needs a better test; that work is open.
-
 From a random start state (``+verilator+rand+reset+2``) the RTL assertions fired at time 0, since they were
 gated by the registered reset, which is itself random before the first edge. They are now gated by the
 core reset port as well (80ff560), and all 48 runs (twelve runs, seeds 1 to 4) pass from random starts.
+
+Mutant survivors
+----------------
+
+The run of the CI entry (68b23d8) left seven survivors. We ran the check again on bf49561 (``signoff run
+signoff/txbf.toml --only lock,design,bench,mutants -j 2``, 17 minutes): 28 of 30 caught and 17 of 20 in
+control logic. Three of the seven are caught now by checks that came after 68b23d8, the STATUS check after a
+sounding ends (17919da) and the core resets swept across a group (af31cf2). Four survive with one new draw.
+
+==== ============================================== ===================== ========== ========================
+No.  Mutant                                         Place                 68b23d8    bf49561
+==== ============================================== ===================== ========== ========================
+7    constant bit of ``s3_valid_q <= 1'b0``         txbf_coef.sv:138      survived   caught, numerics
+22   qr_start stuck at 0 for pair_done_valid_q      txbf_seq.sv:581       survived   caught, reset_core
+95   write enable of x_im_q inverted                txbf_opnd.sv:456      survived   caught, reset_core
+15   row_n_q of row 6 set to 2 at reset             txbf_seq.sv:585, 610  not drawn  survived, equivalent
+18   ``state != L_IDLE || s1_valid || s2_valid``    txbf_recon.sv:878     survived   survived, equivalent
+     stuck at 0
+93   entry 1 of skid_last_q shifts during reset     txbf_out.sv:337       survived   survived, see below
+94   ``column < k_streams`` stuck at 1 (lane 2)     txbf_opnd.sv:421      survived   survived, equivalent
+97   ``!m2_scale`` stuck at 1 (lane 0, row 0)       txbf_recon.sv:830     survived   survived, equivalent
+==== ============================================== ===================== ========== ========================
+
+The places are those of the mutant report. Where the report names a constant or a term, the mutated.v of
+the run shows what Yosys changed. A copy of the RTL with the same change, built without assertions and run
+from an all-ones start like the check, passes all twelve runs for each of the five. None of them changes a
+beat or a register read, for these reasons.
+
+- 15: row_n_q of a row is loaded with top_n(j) by each rotation before the row enters ROW_PAIR, and is read
+  only in that state (pair_ready and the pair pick that copies it into c_n_q). Its value after reset or
+  qr_start, where the mutant acts, is never read.
+- 18: lane_busy feeds only the reconstructor's busy, which is read in two places. The scaling pass ends on
+  pipe_busy, but a pass starts only with every lane idle and no group is handed over until it ends, so
+  state, s1_valid and s2_valid are idle throughout. The ingest reads recon_busy in S_STOP once stop_wait
+  has counted seven cycles after recon_stop, which returns every lane to L_IDLE and clears s1_valid and
+  s2_valid in the next cycle, and no angle follows the stop. In S_COMPUTE every scaling pass has ended.
+- 93: while the output stage is reset, entry 1 takes entry 2's old value instead of zero. A core reset
+  lasts at least eight cycles, so entry 2 is zero after the first and entry 1 after the second. The
+  one-cycle clear at the end of a sounding leaves the old value in entry 1. A beat is always written into
+  the entry that holds it, so no beat changes. Only pc_tlast while pc_tvalid is low can differ, which the
+  interface leaves open and which the RTL itself leaves at old values under back-pressure (263 idle cycles
+  with pc_tlast high in the stress run). No check may require a value there, so it stays a survivor.
+- 94: lane 2 also writes back and counts saturation for the solve steps of a column at or above K
+  (columns 2, 5 and 8). Every forward step of such a column has the column above j, so its operand and
+  its result are zero. Every later step of the column reads only those zeros, and the preload is off for
+  columns at or above K. An instrumented copy saw 19,465 such write-backs in the twelve runs, all zero.
+  Zeros never saturate, and they land in v, bound and w storage that no used column reads before writing.
+- 97: row register 0 of lane 0 also takes the results of the scaling pass. A pass runs only while every
+  lane is idle, and a lane's next column starts with start or column_start, which loads all eight row
+  registers with the identity column. Rows are read only in L_RUN, L_DRAIN and L_WRITE.
+
+A second draw (``--seed 2``, same command) caught 27 of 30 and 17 of 20 and showed one gap in the bench.
+Mutant 108 drops ``count_q == 3'd0`` from out_abort_idle (txbf_out.sv:381), so an abort clears the skid
+buffer while beats still wait in it. No run aborted with whole groups in the buffer. The abort run now holds
+pc_tready low after the first group of sizes_k2 (two streams) until two whole groups wait, aborts, releases
+pc_tready and requires all six beats, no done and an empty IRQ_STATUS. The other five survivors of that
+draw change nothing at the ports. 8 inverts col_user_q[4] at its output, but a column is read in exactly
+eight cycles, so the bit reaches the beat inverted an even number of times. 26 changes rotation only in the
+tail slots, where it is not read. 31 leaves x_wait_q of row 5 out of the reset, and it counts down to zero
+in at most 15 cycles, long before a rotation of that row can wait on it. 90 also loads row_n_q of row 6 at
+reset, with top_n, and is harmless for the reason given for 15. 95 lets the x result of a pair write R_jl
+two cycles before the R result overwrites it, and the next row reads R_jl only after the pair has finished.
+
+Checks added (10f4f7c), each seen to fail once on a copy of the RTL in the build folder:
+
+======================================= ========== ============================================== ==========
+Check                                   Run        Bad copy and what the run printed              RTL
+======================================= ========== ============================================== ==========
+abort with two whole groups waiting in  abort      out_abort_idle without ``count_q == 3'd0``     passes
+the skid buffer: six beats, no done                (mutant 108): "pc_tvalid fell before its beat
+                                                   was accepted", "2 precoder beats of 6"
+pc_tlast and pc_tuser zero from the     all        entry 0 of the skid buffer out of the reset    passes
+third cycle of a core reset until four             loop: all twelve runs fail at the power-up
+cycles after it                                    reset from an all-ones start ("output not
+                                                   cleared in core reset: pc_tlast 1 pc_tuser
+                                                   3ff")
+======================================= ========== ============================================== ==========
+
+==================== ====================== ====================== ==================================
+Draw                 Before (bench bf49561) After (bench 10f4f7c)  Survivors after
+==================== ====================== ====================== ==================================
+default              28 of 30, 17 of 20     28 of 30, 17 of 20     15, 18, 93, 94, 97
+``--seed 2``         27 of 30, 17 of 20     27 of 30, 18 of 20     8, 26, 31, 90, 95
+==================== ====================== ====================== ==================================
+
+The twelve runs take 8.0 and 8.3 s of simulation in the two checks after the change (rtl_simulation_s),
+as before, well inside the 40 s that the bench may take.
+
+Four-state reset simulation
+---------------------------
+
+tb/txbf_reset_x_tb.sv starts the design with every register unknown, in four states and with no
+randomization. It holds the inputs idle and applies cfg_rst_n alone from power-up, then core_rst_n alone,
+cfg_rst_n alone and both together, each at its minimum length (8 core_clk and 4 cfg_clk cycles). From the
+second edge of a domain's first reset on, its outputs are checked at every falling edge of core_clk: in the
+core domain fb_tready, pc_tvalid, pc_tlast and pc_tuser must be 0, and in the cfg domain csr_awready,
+csr_wready, csr_arready, csr_bvalid, csr_rvalid, csr_irq, csr_bresp and csr_rresp must be 0 outside the
+reads at the end, and csr_rdata known. scan_out must be 0 throughout. Three reads at the end see the handshake move and read ID, STATUS
+(zero) and IRQ_STATUS (zero). pc_tdata may stay unknown, since the skid buffer's data have no reset. The
+design's own assertions are left out of this simulation, because before its reset a domain holds unknown
+data that they would judge.
+
+``make reset-x`` runs the RTL and ``make reset-x-netlist`` the synthesized netlist (NETLIST, by default
+build/flow/synth_base/txbf.v) with the kit's cell models and the SRAM's Verilog model of the flow.
+
+================= ================================================== ===========================================
+Target            Design                                             Result
+================= ================================================== ===========================================
+reset-x           RTL of f0b0c59 (rtl/ unchanged since 80ff560)      RESET-X PASS: 442 checks
+reset-x-netlist   synthesized netlist of bf49561                     RESET-X PASS: 442 checks
+reset-x           copy with count_q of txbf_out out of the reset     210 errors, pc_tvalid unknown from the
+                                                                     core reset on
+reset-x-netlist   copy of the netlist with the D pin of              210 errors, the same
+                  ``u_out.count_q[0]`` fed from its own output
+================= ================================================== ===========================================
+
+The order matters on the netlist. With core_rst_n applied first from power-up, and the cfg domain not yet
+reset, the netlist's fb_tready turned unknown six cycles after the core reset ended, and pc_tvalid,
+pc_tlast and pc_tuser followed. They stayed unknown through the cfg reset that came next and were known
+again only after the following core reset. Once its hold ends the core acts on the command toggles and
+registers of the cfg domain, which are unknown until cfg_rst_n has been applied. The RTL passed that order
+only because an unknown condition of an if statement takes its else branch. So both resets must be applied
+once after power-up before the core's outputs are defined, and the specification does not say so yet.
