@@ -381,6 +381,10 @@ While either reset is low, and for one cfg_clk cycle after both are high, the co
 command toggles from the live toggles and issues no command. This way a reset of one domain alone never
 arms or aborts a sounding. While the core domain is in reset, the CSR block holds off writes.
 
+At power-up both resets must be asserted, with cfg_rst_n asserted no later than core_rst_n is released.
+Until the cfg domain has been reset, its command toggles and CSR state are arbitrary, and a core that
+leaves reset first can act on them.
+
 The minimum reset lengths are 8 core_clk cycles for core_rst_n and 4 cfg_clk cycles for cfg_rst_n. They
 cover the input register of the reset, the clock gate enables, the toggle copies and the skid buffer.
 
