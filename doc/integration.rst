@@ -30,7 +30,8 @@ Resets
 
 core_rst_n and cfg_rst_n are synchronous, active low, each in its own clock domain, with the input
 budgets of the sign-off limits. core_rst_n must stay low for at least 8 core_clk cycles and cfg_rst_n for
-at least 4 cfg_clk cycles. Either may be applied alone. What each does is in the interface document
+at least 4 cfg_clk cycles. Either may be applied alone once both have been applied after power-up, where
+cfg_rst_n must be low no later than core_rst_n is released. What each does is in the interface document
 (Resets).
 
 Ports
