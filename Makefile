@@ -269,7 +269,7 @@ clock-report: $(CLOCK_ODB)
 .PHONY: supply-points
 
 supply-points: $(RESULTS)/6_final.gds
-	python3 scripts/gen_supply_points.py --def $(RESULTS)/6_final.def --rows 30 90 --out signoff/txbf_supply.toml
+	python3 scripts/gen_supply_points.py --def $(RESULTS)/6_final.def --rows 20 60 100 --out signoff/txbf_supply.toml
 
 # Density map of the placed design and congestion map of the final global route (SVG, and PNG where
 # ImageMagick is installed)

@@ -9,8 +9,9 @@ export PLATFORM = asap7
 
 # Inputs: the netlist comes from our own synthesis step
 export VERILOG_FILES =
-export SDC_FILE = $(TXBF_ROOT)/constraints/txbf_func.sdc
+export SDC_FILE = $(TXBF_ROOT)/constraints/txbf_flow.sdc
 export TXBF_SDC_FILE = $(SDC_FILE)
+export TXBF_FUNC_SDC = $(TXBF_ROOT)/constraints/txbf_func.sdc
 
 # Libraries: LVT first, SLVT for repair, the slow corner for every stage up to placement.
 # The RVT view is loaded for the clock gate that the RTL instantiates and for the port driver.
@@ -39,11 +40,11 @@ export ADDITIONAL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* \
                                  DHL* DLL* *_ASAP7_75t_R
 
-# Floorplan: the outline follows from the synthesized area, at 54% with a 4:1 aspect, until the
-# core's width and height (um) are frozen here at RTL freeze
+# Floorplan: the outline followed from the synthesized area, at 54% with a 4:1 aspect; the core's
+# width and height (um) are frozen here since RTL freeze
 export TXBF_UTILIZATION = 0.54
 export TXBF_ASPECT = 4
-export TXBF_CORE_SIZE ?=
+export TXBF_CORE_SIZE ?= 465.858 116.640
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

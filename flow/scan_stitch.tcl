@@ -104,6 +104,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [$in_term getFirstPinLocation] found port_x port_y
   $port_buffer setLocation [expr {max($port_x, [[$block getCoreArea] xMin])}] $port_y
   $port_buffer setPlacementStatus PLACED
+  # Repair would take the buffer out again where the first flop lies close to the port.
+  $port_buffer setDoNotTouch 1
   set previous ""
   foreach flop $ordered {
     lassign $flop inst x y clock

@@ -30,3 +30,18 @@ reason = "scan flops and the eight chains are put in after the floorplan, and sc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where scan chain 0 passes from the cfg_clk flops to the core_clk flops; it holds the data for half a cycle of the launching clock"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp"]
+reason = "every AXI4-Lite response is OKAY; unmapped addresses read as zero and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "registers are whole words, so address bits 1:0 are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wstrb", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "every write is a whole word, so the strobes are ignored, and no register has a field above bit 26"
