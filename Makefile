@@ -32,7 +32,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/*.tcl flow/config.mk constraints/txbf_func.sdc
+$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/*.tcl flow/config.mk constraints/txbf_func.sdc constraints/txbf_flow.sdc
 	$(call layout,$(NETLIST),$(VARIANT),floorplan)
 
 # The flow copies the netlist again on every call; -o keeps it from redoing the floorplan.
@@ -152,18 +152,18 @@ scan-sim:
 	  --testbench tb/txbf_scan_tb.sv --extra-cycles $(SCAN_EXTRA_CYCLES) --seed $(SCAN_SEED) \
 	  --simulator "$(SCAN_SIMULATOR)"
 
-# Continuous integration: the model's tests, the bench and its mutants, the flow through global
-# placement with the project's checks and the early sign-off run. The equivalence check of the
-# placed netlist stays out until it reaches a verdict (runs/equivalence.rst).
+# Continuous integration: the model's tests, the bench with its coverage and mutants, the flow
+# through global placement with the project's checks, the early sign-off run and the equivalence
+# check of the placed netlist.
 CI_OUT := build/ci
-CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early
+CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early eqcheck
 .PHONY: ci model-tests function
 
 model-tests:
 	python3 -m pytest -q tests/test_model.py
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/function -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 
 ci:
 	@for step in $(CI_STEPS); do \
