@@ -1,26 +1,40 @@
 Runs
 ====
 
-Every run that decided something, newest last. Slack is setup slack at the slow corner in func, from
-placement parasitics before any timing repair (the flow repairs timing from the clock tree on). Cells are
-placed standard cells, taps and scan included. Area is standard-cell area without the banks. Hold,
-overflow and DRC figures need the clock tree and routing, which no run has reached yet.
+Every run that decided something, newest last. WNS and TNS are setup slack at the slow corner in func
+at the last stage reached: from placement parasitics up to run 8, sign-off's extracted figures where a
+row says so. Runs 1 to 5 had no timing repair at placement. Hold is the worst hold slack over the
+corners, overflow the global router's tracks over the adjusted capacity, DRC the router's final count.
+Cells are placed standard cells, taps and scan included. Area is standard-cell area without the banks.
 
-=== ======================================= ======== ======== ========= ========= ======== ============
-No. Run                                     RTL      Stage    WNS ps    TNS ps    Cells    Area um2
-=== ======================================= ======== ======== ========= ========= ======== ============
-1   port shell, floorplan and grid trial    none     place    +111.8    0         4,363    not recorded
-2   four lanes, first full placement        76e4b5b  place    -31.4     -621      135,720  21,105
-3   four lanes, bank registers fixed        897b1bf  place    -180.8    -23,009   136,912  not recorded
-4   four lanes, slices in the middle 40%    897b1bf  place    -118.0    -17,389   136,563  not recorded
-5   three lanes                             1cea39c  place    -46.1     -1,715    134,127  20,627
-=== ======================================= ======== ======== ========= ========= ======== ============
+=== ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
+No. Run                                       Commit   Stage   WNS ps   TNS ps   Hold ps  Overflow DRC   Cells    Area um2
+=== ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
+1   port shell, floorplan and grid trial      none     place   +111.8   0        -        -        -     4,363    -
+2   four lanes, first full placement          76e4b5b  place   -31.4    -621     -        -        -     135,720  21,105
+3   four lanes, bank registers fixed          897b1bf  place   -180.8   -23,009  -        -        -     136,912  -
+4   four lanes, slices in the middle 40%      897b1bf  place   -118.0   -17,389  -        -        -     136,563  -
+5   three lanes                               1cea39c  place   -46.1    -1,715   -        -        -     134,127  20,627
+6   clock gates inferred, new slice sites     bf49561  place   -91.9    -443     -        -        -     110,590  -
+7   repair before legalization                bf49561  place   -59.0    -84      -        -        -     110,874  -
+8   repair after legalization                 77df046  place   +21.0    0        -        -        -     111,868  -
+9   tree, route (25% reserve), fill failed    77df046  route   +24.4    0        +9.9     2,566    0     -        -
+10  10% horizontal reserve, RVT fill          beed932  GDS     +17.7 s  0        +3.7 s   98       0     -        -
+11  scan inputs buffered, whole sign-off      e155c83  GDS     -6.2 s   -12.6 s  +6.2 s   133      0     -        20,238 s
+12  trees balanced, outline frozen            525853e  GDS     +5.2     0        +9.7     78       0     -        -
+=== ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
+
+Figures marked s are sign-off's (extracted parasitics, every mode and corner). runs/layout.rst records
+runs 6 to 12.
 
 Records
 -------
 
 - synthesis.rst: the first synthesis by unit and the choice of three lanes.
 - placement.rst: runs 2 to 5 and the final placement.
+- layout.rst: runs 6 to 12, from the clock-gated netlist to GDS and the whole sign-off run.
+- scan.rst: the scan shift simulation of the placed and routed netlists.
+- views.rst: the hand-off views.
 - function.rst: bench, coverage and mutants, with the mutant flow's failure on the unmutated design.
 - equivalence.rst: the equivalence check of the placed netlist.
 - numerics.rst: the output accuracy against a float64 precoder, which changed the arithmetic.
