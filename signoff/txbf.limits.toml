@@ -86,3 +86,9 @@ max = 5000                     # 104,000 cycles at four lanes, 137,000 at three
 [[goal]]
 figure = "bench_sounding_total_cycles"
 max = 159375                   # 150 us at 1.0625 GHz
+
+# Outline, fixed at RTL freeze (Floorplan: Outline). Die 470.178 x 120.960 um, core 465.858 x 116.640 um
+# at 54% starting utilization; it never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 56873
