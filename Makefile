@@ -32,7 +32,10 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/*.tcl flow/config.mk constraints/txbf_func.sdc constraints/txbf_flow.sdc
+# Every layout script but the ECO and the views' writers feeds the floorplan
+LAYOUT_SCRIPTS = $(filter-out flow/eco.tcl flow/write_%.tcl,$(wildcard flow/*.tcl))
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(LAYOUT_SCRIPTS) flow/config.mk constraints/txbf_func.sdc constraints/txbf_flow.sdc
 	$(call layout,$(NETLIST),$(VARIANT),floorplan)
 
 # The flow copies the netlist again on every call; -o keeps it from redoing the floorplan.
@@ -63,6 +66,23 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_rc.tcl
 	rm -f $(RESULTS)/6_*
 	$(call layout,$(NETLIST),$(VARIANT),$(KEEP_SYNTH) finish)
 
+# Timing ECO on the routed database at SS, TT and FF, then the final report and GDS of its result.
+# Sign-off, the routed checks and the views read the ECO's results.
+ECO_VARIANT := $(VARIANT)_eco
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(ECO_VARIANT)
+KEEP_SYNTH_ECO = -o $(abspath $(ECO_RESULTS))/1_2_yosys.v -o $(abspath $(ECO_RESULTS))/1_2_yosys.sdc
+.PHONY: eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl $(ECO_HOOK)
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	$(call eco,$(VARIANT),$@,$(ECO_RESULTS)/6_1_fill.sdc)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/final_rc.tcl
+	$(call layout,$(NETLIST),$(ECO_VARIANT),$(KEEP_SYNTH_ECO) do-6_report do-gds)
+
 # Floorplan and scan targets, checked on the floorplan and on the placed design
 CELL_LEFS = $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_LEF)/fakeram_256x128.lef
 FLOORPLAN_DEF := $(FLOW_BUILD)/$(TOP)_$(VARIANT)_floorplan.def
@@ -86,8 +106,8 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 # The same targets on the routed design: slice sites, chains through hold buffers, layers
 .PHONY: check-routed
 
-check-routed: $(RESULTS)/6_final.gds
-	$(CHECK_FLOORPLAN) $(PLACED_CHECKS) $(RESULTS)/6_final.def
+check-routed: $(ECO_RESULTS)/6_final.gds
+	$(CHECK_FLOORPLAN) $(PLACED_CHECKS) $(ECO_RESULTS)/6_final.def
 
 check-floorplan-selftest: $(PLACED_DEF)
 	python3 scripts/check_floorplan_selftest.py scripts/check_floorplan.py $(PLACED_DEF) \
@@ -139,7 +159,7 @@ eqcheck-selftest: $(RESULTS)/3_place.odb
 
 # Scan chains of a layout netlist, traced from scan_in to scan_out and shifted in the simulator.
 # SCAN_NETLIST takes any netlist that the layout flow writes; the routed one is the default.
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
 SCAN_DIR ?= $(FLOW_BUILD)/scan_$(VARIANT)
 SCAN_EXTRA_CYCLES ?= 512
 SCAN_SEED ?= 1
@@ -268,8 +288,9 @@ clock-report: $(CLOCK_ODB)
 # Supply feed points for the drop analysis, from the routed DEF's M9 straps; the result is committed
 .PHONY: supply-points
 
-supply-points: $(RESULTS)/6_final.gds
-	python3 scripts/gen_supply_points.py --def $(RESULTS)/6_final.def --rows 20 60 100 --out signoff/txbf_supply.toml
+supply-points: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/gen_supply_points.py --def $(ECO_RESULTS)/6_final.def --column-pitch 21.6 \
+	  --rows 20 60 100 --out signoff/txbf_supply.toml
 
 # Density map of the placed design and congestion map of the final global route (SVG, and PNG where
 # ImageMagick is installed)

@@ -23,15 +23,19 @@ export ADDITIONAL_LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LE
 export ADDITIONAL_LIBS = $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                          $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
                          $(ASAP7_LIB)/fakeram_256x128.lib
-# Corners from the placement on: setup at the slow corner, hold at the fast one. The SRAM has a
-# typical view only, which serves both.
-export CORNERS = slow fast
+# Corners from the placement on: setup at the slow corner, hold at all three, since sign-off times
+# each and a crossing can miss hold at the typical corner alone. The SRAM has a typical view only,
+# which serves all of them.
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                         $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
                         $(ASAP7_LIB)/fakeram_256x128.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
                         $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
                         $(ASAP7_LIB)/fakeram_256x128.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+                       $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+                       $(ASAP7_LIB)/fakeram_256x128.lib
 export ADDITIONAL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
 
 # Cells that no step may add. DFFHQx4 and the other flops without a scan twin would escape the
@@ -82,5 +86,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                       $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+
+# Routed ECO (make eco): slack to aim for at every corner on extracted parasitics, in ps. Sign-off
+# extracts again with its own via resistances, so the ECO aims a little above zero.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 
 export SKIP_REPORT_METRICS = 1

@@ -6,8 +6,8 @@ patience = 2
 
 [files]
 synth = "build/flow/synth_base/txbf.v"
-def = "build/flow/results/asap7/txbf/base/6_final.def"
-gds = "build/flow/results/asap7/txbf/base/6_final.gds"
+def = "build/flow/results/asap7/txbf/base_eco/6_final.def"
+gds = "build/flow/results/asap7/txbf/base_eco/6_final.gds"
 
 [[mode]]
 name = "func"
