@@ -154,10 +154,19 @@ scan-sim:
 
 # Continuous integration: the model's tests, the bench with its coverage and mutants, the flow
 # through global placement with the project's checks, the early sign-off run and the equivalence
-# check of the placed netlist.
+# check of the placed netlist. Each step starts once the steps that it reads from have passed, in a
+# make of its own with a pinned thread count, and writes CI_OUT/STEP.log, whose end is printed if the
+# step fails. The thread counts fit 15 cores: function (8) runs beside model-tests (1) and synth and
+# place (6), then beside early (4), eqcheck (1) and the two floorplan checks (1 each). With fewer than
+# 4 jobs early runs its two timing audits one after the other, which cost it over two minutes.
 CI_OUT := build/ci
 CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early eqcheck
-.PHONY: ci model-tests function
+CI_THREADS_function ?= 8
+CI_THREADS_synth ?= 6
+CI_THREADS_place ?= 6
+CI_THREADS_early ?= 4
+CI_THREADS_eqcheck ?= 1
+.PHONY: ci model-tests function $(addprefix ci-,$(CI_STEPS))
 
 model-tests:
 	python3 -m pytest -q tests/test_model.py
@@ -165,12 +174,37 @@ model-tests:
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 
+ci-place: ci-synth
+ci-check-floorplan ci-check-floorplan-selftest ci-early ci-eqcheck: ci-place
+
+# The place step also writes the floorplan and placed DEF files, so that the three steps that read
+# them do not each write them at the same time.
+CI_GOALS_place = place $(FLOORPLAN_DEF) $(PLACED_DEF)
+
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	@echo "ci: start $*"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 $(or $(CI_GOALS_$*),$*) $(if $(CI_THREADS_$*),THREADS=$(CI_THREADS_$*)) \
+	  > $(CI_OUT)/$*.log 2>&1; then \
+	  echo "ci: passed $* in $$(( $$(date +%s) - start )) s"; touch $(CI_OUT)/steps/$*.passed; \
+	else \
+	  echo "ci: FAILED $* after $$(( $$(date +%s) - start )) s, end of $(CI_OUT)/$*.log:"; \
+	  tail -25 $(CI_OUT)/$*.log | sed 's/^/  /'; touch $(CI_OUT)/steps/$*.failed; exit 1; \
+	fi
+
+# A step after a failed one is not run, and is counted apart.
 ci:
-	@for step in $(CI_STEPS); do \
-	  echo "ci: make $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: 0 passed, 1 failed: $$step"; exit 1; }; \
-	done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	@rm -rf $(CI_OUT)/steps && mkdir -p $(CI_OUT)/steps
+	@$(MAKE) --no-print-directory -k -Oline -j $(words $(CI_STEPS)) $(addprefix ci-,$(CI_STEPS)); \
+	passed=""; failed=""; skipped=""; \
+	for step in $(CI_STEPS); do \
+	  if test -e $(CI_OUT)/steps/$$step.passed; then passed="$$passed $$step"; \
+	  elif test -e $(CI_OUT)/steps/$$step.failed; then failed="$$failed $$step"; \
+	  else skipped="$$skipped $$step"; fi; \
+	done; \
+	count() { echo $$#; }; \
+	echo "ci: $$(count $$passed) passed, $$(count $$failed) failed$${failed:+:$$failed}$${skipped:+, $$(count $$skipped) not run:$$skipped}"; \
+	test -z "$$failed$$skipped"
 
 # Layout picture of the placed design (cells and macros, supplies hidden)
 .PHONY: picture
