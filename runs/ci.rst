@@ -1,0 +1,94 @@
+CI run time
+===========
+
+CI (``bash .ci/run``) builds a virtual environment for the model's tests and then runs ``make ci``,
+which takes the design from a clean clone through eight steps. Run one after another at ``THREADS=4``,
+they took 19.8 minutes. The function step (sign-off's lock, design, bench, coverage and mutants) is the
+longest, and it reads nothing from the layout, so it now runs beside synthesis and placement. Once the
+design is placed, early, eqcheck and the two floorplan checks start together. The same eight steps now
+take 6 minutes 51 seconds.
+
+Step times
+----------
+
+Serial: each step alone in a clean clone of 062fd91, in the order of the old ``make ci``, with
+``make THREADS=4 STEP`` under ``/usr/bin/time -v``. Peak memory is that of the largest single process.
+Parallel: the whole of ``CI=true HOME=$(mktemp -d) bash .ci/run`` in a clean clone of 01e1c94, with the
+start of each step counted from the start of ``make ci``. No other heavy job was seen on the machine at
+the start of either run.
+
+========================== ============ ========= ======= ========= ======== ======== ========
+Step                       Needs        Serial    Serial  Peak MB   Parallel Start s  Parallel
+                                        threads   wall s  (serial)  threads           wall s
+========================== ============ ========= ======= ========= ======== ======== ========
+virtual environment        -            1         9       103       1        -        9
+model-tests                -            1         4       61        1        0        4
+function                   -            4         634     2,849     8        0        380
+synth                      -            4         17      933       6        0        17
+place                      synth        4         75      1,675     6        17       69
+check-floorplan            place        1         6       298       1        86       6
+check-floorplan-selftest   place        1         44      298       1        86       44
+early                      place        4         328     1,636     4        86       318
+eqcheck                    place        4         60      3,186     1        86       175
+total                                             1,185                               411
+========================== ============ ========= ======= ========= ======== ======== ========
+
+In the parallel run the place step also writes the floorplan and placed DEF files, which check-floorplan
+wrote before, because three steps read them. The whole process tree of the parallel run peaked at
+12.5 GB (the sum of its processes, sampled every second) and used 8.4 cores on average.
+
+The pinned counts add up to 15 at most: function (8) beside model-tests (1) and synth and place (6),
+then beside early (4), eqcheck (1) and the two floorplan checks. The longest chain is synth, place and
+early (404 s), with function close behind (380 s).
+
+How the counts were chosen
+--------------------------
+
+Each trial below ran one step alone in the serial clone.
+
+================================= ======== ========= ==========================================
+Step                              Jobs     Wall s    Note
+================================= ======== ========= ==========================================
+function                          4        634       serial run above
+function                          8        385       tree peak 6.3 GB, same mutants and survivors
+early                             4        328       six timing runs in two rounds, then two audits
+early                             6        233       tree peak 8.3 GB
+early                             3        474       the two audits ran one after the other
+eqcheck                           2        101
+================================= ======== ========= ==========================================
+
+Nearly all of the function step is the mutant check. At 8 jobs it took 0.61 of its time at 4, so the
+mutant runs scale well but not fully. The bench and coverage checks build their own simulations inside
+sign-off and already run beside the mutants, finishing in 20 and 24 s of its 380 s. Sharing their work
+would not shorten CI, and it would mean changing the sign-off command, so they are left as they are.
+
+Early times two modes at three corners, one job each, and then audits the slow corner of each mode. At
+3 jobs the audits ran one after the other, and the run took 474 s, so it gets 4. The trial at 3 jobs
+shared the machine with other layout jobs, which may have added to its time. At 6 jobs early would
+save about 90 s, but it would then need two cores more than the plan has while eqcheck and the floorplan
+checks run.
+
+Failures
+--------
+
+Every step writes build/ci/STEP.log. A failed step prints its name and the end of its log, steps that
+read from it are not run, and the rest go on. The last line counts what passed, failed and was not run,
+and CI exits non-zero unless every step passed.
+
+We saw this once in a scratch clone of 01e1c94 with two faults put in by hand and not committed: a
+model test that expects "2 beats differ" where the model prints one, and the equivalence check given the
+placed netlist with the gate in front of csr_awready changed from AND to OR. It ran at lower thread
+counts (function 3, synth and place 4, early 2), to stay within 8 threads beside other layout jobs. Both steps were
+named with the end of their logs, the other six passed, and ``bash .ci/run`` exited with 2 after 12
+minutes 10 seconds::
+
+    ci: FAILED model-tests after 4 s, end of build/ci/model-tests.log:
+    ci: FAILED eqcheck after 261 s, end of build/ci/eqcheck.log:
+    ci: 6 passed, 2 failed: model-tests eqcheck
+
+A step that is not run after a failed one is counted apart. Giving the synth step a goal that does not
+exist (``make ci CI_GOALS_synth=false CI_GOALS_function=model-tests``, a check of the summary alone) gave
+``ci: 2 passed, 1 failed: synth, 5 not run: place check-floorplan check-floorplan-selftest early eqcheck``.
+
+An earlier serial run of 028aa45 was reported as taking about an hour. That figure was not reproduced,
+since the same steps took 19.8 minutes on 062fd91.
