@@ -180,17 +180,25 @@ picture: $(PLACED_DEF)
 	  LAYOUT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
-# Hand-off views of the routed block: LEF abstract, netlist and SDC, with SPEF and Liberty at SS, TT and FF.
-# Each corner is written in a session of its own, because with several corners loaded the fast model
-# takes the slow clock-to-output. The models come from the func SDC without its set_driving_cell lines,
-# since the timing model would otherwise count the clock port's driver into every arc.
+# Hand-off views of the routed block: GDS, LEF abstract, netlist, an SDC for each mode, and SPEF and
+# Liberty at SS, TT and FF. Each corner is written in a session of its own, because with several corners
+# loaded the fast model takes the slow clock-to-output. The models come from the func SDC without its
+# set_driving_cell lines, since the timing model would otherwise count the clock port's driver into every
+# arc. The mode SDCs are written out in full from constraints/, with the reference registers of the
+# routed layout. The check holds the models to sign-off's timing of the same layout (VIEWS_SIGNOFF).
 VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
+VIEWS_DEF ?= $(VIEWS_ODB:.odb=.def)
+VIEWS_SIGNOFF ?= build/signoff/$(TOP)
 VIEWS_DIR ?= build/views
 VIEWS_CORNERS := ss tt ff
+VIEWS_MODES := func shift
 VIEWS_PARASITICS ?= extract
 VIEWS_CLOCKS ?= propagated
 VIEWS_SDC := $(VIEWS_DIR)/$(TOP)_views.sdc
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEWS_MODE_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEWS_REFERENCES := $(VIEWS_DIR)/$(TOP).references.tsv
 
 # Cell libraries of one corner (SS, TT or FF); the SRAM has a typical model only
 corner_libs = $(foreach vt,LVT SLVT,\
@@ -208,22 +216,35 @@ VIEWS_LIBS_ff = $(call corner_libs,FF)
 
 .PHONY: views
 
-views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY)
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY) $(VIEWS_MODE_SDC)
 	python3 scripts/check_views.py --slow $(VIEWS_DIR)/$(TOP)_ss.lib \
-	  --typical $(VIEWS_DIR)/$(TOP)_tt.lib --fast $(VIEWS_DIR)/$(TOP)_ff.lib
-	ls -l $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_LIBERTY) \
-	  $(VIEWS_LIBERTY:.lib=.spef)
+	  --typical $(VIEWS_DIR)/$(TOP)_tt.lib --fast $(VIEWS_DIR)/$(TOP)_ff.lib \
+	  --sdc $(VIEWS_DIR)/$(TOP)_func.sdc --other-sdc $(filter-out %_func.sdc,$(VIEWS_MODE_SDC)) \
+	  --signoff $(VIEWS_SIGNOFF) --layout $(VIEWS_DEF)
+	ls -l $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_MODE_SDC) \
+	  $(VIEWS_LIBERTY) $(VIEWS_LIBERTY:.lib=.spef)
+
+# The flow's GDS, with filler and decap cells in every free site
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
+	mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS_SDC): constraints/txbf_func.sdc
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_ODB) $(VIEWS_DIR)/$(TOP)_ss.lib constraints/txbf_func.sdc flow/write_views.tcl
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_REFERENCES) &: $(VIEWS_ODB) $(VIEWS_DIR)/$(TOP)_ss.lib constraints/txbf_func.sdc flow/write_views.tcl
 	$(call write_views,$(abspath $(VIEWS_ODB)),$(VIEWS_LIBS_ss),$(VIEWS_DIR)/$(TOP)_ss.spef)
+	grep -E '^views:' $(VIEWS_DIR)/$(TOP)_views.log
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SDC) flow/write_corner_views.tcl
 	$(call write_corner_views,$(abspath $(VIEWS_ODB)),$*,$(VIEWS_LIBS_$*))
+
+$(VIEWS_MODE_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEWS_REFERENCES) scripts/gen_view_sdc.tcl
+	tclsh scripts/gen_view_sdc.tcl $< $(VIEWS_REFERENCES) \
+	  "$< of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- $< || echo ', changed since')" > $@.part
+	mv $@.part $@
 
 # Four-state reset simulation: from a start with every register unknown, each reset alone and both
 # together, after which every control output must be known and idle. reset-x runs the RTL and

@@ -30,5 +30,14 @@ if {$::clock_tree_built} {
 
 # Timing model
 write_timing_model -library_name $::env(VIEWS_TOP)_$corner -cell_name $::env(VIEWS_TOP) $out.lib
+
+# Mean register clock arrival of each clock at this corner, for the check of the port budgets
+set arrivals [open $out.clocks.tsv w]
+puts $arrivals "# clock\tmean clock arrival (ps)"
+foreach clock [all_clocks] {
+  puts $arrivals "[get_name $clock]\t[format %.3f [mean_clock_arrival [get_name $clock]]]"
+}
+close $arrivals
+
 report_checks -path_delay max -to [all_outputs] -format end -group_path_count 3
 report_checks -path_delay min -to [all_outputs] -format end -group_path_count 3

@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
-"""Reads the block's timing models back and holds their clock-to-output arcs to the corner order."""
+"""Holds the hand-off views to the corner order, the port budgets and sign-off's timing of the same layout."""
 
 import argparse
 import bisect
+import fnmatch
+import hashlib
+import json
+import os
 import re
 import shutil
 import subprocess
@@ -113,7 +117,7 @@ def grid(table):
             for second, value in zip(axes[1][1], row)]
 
 
-def clock_to_output_arcs(path):
+def model_pins(path):
     with open(path) as handle:
         library = parse_liberty(handle.read()).find('library')
     if len(library) != 1:
@@ -126,18 +130,27 @@ def clock_to_output_arcs(path):
     pins = [(pin, pin.attributes.get('direction')) for pin in cells[0].find('pin')]
     for bus in cells[0].find('bus'):
         pins += [(pin, pin.attributes.get('direction', bus.attributes.get('direction'))) for pin in bus.find('pin')]
+    return pins, templates
+
+
+def port_arcs(path):
+    """Clock-to-output tables of the outputs and setup and hold tables of the inputs, by port."""
+    pins, templates = model_pins(path)
     arcs = {}
     for pin, direction in pins:
-        if direction != 'output':
-            continue
         for timing in pin.find('timing'):
-            edge = timing.attributes.get('timing_type')
-            if edge not in ('rising_edge', 'falling_edge'):
+            kind = timing.attributes.get('timing_type')
+            if direction == 'output' and kind in ('rising_edge', 'falling_edge'):
+                # The model writes the early arc with an sdf_cond and the late one without.
+                side = 'early' if 'sdf_cond' in timing.attributes else 'late'
+                tables = timing.find('cell_rise') + timing.find('cell_fall')
+            elif direction == 'input' and kind in ('setup_rising', 'hold_rising'):
+                side = kind.split('_')[0]
+                tables = timing.find('rise_constraint') + timing.find('fall_constraint')
+            else:
                 continue
-            # The model writes the early arc with an sdf_cond and the late one without.
-            side = 'early' if 'sdf_cond' in timing.attributes else 'late'
-            for table in timing.find('cell_rise') + timing.find('cell_fall'):
-                key = (pin.names[0], timing.attributes.get('related_pin'), edge, side, table.kind)
+            for table in tables:
+                key = (pin.names[0], timing.attributes.get('related_pin'), kind, side, table.kind)
                 arcs[key] = read_table(table, templates)
     return arcs
 
@@ -183,45 +196,297 @@ def compare(slow, other, name, margin):
     return failures, ratios
 
 
+CORNERS = ('SS', 'TT', 'FF')
+QUERY = re.compile(r'\[get_ports \{([^}]*)\}\]|\[all_outputs\]|\[all_inputs\]')
+
+
+def read_view_sdc(path, ports):
+    """Periods, uncertainties, output load and port delays of a hand-off SDC, which has no variables."""
+    clocks, uncertainty, load, delays = {}, {}, None, {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith('#'):
+                continue
+            if words[0] in ('source', 'read_sdc') or '$' in line.split('[get_pins')[0] or '/opt/' in line:
+                raise ValueError(f'{path} does not stand alone: {line.strip()}')
+            if words[0] == 'create_clock':
+                clocks[words[words.index('-name') + 1]] = float(words[words.index('-period') + 1])
+            elif words[0] == 'set_clock_uncertainty' and '-from' not in words:
+                for side in ('setup', 'hold'):
+                    if f'-{side}' in words:
+                        uncertainty[side] = float(words[words.index(f'-{side}') + 1])
+            elif words[0] == 'set_load':
+                load = float(words[1])
+            elif words[0] in ('set_input_delay', 'set_output_delay'):
+                direction = words[0].split('_')[1]
+                side = 'max' if '-max' in words else 'min'
+                clock = words[words.index('-clock') + 1]
+                value = float(words[words.index(f'-{side}') + 1])
+                found = QUERY.findall(line)
+                if len(found) != 1 or not found[0]:
+                    raise ValueError(f'{path}: cannot read the ports of: {line.strip()}')
+                for pattern in found[0].split():
+                    expression = re.compile(re.escape(pattern).replace(r'\*', '.*') + '$')
+                    matched = [port for port in ports if expression.match(port)]
+                    if not matched:
+                        raise ValueError(f'{path}: {pattern} matches no port of the model')
+                    for port in matched:
+                        delays[(port, direction, side)] = (clock, value)
+    if not clocks or set(uncertainty) != {'setup', 'hold'} or load is None or not delays:
+        raise ValueError(f'{path} lacks clocks, uncertainties, the output load or port delays')
+    return clocks, uncertainty, load, delays
+
+
+def read_signoff(folder, mode, corner):
+    """Reference registers, register clock arrivals and port slacks of sign-off's timing run, in ps."""
+    path = os.path.join(folder, 'timing', mode, corner, 'sta.tsv')
+    references, sinks, outputs, inputs = {}, {}, {}, {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip('\n').split('\t')
+            if fields[0] == 'reference':
+                references[fields[1]] = (fields[2], float(fields[3]) * 1000)
+            elif fields[0] == 'sink':
+                sinks.setdefault(fields[1], {})[fields[2]] = float(fields[3]) * 1000
+            elif fields[0] == 'slack':
+                side = 'setup' if fields[1] == 'max' else 'hold'
+                slack = float(fields[4]) * 1000
+                if fields[3] == '1':
+                    outputs[(fields[5], side)] = slack
+                elif len(fields) > 6:
+                    key = (fields[6], side)
+                    inputs[key] = min(slack, inputs.get(key, slack))
+    if not references or not outputs:
+        raise ValueError(f'{path} has no reference registers or no output slacks')
+    return references, sinks, outputs, inputs
+
+
+def signoff_layout(folder, layout):
+    """Sign-off's report must be of the same routed layout as the views."""
+    with open(os.path.join(folder, 'report.json')) as handle:
+        inputs = json.load(handle).get('inputs', {})
+    checked = [name for name in inputs if name.endswith('.def')]
+    if not checked:
+        raise ValueError(f'{folder}/report.json names no layout')
+    digest = hashlib.sha256()
+    with open(layout, 'rb') as handle:
+        for block in iter(lambda: handle.read(1 << 24), b''):
+            digest.update(block)
+    if inputs[checked[0]] != digest.hexdigest():
+        raise ValueError(f'sign-off in {folder} timed another layout than {layout}')
+    return checked[0]
+
+
+def read_means(path):
+    means = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith('#'):
+                clock, mean = line.split('\t')[:2]
+                means[clock] = float(mean)
+    if not means:
+        raise ValueError(f'{path} holds no clock arrival')
+    return means
+
+
+def check_session(log, corner):
+    """A corner's model must come from a session that loaded that corner's cell libraries alone."""
+    with open(log) as handle:
+        read = re.findall(r'^read (\S+\.lib(?:\.gz)?)', handle.read(), re.M)
+    cells = [os.path.basename(path) for path in read if 'fakeram' not in path]
+    others = [name for name in cells if f'_{corner}_' not in name]
+    if not cells or others:
+        return [f'{corner} session read {len(cells)} cell libraries, {len(others)} of another corner '
+                f'({", ".join(others[:3])})']
+    return []
+
+
+def value(arcs, port, clock, kinds, side, slew, load):
+    """The worst of the rise and fall tables of an arc at the given slews and load."""
+    found = []
+    for key, table in arcs.items():
+        if key[0] == port and key[1] == clock and key[2] in kinds and key[3] == side:
+            point = [load if 'capacitance' in variable else slew for variable, _ in table[0]]
+            found.append(evaluate(table, point))
+    if not found:
+        return None
+    return min(found) if side == 'early' else max(found)
+
+
+def port_slacks(arcs, budgets, latency, slew):
+    """Slack of every timed port from the model and the SDC, with latency the mean clock arrival."""
+    clocks, uncertainty, load, delays = budgets
+    slacks = {}
+    for (port, direction, bound), (clock, delay) in delays.items():
+        period = clocks[clock]
+        if direction == 'output' and bound == 'max':
+            late = value(arcs, port, clock, ('rising_edge',), 'late', slew, load)
+            if late is not None:
+                slacks[(port, 'setup')] = (period - uncertainty['setup'] - delay + latency[clock] - late, late)
+        elif direction == 'output':
+            early = value(arcs, port, clock, ('rising_edge',), 'early', slew, load)
+            if early is not None:
+                slacks[(port, 'hold')] = (early - latency[clock] - delay - uncertainty['hold'], early)
+        elif bound == 'max':
+            setup = value(arcs, port, clock, ('setup_rising',), 'setup', slew, load)
+            if setup is not None:
+                slacks[(port, 'setup')] = (period - uncertainty['setup'] - delay - latency[clock] - setup, setup)
+        else:
+            hold = value(arcs, port, clock, ('hold_rising',), 'hold', slew, load)
+            if hold is not None:
+                slacks[(port, 'hold')] = (delay + latency[clock] - hold - uncertainty['hold'], hold)
+    return slacks
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--slow', required=True)
     parser.add_argument('--typical', required=True)
     parser.add_argument('--fast', required=True)
+    parser.add_argument('--sdc', required=True, help='hand-off SDC of the func mode')
+    parser.add_argument('--other-sdc', nargs='*', default=[], help='hand-off SDCs of the other modes')
+    parser.add_argument('--signoff', required=True, help="sign-off's output folder for this layout")
+    parser.add_argument('--layout', required=True, help='routed DEF that the views and sign-off read')
     parser.add_argument('--sta', default='sta')
     # Right models sat 9% and more below SS, while a fast model written with the slow corner loaded beside
     # it came within 1 to 3% of SS on most arcs, and above it on some.
     parser.add_argument('--margin', type=float, default=0.05)
+    # Transition at the ports for reading the tables (ps); the SDC's driver gives about this.
+    parser.add_argument('--slew', type=float, default=10.0)
+    # The models carry no derate, while sign-off times with 5% either way on the data and the clock
+    # paths, so an output's slack may differ from sign-off's by about a tenth of its delay. On the routed
+    # views the outputs agreed within 6 ps on the median, and within -47 to +60 ps at most.
+    parser.add_argument('--tolerance', type=float, default=0.10)
+    parser.add_argument('--tolerance-ps', type=float, default=20.0)
+    parser.add_argument('--median-ps', type=float, default=10.0)
+    # An input's slack counts both clock latencies, so the derates leave it up to about 35 ps above
+    # sign-off's at SS; 42 ps was seen on the median.
+    parser.add_argument('--derate-ps', type=float, default=50.0)
+    # The one reference register of the hand-off SDC against the mean arrival at each corner (ps)
+    parser.add_argument('--reference-ps', type=float, default=5.0)
     arguments = parser.parse_args()
 
     sta = shutil.which(arguments.sta)
     if not sta:
         sys.exit(f'views: {arguments.sta} not found, so the models cannot be read back')
-    corners = {'SS': arguments.slow, 'TT': arguments.typical, 'FF': arguments.fast}
+    paths = {'SS': arguments.slow, 'TT': arguments.typical, 'FF': arguments.fast}
+    failed = []
+
+    # Each model in a session of its own, read back whole
     arcs = {}
-    for name, path in corners.items():
+    for corner, path in paths.items():
         try:
             ports = read_back(path, sta)
-            arcs[name] = clock_to_output_arcs(path)
+            arcs[corner] = port_arcs(path)
+            means = read_means(re.sub(r'\.lib$', '.clocks.tsv', path))
+            failed += check_session(re.sub(r'\.lib$', '.log', path), corner)
         except (OSError, ValueError, subprocess.TimeoutExpired) as error:
             sys.exit(f'views: {error}')
-        print(f'views: {name} {path} reads back, {ports} ports, {len(arcs[name])} clock-to-output tables')
-    if not arcs['SS']:
-        sys.exit('views: the SS model has no clock-to-output arc')
+        outputs = sum(1 for key in arcs[corner] if key[2] == 'rising_edge')
+        inputs = sum(1 for key in arcs[corner] if key[2] == 'setup_rising')
+        print(f'views: {corner} {path} reads back, {ports} ports, {outputs} clock-to-output and '
+              f'{inputs} setup tables, clock arrival {", ".join(f"{c} {m:.1f} ps" for c, m in means.items())}')
+        arcs[corner] = (arcs[corner], means)
 
-    failed = []
-    for name in ('TT', 'FF'):
-        failures, ratios = compare(arcs['SS'], arcs[name], name, arguments.margin)
+    # Clock-to-output below SS at TT and FF
+    slow = {key: table for key, table in arcs['SS'][0].items() if key[2] == 'rising_edge'}
+    if not slow:
+        sys.exit('views: the SS model has no clock-to-output arc')
+    for corner in ('TT', 'FF'):
+        other = {key: table for key, table in arcs[corner][0].items() if key[2] == 'rising_edge'}
+        failures, ratios = compare(slow, other, corner, arguments.margin)
         failed += failures
         if ratios:
             ratio, key, point, slow_delay, delay = max(ratios, key=lambda item: item[0])
             median = sorted(item[0] for item in ratios)[len(ratios) // 2]
-            print(f'views: {name} against SS on {len(ratios)} table points: median {median:.3f}, '
+            print(f'views: {corner} against SS on {len(ratios)} table points: median {median:.3f}, '
                   f'highest {ratio:.3f} at {key[0]} {key[3]} {key[4]} {point} ({delay:.2f} against {slow_delay:.2f})')
-    for failure in failed[:10]:
+
+    # Port budgets of the hand-off SDC and sign-off's timing of the same layout
+    try:
+        names = sorted(pin.names[0] for pin, _ in model_pins(arguments.slow)[0])
+        budgets = read_view_sdc(arguments.sdc, names)
+        for path in arguments.other_sdc:
+            print(f'views: {path} stands alone, {len(read_view_sdc(path, names)[3])} port delays')
+        layout = signoff_layout(arguments.signoff, arguments.layout)
+        print(f'views: sign-off in {arguments.signoff} timed the same layout ({layout})')
+        signoff = {corner: read_signoff(arguments.signoff, 'func', corner) for corner in CORNERS}
+        references = {clock: pin for clock, pin in re.findall(
+            r'-clock (\S+) -reference_pin \[get_pins \{([^}]*)\}\]', open(arguments.sdc).read())}
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f'views: {error}')
+
+    print('views: corner side   ports  worst model slack            outputs against sign-off      '
+          'inputs against sign-off')
+    for corner in CORNERS:
+        corner_arcs, means = arcs[corner]
+        signoff_references, sinks, outputs, inputs = signoff[corner]
+
+        # The hand-off SDC's one register per clock must sit near the mean at every corner.
+        offsets = []
+        for clock, pin in sorted(references.items()):
+            arrivals = sinks.get(clock, {})
+            if pin not in arrivals:
+                failed.append(f'{corner} reference {pin} of {clock} is no register sink in sign-off')
+                continue
+            offset = arrivals[pin] - sum(arrivals.values()) / len(arrivals)
+            offsets.append(f'{clock} {offset:+.1f} ps')
+            if abs(offset) > arguments.reference_ps:
+                failed.append(f'{corner} reference {pin} of {clock} is clocked {offset:+.1f} ps from the mean')
+
+        # The models leave out the SDC's port driver, which sign-off counts. Its delay is read off the
+        # clock ports, where sign-off's mean arrival has it and the model session's has not.
+        driver = {}
+        for clock, mean in means.items():
+            if clock not in signoff_references:
+                failed.append(f'{corner} sign-off has no reference register for {clock}')
+                continue
+            driver[clock] = signoff_references[clock][1] - mean
+        print(f'views: {corner} reference registers against the mean: {", ".join(offsets)}; port driver '
+              f'{", ".join(f"{clock} {delay:.1f} ps" for clock, delay in driver.items())}')
+        slacks = port_slacks(corner_arcs, budgets, means, arguments.slew)
+        delays = budgets[3]
+        for side in ('setup', 'hold'):
+            keys = sorted(key for key in slacks if key[1] == side)
+            if not keys:
+                failed.append(f'{corner} model times no port for {side}')
+                continue
+            budget = {}
+            for key in keys:
+                slack, delay = slacks[key]
+                if (key[0], 'input', 'max') in delays:
+                    share = driver.get(delays[(key[0], 'input', 'max')][0], 0.0)
+                    slack += share if side == 'hold' else -share
+                budget[key] = slack
+                if slack < 0:
+                    failed.append(f'{corner} {key[0]} {side}: model slack {slack:.1f} ps against the SDC budget')
+            worst = min(keys, key=lambda key: budget[key])
+
+            # Outputs: sign-off's slack at the port itself
+            differences = sorted((budget[key] - outputs[key], key) for key in keys if key in outputs)
+            for difference, key in differences:
+                if abs(difference) > arguments.tolerance * abs(slacks[key][1]) + arguments.tolerance_ps:
+                    failed.append(f'{corner} {key[0]} {side}: model slack {budget[key]:.1f} ps, '
+                                  f'sign-off {outputs[key]:.1f} ps')
+            output_median = differences[len(differences) // 2][0] if differences else float('nan')
+            if not differences or abs(output_median) > arguments.median_ps:
+                failed.append(f'{corner} {side}: outputs differ from sign-off by {output_median:+.1f} ps on the median')
+
+            # Inputs: sign-off lists each register's worst path only, which bounds a port's slack from above.
+            over = sorted((budget[key] - inputs[key], key) for key in keys if key in inputs)
+            input_median = over[len(over) // 2][0] if over else float('nan')
+            if not over or input_median > arguments.derate_ps:
+                failed.append(f'{corner} {side}: inputs read {input_median:+.1f} ps above sign-off on the median')
+            print(f'views: {corner:6s} {side:5s}  {len(keys):5d}  {budget[worst]:7.1f} ps {worst[0]:15s}  '
+                  f'{len(differences):3d}, median {output_median:+5.1f}, '
+                  f'{differences[0][0]:+6.1f} to {differences[-1][0]:+6.1f} ps  '
+                  f'{len(over):3d}, median {input_median:+5.1f}, up to {over[-1][0]:+6.1f} ps ({over[-1][1][0]})')
+
+    for failure in failed[:20]:
         print(f'views: FAIL {failure}')
     if failed:
-        print(f'views: 0 passed, 1 failed: {len(failed)} table points not {arguments.margin:.0%} below SS')
+        print(f'views: 0 passed, 1 failed: {len(failed)} findings')
         sys.exit(1)
     print('views: 1 passed, 0 failed')
 
