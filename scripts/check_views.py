@@ -3,7 +3,7 @@
 
 import argparse
 import bisect
-import fnmatch
+import gzip
 import hashlib
 import json
 import os
@@ -202,7 +202,7 @@ QUERY = re.compile(r'\[get_ports \{([^}]*)\}\]|\[all_outputs\]|\[all_inputs\]')
 
 def read_view_sdc(path, ports):
     """Periods, uncertainties, output load and port delays of a hand-off SDC, which has no variables."""
-    clocks, uncertainty, load, delays = {}, {}, None, {}
+    clocks, uncertainty, load, delays, driver, propagated = {}, {}, None, {}, None, False
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -218,6 +218,10 @@ def read_view_sdc(path, ports):
                         uncertainty[side] = float(words[words.index(f'-{side}') + 1])
             elif words[0] == 'set_load':
                 load = float(words[1])
+            elif words[0] == 'set_propagated_clock':
+                propagated = True
+            elif words[0] == 'set_driving_cell':
+                driver = words[words.index('-lib_cell') + 1]
             elif words[0] in ('set_input_delay', 'set_output_delay'):
                 direction = words[0].split('_')[1]
                 side = 'max' if '-max' in words else 'min'
@@ -233,9 +237,38 @@ def read_view_sdc(path, ports):
                         raise ValueError(f'{path}: {pattern} matches no port of the model')
                     for port in matched:
                         delays[(port, direction, side)] = (clock, value)
-    if not clocks or set(uncertainty) != {'setup', 'hold'} or load is None or not delays:
-        raise ValueError(f'{path} lacks clocks, uncertainties, the output load or port delays')
-    return clocks, uncertainty, load, delays
+    if not clocks or set(uncertainty) != {'setup', 'hold'} or load is None or not delays or not propagated:
+        raise ValueError(f'{path} lacks clocks, uncertainties, the output load, port delays or propagated clocks')
+    return clocks, uncertainty, load, delays, driver
+
+
+def driver_delays(log, cell, pins):
+    """Delay of the SDC's driving cell into each input's capacitance, late and early, from the cell
+    library that the corner's session read."""
+    with open(log) as handle:
+        paths = re.findall(r'^read (\S+\.lib(?:\.gz)?)', handle.read(), re.M)
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        with opener(path, 'rt') as handle:
+            text = handle.read()
+        start = text.find(f'cell ({cell})')
+        if start < 0:
+            continue
+        end = text.find('\n  cell (', start + 1)
+        header = text[:text.find('\n  cell (')] + '\n'
+        library = parse_liberty(header + text[start:end if end > 0 else None] + '\n}\n').find('library')[0]
+        templates = {group.names[0]: group for group in library.find('lu_table_template')}
+        tables = [read_table(table, templates) for pin in library.find('cell')[0].find('pin')
+                  for timing in pin.find('timing') for table in timing.find('cell_rise') + timing.find('cell_fall')]
+        if not tables:
+            break
+        delays = {}
+        for port, capacitance in pins.items():
+            found = [evaluate(table, [capacitance if 'capacitance' in variable else 0.0 for variable, _ in table[0]])
+                     for table in tables]
+            delays[port] = (max(found), min(found))
+        return delays
+    raise ValueError(f'{log}: no library of the session holds the driving cell {cell}')
 
 
 def read_signoff(folder, mode, corner):
@@ -316,7 +349,7 @@ def value(arcs, port, clock, kinds, side, slew, load):
 
 def port_slacks(arcs, budgets, latency, slew):
     """Slack of every timed port from the model and the SDC, with latency the mean clock arrival."""
-    clocks, uncertainty, load, delays = budgets
+    clocks, uncertainty, load, delays, _ = budgets
     slacks = {}
     for (port, direction, bound), (clock, delay) in delays.items():
         period = clocks[clock]
@@ -360,8 +393,8 @@ def main():
     parser.add_argument('--tolerance', type=float, default=0.10)
     parser.add_argument('--tolerance-ps', type=float, default=20.0)
     parser.add_argument('--median-ps', type=float, default=10.0)
-    # An input's slack counts both clock latencies, so the derates leave it up to about 35 ps above
-    # sign-off's at SS; 42 ps was seen on the median.
+    # An input's slack counts both clock latencies and the port driver, so the derates leave it up to
+    # about 40 ps above sign-off's at SS; 21 ps (setup) and 37 ps (hold) were seen on the median.
     parser.add_argument('--derate-ps', type=float, default=50.0)
     # The one reference register of the hand-off SDC against the mean arrival at each corner (ps)
     parser.add_argument('--reference-ps', type=float, default=5.0)
@@ -435,16 +468,16 @@ def main():
             if abs(offset) > arguments.reference_ps:
                 failed.append(f'{corner} reference {pin} of {clock} is clocked {offset:+.1f} ps from the mean')
 
-        # The models leave out the SDC's port driver, which sign-off counts. Its delay is read off the
-        # clock ports, where sign-off's mean arrival has it and the model session's has not.
-        driver = {}
-        for clock, mean in means.items():
-            if clock not in signoff_references:
-                failed.append(f'{corner} sign-off has no reference register for {clock}')
-                continue
-            driver[clock] = signoff_references[clock][1] - mean
-        print(f'views: {corner} reference registers against the mean: {", ".join(offsets)}; port driver '
-              f'{", ".join(f"{clock} {delay:.1f} ps" for clock, delay in driver.items())}')
+        # The models leave out the SDC's port driver, which sign-off counts: each input gets the driving
+        # cell's delay into the input's capacitance in the model.
+        capacitance = {pin.names[0]: float(pin.attributes.get('capacitance', 0))
+                       for pin, direction in model_pins(paths[corner])[0] if direction == 'input'}
+        try:
+            driver = driver_delays(re.sub(r'\.lib$', '.log', paths[corner]), budgets[4], capacitance)
+        except (OSError, ValueError, IndexError) as error:
+            sys.exit(f'views: {error}')
+        print(f'views: {corner} reference registers against the mean: {", ".join(offsets)}; driver into the '
+              f'inputs {min(late for late, _ in driver.values()):.1f} to {max(late for late, _ in driver.values()):.1f} ps')
         slacks = port_slacks(corner_arcs, budgets, means, arguments.slew)
         delays = budgets[3]
         for side in ('setup', 'hold'):
@@ -455,9 +488,8 @@ def main():
             budget = {}
             for key in keys:
                 slack, delay = slacks[key]
-                if (key[0], 'input', 'max') in delays:
-                    share = driver.get(delays[(key[0], 'input', 'max')][0], 0.0)
-                    slack += share if side == 'hold' else -share
+                if key[0] in driver:
+                    slack += driver[key[0]][1] if side == 'hold' else -driver[key[0]][0]
                 budget[key] = slack
                 if slack < 0:
                     failed.append(f'{corner} {key[0]} {side}: model slack {slack:.1f} ps against the SDC budget')

@@ -126,4 +126,9 @@ foreach line [split $text \n] {
 if {[string trim $command] ne ""} {
   error "$mode_sdc ends inside a command"
 }
+
+# The layout flow and sign-off propagate the clocks themselves; the copy has to say so.
+emit ""
+emit "# Clock trees of the routed block"
+print_command set_propagated_clock "$query_mark\[all_clocks\]"
 puts [join $lines \n]
