@@ -413,7 +413,7 @@ def main():
             ports = read_back(path, sta)
             arcs[corner] = port_arcs(path)
             means = read_means(re.sub(r'\.lib$', '.clocks.tsv', path))
-            failed += check_session(re.sub(r'\.lib$', '.log', path), corner)
+            failed += [('session', text) for text in check_session(re.sub(r'\.lib$', '.log', path), corner)]
         except (OSError, ValueError, subprocess.TimeoutExpired) as error:
             sys.exit(f'views: {error}')
         outputs = sum(1 for key in arcs[corner] if key[2] == 'rising_edge')
@@ -429,7 +429,7 @@ def main():
     for corner in ('TT', 'FF'):
         other = {key: table for key, table in arcs[corner][0].items() if key[2] == 'rising_edge'}
         failures, ratios = compare(slow, other, corner, arguments.margin)
-        failed += failures
+        failed += [('corner order', text) for text in failures]
         if ratios:
             ratio, key, point, slow_delay, delay = max(ratios, key=lambda item: item[0])
             median = sorted(item[0] for item in ratios)[len(ratios) // 2]
@@ -461,12 +461,12 @@ def main():
         for clock, pin in sorted(references.items()):
             arrivals = sinks.get(clock, {})
             if pin not in arrivals:
-                failed.append(f'{corner} reference {pin} of {clock} is no register sink in sign-off')
+                failed.append(('reference', f'{corner} reference {pin} of {clock} is no register sink in sign-off'))
                 continue
             offset = arrivals[pin] - sum(arrivals.values()) / len(arrivals)
             offsets.append(f'{clock} {offset:+.1f} ps')
             if abs(offset) > arguments.reference_ps:
-                failed.append(f'{corner} reference {pin} of {clock} is clocked {offset:+.1f} ps from the mean')
+                failed.append(('reference', f'{corner} reference {pin} of {clock} is clocked {offset:+.1f} ps from the mean'))
 
         # The models leave out the SDC's port driver, which sign-off counts: each input gets the driving
         # cell's delay into the input's capacitance in the model.
@@ -483,7 +483,7 @@ def main():
         for side in ('setup', 'hold'):
             keys = sorted(key for key in slacks if key[1] == side)
             if not keys:
-                failed.append(f'{corner} model times no port for {side}')
+                failed.append(('budget', f'{corner} model times no port for {side}'))
                 continue
             budget = {}
             for key in keys:
@@ -492,33 +492,39 @@ def main():
                     slack += driver[key[0]][1] if side == 'hold' else -driver[key[0]][0]
                 budget[key] = slack
                 if slack < 0:
-                    failed.append(f'{corner} {key[0]} {side}: model slack {slack:.1f} ps against the SDC budget')
+                    failed.append(('budget', f'{corner} {key[0]} {side}: model slack {slack:.1f} ps against the SDC budget'))
             worst = min(keys, key=lambda key: budget[key])
 
             # Outputs: sign-off's slack at the port itself
             differences = sorted((budget[key] - outputs[key], key) for key in keys if key in outputs)
             for difference, key in differences:
                 if abs(difference) > arguments.tolerance * abs(slacks[key][1]) + arguments.tolerance_ps:
-                    failed.append(f'{corner} {key[0]} {side}: model slack {budget[key]:.1f} ps, '
-                                  f'sign-off {outputs[key]:.1f} ps')
+                    failed.append(('sign-off', f'{corner} {key[0]} {side}: model slack {budget[key]:.1f} ps, '
+                                  f'sign-off {outputs[key]:.1f} ps'))
             output_median = differences[len(differences) // 2][0] if differences else float('nan')
             if not differences or abs(output_median) > arguments.median_ps:
-                failed.append(f'{corner} {side}: outputs differ from sign-off by {output_median:+.1f} ps on the median')
+                failed.append(('sign-off', f'{corner} {side}: outputs differ from sign-off by {output_median:+.1f} ps on the median'))
 
             # Inputs: sign-off lists each register's worst path only, which bounds a port's slack from above.
             over = sorted((budget[key] - inputs[key], key) for key in keys if key in inputs)
             input_median = over[len(over) // 2][0] if over else float('nan')
             if not over or input_median > arguments.derate_ps:
-                failed.append(f'{corner} {side}: inputs read {input_median:+.1f} ps above sign-off on the median')
+                failed.append(('sign-off', f'{corner} {side}: inputs read {input_median:+.1f} ps above sign-off on the median'))
             print(f'views: {corner:6s} {side:5s}  {len(keys):5d}  {budget[worst]:7.1f} ps {worst[0]:15s}  '
                   f'{len(differences):3d}, median {output_median:+5.1f}, '
                   f'{differences[0][0]:+6.1f} to {differences[-1][0]:+6.1f} ps  '
                   f'{len(over):3d}, median {input_median:+5.1f}, up to {over[-1][0]:+6.1f} ps ({over[-1][1][0]})')
 
-    for failure in failed[:20]:
-        print(f'views: FAIL {failure}')
+    kinds = {}
+    for kind, text in failed:
+        kinds.setdefault(kind, []).append(text)
+    for kind, texts in kinds.items():
+        for text in texts[:4]:
+            print(f'views: FAIL {kind}: {text}')
+        if len(texts) > 4:
+            print(f'views: FAIL {kind}: {len(texts) - 4} more')
     if failed:
-        print(f'views: 0 passed, 1 failed: {len(failed)} findings')
+        print(f'views: 0 passed, 1 failed: {", ".join(f"{len(texts)} {kind}" for kind, texts in kinds.items())}')
         sys.exit(1)
     print('views: 1 passed, 0 failed')
 
