@@ -1,92 +1,150 @@
 Hand-off views
 ==============
 
-``make views`` writes the block's integration views from the routed database (``VIEWS_ODB``, by default
-the flow's 6_final.odb) into build/views/. The first run on a routed database gave these files:
+``make views`` writes the block's integration views from a routed database into build/views/ and then
+checks them. This record covers the views of the routed layout of commit 525853e, written at commit
+98edf7d (view scripts of commit 7ad9a4e)::
+
+    signoff run signoff/txbf.toml --only slack -j 2
+    make views VIEWS_ODB=/var/cache/txbf-build/flow/results/asap7/txbf/base/6_final.odb THREADS=4
+
+The database is the flow's 6_final.odb of 11:57 UTC on 23 December (md5 65f8018db82b), with its DEF
+(sha256 f7c401c0) and GDS beside it. The checkout's build/flow/results linked to that folder, so that
+sign-off's [files] found the same DEF. Sign-off's timing of the same DEF took 15.7 minutes and wrote
+build/signoff/txbf, and the check confirms from the DEF's hash in its report that it timed this layout.
+The whole sign-off run of 13:20 on the same DEF gave the same figures. ``make views`` took 46 s, of which
+each corner's extraction took about 6 s.
 
 ==================== ================================================================== ============
 File                 Contents                                                           Size
 ==================== ================================================================== ============
-txbf.lef             abstract, every occupied layer blocked over the die, pins kept     63,873 B
-txbf.v               netlist without taps, fill and decaps                              22.2 MB
-txbf.sdc             func constraints as read on the layout, written out in full        163,716 B
-txbf_ss.lib          timing model at SS                                                 1,035,903 B
-txbf_tt.lib          timing model at TT                                                 1,062,221 B
-txbf_ff.lib          timing model at FF                                                 1,055,367 B
-txbf_{ss,tt,ff}.spef extracted parasitics, one file per corner                          209.9 MB each
+txbf.gds             the flow's GDS: 82,961 decap, 61,033 filler and 6,665 tap cells    199.3 MB
+txbf.lef             abstract, 470.178 x 120.960 um, M1 to M9 blocked over the die      63,873 B
+txbf.v               netlist without taps, filler and decap cells                       22.0 MB
+txbf_func.sdc        func constraints, every value written out                          4,618 B
+txbf_shift.sdc       shift constraints, every value written out                         3,555 B
+txbf_ss.lib          timing model at SS                                                 1,020,268 B
+txbf_tt.lib          timing model at TT                                                 1,052,835 B
+txbf_ff.lib          timing model at FF                                                 1,032,819 B
+txbf_{ss,tt,ff}.spef extracted parasitics, one file per corner                          208.1 MB each
 ==================== ================================================================== ============
-
-The database was the 6_final.odb that the flow wrote at 08:31 UTC on 23 December (md5
-2a96f1ae3b1eaa3d315805cdd4c853b4), from the flow scripts between commits f9681d5 and beed932. The views
-were written at commit a7daa33 with ``THREADS=2`` in 72 s, of which each corner's extraction took 8 to
-9 s. No session used more than about 1 GB.
 
 How they are written
 --------------------
 
 Each corner gets a layout session of its own, with only that corner's cell libraries loaded. It extracts
-the routed metal with the platform's rules, writes the SPEF, reads it back, reads the constraints and
-writes the timing model. The platform has one extraction model, so the three SPEF files hold the same
-parasitics and differ only in the numbering of coupling nodes. The SRAM has a typical model only, which
-all three corners read.
+the routed metal with the platform's rules, writes the SPEF, reads it back, reads the func SDC without
+its ``set_driving_cell`` lines, writes the timing model and records the mean register clock arrival of
+each clock. The platform has one extraction model, so the three SPEF files hold the same parasitics. The
+SRAM has a typical model only, which all three corners read.
 
-The timing models are written from the func SDC without its ``set_driving_cell`` lines. The Makefile
-derives that file into the build folder at every run and stops if a driver line is left. A fourth
-session writes the abstract, the netlist and the SDC. It reads the slow corner's SPEF before the func SDC,
-since behind a tree the port delays are set from the registers' clock arrivals, as sign-off reads them.
-The written SDC therefore times each port from a named reference register and needs no helper script.
+A fourth session writes the abstract and the netlist, reads the slow corner's SPEF and the whole func SDC,
+and records for each clock the register that the sign-off helper picks as nearest the mean arrival. It
+chose u_opnd.chan_re_q[0][86] for core_clk (mean 333.0 ps) and u_csr.waiting_index[8] for cfg_clk (mean
+350.8 ps). scripts/gen_view_sdc.tcl then runs each mode's SDC from constraints/ in an interpreter of its
+own in which every SDC command prints itself as evaluated. The helper's ``at_mean_arrival`` is replaced
+by the recorded register, ``source`` of anything but the helper is refused, the environment is empty, and
+the comments stay where they were. A line setting the clocks propagated is added at the end, since the
+flow and sign-off set that themselves. The earlier ``write_sdc`` copy of 167 kB, one line per port, is
+gone.
 
-Check of the models
--------------------
+Both SDCs were read back in OpenSTA with the netlist, the SS libraries and the SS SPEF, without an
+error. The func mode reads -15.9 ps of setup slack (u_csr.streams[3]) and -10.3 ps of hold slack
+(u_csr.csr_rdata[29]) there, against +4.6 ps and -0.6 ps in sign-off at SS. Sign-off extracts the
+parasitics itself (261 MB against our 208 MB), and the difference was not followed further. In the shift
+mode OpenSTA leaves 28,419 endpoints unconstrained, the registers behind clock gates whose SE is held at
+1, which sign-off times.
 
-``scripts/check_views.py`` runs at the end of the target. It reads each Liberty file back in OpenSTA and
-then compares every clock-to-output table of TT and FF with SS at the SS table's points. Every point must
-lie at least 5% below SS. The routed views pass:
+Check of the views
+------------------
+
+``scripts/check_views.py`` runs at the end of the target. It fails on any of:
+
+* a model that does not read back in OpenSTA, or a corner's session log that shows a cell library of
+  another corner;
+* a TT or FF clock-to-output table point less than 5% below SS;
+* a mode SDC that sources a file, reads a variable or a path of the build machine, or lacks clocks,
+  uncertainties, loads, port delays or propagated clocks;
+* sign-off's report of another layout than ``VIEWS_DEF``, or a missing one;
+* a reference register of the SDC more than 5 ps from the mean clock arrival in sign-off, at any corner;
+* a port whose slack, read from the model and the SDC's budget with the mean arrival of its corner, is
+  negative. Each input also gets the delay of the SDC's driver (BUFx2_ASAP7_75t_R) into its capacitance
+  in the model, which the model leaves out and sign-off counts;
+* an output whose model slack differs from sign-off's slack at that port by more than 10% of its delay
+  plus 20 ps, or a median difference over the outputs above 10 ps;
+* a median of the input slacks more than 50 ps above sign-off's. Sign-off lists the worst path of each
+  register only, which bounds an input's slack from above, so only that side is held.
+
+The routed views pass:
 
 .. code-block:: text
 
-   views: TT against SS on 23574 table points: median 0.733, highest 0.837 at scan_out[7] early cell_fall (20.0, 184.32) (676.03 against 807.52)
-   views: FF against SS on 23574 table points: median 0.579, highest 0.745 at scan_out[7] early cell_fall (0.0, 184.32) (597.22 against 801.74)
+   views: TT against SS on 21018 table points: median 0.734, highest 0.791 at scan_out[1] early cell_fall (20.0, 92.16) (514.63 against 650.75)
+   views: FF against SS on 21018 table points: median 0.581, highest 0.671 at scan_out[1] early cell_fall (0.0, 92.16) (432.99 against 644.98)
+   views: build/views/txbf_shift.sdc stands alone, 796 port delays
+   views: sign-off in build/signoff/txbf timed the same layout (build/flow/results/asap7/txbf/base/6_final.def)
    views: 1 passed, 0 failed
 
-A fast model that has taken the slow corner's clock-to-output is what the check is for, because it hides
-hold misses at the top. The layout tool's own writer did not show that fault. With all three corners in
-one session and each named, it wrote the same files as the three single-corner sessions. OpenROAD did
-show it. Loaded with the three corners, the routed DEF and the SS SPEF, its fast model came out at 0.975
-of SS on the median point and above SS on some arcs:
+====== ===== ===================== ============================ ===================================
+Corner Check Worst model slack     Outputs against sign-off     Inputs above sign-off
+====== ===== ===================== ============================ ===================================
+SS     setup 122.9 ps, pc_tready   median -5.9, -13.2 to +60.3  median +21.4, at most +70.7
+SS     hold  63.3 ps, fb_tdata[20] median -1.4, -46.8 to +11.6  median +37.3, at most +52.2
+TT     setup 234.4 ps, pc_tready   median -3.6, -9.0 to +47.0   median +14.5, at most +39.9
+TT     hold  42.7 ps, fb_tdata[20] median +0.9, -37.3 to +9.3   median +27.9, at most +36.0
+FF     setup 292.2 ps, pc_tready   median -4.1, -7.9 to +39.9   median +12.0, at most +26.0
+FF     hold  32.0 ps, fb_tdata[20] median -0.7, -37.3 to +5.5   median +21.5, at most +29.5
+====== ===== ===================== ============================ ===================================
 
-.. code-block:: text
+All figures are in ps, over 251 outputs and 108 to 118 inputs that sign-off lists, and the differences
+are model less sign-off. The reference registers lie 0.3 to 1.4 ps before the mean at every corner. The
+driver into the inputs takes 21 to 76 ps at SS, the most on the feedback inputs, whose pins carry about
+16 fF of wire into the ingest queue.
 
-   views: FF against SS on 3514 table points: median 0.975, highest 1.045 at csr_rdata[31] late cell_rise (1.44,) (230.87 against 220.99)
-   views: 0 passed, 1 failed: 4886 table points not 5% below SS
+A first version of the check took the driver's delay from the clock port for every input. It then left
+the inputs up to 122 ps above sign-off at SS (fb_tdata[44]). A flat timing of that port showed 61 ps in
+the driver alone, against 9 ps on the clock port, so each input now gets its own.
 
-The margin is needed because such a model is not always above SS. On a placed database with our own
-trial tree, OpenROAD's fast model stayed just below SS (0.986 on the median point, 0.999 at most), and a
-plain rule of FF below SS passed it. Right models came no closer than 0.91 of SS at TT and 0.85 at FF.
+The check fails on broken views
+-------------------------------
+
+Each case was a copy of the routed views in build/broken/ with one fault, run through the same check:
+
+================================================= ==== =====================================================
+Fault                                             Exit Findings
+================================================= ==== =====================================================
+FF model replaced by the SS model                 1    25,349 corner order, 505 sign-off, 116 budget
+                                                       (outputs 194 ps below sign-off on the median)
+precoder output budget raised from 376 to 700 ps  1    10 budget (pc_tdata[176] at -40.4 ps), 615 sign-off
+FF session log with the SS libraries read as well 1    1 session
+func SDC with ``source /opt/signoff/sdc.tcl``     1    does not stand alone
+================================================= ==== =====================================================
+
+The first case is the fault that one corner per session avoids. OpenROAD showed it on this block with
+all three corners loaded in one session (fast model at 0.975 of SS on the median point, above SS on some
+arcs). The layout tool's own writer wrote the same files whether the corners shared a session or not,
+and the Makefile keeps one session per corner for both.
 
 ============================================== ========== ============ ========= ========= ======
 Database and session                           Clocks     Parasitics   TT to SS  FF to SS  Check
 ============================================== ========== ============ ========= ========= ======
-3_4_place_resized, one corner a session        ideal      placement    0.905     0.849     passed
-same with our trial tree, one a session        propagated placement    0.848     0.759     passed
-same, three corners in one OpenROAD session    propagated placement    0.999     0.999     failed
 3_place, one corner a session                  ideal      placement    0.886     0.818     passed
 4_cts, one corner a session                    propagated placement    0.878     0.808     passed
 6_final, one corner a session                  propagated extracted    0.837     0.745     passed
 6_final, three corners in one OpenROAD session propagated extracted    1.029     1.045     failed
 ============================================== ========== ============ ========= ========= ======
 
-The ratios are the highest over all table points. The trial tree and the OpenROAD sessions were scripts
-in the build folder only and are not part of the flow. The check also failed, as it must, on a cut-off
-Liberty file, a missing file and a missing OpenSTA.
+This table comes from the first routed layout (08:31 UTC, scripts of commit a7daa33). The ratios are the
+highest over all clock-to-output table points.
 
 Not checked
 -----------
 
-The layout tool's models came out the same with and without ``set_driving_cell`` (with the trial tree), and
-with and without the 5% derates (on the routed database). The models therefore carry no OCV derate, and
-the top's own derates apply once. Whether the SRAM's own 10% derate reaches the models was not checked,
-and every arc through the banks rests on the typical SRAM model, so the SS and FF figures for those arcs
-are estimates. The abstract has not been placed in a top, and sign-off has not read these views. The GDS
-is written by the flow (6_final.gds), not by this target. The written SDC and the netlist were read back
-together in OpenSTA with the SS SPEF, without errors.
+The models carry no OCV derate, and they came out the same with and without the 5% derates. Whether the
+SRAM's own 10% derate reaches them was not checked. No port path starts or ends at a bank in sign-off's
+report, so the port arcs do not rest on the typical SRAM model, but every internal path through the
+banks at SS and FF does, and so does the 3.0 mW per SRAM of the IR-drop and power figures. Those are
+estimates. Some outputs read up to 60 ps more slack in the model than in sign-off at SS (pc_tvalid,
+scan_out[1]); the check allows 10% of the delay there. The abstract has not been placed in a top, and
+sign-off has not read these views. The GDS is the flow's, with filler and decap cells but no metal
+density fill, since the platform has no fill rules for ASAP7.
