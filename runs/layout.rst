@@ -123,3 +123,88 @@ router violations               0
 
 The sign-off checks that follow the layout ran on it with ``--only``; their result is in
 runs/signoff_layout_2.txt.
+
+Slice bands at global route (trial, not taken)
+----------------------------------------------
+
+Run 12 reached detailed routing with 78 tracks of global-route overflow, and 115 after the router's
+first pass, between x = 165 and 235 um at the height of the slice bands. The first pass overflowed on
+horizontal edges alone (M2 89, M4 22, M6 4), and 102 of the 115 tracks lay between y = 35 and 55 um.
+That is where the triangular array stood. Its two exponent words (``ef_q``, eight exponents of five bits,
+which synthesis flattens to 40 bits) set 40 bands of four rows, so the 18 real bits of the array were
+packed into the lowest 72 rows (y = 37.3 to 56.7 um), with the flops taking 44% of that area. The bands
+above held two flops each. With its logic the strip from x = 160 to 240 um reached 82% density on
+average and 102% at most in 10 x 5 um bins after global route, at up to 26 signal pins per um2.
+
+Spreading the array alone made things worse (run 13a, 245 tracks). The list of overflowed gcells showed
+why: every hot gcell column lay under a column of slice flops, at x = 176.7, 182.4, 188.1, 223.4 and
+229.1 um, which are the sites 147.798 + k x 5.832 um, and the capacity there was 16 to 19 tracks against
+24 to 31 elsewhere. The scan flop (SDFHx1) carries its SE pin on M2 across 1.0 of its 1.35 um, and D and
+SI on M2 as well. Flops stacked at one x in every row close most M2 tracks there, and each east-west wire
+has to cross every such column. The same pattern stood under run 12, at the 2.916 um pitch.
+
+scripts/gen_slice_sites.py now does three things. The bands are shared by all slices as before, but each
+gets one row plus a share of the remaining rows by the fraction of each slice's flops that its bit
+holds, so bits 0 to 17 get 6 to 9 rows and bits 27 to 39 two rows. The column pitch is the widest scan
+flop at a quarter density (5.832 um), so the slices still span most of the hub (239.1 of 262.1 um) at
+half the flop density. Each row of a band is shifted east by its share of the pitch, so that the flops
+of a column stand on a slant and no gcell column is closed in every row. The routing reserve
+(flow/global_route.tcl) and PLACE_DENSITY stay as they were, because the overflow came from lost
+capacity under the flops and not from the reserve.
+
+============ ================================== =========== =========== ======== ========= ========
+Run          Slice sites                        First pass  After       Placed   After the Hold
+                                                (tracks)    repair      WNS ps   tree WNS  buffers
+============ ================================== =========== =========== ======== ========= ========
+12 (base)    40 bands of 4 rows, pitch 2.916    115         78          +21.1    +6.9      7,440
+13a          bands by share, pitch 5.832        245         117         -        +8.7      8,633
+13b          run 12 with slanted columns        14          8           +23.7    +4.8      9,619
+13           bands by share, 5.832, slanted     7           6           +22.1    +13.0     10,790
+============ ================================== =========== =========== ======== ========= ========
+
+Each run is ``make place cts THREADS=6 VARIANT=grt`` from the synthesized netlist of run 12, then the
+flow's global-route step alone (do-5_1_grt), never detailed routing. Placed WNS is ``make place-report``
+(SS, func, placement parasitics); the tree's WNS and the hold buffers are those of the tree stage's
+repair, whose hold slack was +10.0 ps in every run. Run 13 repeated with the same result. The router's
+report on the first pass, before and after:
+
+.. code-block:: text
+
+   run 12   M2 1228583 248294 20.21%  1/0/89   M4 1343722 536480 39.92%  1/0/22
+            M6 1267483 477649 37.68%  1/0/4    Total 2126469 27.22%  3/0/115
+   run 13   M2 1234941 271425 21.98%  1/0/1    M4 1343722 546432 40.67%  1/0/1
+            M6 1267483 503495 39.72%  1/0/5    Total 2188951 27.99%  3/0/7
+
+The placed design has 111,784 standard cells (112,223 in run 12) and passes ``make check-floorplan``,
+with 4,707 slice flops at their sites. The density map peaks at 100% in one 5 um bin at the west edge of
+the hub (x = 110 um), as in run 12. After global route the strip of run 12 (x = 160 to 240 um, y = 35
+to 55 um) averages 71% and reaches 91% at most.
+
+The congestion map of run 13 after repair (scripts/layout_maps.py on the placed DEF and
+the router's last congestion report). Six tracks are still over. Before repair all seven lie in the
+last gcell column of bank B3 (x = 108.3 um, below y = 25 um), where the read data of B0 to B3 crosses B3
+on M6 to the read multiplexers at the south edge of the hub. Some of these gcells, 10.8 um apart as the
+M6 straps are, have a capacity of one track, so the bank grid decides them. These nets are many: 966
+signal nets have pins both west and east of B3, and 883 of them have every pin below the top of the
+banks, so they cross B3 on M6, which offers about 1,100 tracks over the bank's height after straps and
+reserve. After repair two tracks remain there, and four single tracks appear in the slice area among
+the hold buffers. Zero overflow is therefore not reached yet.
+
+The new placement also changed the clock tree. ``make clock-report`` on run 13 fails: the worst clock-pin
+slew is 62.2 ps (limit 60 ps) at ``u_opnd.chan_im_q[0][57]``, whose leaf buffer the tree builder put at
+x = 42.4 um, 68 um west of its two sinks, and the skew of the core_clk registers is 83.9 ps against 27.0 ps
+in run 12. The tree stage inserted 10,790 hold buffers against 7,440, most of them on scan-in paths and
+990 in front of the inverters that drive the bank inputs (122 in run 12). Run 13b failed the slew limit
+in the same way (79.2 ps).
+
+A trial that took the M6 reserve off over the banks alone (set_global_routing_region_adjustment with an
+adjustment of 0 in flow/global_route.tcl) lowered the M6 resources instead and gave 198 tracks of
+overflow, so it was dropped. Detailed routing and the sign-off checks have not run on this layout, and the
+specification still describes 40 bands of four rows at a 2.916 um pitch.
+
+The trial was not taken into the design. Its tree misses the clock-pin slew limit and has three times the
+skew, and a change of the bit-slice plan first needs a review of its own, for which this pass had no
+room. The design keeps the sites of run 12, whose 78 tracks of overflow the detailed router clears with
+no violation (run 14). With three well-founded attempts made (the 10% routing reserve of run 10, these
+slice sites, and the M6 reserve over the banks, which gave 198 tracks), zero overflow at the start of
+detailed routing stays open, with 78 tracks as the figure of the design.
