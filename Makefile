@@ -358,3 +358,24 @@ maps: $(PLACED_DEF) $(RESULTS)/5_route.odb
 	  --congestion $(FLOW_BUILD)/$(TOP)_$(VARIANT)_congestion.svg --congestion-report $(GRT_CONGESTION)
 	for map in density congestion; do \
 	  magick $(FLOW_BUILD)/$(TOP)_$(VARIANT)_$$map.svg $(FLOW_BUILD)/$(TOP)_$(VARIANT)_$$map.png; done
+
+# The whole sign-off from a clean checkout: every result rebuilt to GDS through the routed ECO, the
+# project's own checks on it, then the sign-off command, which writes its figures to runs/signoff.csv
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+.PHONY: signoff own-checks drc-seeds
+
+own-checks: eco
+	$(MAKE) --no-print-directory check-floorplan check-routed scan-sim reset-x reset-x-netlist clock-report
+
+signoff: own-checks
+	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+# The rule check again with two further draws of the sampled windows, each in a folder of its own
+DRC_SEEDS ?= 2 3
+
+drc-seeds: eco
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(TOP).toml --only drc --seed $$seed --out build/signoff/drc_seed_$$seed \
+	    -j $(SIGNOFF_JOBS) || exit 1; \
+	done
