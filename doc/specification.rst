@@ -545,30 +545,48 @@ the slices. The global router therefore keeps 10% of the horizontal layers (M2, 
 Power grid
 ----------
 
+The banks set the grid. Sign-off counts each bank at its Liberty power on the workload plus the 3.0 mW
+of its array, about 6.0 mW or 8.6 mA, in 16.72 x 84 um. That is 4.3 W/mm2, against about 0.7 W/mm2
+for the logic around them, and the eight banks draw 48 of the block's 79 mW.
+
 flow/pdn.tcl builds one grid for the core and one for the banks. Every pitch below is that of a VDD and
-VSS pair, and each is a whole number of rows (5.4 um is 20 rows).
+VSS pair. Those of M5 to M8 are whole numbers of rows (5.4 um is 20 rows of 0.27 um), and that of M9
+follows the bump array.
 
 ===== ========== ======== ======== ======== =========== ======================================
 Layer Direction  Width um Space um Pitch um Share       Use
 ===== ========== ======== ======== ======== =========== ======================================
 M1    horizontal 0.018             0.54     6.7%        cell rails along every row
 M2    horizontal 0.018             0.54     6.7%        over the M1 rails
-M5    vertical   0.120    0.072    5.4      4.4%        87 straps a rail, onto the rails and the
-                                                        banks' M4 rails
-M6    horizontal 0.288    0.096    10.8     5.3%        11 straps a rail
-M7    vertical   0.544    0.224    21.6     5.0%        22 straps a rail
-M8    horizontal 1.600    1.600    21.6     14.8%       6 straps a rail
-M9    vertical   1.600    1.600    21.6     14.8%       22 straps a rail, the block's supply pins
+M5    vertical   0.120    0.072    5.4      4.4%        onto the rails, outside the banks
+M6    horizontal 0.288    0.096    10.8     5.3%        11 straps a rail, over the banks too
+M7    vertical   0.544    0.224    21.6     5.0%        outside the banks
+M8    horizontal 2.000    1.600    10.8     37.0%       11 straps a rail
+M9    vertical   2.000    5.200    14.4     27.8%       32 straps a rail, the block's supply pins
+===== ========== ======== ======== ======== =========== ======================================
+
+Over each bank and its 1 um halo, the bank grid takes the place of the core's M5 and M7 straps:
+
+===== ========== ======== ======== ======== =========== ======================================
+Layer Direction  Width um Space um Pitch um Share       Use
+===== ========== ======== ======== ======== =========== ======================================
+M5    vertical   0.216    0.240    2.16     20.0%       onto the bank's M4 rails
+M7    vertical   0.544    0.224    8.36     13.0%       two pairs a bank, onto M6 and M8
 ===== ========== ======== ======== ======== =========== ======================================
 
 The share is the part of the layer that both rails take. M3 and M4 carry no straps and stay free for
-signals. M6 is the only horizontal signal layer over the banks, so its straps are half as dense as those
-on M5. M7 to M9 share one pitch of 21.6 um.
+signals. M6 is the only horizontal signal layer over the banks, so the bank grid has no M6 straps of its
+own and uses the core's. M8 and M9 carry no signals, so they take what the drop needs.
+
+A bank's current enters through its M4 supply rails, 110 for each net at a pitch of 0.768 um. Each rail now meets eight M5 straps in place of
+three, and two M7 risers stand over every bank, so no bank depends on an M7 strap of the core that may
+pass beside it. Most of the drop of the first layout lay in M8 and M9, each of which had 15% of its
+layer: cells far from any bank lost 24 mV there. The wider and denser straps on those two layers feed
+every point of the core from several bumps.
 
 M1 connects to M2 along the rails, and M2 to M5 by via stacks wherever a strap crosses a rail. Each layer
 then connects to the next one up. Between M6 and M7 the cut pitch is set to 0.078 um and between M8 and
-M9 to 0.114 um, because the default via arrays there break the cut spacing of the rule deck. The banks
-have a grid of their own, which joins their M4 supply rails to the M5 straps that cross them. The core's
+M9 to 0.114 um, because the default via arrays there break the cut spacing of the rule deck. The core's
 rails stop at the banks' 1 um halo.
 
 Supply feed
@@ -576,14 +594,15 @@ Supply feed
 
 The block has no ring. The SoC feeds it through the bumps over it, down to the M9 straps. For sign-off
 this is modelled by scripts/gen_supply_points.py, which reads the M9 straps of the routed DEF and writes
-the feed points into signoff/txbf_supply.toml (``make supply-points``). One bump column stands over each
-M9 strap pair, with VDD and VSS on alternate pairs, so each rail has a column every 43.2 um. The bumps
-are in two rows at y = 30 and 90 um. That gives 11 columns and 22 feed points per rail, VDD at
-x = 11.36 + 43.2k um and VSS at x = 29.76 + 43.2k um (k = 0 to 10). The txbf integration notes (Supplies)
-state this as a requirement on the SoC.
+the feed points into signoff/txbf_supply.toml (``make supply-points``). The bumps stand in columns every
+21.6 um, with VDD and VSS on alternate columns, so each rail has a column every 43.2 um, and in three rows
+at y = 20, 60 and 100 um. The M9 pair pitch of 14.4 um puts a strap of the right rail under every
+column. That gives 11 columns and 33 feed points per rail, VDD at x = 11.36 + 43.2k um and VSS at
+x = 32.96 + 43.2k um (k = 0 to 10). The txbf integration notes (Supplies) state this as a requirement on
+the SoC.
 
-The static IR drop must stay within 3% per rail, with 3.0 mW for each SRAM, fed from these points. The
-measured drop is given in the run records.
+The static IR drop must stay within 3% per rail, with 3.0 mW for each SRAM, fed from these points. On the
+layout of the second pass it is 1.29% on VDD and 1.27% on VSS (run records, run 14).
 
 Clock trees
 -----------
