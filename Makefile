@@ -32,8 +32,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(RESULTS)/3_place.odb
 
-# Every layout script but the ECO and the views' writers feeds the floorplan
-LAYOUT_SCRIPTS = $(filter-out flow/eco.tcl flow/write_%.tcl,$(wildcard flow/*.tcl))
+# Every layout script but the ECO, the reports and the views' writers feeds the floorplan
+LAYOUT_SCRIPTS = $(filter-out flow/eco.tcl flow/report_timing.tcl flow/write_%.tcl,$(wildcard flow/*.tcl))
 
 $(RESULTS)/2_floorplan.odb: $(NETLIST) $(LAYOUT_SCRIPTS) flow/config.mk constraints/txbf_func.sdc constraints/txbf_flow.sdc
 	$(call layout,$(NETLIST),$(VARIANT),floorplan)
@@ -122,6 +122,14 @@ place-report: $(PLACED_DEF)
 	$(call report_timing,$(abspath $(RESULTS)/3_place.odb),$(abspath $(PLACED_TIMING)))
 	python3 scripts/report_units.py $(NETLIST) --lef $(CELL_LEFS) > $(FLOW_BUILD)/$(TOP)_$(VARIANT)_synth_units.txt
 	python3 scripts/report_units.py $(PLACED_DEF) --lef $(CELL_LEFS) | tee $(FLOW_BUILD)/$(TOP)_$(VARIANT)_placed_units.txt
+
+# Timing of the ECO's routed database on extracted parasitics, with the worst path of each class
+ROUTED_TIMING := $(FLOW_BUILD)/$(TOP)_$(VARIANT)_routed_timing.txt
+.PHONY: route-report
+
+route-report: $(ECO_RESULTS)/6_final.gds
+	TIMING_EXTRACT=1 $(call report_timing,$(abspath $(ECO_RESULTS)/6_final.odb),$(abspath $(ROUTED_TIMING)))
+	grep -A3 "^class" $(ROUTED_TIMING).log
 
 # Sign-off's early run on the placed design: constraints, exceptions and taps
 .PHONY: early
@@ -361,15 +369,20 @@ maps: $(PLACED_DEF) $(RESULTS)/5_route.odb
 
 # The whole sign-off from a clean checkout: every result rebuilt to GDS through the routed ECO, the
 # project's own checks on it, then the sign-off command, which writes its figures to runs/signoff.csv
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 .PHONY: signoff own-checks drc-seeds
 
-own-checks: eco
-	$(MAKE) --no-print-directory check-floorplan check-routed scan-sim reset-x reset-x-netlist clock-report
+OWN_CHECKS := check-floorplan check-routed scan-sim reset-x reset-x-netlist clock-report route-report
 
-signoff: own-checks
-	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+own-checks: eco
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+# A failing own check does not hold back the sign-off run; either fails the target.
+signoff: eco
+	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 # The rule check again with two further draws of the sampled windows, each in a folder of its own
 DRC_SEEDS ?= 2 3
