@@ -152,6 +152,15 @@ scan-sim:
 	  --testbench tb/txbf_scan_tb.sv --extra-cycles $(SCAN_EXTRA_CYCLES) --seed $(SCAN_SEED) \
 	  --simulator "$(SCAN_SIMULATOR)"
 
+# Equivalence of a surviving mutant with the original RTL: the mutant's unit is cut out of txbf in
+# both and compared by a miter from a start of zeros (scripts/mutant_equiv.py)
+MUTANT ?= 15
+MUTANT_SECONDS ?= 1800
+.PHONY: mutant-equiv
+
+mutant-equiv:
+	python3 scripts/mutant_equiv.py $(MUTANT) --out build/mutants --seconds $(MUTANT_SECONDS)
+
 # Continuous integration: the model's tests, the bench with its coverage and mutants, the flow
 # through global placement with the project's checks, the early sign-off run and the equivalence
 # check of the placed netlist.
