@@ -4,6 +4,7 @@
 import argparse
 import json
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -201,12 +202,16 @@ def main():
     ], out, "miter")
 
     # Register correspondence, then property directed reachability, within the time limit
-    abc = f"read_aiger {out}/miter.aig; strash; scorr; print_stats; pdr -T {arguments.seconds}"
-    run(["yosys-abc", "-c", abc], out / "proof.log", out)
-    text = (out / "proof.log").read_text()
-    if "Property proved" in text:
+    # The registers that it proves equal are merged; where none is left, one SAT call decides.
+    abc = f"read_aiger {out}/miter.aig; strash; scorr; print_stats; write_aiger {out}/reduced.aig"
+    run(["yosys-abc", "-c", abc], out / "reduce.log", out)
+    reduced = (out / "reduce.log").read_text()
+    engine = "sat" if re.search(r"lat =\s+0\b", reduced) else f"pdr -T {arguments.seconds}"
+    run(["yosys-abc", "-c", f"read_aiger {out}/reduced.aig; {engine}"], out / "proof.log", out)
+    text = reduced + (out / "proof.log").read_text()
+    if "Property proved" in text or "UNSATISFIABLE" in text:
         verdict = "equivalent"
-    elif "was asserted" in text:
+    elif "was asserted" in text or "SATISFIABLE" in text:
         verdict = "different"
     else:
         verdict = "undecided"
