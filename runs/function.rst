@@ -42,7 +42,7 @@ No.  Mutant                                         Place                 68b23d
 7    constant bit of ``s3_valid_q <= 1'b0``         txbf_coef.sv:138      survived   caught, numerics
 22   qr_start stuck at 0 for pair_done_valid_q      txbf_seq.sv:581       survived   caught, reset_core
 95   write enable of x_im_q inverted                txbf_opnd.sv:456      survived   caught, reset_core
-15   row_n_q of row 6 set to 2 at reset             txbf_seq.sv:585, 610  not drawn  survived, equivalent
+15   row_n_q of row 6 set to 2 by qr_start          txbf_seq.sv:610       not drawn  survived, equivalent
 18   ``state != L_IDLE || s1_valid || s2_valid``    txbf_recon.sv:878     survived   survived, equivalent
      stuck at 0
 93   entry 1 of skid_last_q shifts during reset     txbf_out.sv:337       survived   survived, see below
@@ -55,7 +55,8 @@ the run shows what Yosys changed. A copy of the RTL with the same change, built 
 from an all-ones start like the check, passes all twelve runs for each of the five. None of them changes a
 beat or a register read, for these reasons.
 
-- 15: row_n_q of a row is loaded with top_n(j) by each rotation before the row enters ROW_PAIR, and is read
+- 15: the mutated.v of the run changes the write under qr_start, not the reset (which has its own write
+  of zero). row_n_q of a row is loaded with top_n(j) by each rotation before the row enters ROW_PAIR, and is read
   only in that state (pair_ready and the pair pick that copies it into c_n_q). Its value after reset or
   qr_start, where the mutant acts, is never read.
 - 18: lane_busy feeds only the reconstructor's busy, which is read in two places. The scaling pass ends on
@@ -77,6 +78,57 @@ beat or a register read, for these reasons.
 - 97: row register 0 of lane 0 also takes the results of the scaling pass. A pass runs only while every
   lane is idle, and a lane's next column starts with start or column_start, which loads all eight row
   registers with the identity column. Rows are read only in L_RUN, L_DRAIN and L_WRITE.
+
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No test can catch a mutant that changes nothing at the ports, so the claims above were put to a proof.
+``make mutant-equiv MUTANT=N`` (scripts/mutant_equiv.py) copies the RTL twice into build/mutants/N and
+applies the mutant's change to one copy as a text edit, which must match exactly once, so rtl/ stays as it
+is. Both copies are read as the mutant check reads them. Every instance of txbf but those that the proof
+keeps is cut out: its outputs become inputs shared by both copies, and its inputs are compared like the
+ports of txbf. The cut instances are thus replaced by inputs that may take any value in any cycle, and the
+proof rests on no assumption about them. scan_en is held at 0 (mode func), the SRAM pins are compared
+at the cut, and every register starts at zero, as in the mutant check's own proof. A clock gate is
+modelled as the kit cell, with its enable latched while the clock is low. Where the kept units have clock
+gates, every clock becomes a signal sampled at each step, core_clk toggling every step and cfg_clk every
+other step. The miter of the two copies is reduced by register correspondence and then given to PDR with
+a time limit (ABC). Only "Property proved", or a SAT call that finds the fully merged miter never set,
+counts as equivalent, and an undecided proof is not a pass.
+
+The flow was seen to work both ways on txbf_seq. The original against itself is proved (every register
+merged, UNSATISFIABLE), and a copy whose compute_busy is gated by reset_q is found different at once.
+
+==== ================= ========================================================================== ========
+No.  Units kept        Proof                                                                      Outcome
+==== ================= ========================================================================== ========
+15   u_seq             undecided after 1,700 s: 1,241 of 1,351 registers left, PDR at frame 59    weakness
+18   u_ingest, u_recon undecided: 15,498 registers left, PDR at frame 2 when stopped              weakness
+93   none              not attempted, since the mutant changes pc_tlast                           weakness
+94   none              not attempted                                                              weakness
+97   u_ingest, u_recon undecided: 11,007 registers left, PDR at frame 2 when stopped              weakness
+==== ================= ========================================================================== ========
+
+The runs were ``make mutant-equiv MUTANT=15 MUTANT_SECONDS=1700`` (one clock, no clock gate, so each
+step is a core_clk edge) and ``MUTANT=18`` and ``MUTANT=97`` with 1,800 s, on the RTL of 062fd91 and the
+script of 947f80a and aa0c7d4. Register correspondence took about 18 minutes on each of 18 and 97, and both
+were stopped about 15 minutes into PDR, still at frame 2, to meet the session's deadline.
+
+Mutant 15 resists because the fact that makes it harmless is an implication: the two copies hold the same
+row_n_q of row 6 whenever that row is in ROW_PAIR. Register correspondence proves only equalities, so it
+cannot merge row_n_q, c_n_q or anything that they feed, and PDR had not found the invariant when its time
+ran out. Mutants 18 and 97 need both ingest and the reconstructor, because the reconstructor alone is not
+equivalent with free inputs. For 97, an abort during a scaling pass followed at once by a full group of
+angles starts lane 0 while a scaled result is still in its pipeline, and that result overwrites row 0 of
+the new column. Only ingest keeps this from happening, since it discards everything after a stop until
+software arms again.
+
+93 changes only pc_tlast while pc_tvalid is low. The interface leaves pc_tlast open in those cycles, so
+an assertion that required a value there would test something the specification does not ask for, and
+none was added. 94 writes zeros that come from the sequencer, the lanes and the operand registers
+together, so a proof would have to keep the whole core domain (about 24,000 registers a copy), which was
+not tried. Neither can be caught by a test of what the interface specifies, so both stay listed here as
+survivors that no check of the bench answers. The bench is unchanged by this work.
 
 A second draw (``--seed 2``, same command) caught 27 of 30 and 17 of 20 and showed one gap in the bench.
 Mutant 108 drops ``count_q == 3'd0`` from out_abort_idle (txbf_out.sv:381), so an abort clears the skid
