@@ -3,8 +3,14 @@ txbf design review
 
 The plan was reviewed by reading, before design work, for ordinary operation, for limits, errors and mode
 changes, and for its budgets (DR-1 to DR-12). A second reading of the plan against the requirements found
-DR-13 to DR-16. Each row gives the failing case, the fix that the specification now carries, and the test
-or run that covers it. A row is closed only when that test or run has passed on the current RTL or layout.
+DR-13 to DR-16, and a review of the power-grid change against the requirements found DR-17 to DR-29. Each
+row gives the failing case, the fix that the specification or the integration notes now carry (or the
+answer where nothing was changed), and the test or run that covers it. A row is closed only when that test
+or run has passed on the current RTL or layout.
+
+The current layout is that of 4aa700e. Its sign-off layout checks ran with ``signoff run signoff/txbf.toml
+--only structure,timing,power,ir,placement,grid,routing,macros,electrical``, and every one passed. The
+whole sign-off run of the release has not run on it yet, so rows that rest on the layout checks say so.
 
 Findings
 --------
@@ -45,17 +51,20 @@ Findings
        each and its minimum length specified.
      - Bench reset run: each reset alone in mid-traffic at its minimum length, with an access in the first
        cycle after; timing of both ports at sign-off.
-     - open: reset runs pass (80ff560), sign-off timing not run yet
+     - closed on the layout checks of 4aa700e: reset runs pass (80ff560, and the bench in the whole run
+       of e155c83), and both ports meet setup and hold in every mode and corner (worst +20.3 ps and
+       +9.5 ps). The whole run is pending.
    * - DR-4
      - high
      - A synchronous reset never reaches a register behind a clock gate whose enable is low during reset, so
        a skid buffer count can wake up non-zero and raise pc_tvalid with garbage.
      - Every clock gate enable includes its domain's reset.
-     - Four-state reset simulation and gate-level runs from random starts, checking that no control output
-       is unknown or active after reset.
-     - open: the four-state reset simulation passes on the RTL and the synthesized netlist (make reset-x and
-       reset-x-netlist, f0b0c59), with the cfg reset applied before the core's outputs are judged. The
-       bench on netlists from random starts has not run yet.
+     - Four-state reset simulation (make reset-x and reset-x-netlist), and sign-off's gate-level runs from
+       three random starts and all ones on the synthesized and final netlists.
+     - closed on the netlists of e155c83: the four-state simulation passes on the RTL and the synthesized
+       netlist (f0b0c59), with the cfg reset applied before the core's outputs are judged, and the
+       gate-level runs pass 24 of 24 (runs/signoff_whole_1.txt). The final netlist of 4aa700e waits for
+       the whole run.
    * - DR-5
      - high
      - After an ingest error the next station's report is parsed as the first of a new sounding and fails
@@ -87,7 +96,9 @@ Findings
        channels are 11% full.
      - Facing bank pairs share four 14 um channels, and the hub grows to about 170 um (about 45%).
      - Trial placement: density and congestion maps and the legalisation displacement.
-     - open: placed at 56% (runs/placement.rst), no congestion map yet
+     - open: placed at 55.4% with the largest legalisation move 30.8 um, density and congestion maps
+       in runs/ (layout record). Global routing overflows 78 tracks in the slice bands, on 525853e and
+       4aa700e alike, which the router clears with no violation.
    * - DR-9
      - high
      - With three-stage multipliers a Newton step with five multiplies in series makes the coefficient
@@ -95,7 +106,8 @@ Findings
      - The seed table gives y0 and y0^3/2, so the Newton step needs one multiply. The specification counts
        the recursion stage by stage (14 cycles).
      - Assertion in txbf_coef that the recursion completes within 16 cycles, active in every bench run.
-     - closed: the assertion holds in every run, 14 cycles measured
+     - closed: the assertion holds in every bench run (80ff560, and the whole run of e155c83), 14
+       cycles measured
    * - DR-10
      - medium
      - Eight reconstructor multipliers need 21,500 to 25,000 cycles for two 8x4 stations, over the 20,000
@@ -132,7 +144,10 @@ Findings
      - The integration notes set at most 20 ps of skew between the two clock ports, and the constraints add
        it to the setup and hold uncertainty between the clocks in both directions.
      - Sign-off timing in func with the inter-clock uncertainty.
-     - open: in the constraints, sign-off timing not run yet
+     - closed on the layout checks of 4aa700e: func meets setup and hold at every corner with the
+       uncertainty in place (worst over modes and corners +20.3 ps and +9.5 ps). The whole run on e155c83
+       missed setup by 6.2 ps on a cfg_clk to core_clk path (u_csr.sizes_q[3] to u_csr.streams[2]),
+       which the balanced trees of 525853e closed. The whole run is pending.
    * - DR-15
      - high
      - After an abort, a report still queued in the MAC for the old sounding matches the next sounding's
@@ -149,3 +164,125 @@ Findings
        discard reports after an error or abort.
      - Bench run with a report presented before the arm.
      - closed: order run passes (80ff560)
+   * - DR-17
+     - high
+     - The feed was taken as 33 ideal points a rail on a 21.6 x 40 um array, on 2 um M9 straps, with no
+       coordinate frame, bump technology, current or sensitivity. At a C4 or copper-pillar pitch (130 to
+       180 um) only about three bumps fall on the block, so the SoC cannot honour the feed as stated.
+     - The integration notes give the frame (the die's lower-left corner, as in the LEF), the assumed feed
+       (fine-pitch bumps, or the SoC's grid above M9 tapping down at these points), about 3.4 mA a point
+       on average, and the drop with a coarser feed: 3.59% on VDD and 3.32% on VSS with 6 points a rail.
+     - Drop-sensitivity run on the layout of 4aa700e (approximate powers); sign-off's ir check.
+     - closed in the integration notes (Supplies and keep-outs). The current of the worst point is not
+       given.
+   * - DR-18
+     - high
+     - The requirements share the IR-drop limit between the levels, but the plan gave the block all 21 mV
+       with ideal bumps. With a block share of 1.5% the planned grid (1.77%) fails.
+     - The 3% of the nominal 0.7 V is the block's own share, with ideal supplies at the feed points. The
+       drop of the SoC's grid, bumps and package adds to it, and the integration notes leave that to the
+       SoC's budget. The block now takes 1.29% on VDD and 1.27% on VSS, within a 1.5% share too.
+     - Sign-off's ir check.
+     - closed on the layout checks of 4aa700e. The whole run is pending.
+   * - DR-19
+     - medium
+     - With the bank grid the planned worst VDD drop rose from 11.3 to 12.4 mV and moved from a bank into
+       the logic, with no reason given. A rail that lost its connection near a bank halo would look the
+       same.
+     - On the re-laid block the worst point is in the logic at 9.03 mV (clkbuf_4_0__f_core_clk at 96.3,
+       87.2 um), below the earlier 11.3 mV, and the worst bank sees 7.2 mV (B7, VDD). The connectivity
+       check of the grid passes on both nets.
+     - Sign-off's grid and ir checks.
+     - closed on the layout checks of 4aa700e. The whole run is pending.
+   * - DR-20
+     - medium
+     - The feed points follow the M9 straps, so a change of the M9 pitch can move the feed and be taken
+       for an effect of the grid. The strap widths and pitches came from trials, with no hand estimate,
+       and one trial had no VSS figure.
+     - Both layouts were fed at 33 points a rail, and the VDD points (x = 11.36 + 43.2k um) did not move,
+       so the fall of the VDD drop from 4.47% to 1.29% is the grid's. The VSS points moved 3.2 um east.
+       No hand estimate of the strap sizes was made.
+     - Sign-off's ir check on 525853e (runs/signoff_layout_2.txt) and on 4aa700e.
+     - open, as a note: the strap sizes rest on the solver alone.
+   * - DR-21
+     - medium
+     - The bank grid takes 20% of M5 and 13% of M7, the only vertical layers over the banks, where about
+       800 signals a channel pair leave northward. No track demand or overflow was shown after a route
+       with the new grid.
+     - None to the grid. The block was placed and routed again with it. Detailed routing ends with 0
+       violations, and global routing overflows 78 tracks, as before the change.
+     - The router's reports of the 4aa700e layout; sign-off's routing check.
+     - closed on the layout checks of 4aa700e, with no figure of track demand per bank. The 78 tracks stay
+       open under DR-8.
+   * - DR-22
+     - medium
+     - The outer bank M5 strap lies within about 0.5 um of a bank's pin edge, over the M4 pins, and core M5
+       straps can land in the channels, so pin access and the escapes on M3 and M4 may be blocked.
+     - None to the grid. The router reaches every bank pin: 0 violations, and no open net.
+     - The router's final report; sign-off's routing and macros checks.
+     - closed on the layout checks of 4aa700e. The whole run is pending.
+   * - DR-23
+     - medium
+     - About 0.5 mA in each M6 segment beside a bank's M7 riser is roughly 2 to 3 MA/cm2 at an ASAP7-like
+       M6 thickness, at or above typical DC limits at 100 C, and the grid has no electromigration check.
+     - None. The PDK gives no EM rules and sign-off does not judge current density. Its drop analysis
+       writes the current of every grid segment, against which an assumed limit could be checked.
+     - None.
+     - open, as a note.
+   * - DR-24
+     - medium
+     - The 2.0 um M8 and M9 straps, the V7 arrays and V8 arrays of about 17 x 17 cuts may break the
+       deck's width, wide-spacing, density or array rules, and no rule check of the grid was shown.
+     - The cut pitch of the V6 and V8 arrays is set in the grid script, where the default arrays broke
+       the cut spacing. The rest is left to sign-off's rule check.
+     - Sign-off's drc check.
+     - open: the drc check has not run on the new grid, and runs with the whole run. The router's checker
+       passes, but it leaves spacing between supply wires to drc.
+   * - DR-25
+     - medium
+     - Clock gating throughout and eight banks read in the same cycle make large current steps at 1.0625
+       GHz, and the plan has no dynamic drop check and no decap budget.
+     - Decap cells (DECAPx1 to DECAPx10) stand in the fill of the free sites. The dynamic drop is not
+       analysed.
+     - None.
+     - open: dynamic drop not analysed.
+   * - DR-26
+     - medium
+     - The drop rests on the SRAMs' abstract power plus 3.0 mW each, not marked as an estimate. The plan
+       gave "about 6.0 mW" and "3.0 mW for each SRAM" side by side, and no corner or activity for the
+       79 mW.
+     - Sign-off takes the power at its typical corner, in func, with the activity of the bench's
+       sustained workload, and counts each bank at its Liberty power plus 3.0 mW (about 6.0 mW in
+       all). The specification and the integration notes mark the SRAM power and the drop as estimates.
+       Scan shift is not analysed.
+     - Sign-off's power check (78.8 mW).
+     - closed on the layout checks of 4aa700e, without a sensitivity to the SRAM current. The whole run
+       is pending.
+   * - DR-27
+     - low
+     - The plan called every pitch a whole number of rows, which is false for M9 (53.3 rows) and the bank
+       M7 (31.0 rows), and "110 M4 rails a rail" at 0.768 um left the pitch unclear.
+     - The specification (Power grid) says that the pitches of M5 to M8 are whole rows and that M9
+       follows the bump array, and gives 110 M4 rails for each net at a pitch of 0.768 um.
+     - Reading of the specification.
+     - closed
+   * - DR-28
+     - medium
+     - The feed is written again from the routed DEF, so a moved strap moves the SoC's requirement without
+       notice. No alignment or orientation was given, and under MY every VDD column falls about 1.06 um
+       from its strap's centre, just off the 2.0 um strap.
+     - The integration notes fix the 33 + 33 points in the die frame, the alignment to the bump array and
+       the orientations R0 and MX. scripts/gen_supply_points.py stops when no strap of the rail lies
+       under a column.
+     - make supply-points, seen to fail on the layout of 525853e ("no VSS strap under the bump column at
+       x = 32.960 um"); the orientations computed from the straps of the routed DEF.
+     - closed. The script starts its columns at the first VDD strap, so a shift of the whole M9 grid
+       would still move the points with it.
+   * - DR-29
+     - low
+     - M8 and M9 are 37% and 28% supply straps, and the plan did not say whether the SoC may route over the
+       block in the gaps.
+     - It may not. The abstract blocks M1 to M9 over the whole die, and the integration notes forbid any
+       wire of the SoC's own over the block.
+     - The LEF abstract of make views (runs/views.rst).
+     - closed in the integration notes
