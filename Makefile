@@ -257,7 +257,7 @@ picture: $(PLACED_DEF)
 # set_driving_cell lines, since the timing model would otherwise count the clock port's driver into every
 # arc. The mode SDCs are written out in full from constraints/, with the reference registers of the
 # routed layout. The check holds the models to sign-off's timing of the same layout (VIEWS_SIGNOFF).
-VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_DEF ?= $(VIEWS_ODB:.odb=.def)
 VIEWS_SIGNOFF ?= build/signoff/$(TOP)
@@ -363,6 +363,20 @@ clock-report: $(CLOCK_ODB)
 supply-points: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/gen_supply_points.py --def $(ECO_RESULTS)/6_final.def --column-pitch 21.6 \
 	  --rows 20 60 100 --out signoff/txbf_supply.toml
+
+# Drop with a sparser feed (every second column of each rail, middle row only), by sign-off's own
+# drop check on a copy of the configuration that includes those points
+SPARSE_DIR := build/signoff/ir_sparse_feed
+.PHONY: ir-sparse
+
+ir-sparse: $(ECO_RESULTS)/6_final.gds
+	mkdir -p build/signoff
+	python3 scripts/gen_supply_points.py --def $(ECO_RESULTS)/6_final.def --column-pitch 21.6 \
+	  --rows 60 --every 2 --out build/signoff/txbf_supply_sparse.toml
+	sed 's#signoff/txbf_supply.toml#build/signoff/txbf_supply_sparse.toml#' signoff/$(TOP).toml \
+	  > build/signoff/$(TOP)_sparse_feed.toml
+	-signoff run build/signoff/$(TOP)_sparse_feed.toml --only ir --out $(SPARSE_DIR) -j 3
+	grep -h "Percentage drop" $(SPARSE_DIR)/ir/*.log
 
 # Density map of the placed design and congestion map of the final global route (SVG, and PNG where
 # ImageMagick is installed)

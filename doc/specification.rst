@@ -562,7 +562,7 @@ M5    vertical   0.120    0.072    5.4      4.4%        onto the rails, outside 
 M6    horizontal 0.288    0.096    10.8     5.3%        11 straps a rail, over the banks too
 M7    vertical   0.544    0.224    21.6     5.0%        outside the banks
 M8    horizontal 2.000    1.600    10.8     37.0%       11 straps a rail
-M9    vertical   2.000    5.200    14.4     27.8%       32 straps a rail, the block's supply pins
+M9    vertical   2.000    5.200    14.4     27.8%       32 VDD and 33 VSS straps, the supply pins
 ===== ========== ======== ======== ======== =========== ======================================
 
 Over each bank and its 1 um halo, the bank grid takes the place of the core's M5 and M7 straps:
