@@ -251,6 +251,14 @@ picture: $(PLACED_DEF)
 	  LAYOUT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
+# The same picture of the routed block after the ECO, wires included
+.PHONY: picture-routed
+
+picture-routed: $(ECO_RESULTS)/6_final.gds
+	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$(abspath $(FLOW_BUILD))/$(TOP)_$(VARIANT)_routed.png \
+	  LAYOUT_WIDTH=2000 LAYOUT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1
+
 # Hand-off views of the routed block: GDS, LEF abstract, netlist, an SDC for each mode, and SPEF and
 # Liberty at SS, TT and FF. Each corner is written in a session of its own, because with several corners
 # loaded the fast model takes the slow clock-to-output. The models come from the func SDC without its

@@ -171,8 +171,9 @@ Findings
        180 um) only about three bumps fall on the block, so the SoC cannot honour the feed as stated.
      - The integration notes give the frame (the die's lower-left corner, as in the LEF), the assumed feed
        (fine-pitch bumps, or the SoC's grid above M9 tapping down at these points), about 3.4 mA a point
-       on average, and the drop with a coarser feed: 3.59% on VDD and 3.32% on VSS with 6 points a rail.
-     - Drop-sensitivity run on the layout of 4aa700e (approximate powers); sign-off's ir check.
+       on average, and the drop with a sparser feed: 3.11% on VDD and 2.91% on VSS with 6 points a rail.
+     - Sign-off's ir check with the full feed and with the sparser one (``make ir-sparse``), on the layout
+       of 4aa700e.
      - closed in the integration notes (Supplies and keep-outs). The current of the worst point is not
        given.
    * - DR-18
