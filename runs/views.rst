@@ -148,3 +148,50 @@ estimates. Some outputs read up to 60 ps more slack in the model than in sign-of
 scan_out[1]); the check allows 10% of the delay there. The abstract has not been placed in a top, and
 sign-off has not read these views. The GDS is the flow's, with filler and decap cells but no metal
 density fill, since the platform has no fill rules for ASAP7.
+
+Views of the release
+--------------------
+
+``make views`` in the clean checkout of 61efbbc, after its release run (runs/signoff.rst), wrote the views
+from the ECO's routed database (build/flow/results/asap7/txbf/base_eco/6_final.odb) and held them
+to that run's sign-off timing. The check failed on one output port, pc_tuser[6], whose modelled output
+comes 80 to 87 ps earlier than sign-off's at every corner, against a tolerance of 10% of the delay plus
+20 ps. The cause is the port's own wire. Its output buffer (output386) stands at
+x = 265.1, y = 66.7 um, far from its pin on the south edge, so the port net carries 28.2 fF of wire
+against 8.4 fF on pc_tuser[5]. The models' load axis of a port starts at the net's own capacitance
+(28.234 fF for pc_tuser[6]), and a top that applies only the SDC's 4 fF reads the table below its first
+point, where the delay is extrapolated and comes out too early. Sign-off times the real wire. Every other
+port is within its tolerance, and every port has positive slack against its budget at every corner. The check's lines:
+
+.. code-block:: text
+
+   views: reference core_clk u_opnd.v_im_q[2][4][12]$_DFFE_PP_/CLK, mean clock arrival 339.7 ps
+   views: reference cfg_clk u_csr.waiting_data[12]$_DFFE_PP_/CLK, mean clock arrival 351.0 ps
+   views: SS build/views/txbf_ss.lib reads back, 412 ports, 1004 clock-to-output and 258 setup tables, clock arrival core_clk 325.7 ps, cfg_clk 345.3 ps
+   views: TT build/views/txbf_tt.lib reads back, 412 ports, 1004 clock-to-output and 258 setup tables, clock arrival core_clk 245.7 ps, cfg_clk 253.9 ps
+   views: FF build/views/txbf_ff.lib reads back, 412 ports, 1004 clock-to-output and 258 setup tables, clock arrival core_clk 201.0 ps, cfg_clk 200.2 ps
+   views: TT against SS on 21129 table points: median 0.735, highest 0.817 at scan_out[0] early cell_fall (20.0, 184.32) (713.93 against 874.05)
+   views: FF against SS on 21129 table points: median 0.582, highest 0.712 at scan_out[0] early cell_fall (0.0, 184.32) (618.35 against 868.27)
+   views: build/views/txbf_shift.sdc stands alone, 796 port delays
+   views: sign-off in build/signoff/txbf timed the same layout (build/flow/results/asap7/txbf/base_eco/6_final.def)
+   views: corner side   ports  worst model slack            outputs against sign-off      inputs against sign-off
+   views: SS reference registers against the mean: cfg_clk -0.9 ps, core_clk -2.2 ps; driver into the inputs 21.4 to 85.5 ps
+   views: SS     setup    379     93.4 ps pc_tready        251, median  -5.0,  -12.9 to  +87.0 ps  106, median +22.7, up to  +66.2 ps (fb_tdata[34])
+   views: SS     hold     379     76.2 ps csr_wdata[10]    251, median  -1.7,  -80.0 to  +10.7 ps  117, median +38.0, up to  +54.7 ps (fb_tdata[57])
+   views: TT reference registers against the mean: cfg_clk +0.2 ps, core_clk -3.5 ps; driver into the inputs 13.8 to 54.6 ps
+   views: TT     setup    379    222.0 ps pc_tready        251, median  -4.1,   -9.4 to  +80.0 ps  106, median +15.9, up to  +39.5 ps (fb_tdata[34])
+   views: TT     hold     379     47.7 ps csr_wdata[10]    251, median  -0.6,  -76.1 to   +7.8 ps  117, median +27.6, up to  +39.1 ps (fb_tdata[57])
+   views: FF reference registers against the mean: cfg_clk +0.4 ps, core_clk -3.8 ps; driver into the inputs 9.6 to 37.7 ps
+   views: FF     setup    379    281.2 ps pc_tready        251, median  -2.3,   -6.5 to  +77.8 ps  106, median +10.6, up to  +23.0 ps (fb_tdata[34])
+   views: FF     hold     379     31.3 ps csr_wdata[10]    251, median  +0.1,  -73.8 to   +5.5 ps  116, median +21.2, up to  +29.3 ps (fb_tdata[57])
+   views: FAIL sign-off: SS pc_tuser[6] setup: model slack 400.0 ps, sign-off 312.9 ps
+   views: FAIL sign-off: SS pc_tuser[6] hold: model slack 95.9 ps, sign-off 175.9 ps
+   views: FAIL sign-off: TT pc_tuser[6] setup: model slack 450.3 ps, sign-off 370.3 ps
+   views: FAIL sign-off: TT pc_tuser[6] hold: model slack 58.2 ps, sign-off 134.3 ps
+   views: FAIL sign-off: 2 more
+   views: 0 passed, 1 failed: 6 sign-off
+
+The views were not rebuilt after the failure. A fix moves output386 to the pin in an ECO, which needs
+another release run; until then an integrator should time pc_tuser[6] with the block's SPEF rather than
+with its arcs in the Liberty models. The earlier views of 525853e, above, passed the same
+check.
