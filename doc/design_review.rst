@@ -53,7 +53,7 @@ Findings
        cycle after; timing of both ports at sign-off.
      - closed on the layout checks of 4aa700e: reset runs pass (80ff560, and the bench in the whole run
        of e155c83), and both ports meet setup and hold in every mode and corner (worst +20.3 ps and
-       +9.5 ps). The whole run is pending.
+       +9.5 ps). The release run of 61efbbc passes as well (runs/signoff.rst).
    * - DR-4
      - high
      - A synchronous reset never reaches a register behind a clock gate whose enable is low during reset, so
@@ -63,8 +63,9 @@ Findings
        three random starts and all ones on the synthesized and final netlists.
      - closed on the netlists of e155c83: the four-state simulation passes on the RTL and the synthesized
        netlist (f0b0c59), with the cfg reset applied before the core's outputs are judged, and the
-       gate-level runs pass 24 of 24 (runs/signoff_whole_1.txt). The final netlist of 4aa700e waits for
-       the whole run.
+       gate-level runs pass 24 of 24 (runs/signoff_whole_1.txt). In the release run of 61efbbc the gate-level
+       runs pass 24 of 24, and the four-state simulation passes on its RTL and synthesized netlist
+       (runs/signoff.rst).
    * - DR-5
      - high
      - After an ingest error the next station's report is parsed as the first of a new sounding and fails
@@ -147,7 +148,7 @@ Findings
      - closed on the layout checks of 4aa700e: func meets setup and hold at every corner with the
        uncertainty in place (worst over modes and corners +20.3 ps and +9.5 ps). The whole run on e155c83
        missed setup by 6.2 ps on a cfg_clk to core_clk path (u_csr.sizes_q[3] to u_csr.streams[2]),
-       which the balanced trees of 525853e closed. The whole run is pending.
+       which the balanced trees of 525853e closed. The release run of 61efbbc passes as well (runs/signoff.rst).
    * - DR-15
      - high
      - After an abort, a report still queued in the MAC for the old sounding matches the next sounding's
@@ -184,7 +185,7 @@ Findings
        drop of the SoC's grid, bumps and package adds to it, and the integration notes leave that to the
        SoC's budget. The block now takes 1.29% on VDD and 1.27% on VSS, within a 1.5% share too.
      - Sign-off's ir check.
-     - closed on the layout checks of 4aa700e. The whole run is pending.
+     - closed on the layout checks of 4aa700e. The release run of 61efbbc passes as well (runs/signoff.rst).
    * - DR-19
      - medium
      - With the bank grid the planned worst VDD drop rose from 11.3 to 12.4 mV and moved from a bank into
@@ -194,7 +195,7 @@ Findings
        87.2 um), below the earlier 11.3 mV, and the worst bank sees 7.2 mV (B7, VDD). The connectivity
        check of the grid passes on both nets.
      - Sign-off's grid and ir checks.
-     - closed on the layout checks of 4aa700e. The whole run is pending.
+     - closed on the layout checks of 4aa700e. The release run of 61efbbc passes as well (runs/signoff.rst).
    * - DR-20
      - medium
      - The feed points follow the M9 straps, so a change of the M9 pitch can move the feed and be taken
@@ -221,7 +222,7 @@ Findings
        straps can land in the channels, so pin access and the escapes on M3 and M4 may be blocked.
      - None to the grid. The router reaches every bank pin: 0 violations, and no open net.
      - The router's final report; sign-off's routing and macros checks.
-     - closed on the layout checks of 4aa700e. The whole run is pending.
+     - closed on the layout checks of 4aa700e. The release run of 61efbbc passes as well (runs/signoff.rst).
    * - DR-23
      - medium
      - About 0.5 mA in each M6 segment beside a bank's M7 riser is roughly 2 to 3 MA/cm2 at an ASAP7-like
@@ -237,8 +238,9 @@ Findings
      - The cut pitch of the V6 and V8 arrays is set in the grid script, where the default arrays broke
        the cut spacing. The rest is left to sign-off's rule check.
      - Sign-off's drc check.
-     - open: the drc check has not run on the new grid, and runs with the whole run. The router's checker
-       passes, but it leaves spacing between supply wires to drc.
+     - closed: the drc check of the release run of 61efbbc finds no violation in its 125 windows, nor
+       does the draw with seed 2 (runs/signoff.rst). The windows are a sample, so rules are not checked
+       over the whole grid.
    * - DR-25
      - medium
      - Clock gating throughout and eight banks read in the same cycle make large current steps at 1.0625
@@ -257,8 +259,8 @@ Findings
        all). The specification and the integration notes mark the SRAM power and the drop as estimates.
        Scan shift is not analysed.
      - Sign-off's power check (78.8 mW).
-     - closed on the layout checks of 4aa700e, without a sensitivity to the SRAM current. The whole run
-       is pending.
+     - closed on the layout checks of 4aa700e, without a sensitivity to the SRAM current. The release run
+       of 61efbbc passes as well (runs/signoff.rst).
    * - DR-27
      - low
      - The plan called every pitch a whole number of rows, which is false for M9 (53.3 rows) and the bank
