@@ -39,7 +39,7 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(LAYOUT_SCRIPTS) flow/config.mk constrai
 	$(call layout,$(NETLIST),$(VARIANT),floorplan)
 
 # The flow copies the netlist again on every call; -o keeps it from redoing the floorplan.
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pre_place.tcl flow/place_repair.tcl flow/slices.tcl flow/bank_registers.tcl flow/scan_stitch.tcl $(wildcard flow/slice_sites.tcl)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pre_place.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/slices.tcl flow/bank_registers.tcl flow/scan_stitch.tcl $(wildcard flow/slice_sites.tcl)
 	rm -f $(RESULTS)/3_*
 	$(call layout,$(NETLIST),$(VARIANT),-o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc place)
 
@@ -88,8 +88,10 @@ CELL_LEFS = $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef
 FLOORPLAN_DEF := $(FLOW_BUILD)/$(TOP)_$(VARIANT)_floorplan.def
 PLACED_DEF := $(FLOW_BUILD)/$(TOP)_$(VARIANT)_placed.def
 SLICE_SITES ?= $(wildcard flow/slice_sites.tsv)
+# Farthest that a port's buffer may stand from its pin (um), after placement and after routing
+PORT_BUFFER_REACH ?= 10
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) --config flow/config.mk
-PLACED_CHECKS = --utilization 0.45 0.70 --chains 8 $(if $(SLICE_SITES),--sites $(SLICE_SITES))
+PLACED_CHECKS = --utilization 0.45 0.70 --chains 8 --port-buffers $(PORT_BUFFER_REACH) --port-buffers-exempt core_clk,cfg_clk,scan_en $(if $(SLICE_SITES),--sites $(SLICE_SITES))
 
 .PHONY: check-floorplan check-floorplan-selftest
 

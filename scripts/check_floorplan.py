@@ -246,6 +246,33 @@ def check_slices(design, sites, checker, tolerance):
                    + (f", first off {off[0]}" if off else ""))
 
 
+def check_port_buffers(design, sizes, checker, limit, exempt):
+    """Every cell on a port's own net stands within limit um of the pin (Manhattan, centre to pin)."""
+    far = []
+    count = 0
+    for net, terms in design.nets.items():
+        pins = [pin for inst, pin in terms if inst == "PIN"]
+        if len(pins) != 1 or pins[0] in exempt:
+            continue
+        pin = design.pins.get(pins[0], (None, None))[1]
+        for inst, _ in terms:
+            master, place = design.components.get(inst, (None, None))
+            if inst == "PIN" or (master or "").startswith("TIE"):
+                continue
+            count += 1
+            if place is None or pin is None or master not in sizes:
+                far.append((float("inf"), pins[0], inst))
+                continue
+            width, height = sizes[master]
+            distance = abs(place[0] + width / 2 - pin[0]) + abs(place[1] + height / 2 - pin[1])
+            if distance > limit:
+                far.append((distance, pins[0], inst))
+    far.sort(reverse=True)
+    checker.result("port_buffers", count > 0 and not far,
+                   f"{count} cells on port nets, {len(far)} farther than {limit} um from their pins"
+                   + (f", farthest {far[0][2]} of {far[0][1]} at {far[0][0]:.1f} um" if far else ""))
+
+
 def check_chains(design, checker, count):
     loads_of = defaultdict(list)
     net_of = {}
@@ -337,6 +364,10 @@ def main():
     parser.add_argument("--sites", help="bit-slice site table")
     parser.add_argument("--site-tolerance", type=float, default=0.01)
     parser.add_argument("--chains", type=int, help="expected scan chains, once stitched")
+    parser.add_argument("--port-buffers", type=float, metavar="UM",
+                        help="farthest that a cell on a port's net may stand from the pin")
+    parser.add_argument("--port-buffers-exempt", default="", metavar="PORT,PORT",
+                        help="ports whose net may reach farther, such as a clock into its tree")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -352,6 +383,8 @@ def main():
         check_slices(design, args.sites, checker, args.site_tolerance)
     if args.chains:
         check_chains(design, checker, args.chains)
+    if args.port_buffers is not None:
+        check_port_buffers(design, sizes, checker, args.port_buffers, set(args.port_buffers_exempt.split(",")))
     if checker.failed:
         print(f"floorplan check failed: {' '.join(checker.failed)}")
         return 1
