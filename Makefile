@@ -189,6 +189,13 @@ MUTANT_SECONDS ?= 1800
 mutant-equiv:
 	python3 scripts/mutant_equiv.py $(MUTANT) --out build/mutants --seconds $(MUTANT_SECONDS)
 
+# The same two copies proved by k-induction, with every register compared and those of the mutant's
+# guarded table compared only under their condition (scripts/mutant_induct.py)
+.PHONY: mutant-induct
+
+mutant-induct:
+	python3 scripts/mutant_induct.py $(MUTANT) --out build/mutant-induct --seconds $(MUTANT_SECONDS)
+
 # Continuous integration: the model's tests, the bench with its coverage and mutants, the flow
 # through global placement with the project's checks, the early sign-off run and the equivalence
 # check of the placed netlist. Each step starts once the steps that it reads from have passed, in a

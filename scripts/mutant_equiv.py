@@ -27,6 +27,9 @@ MUTANTS = {
                "          row_j_q[a] <= '0;\n"
                "          row_n_q[a] <= a == 6 ? 2'd2 : 2'd0;\n",
         "keep": ["u_seq"],
+        # For the induction of mutant_induct.py: row_n_q of row 6 needs to match only in ROW_PAIR.
+        # The read keeps row_state_q as one 16-bit register, row a in bits 2a+1:2a.
+        "guarded": {"u_seq.row_n_q[6]": "{u_seq.row_state_q[0]}[13:12] == 2'd2"},
     },
     18: {
         "file": "rtl/txbf_recon.sv",
