@@ -102,7 +102,8 @@ merged, UNSATISFIABLE), and a copy whose compute_busy is gated by reset_q is fou
 ==== ================= ========================================================================== ========
 No.  Units kept        Proof                                                                      Outcome
 ==== ================= ========================================================================== ========
-15   u_seq             undecided after 1,700 s: 1,241 of 1,351 registers left, PDR at frame 59    weakness
+15   u_seq             induction over all registers (``make mutant-induct``): PASS in 11 s        equivalent
+                       (miter and PDR: undecided after 1,700 s, PDR at frame 59)
 18   u_ingest, u_recon undecided: 15,498 registers left, PDR at frame 2 when stopped              weakness
 93   none              not attempted, since the mutant changes pc_tlast                           weakness
 94   none              not attempted                                                              weakness
@@ -114,10 +115,50 @@ step is a core_clk edge) and ``MUTANT=18`` and ``MUTANT=97`` with 1,800 s, on th
 script of 947f80a and aa0c7d4. Register correspondence took about 18 minutes on each of 18 and 97, and both
 were stopped about 15 minutes into PDR, still at frame 2, to meet the session's deadline.
 
-Mutant 15 resists because the fact that makes it harmless is an implication: the two copies hold the same
-row_n_q of row 6 whenever that row is in ROW_PAIR. Register correspondence proves only equalities, so it
-cannot merge row_n_q, c_n_q or anything that they feed, and PDR had not found the invariant when its time
-ran out. Mutants 18 and 97 need both ingest and the reconstructor, because the reconstructor alone is not
+Mutant 15 resisted the miter because the fact that makes it harmless is an implication: the two copies hold
+the same row_n_q of row 6 whenever that row is in ROW_PAIR. Register correspondence proves only equalities,
+so it could not merge row_n_q, c_n_q or anything that they feed, and PDR had not found the invariant when
+its time ran out. So we state the invariant and prove it.
+
+``make mutant-induct MUTANT=15`` (scripts/mutant_induct.py) reads the two copies in the same way as
+mutant-equiv, with the same cuts, and makes every register of both an output. A SymbiYosys harness feeds
+both from shared inputs, with scan_en at 0, and asserts that every output and every register are equal in
+both, except row_n_q of row 6, which must be equal only while row 6 is in ROW_PAIR. The mutant's entry in
+scripts/mutant_equiv.py holds that condition. All these assertions are proved together by k-induction
+(yices, depth 3), so none of them is assumed. The only assumption is that both copies start in the same
+state, which may be any state, so the start of zeros of mutant-equiv is one case of it. The script stops
+with an error if a register bit has no name, so that none is left out of that start, and it accepts only
+units clocked by core_clk alone, where a step is a clock edge. A failing register assertion proves no
+difference, so after a failed proof the script searches 40 cycles from a start of zeros, comparing only the
+outputs, and calls the mutant different only if that finds a difference.
+
+The invariant is inductive in one step. A rotation loads row_n_q with top_n(j) in the same cycle as the row
+enters ROW_PAIR, a pair step only counts it down or returns the row to ROW_ROT, and qr_start, where the
+mutant acts, sends every row to ROW_ROT. Every read of row_n_q (pair_ready, the pair pick into c_n_q and
+pdl_pos_q) is of a row in ROW_PAIR. Note that the condition reads bits 13:12 of row_state_q, which the read
+holds as one 16-bit register with row a in bits 2a+1:2a. A wrong slice could make the proof fail but not
+make it wrong, since every assertion is proved.
+
+The runs below used the script of 0d8b048 on the RTL of 80ff560, through make or as
+``python3 scripts/mutant_induct.py 15`` with the options shown. Two bad inputs show that the proof can
+fail and that the register assertions are proved, not assumed. The first changes the rotation's load of
+row_n_q (line 621), a value that is read, with ``--change`` to this line:
+``row_n_q[a] <= a == 0 ? 2'd0 : top_n(row_j_q[a]);``. The second is mutant 15 itself with every register
+required equal (``--unguarded``).
+
+================================== =============================================================== =======
+Input and options                  Result                                                          Time
+================================== =============================================================== =======
+mutant 15 (``make mutant-induct``) basecase and induction pass, "successful proof by k-induction", 11 s
+                                   equivalent
+mutant 15, ``--engine "abc pdr"``  PASS, "Property proved", equivalent                             89 s
+rotation's load of row 0 set to 0  proof fails on row_n_q of row 0 at step 1, then rd_n differs at 33 s
+                                   step 21 from zeros, different
+mutant 15, ``--unguarded``         proof fails on row_n_q of row 6 at step 1, no output difference 7 min
+                                   in 40 cycles, undecided
+================================== =============================================================== =======
+
+Mutants 18 and 97 need both ingest and the reconstructor, because the reconstructor alone is not
 equivalent with free inputs. For 97, an abort during a scaling pass followed at once by a full group of
 angles starts lane 0 while a scaled result is still in its pipeline, and that result overwrites row 0 of
 the new column. Only ingest keeps this from happening, since it discards everything after a stop until
