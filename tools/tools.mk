@@ -5,6 +5,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 
