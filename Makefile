@@ -153,18 +153,18 @@ EQ_DIR ?= $(FLOW_BUILD)/eq_$(VARIANT)
 EQ_HINTS = $(SYNTH_DIR)/hints
 EQ_CANDIDATE ?=
 EQ_CHECK = $(call equivalence,$(1),$(abspath $(SYNTH_RTL)),$(TOP_PARAMETERS),$(2),$(EQ_HINTS),$(EQ_RESETS),$(EQ_CANDIDATE))
-.PHONY: eqcheck eqcheck-synth eqcheck-selftest
+.PHONY: equiv equiv-synth equiv-selftest
 
-eqcheck: $(RESULTS)/3_place.odb
+equiv: $(RESULTS)/3_place.odb
 	$(call EQ_CHECK,$(EQ_DIR),$(call layout_netlist,$(abspath $<),$(EQ_DIR)))
 
-eqcheck-synth: $(NETLIST)
+equiv-synth: $(NETLIST)
 	$(call EQ_CHECK,$(EQ_DIR)_synth,$(call synthesis_netlist,$<,$(EQ_DIR)_synth))
 
 # The placed netlist with the gate in front of csr_awready changed between AND and OR; this passes
 # only if the check finds the difference (exit 1).
-eqcheck-selftest: $(RESULTS)/3_place.odb
-	-$(MAKE) --no-print-directory eqcheck -o $< EQ_DIR=$(EQ_DIR)_changed EQ_CANDIDATE="--change-gate csr_awready"
+equiv-selftest: $(RESULTS)/3_place.odb
+	-$(MAKE) --no-print-directory equiv -o $< EQ_DIR=$(EQ_DIR)_changed EQ_CANDIDATE="--change-gate csr_awready"
 	test "$$(cat $(EQ_DIR)_changed/status)" = 1
 
 # Scan chains of a layout netlist, traced from scan_in to scan_out and shifted in the simulator.
@@ -203,16 +203,25 @@ mutant-induct:
 # check of the placed netlist. Each step starts once the steps that it reads from have passed, in a
 # make of its own with a pinned thread count, and writes CI_OUT/STEP.log, whose end is printed if the
 # step fails. The thread counts fit 15 cores: function (8) runs beside model-tests (1) and synth and
-# place (6), then beside early (4), eqcheck (1) and the two floorplan checks (1 each). With fewer than
+# place (6), then beside early (4), equiv (1) and the two floorplan checks (1 each). With fewer than
 # 4 jobs early runs its two timing audits one after the other, which cost it over two minutes.
 CI_OUT := build/ci
-CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early eqcheck
+CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early equiv
 CI_THREADS_function ?= 8
 CI_THREADS_synth ?= 6
 CI_THREADS_place ?= 6
 CI_THREADS_early ?= 4
-CI_THREADS_eqcheck ?= 1
+CI_THREADS_equiv ?= 1
 .PHONY: ci model-tests function $(addprefix ci-,$(CI_STEPS))
+
+# Installed commands that the build calls, with the asap7 platform
+.PHONY: check-tools
+
+check-tools:
+	@for tool in $(TOOL_COMMANDS) signoff verilator openroad python3; do \
+	  command -v $$tool > /dev/null || { echo "missing tool $$tool"; exit 1; }; \
+	done
+	@test -d $(ASAP7) || { echo "missing the asap7 platform in $(ASAP7)"; exit 1; }
 
 model-tests:
 	python3 -m pytest -q tests/test_model.py
@@ -221,7 +230,7 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 
 ci-place: ci-synth
-ci-check-floorplan ci-check-floorplan-selftest ci-early ci-eqcheck: ci-place
+ci-check-floorplan ci-check-floorplan-selftest ci-early ci-equiv: ci-place
 
 # The place step also writes the floorplan and placed DEF files, so that the three steps that read
 # them do not each write them at the same time.

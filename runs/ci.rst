@@ -5,8 +5,10 @@ CI (``bash .ci/run``) builds a virtual environment for the model's tests and the
 which takes the design from a clean clone through eight steps. Run one after another at ``THREADS=4``,
 they took 19.8 minutes. The function step (sign-off's lock, design, bench, coverage and mutants) is the
 longest, and it reads nothing from the layout, so it now runs beside synthesis and placement. Once the
-design is placed, early, eqcheck and the two floorplan checks start together. The same eight steps now
-take 6 minutes 51 seconds.
+design is placed, early, equiv and the two floorplan checks start together. The same eight steps now
+take 6 minutes 51 seconds. The equivalence step was renamed equiv after these runs (its make
+target and log file), and the step names below, log lines included, are given as the Makefile names
+them now.
 
 Step times
 ----------
@@ -29,7 +31,7 @@ place                      synth        4         75      1,675     6        17 
 check-floorplan            place        1         6       298       1        86       6
 check-floorplan-selftest   place        1         44      298       1        86       44
 early                      place        4         328     1,636     4        86       318
-eqcheck                    place        4         60      3,186     1        86       175
+equiv                    place        4         60      3,186     1        86       175
 total                                             1,185                               411
 ========================== ============ ========= ======= ========= ======== ======== ========
 
@@ -38,7 +40,7 @@ wrote before, because three steps read them. The whole process tree of the paral
 12.5 GB (the sum of its processes, sampled every second) and used 8.4 cores on average.
 
 The pinned counts add up to 15 at most: function (8) beside model-tests (1) and synth and place (6),
-then beside early (4), eqcheck (1) and the two floorplan checks. The longest chain is synth, place and
+then beside early (4), equiv (1) and the two floorplan checks. The longest chain is synth, place and
 early (404 s), with function close behind (380 s).
 
 How the counts were chosen
@@ -54,7 +56,7 @@ function                          8        385       tree peak 6.3 GB, same muta
 early                             4        328       six timing runs in two rounds, then two audits
 early                             6        233       tree peak 8.3 GB
 early                             3        474       the two audits ran one after the other
-eqcheck                           2        101
+equiv                           2        101
 ================================= ======== ========= ==========================================
 
 Nearly all of the function step is the mutant check. At 8 jobs it took 0.61 of its time at 4, so the
@@ -65,7 +67,7 @@ would not shorten CI, and it would mean changing the sign-off command, so they a
 Early times two modes at three corners, one job each, and then audits the slow corner of each mode. At
 3 jobs the audits ran one after the other, and the run took 474 s, so it gets 4. The trial at 3 jobs
 shared the machine with other layout jobs, which may have added to its time. At 6 jobs early would
-save about 90 s, but it would then need two cores more than the plan has while eqcheck and the floorplan
+save about 90 s, but it would then need two cores more than the plan has while equiv and the floorplan
 checks run.
 
 Failures
@@ -83,12 +85,12 @@ named with the end of their logs, the other six passed, and ``bash .ci/run`` exi
 minutes 10 seconds::
 
     ci: FAILED model-tests after 4 s, end of build/ci/model-tests.log:
-    ci: FAILED eqcheck after 261 s, end of build/ci/eqcheck.log:
-    ci: 6 passed, 2 failed: model-tests eqcheck
+    ci: FAILED equiv after 261 s, end of build/ci/equiv.log:
+    ci: 6 passed, 2 failed: model-tests equiv
 
 A step that is not run after a failed one is counted apart. Giving the synth step a goal that does not
 exist (``make ci CI_GOALS_synth=false CI_GOALS_function=model-tests``, a check of the summary alone) gave
-``ci: 2 passed, 1 failed: synth, 5 not run: place check-floorplan check-floorplan-selftest early eqcheck``.
+``ci: 2 passed, 1 failed: synth, 5 not run: place check-floorplan check-floorplan-selftest early equiv``.
 
 An earlier serial run of 028aa45 was reported as taking about an hour. That figure was not reproduced,
 since the same steps took 19.8 minutes on 062fd91.

@@ -1,12 +1,12 @@
 Equivalence of the placed netlist
 =================================
 
-``make eqcheck`` checks that the placed netlist, with its scan chains stitched, matches the RTL. During the check scan_en is held at 0 and the scan outputs are
+``make equiv`` checks that the placed netlist, with its scan chains stitched, matches the RTL. During the check scan_en is held at 0 and the scan outputs are
 taken off both sides. The claim is made from any power-up state, with no reset named, and the registers are
 free rather than paired one to one. The check passes only when the equivalence checker exits with 0, and an
 undecided result counts as a failure. The job is described in the Tools notes, section Equivalence.
 
-``make eqcheck-synth`` runs the same job on the synthesized netlist. ``make eqcheck-selftest`` changes
+``make equiv-synth`` runs the same job on the synthesized netlist. ``make equiv-selftest`` changes
 the gate in front of csr_awready in a copy of the placed netlist from AND to OR. That target passes only if
 the checker reports the difference (exit 1).
 
@@ -56,14 +56,14 @@ synthesized         dont_care both     yes       yes    equivalent   67 s
 synthesized         dont_care none     yes       yes    equivalent   66 s
 synthesized         dont_care both     no        yes    equivalent   70 s
 synthesized         dont_care both     yes       no     equivalent   83 s
-synthesized         dont_care none     no        yes    equivalent   69 s (``make eqcheck-synth``)
+synthesized         dont_care none     no        yes    equivalent   69 s (``make equiv-synth``)
 placed, 08:29       dont_care both     yes       yes    equivalent   71 s
-placed, 09:19       dont_care none     no        yes    equivalent   72 s (``make eqcheck``)
+placed, 09:19       dont_care none     no        yes    equivalent   72 s (``make equiv``)
 =================== ========= ======== ========= ====== ============ =========================
 
 The placed databases are two builds of 3_place.odb from the same netlist, with md5 4002894c (08:29 UTC)
 and e92e616a (09:19 UTC). Each holds 24,656 scan flops, the lockup latch and the 2,314 clock gates.
-``make eqcheck`` took 74 s in total, including the reference, the netlist write and the copy, and used
+``make equiv`` took 74 s in total, including the reference, the netlist write and the copy, and used
 3.5 GB at its peak. The job's budget is 1,200 s, which leaves room in a CI run that aims at 20 minutes.
 
 Self-test
