@@ -72,6 +72,13 @@ def slice_moved(text, sites):
                   text, count=1, flags=re.M)
 
 
+def port_buffer_away(text):
+    net = re.search(r"^ *- (\S+) \( PIN pc_tuser\[6\] \)(.*?);", text, re.M | re.S)
+    cell = re.search(r"\( (\S+) \S+ \)", net.group(2)).group(1)
+    return re.sub(rf"^( *- {re.escape(cell)} \S+ .*?\( \d+ )(\d+)",
+                  lambda m: f"{m.group(1)}{int(m.group(2)) + 60000}", text, count=1, flags=re.M)
+
+
 def chain_cut(text):
     return re.sub(r"\( (\S+) SI \) ", "", text, count=1)
 
@@ -87,6 +94,8 @@ def main():
         cases.append(("slice_sites", lambda text: slice_moved(text, sites)))
     if "--chains" in rest:
         cases.append(("chains", chain_cut))
+    if "--port-buffers" in rest:
+        cases.append(("port_buffers", port_buffer_away))
 
     clean = subprocess.run([sys.executable, check, def_file, *rest], capture_output=True, text=True).stdout
     failures = 0
