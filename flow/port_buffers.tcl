@@ -76,7 +76,7 @@ foreach inst $port_buffers {
   $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
       $net setDoNotTouch 1
     }
   }
