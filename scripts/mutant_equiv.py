@@ -36,12 +36,69 @@ MUTANTS = {
         "old": "assign lane_busy[j] = state != L_IDLE || s1_valid || s2_valid || op_valid",
         "new": "assign lane_busy[j] = 1'b0 || op_valid",
         "keep": ["u_ingest", "u_recon"],
+        # No register differs. The lane terms that the mutant drops are read only when the pass
+        # ends, with every lane idle, and by the ingest in S_STOP once stop_wait is zero. The
+        # proof stays open at S_COMPUTE, which ingest can reach with a lane still at work while
+        # the cut leaves SIZES and the arm free.
+        "reset": "u_csr.core_reset",
+        "invariants": {
+            **{f"lane {j} idle in a pass": f"!{{u_recon.pass_active}} || {{u_recon.g_lane[{j}].state}} == 2'd0"
+               for j in range(4)},
+            **{f"lane {j} issue stage only in a column": f"!{{u_recon.g_lane[{j}].s1_valid}} "
+               f"|| {{u_recon.g_lane[{j}].state}} == 2'd1 || {{u_recon.g_lane[{j}].state}} == 2'd2"
+               for j in range(4)},
+            **{f"lane {j} fetch stage only in a column": f"!{{u_recon.g_lane[{j}].s2_valid}} "
+               f"|| {{u_recon.g_lane[{j}].state}} != 2'd0" for j in range(4)},
+            "stop only into S_STOP": "!{u_recon.stop} || {u_ingest.state} == 3'd4",
+            **{f"lanes idle in {name}": f"{{u_ingest.state}} != 3'd{code}{stopping} || "
+               "(!{u_recon.fill_full} && !{u_ingest.field_valid} && "
+               + " && ".join(f"{{u_recon.g_lane[{j}].state}} == 2'd0" for j in range(4)) + ")"
+               for name, code, stopping in (("S_STOP", 4, " || {u_recon.stop}"), ("S_COMPUTE", 3, ""))},
+        },
     },
     97: {
         "file": "rtl/txbf_recon.sv",
         "old": "assign row_write = m2_valid && !m2_scale && m2_dest == 3'(r);",
         "new": "assign row_write = m2_valid && (j == 0 && r == 0 ? 1'b1 : !m2_scale) && m2_dest == 3'(r);",
         "keep": ["u_ingest", "u_recon"],
+        # Lane 0 rows are compared only while the lane works on a column, and its multiplier stages
+        # only while they hold a valid operation, since a reset cycle loads them from the rows.
+        "guarded": {
+            **{f"u_recon.g_lane[0].{name}": "{u_recon.g_lane[0].state} != 2'd0" for name in ("row_re", "row_im")},
+            **{f"u_recon.g_lane[0].{name}": "{u_recon.g_lane[0].op_valid}"
+               for name in ("x_re1", "x_re2", "x_im1", "x_im2")},
+            **{f"u_recon.g_lane[0].{name}": "{u_recon.g_lane[0].m1_valid}"
+               for name in ("hi_re", "lo_re", "hi_im", "lo_im")},
+            **{f"u_recon.g_lane[0].{name}": "{u_recon.g_lane[0].m2_valid}"
+               for name in ("q_re", "q_im", "zero_re", "zero_im")},
+        },
+        # A scaled result in lane 0 never meets a column of that lane. The pass runs with every lane
+        # idle, and a stop leaves at most three stages of it, during which ingest sends no angle.
+        # pp_valid[k] is bit k of the register that the read names pp_valid[0]. The core reset,
+        # an output of the cut CSR, is held for the first step of the proof.
+        "reset": "u_csr.core_reset",
+        "invariants": {
+            "pass stages only in a pass": "!(|{u_recon.pp_valid[0]}[7:1]) || {u_recon.pass_active}",
+            "lane 0 idle in a pass": "!{u_recon.pass_active} || {u_recon.g_lane[0].state} == 2'd0",
+            "stage 5 meets lane 0 operands": "!{u_recon.pp_valid[0]}[5] || "
+                                             "({u_recon.g_lane[0].op_valid} && {u_recon.g_lane[0].op_scale})",
+            "stage 6 meets lane 0 first products": "!{u_recon.pp_valid[0]}[6] || "
+                                                   "({u_recon.g_lane[0].m1_valid} && {u_recon.g_lane[0].m1_scale})",
+            "stage 7 meets lane 0 result": "!{u_recon.pp_valid[0]}[7] || "
+                                           "({u_recon.g_lane[0].m2_valid} && {u_recon.g_lane[0].m2_scale})",
+            "scaled operand after a stop": "!({u_recon.g_lane[0].op_valid} && {u_recon.g_lane[0].op_scale} "
+                                           "&& !{u_recon.pass_active}) || (!{u_recon.fill_full} "
+                                           "&& !{u_ingest.field_valid} && {u_recon.g_lane[0].state} == 2'd0)",
+            "scaled product after a stop": "!({u_recon.g_lane[0].m1_valid} && {u_recon.g_lane[0].m1_scale} "
+                                           "&& !{u_recon.pass_active}) || (!{u_recon.fill_full} "
+                                           "&& {u_recon.g_lane[0].state} == 2'd0)",
+            "scaled result with lane 0 idle": "!({u_recon.g_lane[0].m2_valid} && {u_recon.g_lane[0].m2_scale}) "
+                                              "|| {u_recon.g_lane[0].state} == 2'd0",
+            "stop only into S_STOP": "!{u_recon.stop} || {u_ingest.state} == 3'd4",
+            "issue stage only in a column": "!{u_recon.g_lane[0].s1_valid} || {u_recon.g_lane[0].state} == 2'd1 "
+                                            "|| {u_recon.g_lane[0].state} == 2'd2",
+            "fetch stage only in a column": "!{u_recon.g_lane[0].s2_valid} || {u_recon.g_lane[0].state} != 2'd0",
+        },
     },
 }
 
