@@ -77,7 +77,8 @@ beat or a register read, for these reasons.
   Zeros never saturate, and they land in v, bound and w storage that no used column reads before writing.
 - 97: row register 0 of lane 0 also takes the results of the scaling pass. A pass runs only while every
   lane is idle, and a lane's next column starts with start or column_start, which loads all eight row
-  registers with the identity column. Rows are read only in L_RUN, L_DRAIN and L_WRITE.
+  registers with the identity column. Rows are read only in L_RUN, L_DRAIN and L_WRITE, and by a reset
+  cycle into the lane's stages, which then hold no valid operation.
 
 Proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,10 +105,14 @@ No.  Units kept        Proof                                                    
 ==== ================= ========================================================================== ========
 15   u_seq             induction over all registers (``make mutant-induct``): PASS in 11 s        equivalent
                        (miter and PDR: undecided after 1,700 s, PDR at frame 59)
-18   u_ingest, u_recon undecided: 15,498 registers left, PDR at frame 2 when stopped              weakness
+18   u_ingest, u_recon induction with 15 helpers: undecided, the helper "lanes idle in S_COMPUTE"  weakness
+                       fails in the induction step (miter and PDR: undecided, 15,498 registers
+                       left, PDR at frame 2 when stopped)
 93   none              not attempted, since the mutant changes pc_tlast                           weakness
 94   none              not attempted                                                              weakness
-97   u_ingest, u_recon undecided: 11,007 registers left, PDR at frame 2 when stopped              weakness
+97   u_ingest, u_recon induction with 14 guarded registers and 11 helpers: PASS in 20 s, and PDR  equivalent
+                       "Property proved" in 136 s (miter and PDR: undecided, 11,007 registers
+                       left, PDR at frame 2 when stopped)
 ==== ================= ========================================================================== ========
 
 The runs were ``make mutant-equiv MUTANT=15 MUTANT_SECONDS=1700`` (one clock, no clock gate, so each
@@ -157,6 +162,125 @@ rotation's load of row 0 set to 0  proof fails on row_n_q of row 0 at step 1, th
 mutant 15, ``--unguarded``         proof fails on row_n_q of row 6 at step 1, no output difference 7 min
                                    in 40 cycles, undecided
 ================================== =============================================================== =======
+
+Induction on ingest and the reconstructor
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Ingest and the reconstructor hold 5,338 register bits a copy, 5,036 of them behind 114 clock gates, and
+the reconstructor's lanes have 32 multipliers. The first run of the induction on them, with every
+register of both copies compared, had no answer after 19 minutes. With the shared registers below but the
+real multipliers, yices had no answer after 13 minutes, and PDR proved the helpers but timed out on every
+guarded register for 18 minutes. The script of b5ca61f changes the induction in four ways, and the claim
+it proves is the same as before.
+
+- A register behind a clock gate takes the gate's enable on core_clk. The gate latches its enable while
+  the clock is low, so at a rising edge it passes exactly the enable of that edge. Only gates on core_clk
+  are accepted.
+- Every register that is not guarded is held once, shared by both copies, and its next value must be
+  the same in both. The two copies of the logic that feeds such a register then read the same signals, so
+  Yosys merges them before the solver sees them. A guarded register keeps one copy in each side and is
+  compared under its condition. Holding the shared registers once is sound because their next values are
+  proved equal in every step.
+- A multiplier whose operands are register bits becomes a free input, its product. Both sides take the
+  same product where their operands agree, and each its own where they differ. This allows every
+  behaviour of the real multipliers and more, so a proof covers the real ones. The multipliers are
+  paired by their parameters and the names of their operand bits. A pairing by cell name would be wrong,
+  since Yosys numbers the cells differently in the two copies.
+- A mutant's entry may list helper invariants of the gold copy, which are proved with the rest. The
+  start is still any state in which the guarded registers agree, so the core reset (an output of the cut
+  CSR, so a free input) is held in the first step, and the helpers are required from the second step on.
+  Each helper is an implication whose premise the reset clears.
+
+Mutant 97 writes row 0 of lane 0 with a scaled result. Working out the guards brought out one more path,
+now named in the note above. A reset cycle opens the clock gates of the lane's stages, so the operand registers load the
+rows named by the stale fetch stage, and further reset cycles carry that value through the products back
+into all eight rows. Lane 0 can therefore hold different rows and stage registers in the two copies
+whenever it is idle. None of them is read then, because the stages are read only while they hold a
+valid operation and the rows only while the lane works on a column. The entry of 97 compares them under
+these conditions:
+
+============================================ ==========================================
+Registers of lane 0                          Compared while
+============================================ ==========================================
+row_re, row_im (all eight rows)              state is not L_IDLE
+x_re1, x_re2, x_im1, x_im2                   op_valid
+hi_re, lo_re, hi_im, lo_im                   m1_valid
+q_re, q_im, zero_re, zero_im                 m2_valid
+============================================ ==========================================
+
+The rows can differ only after the mutant's write, which needs a scaled result in the last stage of lane
+0. Eleven helpers show that such a result never meets a column of that lane:
+
+===================================== ==================================================================
+Helper                                Statement
+===================================== ==================================================================
+pass stages only in a pass            any of pp_valid 1 to 7 implies pass_active
+lane 0 idle in a pass                 pass_active implies that lane 0 is in L_IDLE
+stage 5, 6 and 7 meet lane 0          pp_valid[5], [6] and [7] imply the operand, first product and
+                                      result stage of lane 0 valid, each with its scale bit
+scaled operand after a stop           a scaled operand while pass_active is low implies fill_full low,
+                                      no ingest field valid and lane 0 in L_IDLE
+scaled product after a stop           a scaled first product while pass_active is low implies fill_full
+                                      low and lane 0 in L_IDLE
+scaled result with lane 0 idle        a scaled result implies that lane 0 is in L_IDLE
+stop only into S_STOP                 recon_stop implies that ingest is in S_STOP
+issue and fetch stage only in a       s1_valid implies L_RUN or L_DRAIN, and s2_valid implies a state
+column                                other than L_IDLE
+===================================== ==================================================================
+
+The helpers about a stop cover the case of the note below, an abort during a pass. A stop clears the pass
+and fill_full but leaves up to three scaled operations in the lane's stages. Ingest is in S_STOP in the
+cycle of recon_stop, so it has no field valid in the next cycle, and no group of angles can fill before
+the last scaled result has left. The guards and helpers are inductive in one step once the helpers hold
+in it, so an induction of depth 2 passes as well (22 s), and make runs depth 3.
+
+The runs below used the script of b5ca61f on the RTL of 80ff560 (rtl/ has not changed since), as
+``make mutant-induct MUTANT=N`` or ``python3 scripts/mutant_induct.py N`` with the options shown. Each bad
+input of 97 is a change whose difference is read. The first lets row 0 of lane 0 also take the results
+for row 1, with ``--change`` to
+``assign row_write = m2_valid && !m2_scale && (j == 0 && r == 0 ? m2_dest == 3'd1 : m2_dest == 3'(r));``.
+The second adds one to hi_re in lane 0, with ``--change`` to the line of hi_re followed by
+``+ (j == 0 ? 30'sd1 : 30'sd0)``. The third is mutant 97 with every register required equal. Mutant 15
+and its bad inputs were run again on the new script.
+
+================================== =============================================================== =======
+Input and options                  Result                                                          Time
+================================== =============================================================== =======
+mutant 97 (``make mutant-induct``) basecase and induction pass, "successful proof by k-induction", 20 s
+                                   equivalent
+mutant 97, ``--engine "abc pdr"``  PASS, "Property proved", equivalent                             136 s
+row 0 of lane 0 also takes row 1   induction fails on row_re of lane 0, undecided                  21 s
+hi_re of lane 0 plus one           induction fails on hi_re of lane 0, undecided                   20 s
+mutant 97, ``--unguarded``         induction fails on the next value of row_im of lane 0,          15 s
+                                   undecided
+mutant 15 (``make mutant-induct``) basecase and induction pass, equivalent                         11 s
+rotation's load of row 0 set to 0  fails at step 0 on the next value of row_n_q of row 0, then     40 s
+                                   rd_n differs at step 21 from zeros, different
+mutant 15, ``--unguarded``         fails at step 0 on the next value of row_n_q of row 6, no       512 s
+                                   output difference in 40 cycles, undecided
+mutant 18 (``make mutant-induct``) induction fails on the helper "lanes idle in S_COMPUTE",        18 s
+                                   undecided
+================================== =============================================================== =======
+
+A failed induction step proves no difference, since its start state need not be reachable, and the
+script searches for one from zeros only after a failed basecase. So the three bad inputs of 97 are seen to
+fail the proof but not to change an output. A search from zeros for the first of them, with depth 64,
+had reached step 12 after 5 minutes and was stopped. A group of angles must pass ingest and a column must
+pass lane 0 before the first word is written, some 55 cycles after the start, which is beyond what this
+search can reach in the time.
+
+Mutant 18 changes no register, so its entry has helpers and no guarded register: every lane idle during
+a pass, the issue and fetch stages only in a column, and every lane idle, fill_full low and no field valid
+in S_STOP after the stop and in S_COMPUTE. The last one fails. In the counterexample of the induction,
+ingest goes from S_FINISH to S_COMPUTE with lane 1 in L_WRITE, because its stations input has fallen from
+8 to 0 and so equals scaled. That state need not be reachable, but a similar step is. With the CSR cut,
+SIZES and the arm are free inputs, so after the report of a single station the stations input can fall to
+0 while the lanes still work on that report. An abort in S_COMPUTE reads recon_busy seven cycles later,
+and the mutant's recon_busy is low in the first cycles of a column, so ingest's busy output could differ.
+In the design, SIZES changes only with an arm, and the CSR takes an arm only while ingest is not busy. A
+proof would have to keep the CSR, with cfg_clk as an enable on every other core_clk edge, and add helpers
+that count the reports in flight against scaled. We did not attempt that, so 18 stays undecided. Mutant
+94 was not attempted either, for the reason given below.
 
 Mutants 18 and 97 need both ingest and the reconstructor, because the reconstructor alone is not
 equivalent with free inputs. For 97, an abort during a scaling pass followed at once by a full group of
