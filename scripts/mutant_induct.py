@@ -142,6 +142,8 @@ def share_registers(out, side, guarded):
     shared = {}
     next_bit = {}
     for cell_name, cell in list(cells.items()):
+        if cell["type"].startswith(("$mem", "$ff", "$sr")) or "latch" in cell["type"]:
+            sys.exit(f"mutant_induct: {cell['type']} {cell_name} of {side} holds state that is not a register")
         if "dff" not in cell["type"]:
             continue
         if cell["type"] != "$dff":
