@@ -110,8 +110,8 @@ No.  Units kept        Proof                                                    
                        left, PDR at frame 2 when stopped)
 93   none              not attempted, since the mutant changes pc_tlast                           weakness
 94   none              not attempted                                                              weakness
-97   u_ingest, u_recon induction with 14 guarded registers and 11 helpers: PASS in 20 s, and PDR  equivalent
-                       "Property proved" in 136 s (miter and PDR: undecided, 11,007 registers
+97   u_ingest, u_recon induction with 14 guarded registers and 11 helpers: PASS in 21 s, and PDR  equivalent
+                       "Property proved" in 146 s (miter and PDR: undecided, 11,007 registers
                        left, PDR at frame 2 when stopped)
 ==== ================= ========================================================================== ========
 
@@ -180,7 +180,8 @@ it proves is the same as before.
   the same in both. The two copies of the logic that feeds such a register then read the same signals, so
   Yosys merges them before the solver sees them. A guarded register keeps one copy in each side and is
   compared under its condition. Holding the shared registers once is sound because their next values are
-  proved equal in every step.
+  proved equal in every step. The script stops with an error on a memory, latch or other state cell that
+  this would miss (1a30d13).
 - A multiplier whose operands are register bits becomes a free input, its product. Both sides take the
   same product where their operands agree, and each its own where they differ. This allows every
   behaviour of the real multipliers and more, so a proof covers the real ones. The multipliers are
@@ -234,7 +235,7 @@ cycle of recon_stop, so it has no field valid in the next cycle, and no group of
 the last scaled result has left. The guards and helpers are inductive in one step once the helpers hold
 in it, so an induction of depth 2 passes as well (22 s), and make runs depth 3.
 
-The runs below used the script of b5ca61f on the RTL of 80ff560 (rtl/ has not changed since), as
+The runs below used the script of 1a30d13 on the RTL of 80ff560 (rtl/ has not changed since), as
 ``make mutant-induct MUTANT=N`` or ``python3 scripts/mutant_induct.py N`` with the options shown. Each bad
 input of 97 is a change whose difference is read. The first lets row 0 of lane 0 also take the results
 for row 1, with ``--change`` to
@@ -246,17 +247,17 @@ and its bad inputs were run again on the new script.
 ================================== =============================================================== =======
 Input and options                  Result                                                          Time
 ================================== =============================================================== =======
-mutant 97 (``make mutant-induct``) basecase and induction pass, "successful proof by k-induction", 20 s
+mutant 97 (``make mutant-induct``) basecase and induction pass, "successful proof by k-induction", 21 s
                                    equivalent
-mutant 97, ``--engine "abc pdr"``  PASS, "Property proved", equivalent                             136 s
+mutant 97, ``--engine "abc pdr"``  PASS, "Property proved", equivalent                             146 s
 row 0 of lane 0 also takes row 1   induction fails on row_re of lane 0, undecided                  21 s
-hi_re of lane 0 plus one           induction fails on hi_re of lane 0, undecided                   20 s
-mutant 97, ``--unguarded``         induction fails on the next value of row_im of lane 0,          15 s
+hi_re of lane 0 plus one           induction fails on hi_re of lane 0, undecided                   22 s
+mutant 97, ``--unguarded``         induction fails on the next value of row_im of lane 0,          18 s
                                    undecided
-mutant 15 (``make mutant-induct``) basecase and induction pass, equivalent                         11 s
-rotation's load of row 0 set to 0  fails at step 0 on the next value of row_n_q of row 0, then     40 s
+mutant 15 (``make mutant-induct``) basecase and induction pass, equivalent                         13 s
+rotation's load of row 0 set to 0  fails at step 0 on the next value of row_n_q of row 0, then     38 s
                                    rd_n differs at step 21 from zeros, different
-mutant 15, ``--unguarded``         fails at step 0 on the next value of row_n_q of row 6, no       512 s
+mutant 15, ``--unguarded``         fails at step 0 on the next value of row_n_q of row 6, no       552 s
                                    output difference in 40 cycles, undecided
 mutant 18 (``make mutant-induct``) induction fails on the helper "lanes idle in S_COMPUTE",        18 s
                                    undecided
