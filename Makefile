@@ -269,13 +269,15 @@ picture: $(PLACED_DEF)
 	  LAYOUT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
-# The same picture of the routed block after the ECO, wires included
+# The same picture of the routed block after the ECO, wires included, and a copy 1000 pixels wide
+# for the README (runs/txbf_routed.png)
 .PHONY: picture-routed
 
 picture-routed: $(ECO_RESULTS)/6_final.gds
 	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$(abspath $(FLOW_BUILD))/$(TOP)_$(VARIANT)_routed.png \
 	  LAYOUT_WIDTH=2000 LAYOUT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1
+	convert $(FLOW_BUILD)/$(TOP)_$(VARIANT)_routed.png -resize 1000x $(FLOW_BUILD)/$(TOP)_$(VARIANT)_routed_small.png
 
 # Hand-off views of the routed block: GDS, LEF abstract, netlist, an SDC for each mode, and SPEF and
 # Liberty at SS, TT and FF. Each corner is written in a session of its own, because with several corners

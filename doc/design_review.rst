@@ -8,9 +8,10 @@ row gives the failing case, the fix that the specification or the integration no
 answer where nothing was changed), and the test or run that covers it. A row is closed only when that test
 or run has passed on the current RTL or layout.
 
-The current layout is that of 4aa700e. Its sign-off layout checks ran with ``signoff run signoff/txbf.toml
---only structure,timing,power,ir,placement,grid,routing,macros,electrical``, and every one passed. The
-whole sign-off run of the release has not run on it yet, so rows that rest on the layout checks say so.
+The current layout is that of 0d4dda3, release 1.0.1, whose release run (``make signoff`` in a clean
+checkout) ended in SIGNOFF PASS. Rows closed on an earlier layout name the run that closed them and the
+release runs of 61efbbc (1.0) and 0d4dda3 (1.0.1) that passed after it. DR-30 came from the check of the
+hand-off views of 1.0.
 
 Findings
 --------
@@ -53,7 +54,7 @@ Findings
        cycle after; timing of both ports at sign-off.
      - closed on the layout checks of 4aa700e: reset runs pass (80ff560, and the bench in the whole run
        of e155c83), and both ports meet setup and hold in every mode and corner (worst +20.3 ps and
-       +9.5 ps). The release run of 61efbbc passes as well (runs/signoff.rst).
+       +9.5 ps). The release runs of 61efbbc and 0d4dda3 pass as well (runs/signoff.rst).
    * - DR-4
      - high
      - A synchronous reset never reaches a register behind a clock gate whose enable is low during reset, so
@@ -63,9 +64,9 @@ Findings
        three random starts and all ones on the synthesized and final netlists.
      - closed on the netlists of e155c83: the four-state simulation passes on the RTL and the synthesized
        netlist (f0b0c59), with the cfg reset applied before the core's outputs are judged, and the
-       gate-level runs pass 24 of 24 (runs/signoff_whole_1.txt). In the release run of 61efbbc the gate-level
-       runs pass 24 of 24, and the four-state simulation passes on its RTL and synthesized netlist
-       (runs/signoff.rst).
+       gate-level runs pass 24 of 24 (runs/signoff_whole_1.txt). In the release runs of 61efbbc and
+       0d4dda3 the gate-level runs pass 24 of 24, and the four-state simulation passes on their RTL and
+       synthesized netlists (runs/signoff.rst).
    * - DR-5
      - high
      - After an ingest error the next station's report is parsed as the first of a new sounding and fails
@@ -148,7 +149,8 @@ Findings
      - closed on the layout checks of 4aa700e: func meets setup and hold at every corner with the
        uncertainty in place (worst over modes and corners +20.3 ps and +9.5 ps). The whole run on e155c83
        missed setup by 6.2 ps on a cfg_clk to core_clk path (u_csr.sizes_q[3] to u_csr.streams[2]),
-       which the balanced trees of 525853e closed. The release run of 61efbbc passes as well (runs/signoff.rst).
+       which the balanced trees of 525853e closed. The release runs of 61efbbc and 0d4dda3 pass as well
+       (runs/signoff.rst).
    * - DR-15
      - high
      - After an abort, a report still queued in the MAC for the old sounding matches the next sounding's
@@ -185,7 +187,8 @@ Findings
        drop of the SoC's grid, bumps and package adds to it, and the integration notes leave that to the
        SoC's budget. The block now takes 1.29% on VDD and 1.27% on VSS, within a 1.5% share too.
      - Sign-off's ir check.
-     - closed on the layout checks of 4aa700e. The release run of 61efbbc passes as well (runs/signoff.rst).
+     - closed on the layout checks of 4aa700e. The release runs of 61efbbc and 0d4dda3 pass as well
+       (runs/signoff.rst).
    * - DR-19
      - medium
      - With the bank grid the planned worst VDD drop rose from 11.3 to 12.4 mV and moved from a bank into
@@ -195,7 +198,8 @@ Findings
        87.2 um), below the earlier 11.3 mV, and the worst bank sees 7.2 mV (B7, VDD). The connectivity
        check of the grid passes on both nets.
      - Sign-off's grid and ir checks.
-     - closed on the layout checks of 4aa700e. The release run of 61efbbc passes as well (runs/signoff.rst).
+     - closed on the layout checks of 4aa700e. The release runs of 61efbbc and 0d4dda3 pass as well
+       (runs/signoff.rst).
    * - DR-20
      - medium
      - The feed points follow the M9 straps, so a change of the M9 pitch can move the feed and be taken
@@ -222,7 +226,8 @@ Findings
        straps can land in the channels, so pin access and the escapes on M3 and M4 may be blocked.
      - None to the grid. The router reaches every bank pin: 0 violations, and no open net.
      - The router's final report; sign-off's routing and macros checks.
-     - closed on the layout checks of 4aa700e. The release run of 61efbbc passes as well (runs/signoff.rst).
+     - closed on the layout checks of 4aa700e. The release runs of 61efbbc and 0d4dda3 pass as well
+       (runs/signoff.rst).
    * - DR-23
      - medium
      - About 0.5 mA in each M6 segment beside a bank's M7 riser is roughly 2 to 3 MA/cm2 at an ASAP7-like
@@ -239,8 +244,8 @@ Findings
        the cut spacing. The rest is left to sign-off's rule check.
      - Sign-off's drc check.
      - closed: the drc check of the release run of 61efbbc finds no violation in its 125 windows, nor
-       does the draw with seed 2 (runs/signoff.rst). The windows are a sample, so rules are not checked
-       over the whole grid.
+       do the draws with seeds 2 and 3, nor the release run of 0d4dda3 in its 125 (runs/signoff.rst).
+       The windows are a sample, so rules are not checked over the whole grid.
    * - DR-25
      - medium
      - Clock gating throughout and eight banks read in the same cycle make large current steps at 1.0625
@@ -258,9 +263,9 @@ Findings
        sustained workload, and counts each bank at its Liberty power plus 3.0 mW (about 6.0 mW in
        all). The specification and the integration notes mark the SRAM power and the drop as estimates.
        Scan shift is not analysed.
-     - Sign-off's power check (78.8 mW).
-     - closed on the layout checks of 4aa700e, without a sensitivity to the SRAM current. The release run
-       of 61efbbc passes as well (runs/signoff.rst).
+     - Sign-off's power check (78.8 mW on 61efbbc, 79.6 mW on 0d4dda3).
+     - closed on the layout checks of 4aa700e, without a sensitivity to the SRAM current. The release runs
+       of 61efbbc and 0d4dda3 pass as well (runs/signoff.rst).
    * - DR-27
      - low
      - The plan called every pitch a whole number of rows, which is false for M9 (53.3 rows) and the bank
@@ -289,3 +294,16 @@ Findings
        wire of the SoC's own over the block.
      - The LEF abstract of make views (runs/views.rst).
      - closed in the integration notes
+   * - DR-30
+     - medium
+     - The hand-off views of 61efbbc put the output of pc_tuser[6] 80 to 87 ps earlier than sign-off at
+       every corner. Its output buffer stood 161 um from the pin, so 28.2 fF of wire hung on the port net
+       and the models' load axis started there; a top applying the SDC's 4 fF read an extrapolated delay.
+       116 of 321 port buffers stood more than 10 um from their pins.
+     - Every port's one cell is placed next to its pin after detailed placement, fixed, and its port net
+       kept from repair (flow/port_buffers.tcl).
+     - make check-floorplan and make check-routed (every cell on a port net within 10 um of its pin, seen
+       to fail on the placed design of 61efbbc and in the floorplan self-test), and the check of make
+       views.
+     - closed on 0d4dda3: 380 of 380 within 10 um after placement and after routing, and the views pass
+       their check at SS, TT and FF (runs/views.rst)

@@ -92,16 +92,17 @@ on VSS, so the block needs the whole array that the integration notes state.
 Setup by class
 --------------
 
-``make route-report`` times the ECO's database at SS in func on its own extraction:
+``make route-report`` times the ECO's database at SS in func on its own extraction (release runs of
+61efbbc, run 14, and 0d4dda3, run 15):
 
-===================================== ========== =================================================
-Class                                 Slack ps   Worst endpoint
-===================================== ========== =================================================
-lane multiplier                       +17.4      g_lane[1].u_lane.pipe_m1_ii_lo_q[22]
-coefficient broadcast                 +262.5     g_lane[0].u_lane.pipe_a_re_q[2]
-stack read                            +193.5     u_stack.stack_rd_data[124]
-CSR                                   +5.9       u_csr.streams[2]
-===================================== ========== =================================================
+===================================== ========= ========= =================================================
+Class                                 Run 14 ps Run 15 ps Worst endpoint in run 15
+===================================== ========= ========= =================================================
+lane multiplier                       +17.4     +23.7     g_lane[0].u_lane.pipe_m1_ri_hi_q[26]
+coefficient broadcast                 +262.5    +317.3    g_lane[2].u_lane.pipe_a_re_q[5]
+stack read                            +193.5    +147.7    u_stack.stack_rd_data[121]
+CSR                                   +5.9      +21.9     u_csr.streams[2]
+===================================== ========= ========= =================================================
 
 Global-route overflow
 ---------------------
@@ -110,6 +111,56 @@ The first global route of run 14 overflowed 129 tracks (106 on M2), and 78 remai
 repair at global route, as in run 12. Detailed routing then finished with no violation. The slice-band
 trial of runs/layout.rst cut the overflow to 6 tracks but broke the clock tree, and was not taken, so
 zero overflow at the start of detailed routing stays open.
+
+Port buffers at their pins (run 15)
+-----------------------------------
+
+The hand-off views of the first release (61efbbc) failed their own check at pc_tuser[6], whose model
+output came 80 to 87 ps earlier than sign-off's (runs/views.rst). Its output buffer stood 161 um from the
+pin, so 28.2 fF of wire hung on the port net, and the models' load axis started there. The flow adds a
+buffer on every port before global placement, and the placer pulls each one towards the logic that it
+serves. The placed design of that commit, held to a new check that every cell on a port's net lies
+within 10 um of its pin, showed how general this was:
+
+.. code-block:: text
+
+   FAIL port_buffers: 321 port buffers, 116 farther than 10.0 um from their pins, farthest output386 of pc_tuser[6] at 160.8 um
+
+A first fix moved each port buffer to the row next to its pin after detailed placement. The timing
+repair that follows then replaced 47 of them with rebuffers further in, and later repairs put hold
+buffers ahead of others on the port's net, so the routed design still failed (52 cells, the farthest
+147 um from scan_out[2]). flow/port_buffers.tcl now takes the one cell on each port's net, wherever it
+came from (port buffer, scan input buffer or slew buffer), moves it next to the pin, legalizes it, and
+fixes it with its port net marked do-not-touch. Repairs then work behind it. Clock ports, scan_en and tie
+cells are left alone. ``make check-floorplan`` and ``make check-routed`` hold the distance, and the
+floorplan self-test moves the buffer of pc_tuser[6] 60 um away and must see the check fail.
+
+The first version also marked the buffers' supply nets do-not-touch, since they too reach a pin. The
+ECO's global_connect then skipped VDD and VSS, and sign-off's grid check of the release run of e40b009
+failed on the filler cells placed after it:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 108 s
+           fail pins: 294016 supply pins are on no net of their kind (global_connect ties cells that were added late): FILLER_0_112/VDD, ...
+
+That run's other 26 checks passed. With supply nets left out (0d4dda3) the grid check passed, and the
+rebuilt layout's components and signal nets were identical to those of the failed run. The release run
+of 0d4dda3 is in runs/signoff.rst.
+
+==================================== ================= =================
+Run 15 against run 14                run 14 (61efbbc)  run 15 (0d4dda3)
+==================================== ================= =================
+cells on port nets over 10 um        116 of 321        0 of 380
+setup slack, ECO's own, SS           +5.9 ps           +5.1 ps
+hold slack, ECO's own                +9.6 ps           +9.8 ps
+global-route overflow, first pass    129 tracks        139 tracks
+global-route overflow after repair   78 tracks         85 tracks
+detailed-route violations            0                 0
+==================================== ================= =================
+
+The ECO figures are from ``make eco`` (log 5_4_eco). Setup is now bound by u_tri.sigma_sat_q in the
+ECO's own report. The view check after the change is in runs/views.rst.
 
 What did not run
 ----------------

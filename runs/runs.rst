@@ -24,12 +24,15 @@ No. Run                                       Commit   Stage   WNS ps   TNS ps  
 12  trees balanced, outline frozen            525853e  GDS     +5.2     0        +9.7     78       0     -        -
 13  slice bands by share, slanted (trial)     -        GRT     +22.1    0        +10.0    6        -     111,784  -
 14  new grid, hold at 3 corners, routed ECO   61efbbc  GDS     +20.3 s  0        +9.5 s   78       0     111,758  20,076 s
+15  port buffers at their pins               0d4dda3  GDS     +27.8 s  0        +8.6 s   85       0     111,281  20,454 s
 === ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
 
 Figures marked s are sign-off's (extracted parasitics, every mode and corner). runs/layout.rst records
-runs 6 to 13, runs/closure.rst run 14. Run 13 was a trial of slice sites that was not taken (no commit
-holds it). Run 14 first ran from the content of 4aa700e (layout checks, runs/signoff_layout_3.txt), and
-its release run from a clean checkout of 61efbbc (runs/signoff.rst).
+runs 6 to 13, runs/closure.rst runs 14 and 15. Run 13 was a trial of slice sites that was not taken (no
+commit holds it). Run 14 first ran from the content of 4aa700e (layout checks,
+runs/signoff_layout_3.txt), and its release run from a clean checkout of 61efbbc (runs/signoff.rst). Run
+15 is the release run of 0d4dda3 (release 1.0.1); a release run of e40b009 before it failed sign-off's
+grid check only (runs/closure.rst).
 
 Records
 -------
@@ -41,7 +44,8 @@ Records
 - views.rst: the hand-off views.
 - function.rst: bench, coverage and mutants, with the mutant flow's failure on the unmutated design.
 - equivalence.rst: the equivalence check of the placed netlist.
-- closure.rst: run 14, hold at the CSR read crossing, the power grid, setup by class.
+- closure.rst: run 14, hold at the CSR read crossing, the power grid, setup by class; run 15, port
+  buffers at their pins.
 - signoff.rst: the whole recorded sign-off run of the release and the further rule-check draws.
 - ci.rst: the time of each CI step.
 - numerics.rst: the output accuracy against a float64 precoder, which changed the arithmetic.

@@ -3,17 +3,17 @@ txbf,bench_group_cycles,858.3
 txbf,bench_lanes,3
 txbf,bench_sounding_cycles,110596
 txbf,bench_sounding_total_cycles,126520
-txbf,cell_area_um2,20075.8
+txbf,cell_area_um2,20453.9
 txbf,core_area_um2,54337.7
 txbf,die_area_um2,56872.7
 txbf,excepted_endpoints,0
 txbf,exceptions,2
 txbf,group_cycles_times_lanes,2574.9
-txbf,hold_slack_ns,0.009482
+txbf,hold_slack_ns,0.008648
 txbf,period_ns,0.941
-txbf,power_mw,78.8207
-txbf,setup_slack_ns,0.020299
+txbf,power_mw,79.602
+txbf,setup_slack_ns,0.027772
 txbf,sounding_overhead_cycles,-21404
 txbf,synth_cells,102485
 txbf,timed_endpoints,105920
-txbf,wire_length_um,1.22685e+06
+txbf,wire_length_um,1.23858e+06

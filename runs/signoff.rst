@@ -1,78 +1,80 @@
-Release sign-off run
-====================
+Release sign-off runs
+=====================
 
-The release run is ``make signoff`` in a clean checkout of 61efbbc, started with an empty build folder:
-synthesis, the layout flow to GDS, the routed ECO, the project's own checks and then
-``signoff run signoff/txbf.toml --record -j 6``. It took 66 minutes on this machine, and the sign-off
-command ended with::
+A release run is ``make signoff`` in a clean checkout, started with an empty build folder: synthesis,
+the layout flow to GDS, the routed ECO, the project's own checks and then ``signoff run
+signoff/txbf.toml --record -j 6``. Release 1.0.1 is the run of 0d4dda3, which took 64 minutes on this
+machine, and the sign-off command ended with::
 
    SIGNOFF PASS txbf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 runs/signoff_release.txt holds the command's summary and runs/signoff.csv the figures that it recorded.
 The lock check had nothing to compare in the clean checkout, which lies outside the project's own
 folder; ``signoff lock`` in the project's folder passed on the same commit (1 of 1 locked files equal).
+Release 1.0 was the same run on 61efbbc, 66 minutes long, with the same verdict. A run of e40b009 in
+between failed the grid check alone, on filler cells left off the supply nets (runs/closure.rst).
 
 Figures
 -------
 
-======================================== ==================================================
-Figure                                   Release run
-======================================== ==================================================
-setup slack, worst of modes and corners  +20.3 ps
-hold slack, worst of modes and corners   +9.5 ps
-static IR drop                           VDD 1.29% (9.03 mV), VSS 1.27% (8.86 mV)
-power (workload, TT)                     78.8 mW
-cell area                                20,076 um2 (core 54,338 um2, die 56,873 um2)
-synthesized cells                        102,485
-wire length                              1.227 m
-bench and gate-level runs                16 of 16 and 24 of 24 items
-coverage                                 lines 99.09%, branches 98.25%
-mutants                                  28 of 30, and 17 of 20 in control logic
-equivalence with the synthesized netlist 247 outputs and 24,657 registers proved equal
-rule check                               0 violations in the 125 sampled windows of 624
-======================================== ==================================================
+======================================== ======================================== ========================================
+Figure                                   1.0.1 (0d4dda3)                          1.0 (61efbbc)
+======================================== ======================================== ========================================
+setup slack, worst of modes and corners  +27.8 ps                                 +20.3 ps
+hold slack, worst of modes and corners   +8.6 ps                                  +9.5 ps
+static IR drop                           VDD 1.51% (10.6 mV), VSS 1.28% (8.93 mV) VDD 1.29% (9.03 mV), VSS 1.27% (8.86 mV)
+power (workload, TT)                     79.6 mW                                  78.8 mW
+cell area                                20,454 um2                               20,076 um2
+synthesized cells                        102,485                                  102,485
+wire length                              1.239 m                                  1.227 m
+bench and gate-level runs                16 of 16 and 24 of 24 items              16 of 16 and 24 of 24 items
+coverage                                 lines 99.09%, branches 98.25%            lines 99.09%, branches 98.25%
+mutants                                  28 of 30, 17 of 20 in control logic      28 of 30, 17 of 20 in control logic
+equivalence with the synthesized netlist 247 outputs, 24,657 registers            247 outputs, 24,657 registers
+rule check                               0 violations in 125 of 624 windows       0 violations in 125 of 624 windows
+======================================== ======================================== ========================================
 
-These equal the layout checks of run 14 (runs/signoff_layout_3.txt) in every figure that both report,
-so the build repeats from a clean checkout.
+Core and die (54,338 and 56,873 um2) are those of the frozen outline in both. The worst VDD drop of
+1.0.1 is at clkbuf_7_2__f_core_clk (77.6, 87.2 um), in the logic above the west banks. The figures of 1.0.1 equal those of the e40b009 run in every
+figure that both report but the drop, which moved by at most 0.003 points on a rail once the filler and
+decap cells were connected; the layouts differ only in those connections.
 
-The project's own checks in the same run all passed: the floorplan and scan-target check on the
-floorplan and on the placed design, the bit-slice sites and chains on the routed design (4,707 of 4,707
-slice flops at their sites, eight chains of 3,082), the scan shift simulation through all eight chains
-(3,594 cycles), the four-state reset simulation of the RTL and of the netlist (442 checks each), the
-clock report and the routed timing by class. The clock report, at TT on placement parasitics of the
-tree:
+The project's own checks in the release run of 0d4dda3 all passed: the floorplan and scan-target check
+on the floorplan and on the placed design, the bit-slice sites, chains and port cells on the routed
+design (4,707 of 4,707 slice flops at their sites, eight chains of 3,082, 380 of 380 cells on port nets
+within 10 um of their pins), the scan shift simulation through all eight chains (3,594 cycles), the
+four-state reset simulation of the RTL and of the netlist (442 checks each), the clock report and the
+routed timing by class. The clock report, at TT on placement parasitics of the tree:
 
 .. code-block:: text
 
    clock    sinks        count    min_ps   mean_ps    max_ps   skew_ps
-   core_clk registers    24515     262.8     276.2     313.3      50.5
-   core_clk macros           8     238.2     241.6     248.2      10.0
-   cfg_clk  registers      141     258.7     262.7     266.9       8.1
-   worst clock-pin slew 41.7 ps at u_stack.g_bank[3].data_q[95]$_DFF_P_/CLK (limit 60 ps)
-
-The skew of the core_clk registers rose from 27.0 ps on 525853e to 50.5 ps; sign-off's clock checks
-pass, and timing with the tree met in every mode and corner.
+   core_clk registers    24515     266.7     277.7     313.4      46.6
+   core_clk macros           8     249.3     259.0     265.4      16.2
+   cfg_clk  registers      141     260.0     264.0     267.7       7.6
+   worst clock-pin slew 42.3 ps at u_stack.g_bank[3].data_q[95]$_DFF_P_/CLK (limit 60 ps)
 
 Notes of the run
 ----------------
 
-The command's notes that bound these figures:
+The command's notes that bound the figures of 1.0.1:
 
 - The SRAM has typical timing views only, so paths through the banks at SS and FF, and the power and
   drop of the banks, are estimates.
-- Equivalence was judged with scan_en at 0, without the scan outputs, and 1,721 of 76,327 compare points
-  rest on 20,000 random cycles rather than a proof.
+- Equivalence was judged with scan_en at 0, without the scan outputs, and 1,727 of 76,327 compare points
+  rest on 20,000 random cycles rather than a proof (1,721 in 1.0).
 - Activity comes from a run without cell delays, so glitch power is left out.
-- The rule check ran on 125 of the die's 624 windows; 86,713 markers lie in 14 rules that stock blocks
-  break too and are not judged.
+- The rule check ran on 125 of the die's 624 windows; 87,001 markers lie in 14 rules that stock blocks
+  break too and are not judged (86,713 in 1.0).
 - Two mutants of all modules (15, 18) and three of control logic (93, 94, 97) survived, as in earlier
-  runs (runs/function.rst).
+  runs. The project's own proofs have since shown 15 and 97 equivalent to the original RTL
+  (runs/function.rst), which the mutant check does not read.
 
 Further rule-check draws
 ------------------------
 
-``make drc-seeds`` runs the rule check on the same layout with ``--seed 2`` and ``--seed 3``, each into a
-folder of its own. scripts/drc_windows.py locates each sampled window by the centre of its smallest
+``make drc-seeds`` runs the rule check on the release layout with ``--seed 2`` and ``--seed 3``, each into
+a folder of its own. These draws were made on the layout of 1.0. scripts/drc_windows.py locates each sampled window by the centre of its smallest
 layer's box.
 
 ========== ==================== ======================= ========== ===================================

@@ -149,7 +149,7 @@ scan_out[1]); the check allows 10% of the delay there. The abstract has not been
 sign-off has not read these views. The GDS is the flow's, with filler and decap cells but no metal
 density fill, since the platform has no fill rules for ASAP7.
 
-Views of the release
+Views of release 1.0
 --------------------
 
 ``make views`` in the clean checkout of 61efbbc, after its release run (runs/signoff.rst), wrote the views
@@ -195,3 +195,54 @@ The views were not rebuilt after the failure. A fix moves output386 to the pin i
 another release run; until then an integrator should time pc_tuser[6] with the block's SPEF rather than
 with its arcs in the Liberty models. The earlier views of 525853e, above, passed the same
 check.
+
+Views of release 1.0.1
+----------------------
+
+Release 1.0.1 (0d4dda3) places every port's one cell next to its pin (runs/closure.rst, run 15).
+``make views`` in the clean checkout of 0d4dda3, after its release run, took 65 s and passed at every
+corner:
+
+.. code-block:: text
+
+   views: reference core_clk u_opnd.w_im_q[1][1][18]$_DFFE_PP_/CLK, mean clock arrival 345.1 ps
+   views: reference cfg_clk u_csr.done_seen$_DFF_P_/CLK, mean clock arrival 352.7 ps
+   views: SS build/views/txbf_ss.lib reads back, 412 ports, 1004 clock-to-output and 258 setup tables, clock arrival core_clk 331.1 ps, cfg_clk 346.8 ps
+   views: TT build/views/txbf_tt.lib reads back, 412 ports, 1004 clock-to-output and 258 setup tables, clock arrival core_clk 249.6 ps, cfg_clk 254.9 ps
+   views: FF build/views/txbf_ff.lib reads back, 412 ports, 1004 clock-to-output and 258 setup tables, clock arrival core_clk 204.0 ps, cfg_clk 200.8 ps
+   views: TT against SS on 20279 table points: median 0.737, highest 0.762 at scan_out[4] early cell_fall (20.0, 0.1603) (428.19 against 561.83)
+   views: FF against SS on 20279 table points: median 0.587, highest 0.626 at pc_tuser[6] early cell_rise (20.0, 0.2608) (317.57 against 507.35)
+   views: build/views/txbf_shift.sdc stands alone, 796 port delays
+   views: sign-off in build/signoff/txbf timed the same layout (build/flow/results/asap7/txbf/base_eco/6_final.def)
+   views: corner side   ports  worst model slack            outputs against sign-off      inputs against sign-off
+   views: SS reference registers against the mean: cfg_clk +0.1 ps, core_clk +0.5 ps; driver into the inputs 21.4 to 33.0 ps
+   views: SS     setup    379     93.4 ps pc_tready        251, median  -8.5,  -16.6 to  +12.9 ps  109, median +10.1, up to  +32.0 ps (fb_tlast)
+   views: SS     hold     379     72.9 ps csr_awaddr[11]   251, median  +1.4,   -3.1 to  +13.8 ps  117, median +42.3, up to  +60.8 ps (fb_tdata[34])
+   views: TT reference registers against the mean: cfg_clk +1.1 ps, core_clk -1.3 ps; driver into the inputs 13.8 to 21.9 ps
+   views: TT     setup    379    222.8 ps pc_tready        251, median  -6.5,  -12.1 to  +11.3 ps  108, median  +9.3, up to  +25.5 ps (fb_tlast)
+   views: TT     hold     379     46.9 ps csr_wdata[4]     251, median  +2.3,   -1.9 to  +11.3 ps  116, median +29.1, up to  +42.1 ps (fb_tdata[34])
+   views: FF reference registers against the mean: cfg_clk +1.2 ps, core_clk -1.9 ps; driver into the inputs 9.6 to 16.1 ps
+   views: FF     setup    379    287.3 ps pc_tready        251, median  -4.2,   -8.2 to  +11.7 ps  109, median  +7.3, up to  +20.9 ps (fb_tlast)
+   views: FF     hold     379     30.1 ps csr_awaddr[11]   251, median  +2.5,   -1.2 to   +9.4 ps  116, median +21.9, up to  +31.3 ps (fb_tdata[34])
+   views: 1 passed, 0 failed
+
+pc_tuser[6], the port that failed on 1.0, passes like every other output, and the outputs' spread
+against sign-off at SS fell from -80.0 to +87.0 ps to -16.6 to +13.8 ps. The inputs read
+10 to 42 ps above sign-off on the median, as before, with fb_tdata[34] highest on hold; the check
+bounds only that side, since sign-off lists one path a register. The driver into the inputs now takes
+21.4 to 33.0 ps at SS, against up to 85.5 ps on 1.0, because the input buffers stand at their pins and
+the port nets carry little wire.
+
+================= =================================== ===========
+File              Contents                            Size
+================= =================================== ===========
+txbf.gds          the flow's GDS with fill cells      202.9 MB
+txbf.lef          abstract, 470.178 x 120.960 um      64,789 B
+txbf.v            netlist without physical cells      22.3 MB
+txbf_func.sdc     func constraints, written out       4,573 B
+txbf_shift.sdc    shift constraints, written out      3,510 B
+txbf_ss.lib       timing model at SS                  964,697 B
+txbf_tt.lib       timing model at TT                  977,003 B
+txbf_ff.lib       timing model at FF                  974,136 B
+txbf_*.spef       extracted parasitics, each corner   210.0 MB each
+================= =================================== ===========
