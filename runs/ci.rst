@@ -31,7 +31,7 @@ place                      synth        4         75      1,675     6        17 
 check-floorplan            place        1         6       298       1        86       6
 check-floorplan-selftest   place        1         44      298       1        86       44
 early                      place        4         328     1,636     4        86       318
-equiv                    place        4         60      3,186     1        86       175
+equiv                      place        4         60      3,186     1        86       175
 total                                             1,185                               411
 ========================== ============ ========= ======= ========= ======== ======== ========
 
@@ -56,7 +56,7 @@ function                          8        385       tree peak 6.3 GB, same muta
 early                             4        328       six timing runs in two rounds, then two audits
 early                             6        233       tree peak 8.3 GB
 early                             3        474       the two audits ran one after the other
-equiv                           2        101
+equiv                             2        101
 ================================= ======== ========= ==========================================
 
 Nearly all of the function step is the mutant check. At 8 jobs it took 0.61 of its time at 4, so the
@@ -94,3 +94,23 @@ exist (``make ci CI_GOALS_synth=false CI_GOALS_function=model-tests``, a check o
 
 An earlier serial run of 028aa45 was reported as taking about an hour. That figure was not reproduced,
 since the same steps took 19.8 minutes on 062fd91.
+
+Clean clone of the 1.0.1 records
+--------------------------------
+
+``CI=true HOME=(empty) bash .ci/run`` in a clean clone of e9fc344, which adds the tool check (``make
+check-tools``) and the port-cell case of the floorplan self-test, passed 8 of 8 steps in 7 minutes
+20 seconds. A rule-check run of sign-off (``make drc-seeds``, six jobs) shared the machine throughout.
+
+========================== ========
+Step                       Time s
+========================== ========
+model-tests                4
+synth                      21
+place                      81
+check-floorplan            8
+check-floorplan-selftest   69
+equiv                      202
+early                      330
+function                   404
+========================== ========

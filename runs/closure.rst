@@ -75,14 +75,14 @@ against the requirements before it was taken, and the findings are in the design
 
 Sign-off on run 14 (runs/signoff_layout_3.txt):
 
-===== ============================== ===================================== ===========================
-Rail  525853e                        run 14                                worst bank, run 14
-===== ============================== ===================================== ===========================
-VDD   4.47%, 31.3 mV at bank B7      1.29%, 9.03 mV at clkbuf_4_0__f_core_  7.2 mV (B7)
-                                     clk (96.3, 87.2 um)
-VSS   3.53%, 24.7 mV at bank B1      1.27%, 8.86 mV at clkbuf_0_u_csr__0141  7.0 mV (B1)
-                                     _ (12.4, 86.9 um)
-===== ============================== ===================================== ===========================
+===== ============================== ======================================== ===========================
+Rail  525853e                        run 14                                   worst bank, run 14
+===== ============================== ======================================== ===========================
+VDD   4.47%, 31.3 mV at bank B7      1.29%, 9.03 mV at clkbuf_4_0__f_core_clk 7.2 mV (B7)
+                                     (96.3, 87.2 um)
+VSS   3.53%, 24.7 mV at bank B1      1.27%, 8.86 mV at clkbuf_0_u_csr__0141_  7.0 mV (B1)
+                                     (12.4, 86.9 um)
+===== ============================== ======================================== ===========================
 
 The worst point is now in the logic just above the banks' halo. With a sparser feed, every second
 column of each rail and the middle row only (6 points a rail in place of 33), sign-off's own drop check

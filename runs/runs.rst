@@ -24,7 +24,7 @@ No. Run                                       Commit   Stage   WNS ps   TNS ps  
 12  trees balanced, outline frozen            525853e  GDS     +5.2     0        +9.7     78       0     -        -
 13  slice bands by share, slanted (trial)     -        GRT     +22.1    0        +10.0    6        -     111,784  -
 14  new grid, hold at 3 corners, routed ECO   61efbbc  GDS     +20.3 s  0        +9.5 s   78       0     111,758  20,076 s
-15  port buffers at their pins               0d4dda3  GDS     +27.8 s  0        +8.6 s   85       0     111,281  20,454 s
+15  port buffers at their pins                0d4dda3  GDS     +27.8 s  0        +8.6 s   85       0     111,281  20,454 s
 === ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
 
 Figures marked s are sign-off's (extracted parasitics, every mode and corner). runs/layout.rst records
