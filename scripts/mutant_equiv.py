@@ -11,6 +11,84 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
+# Helpers of mutant 18, about the gold side. Ingest states are S_IDLE 0, S_COLLECT 1, S_FINISH 2,
+# S_COMPUTE 3 and S_STOP 4, lane states L_IDLE 0, L_RUN 1, L_DRAIN 2 and L_WRITE 3. A register goes
+# by the first name that the read gives it, so the core reset is u_seq.core_reset, the core copy of
+# groups_minus1 is u_seq.cfg_groups and the reconstructor's write enable is u_stack.write_en.
+def _sounding_helpers():
+    def lanes(term, join=" && "):
+        return "(" + join.join(term.format(j=j) for j in range(4)) + ")"
+
+    def bits(width, term):
+        return f"{{{width - 1}'d0, {term}}}"
+
+    state = "{u_ingest.state}"
+    pass_report = "({u_recon.pass_due} || {u_recon.pass_active})"
+    lanes_idle = lanes("{{u_recon.g_lane[{j}].state}} == 2'd0")
+    pipes_empty = lanes("!{{u_recon.g_lane[{j}].op_valid}} && !{{u_recon.g_lane[{j}].m1_valid}} "
+                        "&& !{{u_recon.g_lane[{j}].m2_valid}}")
+    quiet = (f"(!{{u_recon.fill_full}} && !{pass_report} && !{{u_recon.report_done}} && !{{u_ingest.field_valid}} "
+             f"&& {{u_recon.pp_valid[0]}}[7:1] == 7'd0 && !{{u_stack.write_en}} && {lanes_idle} && {pipes_empty})")
+    hold = "({u_seq.core_reset} || {u_csr.cfg_reset} || {u_csr.hold_tail} != 2'd0)"
+    stations = "{u_ingest.stations}"
+
+    # Reports of the sounding: each header taken sets a bit of received, and each report ends with a
+    # report_done that scaled counts. In between a report is in the parser (parsing), in the group
+    # buffer or the lanes, or in a pass. parsing_sent means the parser has sent every angle.
+    parsing = "({u_ingest.parse} == 3'd1 || {u_ingest.parse} == 3'd3)"
+    field_angle = "({u_ingest.field_kind} == 2'd1 || {u_ingest.field_kind} == 2'd2)"
+    parsing_sent = f"({{u_ingest.phase}}[1] && !({{u_ingest.field_valid}} && {field_angle}))"
+    field_last = "({u_recon.angle_group} == {u_seq.cfg_groups})"
+    full = "{u_recon.fill_full}"
+    last = "({u_recon.fill_group} == {u_seq.cfg_groups})"
+    lanes_busy = lanes("{{u_recon.g_lane[{j}].state}} != 2'd0", " || ")
+    in_flight = (f"({pass_report} ? 5'd1 + {bits(5, full)} + {bits(5, f'({parsing} && !{parsing_sent} && (!{full} || {last}))')}"
+                 f" : ({full} || {lanes_busy}) ? 5'd1 + {bits(5, f'({parsing} && {full} && {last} && !{parsing_sent})')}"
+                 f" : {bits(5, f'({parsing} && !{parsing_sent})')})")
+    received = " + ".join(bits(5, f"{{u_ingest.received}}[{k}]") for k in range(8))
+    counted = f"({{1'b0, {{u_ingest.scaled}}}} + {bits(5, '{u_recon.report_done}')} + {in_flight})"
+
+    return {
+        **{f"lane {j} idle in a pass": f"!{{u_recon.pass_active}} || {{u_recon.g_lane[{j}].state}} == 2'd0"
+           for j in range(4)},
+        **{f"lane {j} stages empty when idle": f"!({state} == 3'd1 || {state} == 3'd2 || {state} == 3'd3) "
+           f"|| {{u_recon.pass_active}} || {{u_recon.g_lane[{j}].state}} != 2'd0 "
+           f"|| (!{{u_recon.g_lane[{j}].op_valid}} && !{{u_recon.g_lane[{j}].m1_valid}} "
+           f"&& !{{u_recon.g_lane[{j}].m2_valid}})" for j in range(4)},
+        **{f"lane {j} stages empty in L_WRITE": f"{{u_recon.g_lane[{j}].state}} != 2'd3 || "
+           f"(!{{u_recon.g_lane[{j}].s1_valid}} && !{{u_recon.g_lane[{j}].s2_valid}} && !{{u_recon.g_lane[{j}].op_valid}} "
+           f"&& !{{u_recon.g_lane[{j}].m1_valid}} && !{{u_recon.g_lane[{j}].m2_valid}})" for j in range(4)},
+        "pass stages only in a pass": "{u_recon.pp_valid[0]}[7:1] == 7'd0 || {u_recon.pass_active}",
+        "pass due or active": "!({u_recon.pass_due} && {u_recon.pass_active})",
+        "unpacker idle between reports": f"!({state} == 3'd1 || {state} == 3'd2) || {parsing} "
+                                         "|| ({u_ingest.phase} == 2'd3 && !{u_ingest.field_valid})",
+        "no state above S_STOP": f"{state} <= 3'd4",
+        "quiet when not busy": f"{{u_ingest.busy}} || (({state} == 3'd0 || {state} == 3'd4) && {quiet})",
+        "quiet in S_IDLE": f"{state} != 3'd0 || (!{{u_ingest.busy}} && {quiet})",
+        "quiet in S_COMPUTE": f"{state} != 3'd3 || {quiet}",
+        "lanes idle in S_STOP": f"{state} != 3'd4 || {{u_recon.stop}} || (!{full} && !{pass_report} "
+                                f"&& !{{u_recon.report_done}} && !{{u_ingest.field_valid}} && {lanes_idle})",
+        "arm request only when not busy": f"!(({{u_csr.arm_toggle}} != {{u_csr.arm_copy}}) && !{hold} && {{u_csr.arm_valid}}) "
+                                          "|| (!{u_ingest.busy} && !{u_ingest.arm_command} "
+                                          "&& {u_csr.sizes_q}[3:0] != 4'd0 && {u_csr.sizes_q}[3:0] <= 4'd8)",
+        "stations 1 to 8": f"{stations} != 4'd0 && {stations} <= 4'd8",
+        "all received in S_FINISH": f"{state} != 3'd2 || ({{1'b0, {{u_ingest.received}}}} == (9'd1 << {stations}) - 9'd1 "
+                                    "&& {u_ingest.parse} == 3'd0)",
+        "last angle of a report after its last group": f"!({state} == 3'd1 || {state} == 3'd2) "
+            f"|| !({{u_ingest.field_valid}} && {field_angle}) || ({{u_ingest.phase}}[1] == ({{u_recon.angle_last}} && {field_last}) "
+            f"&& (!{{u_ingest.phase}}[1] || {{u_ingest.field_kind}} == 2'd2))",
+        "group buffer short of the last group only for the report in the parser":
+            f"!({state} == 3'd1 || {state} == 3'd2) || !{full} || {last} || ({parsing} && !{parsing_sent})",
+        "lanes outside a pass only for the report in the parser":
+            f"!({state} == 3'd1 || {state} == 3'd2) || {pass_report} || {full} || !{lanes_busy} "
+            f"|| ({parsing} && !{parsing_sent})",
+        "reports counted": f"!({state} == 3'd1 || {state} == 3'd2) || {counted} == ({received})",
+    }
+
+
+SOUNDING_HELPERS = _sounding_helpers()
+
+
 # Each mutant as a change to one RTL file (the text occurs exactly once), and the instances of txbf
 # that the proof keeps. Every other instance is cut out: its outputs become free inputs, shared by
 # both sides, and its inputs are compared like the outputs of txbf. So no assumption about the rest
@@ -35,26 +113,13 @@ MUTANTS = {
         "file": "rtl/txbf_recon.sv",
         "old": "assign lane_busy[j] = state != L_IDLE || s1_valid || s2_valid || op_valid",
         "new": "assign lane_busy[j] = 1'b0 || op_valid",
-        "keep": ["u_ingest", "u_recon"],
-        # No register differs. The lane terms that the mutant drops are read only when the pass
-        # ends, with every lane idle, and by the ingest in S_STOP once stop_wait is zero. The
-        # proof stays open at S_COMPUTE, which ingest can reach with a lane still at work while
-        # the cut leaves SIZES and the arm free.
-        "reset": "u_csr.core_reset",
-        "invariants": {
-            **{f"lane {j} idle in a pass": f"!{{u_recon.pass_active}} || {{u_recon.g_lane[{j}].state}} == 2'd0"
-               for j in range(4)},
-            **{f"lane {j} issue stage only in a column": f"!{{u_recon.g_lane[{j}].s1_valid}} "
-               f"|| {{u_recon.g_lane[{j}].state}} == 2'd1 || {{u_recon.g_lane[{j}].state}} == 2'd2"
-               for j in range(4)},
-            **{f"lane {j} fetch stage only in a column": f"!{{u_recon.g_lane[{j}].s2_valid}} "
-               f"|| {{u_recon.g_lane[{j}].state}} != 2'd0" for j in range(4)},
-            "stop only into S_STOP": "!{u_recon.stop} || {u_ingest.state} == 3'd4",
-            **{f"lanes idle in {name}": f"{{u_ingest.state}} != 3'd{code}{stopping} || "
-               "(!{u_recon.fill_full} && !{u_ingest.field_valid} && "
-               + " && ".join(f"{{u_recon.g_lane[{j}].state}} == 2'd0" for j in range(4)) + ")"
-               for name, code, stopping in (("S_STOP", 4, " || {u_recon.stop}"), ("S_COMPUTE", 3, ""))},
-        },
+        "keep": ["u_csr", "u_ingest", "u_recon"],
+        # No register differs. The lane terms that the mutant drops are read only when the pass ends,
+        # with every lane idle, and by ingest in S_STOP once stop_wait is zero, where the lanes are
+        # idle after a stop and in S_COMPUTE. S_COMPUTE needs SIZES and the arm as the CSR gives
+        # them, so the CSR is kept, and the helpers count the reports of the sounding.
+        "reset": "{u_seq.core_reset}",
+        "invariants": SOUNDING_HELPERS,
     },
     97: {
         "file": "rtl/txbf_recon.sv",

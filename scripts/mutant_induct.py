@@ -18,6 +18,9 @@ module ICGx1_ASAP7_75t_R(output wire GCLK, input wire CLK, input wire ENA, input
 endmodule
 """
 
+# A cfg_clk edge comes with every other core_clk edge, in either phase at the start
+CFG_EDGE = ["  reg cfg_edge;", "  always @(posedge \\core_clk ) cfg_edge <= !cfg_edge;", ""]
+
 
 def escaped(side, name):
     return f"\\{side}.{name} "
@@ -32,10 +35,12 @@ def q_bits(module):
 
 
 def gates_to_enables(out, side):
-    """Registers on a gated clock become registers with an enable on the gate's own clock.
+    """Registers on a gated clock become registers with an enable on the gate's own clock, and
+    registers on cfg_clk become registers on core_clk that take the cfg_clk port as their enable.
 
     The gate latches its enable while the clock is low, so at each rising edge it passes exactly
-    the enable of that edge, as a register enable does.
+    the enable of that edge, as a register enable does. cfg_clk rises with every other core_clk
+    edge, so the harness drives the cfg_clk port high in the steps that are also cfg_clk edges.
     """
     mutant_equiv.yosys([
         f"read_rtlil {out}/{side}.il",
@@ -47,33 +52,49 @@ def gates_to_enables(out, side):
     cells = module["cells"]
     next_bit = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
     core_clk = module["ports"]["core_clk"]["bits"]
+    cfg_clk = module["ports"]["cfg_clk"]["bits"]
+
+    def logic(name, kind, a, b):
+        nonlocal next_bit
+        cells[name] = {
+            "hide_name": 1, "type": kind, "attributes": {}, "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "parameters": {"A_SIGNED": 0, "A_WIDTH": 1, "B_SIGNED": 0, "B_WIDTH": 1, "Y_WIDTH": 1},
+            "connections": {"A": [a], "B": [b], "Y": [next_bit]},
+        }
+        next_bit += 1
+        return next_bit - 1
 
     enables = {}
+    created = set()
     for name, cell in list(cells.items()):
         if cell["type"] != "ICGx1_ASAP7_75t_R":
             continue
         pins = {pin: bits[0] for pin, bits in cell["connections"].items()}
-        if pins["CLK"] not in core_clk:
-            sys.exit(f"mutant_induct: clock gate {name} is not on core_clk")
-        cells[f"{name}.enable"] = {
-            "hide_name": 1, "type": "$or", "attributes": {}, "port_directions": {"A": "input", "B": "input", "Y": "output"},
-            "parameters": {"A_SIGNED": 0, "A_WIDTH": 1, "B_SIGNED": 0, "B_WIDTH": 1, "Y_WIDTH": 1},
-            "connections": {"A": [pins["ENA"]], "B": [pins["SE"]], "Y": [next_bit]},
-        }
-        enables[pins["GCLK"]] = (pins["CLK"], next_bit)
-        next_bit += 1
+        enable = logic(f"{name}.enable", "$or", pins["ENA"], pins["SE"])
+        created.add(f"{name}.enable")
+        if pins["CLK"] in cfg_clk:
+            enable = logic(f"{name}.cfg_edge", "$and", enable, cfg_clk[0])
+            created.add(f"{name}.cfg_edge")
+        elif pins["CLK"] not in core_clk:
+            sys.exit(f"mutant_induct: clock gate {name} is on neither core_clk nor cfg_clk")
+        enables[pins["GCLK"]] = enable
         del cells[name]
 
     for name, cell in cells.items():
         clock = cell["connections"].get("CLK")
-        if cell["type"] == "$dff" and clock and clock[0] in enables:
-            clock[0], enable = enables[clock[0]]
+        if cell["type"] == "$dff" and clock and (clock[0] in enables or clock[0] in cfg_clk):
+            enable = enables.get(clock[0], cfg_clk[0])
+            clock[0] = core_clk[0]
             cell["type"] = "$dffe"
             cell["parameters"]["EN_POLARITY"] = 1
             cell["port_directions"]["EN"] = "input"
             cell["connections"]["EN"] = [enable]
+            created.add(name)
         elif any(bit in enables for bits in cell["connections"].values() for bit in bits):
             sys.exit(f"mutant_induct: gated clock drives {cell['type']} {name}")
+    for name, cell in cells.items():
+        if name not in created and any(bit in cfg_clk for bits in cell["connections"].values() for bit in bits):
+            sys.exit(f"mutant_induct: cfg_clk reaches {cell['type']} {name} other than as a clock")
     gated = set(enables)
     for name, port in module["ports"].items():
         if gated & set(port["bits"]):
@@ -211,8 +232,8 @@ def write_proof(out, ports, outputs, registers, guarded, invariants, reset, shar
     for name, port in ports.items():
         width = len(port["bits"])
         if port["direction"] == "input":
-            driver = "1'b0" if name == "scan_en" else f"\\{name} "
-            if name != "scan_en":
+            driver = {"scan_en": "1'b0", "cfg_clk": "cfg_edge"}.get(name, f"\\{name} ")
+            if name not in ("scan_en", "cfg_clk"):
                 inputs.append(f"  input [{width - 1}:0] \\{name} ")
             for side in connections:
                 connections[side].append(f"    .\\{name} ({driver})")
@@ -236,6 +257,7 @@ def write_proof(out, ports, outputs, registers, guarded, invariants, reset, shar
     for side in connections:
         lines += [f"  {side} u_{side} (", ",\n".join(connections[side]), "  );"]
     lines += ["", f"  always @(posedge \\core_clk ) state <= {escaped('gold', 'state_d')};", ""]
+    lines += CFG_EDGE
 
     # products: the gold side takes its own, the gate side the same where the operands agree
     if widths:
@@ -258,8 +280,8 @@ def write_proof(out, ports, outputs, registers, guarded, invariants, reset, shar
     # Views of the registers that conditions read, bit by bit from the shared state or the guarded
     # registers of the gold side
     read = set()
-    for expression in list(guarded.values()) + list(invariants.values()):
-        read.update(re.findall(r"\{([^}]+)\}", expression))
+    for expression in list(guarded.values()) + list(invariants.values()) + [reset or ""]:
+        read.update(re.findall(r"\{([^{}\s,]+)\}", expression))
     for name in sorted(read - set(compared)):
         if name not in registers:
             sys.exit(f"mutant_induct: a condition reads {name}, which is no register")
@@ -280,7 +302,9 @@ def write_proof(out, ports, outputs, registers, guarded, invariants, reset, shar
     for name in sorted(guarded):
         lines.append(f"      assume ({escaped('gold', name)} == {escaped('gate', name)});")
     if reset:
-        lines.append(f"      assume (\\{reset} );")
+        # a register of the kept units, or an input where the unit that drives it is cut
+        term = gold_terms(reset) if "{" in reset else f"\\{reset} "
+        lines.append(f"      assume ({term});")
     lines += ["    end", "  end", ""]
     # The start is any state, so the helpers are required only from the next step on, once the
     # reset has acted. A register marks those steps, because the induction takes $initstate as
@@ -315,7 +339,7 @@ def write_proof(out, ports, outputs, registers, guarded, invariants, reset, shar
 
 
 def gold_terms(expression):
-    return re.sub(r"\{([^}]+)\}", lambda match: escaped("gold", match.group(1)), expression)
+    return re.sub(r"\{([^{}\s,]+)\}", lambda match: escaped("gold", match.group(1)), expression)
 
 
 def write_search(out, ports, outputs):
@@ -326,8 +350,8 @@ def write_search(out, ports, outputs):
     for name, port in ports.items():
         width = len(port["bits"])
         if port["direction"] == "input":
-            driver = "1'b0" if name == "scan_en" else f"\\{name} "
-            if name != "scan_en":
+            driver = {"scan_en": "1'b0", "cfg_clk": "cfg_edge"}.get(name, f"\\{name} ")
+            if name not in ("scan_en", "cfg_clk"):
                 inputs.append(f"  input [{width - 1}:0] \\{name} ")
             for side in connections:
                 connections[side].append(f"    .\\{name} ({driver})")
@@ -340,9 +364,10 @@ def write_search(out, ports, outputs):
         lines += [f"  wire [{width - 1}:0] {escaped(side, name)};" for side in connections]
     for side in connections:
         lines += [f"  {side} u_{side} (", ",\n".join(connections[side]), "  );"]
+    lines += [""] + CFG_EDGE
 
     labels = {}
-    lines += ["", "  always @* begin"]
+    lines += ["  always @* begin"]
     for index, name in enumerate(outputs):
         labels[f"output_{index}"] = name
         lines.append(f"    output_{index}: assert ({escaped('gold', name)} == {escaped('gate', name)});")
@@ -427,6 +452,8 @@ def main():
     parser.add_argument("--differ-depth", type=int, default=40, help="depth of the search for a difference")
     parser.add_argument("--change", help="another change OLD=>NEW in the same file, for a bad input")
     parser.add_argument("--unguarded", action="store_true", help="require every register equal, for a bad input")
+    parser.add_argument("--both", help="a change OLD=>NEW to both sides, for a bad design")
+    parser.add_argument("--both-file", help="file of that change, by default the mutant's")
     arguments = parser.parse_args()
 
     mutant = dict(MUTANTS[arguments.mutant])
@@ -438,18 +465,24 @@ def main():
     (out / "models.v").write_text(GATE_BOX + mutant_equiv.SRAM_BOX)
     mutant_equiv.make_copy(out / "gold", {"file": mutant["file"], "old": mutant["old"], "new": mutant["old"]})
     mutant_equiv.make_copy(out / "gate", mutant)
+    if arguments.both:
+        old, new = arguments.both.split("=>")
+        for side in ("gold", "gate"):
+            path = out / side / (arguments.both_file or mutant["file"])
+            text = path.read_text()
+            if text.count(old) != 1:
+                sys.exit(f"mutant_induct: the text to change occurs {text.count(old)} times in {side}")
+            path.write_text(text.replace(old, new))
     for side in ("gold", "gate"):
         mutant_equiv.read_side(side, out / side, mutant["keep"], out)
         gates_to_enables(out, side)
 
     # Each step must be one core_clk edge
     gold = json.loads((out / "gold.json").read_text())["modules"]["gold"]
-    cfg_clk = set(gold["ports"]["cfg_clk"]["bits"])
     core_clk = gold["ports"]["core_clk"]["bits"]
-    if any(cell["type"] == "$dlatch" or any(set(wires) & cfg_clk for wires in cell["connections"].values())
-           or ("CLK" in cell["connections"] and cell["connections"]["CLK"] != core_clk)
+    if any(cell["type"] == "$dlatch" or ("CLK" in cell["connections"] and cell["connections"]["CLK"] != core_clk)
            for cell in gold["cells"].values()):
-        sys.exit("mutant_induct: the kept units need more than one clock")
+        sys.exit("mutant_induct: the kept units have a register on another clock or a latch")
 
     ports, registers = register_ports(out, "gold")
     gate_ports, gate_registers = register_ports(out, "gate")
