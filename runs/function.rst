@@ -105,9 +105,9 @@ No.  Units kept        Proof                                                    
 ==== ================= ========================================================================== ========
 15   u_seq             induction over all registers (``make mutant-induct``): PASS in 11 s        equivalent
                        (miter and PDR: undecided after 1,700 s, PDR at frame 59)
-18   u_ingest, u_recon induction with 15 helpers: undecided, the helper "lanes idle in S_COMPUTE"  weakness
-                       fails in the induction step (miter and PDR: undecided, 15,498 registers
-                       left, PDR at frame 2 when stopped)
+18   u_csr, u_ingest,  induction with 27 helpers (``make mutant-induct``): PASS in 15 s, PDR on    equivalent
+     u_recon           the same helpers undecided after 1,800 s (miter and PDR with u_ingest and
+                       u_recon: undecided, 15,498 registers left, PDR at frame 2 when stopped)
 93   none              not attempted, since the mutant changes pc_tlast                           weakness
 94   none              not attempted                                                              weakness
 97   u_ingest, u_recon induction with 14 guarded registers and 11 helpers: PASS in 21 s, and PDR  equivalent
@@ -270,24 +270,20 @@ had reached step 12 after 5 minutes and was stopped. A group of angles must pass
 pass lane 0 before the first word is written, some 55 cycles after the start, which is beyond what this
 search can reach in the time.
 
-Mutant 18 changes no register, so its entry has helpers and no guarded register: every lane idle during
-a pass, the issue and fetch stages only in a column, and every lane idle, fill_full low and no field valid
-in S_STOP after the stop and in S_COMPUTE. The last one fails. In the counterexample of the induction,
-ingest goes from S_FINISH to S_COMPUTE with lane 1 in L_WRITE, because its stations input has fallen from
-8 to 0 and so equals scaled. That state need not be reachable, but a similar step is. With the CSR cut,
-SIZES and the arm are free inputs, so after the report of a single station the stations input can fall to
-0 while the lanes still work on that report. An abort in S_COMPUTE reads recon_busy seven cycles later,
-and the mutant's recon_busy is low in the first cycles of a column, so ingest's busy output could differ.
-In the design, SIZES changes only with an arm, and the CSR takes an arm only while ingest is not busy. A
-proof would have to keep the CSR, with cfg_clk as an enable on every other core_clk edge, and add helpers
-that count the reports in flight against scaled. We did not attempt that, so 18 stays undecided. Mutant
-94 was not attempted either, for the reason given below.
+Mutant 18 changes no register, so its entry had helpers and no guarded register. On this script the
+helper for S_COMPUTE failed. In the counterexample of the induction, ingest went from S_FINISH to
+S_COMPUTE with lane 1 in L_WRITE, because its stations input had fallen from 8 to 0 and so equalled
+scaled. With the CSR cut, SIZES and the arm are free inputs, so after the report of a single station the
+stations input can fall while the lanes still work on that report. An abort in S_COMPUTE reads recon_busy
+seven cycles later, and the mutant's recon_busy is low in the first cycles of a column, so ingest's busy
+output could differ. The proof with the CSR kept follows below. Mutant 94 was not attempted, for the
+reason given below.
 
-Mutants 18 and 97 need both ingest and the reconstructor, because the reconstructor alone is not
-equivalent with free inputs. For 97, an abort during a scaling pass followed at once by a full group of
-angles starts lane 0 while a scaled result is still in its pipeline, and that result overwrites row 0 of
-the new column. Only ingest keeps this from happening, since it discards everything after a stop until
-software arms again.
+Mutants 18 and 97 need both ingest and the reconstructor (and 18 the CSR as well), because the
+reconstructor alone is not equivalent with free inputs. For 97, an abort during a scaling pass followed
+at once by a full group of angles starts lane 0 while a scaled result is still in its pipeline, and that
+result overwrites row 0 of the new column. Only ingest keeps this from happening, since it discards
+everything after a stop until software arms again.
 
 93 changes only pc_tlast while pc_tvalid is low. The interface leaves pc_tlast open in those cycles, so
 an assertion that required a value there would test something the specification does not ask for, and
@@ -332,6 +328,142 @@ default              28 of 30, 17 of 20     28 of 30, 17 of 20     15, 18, 93, 9
 
 The twelve runs take 8.0 and 8.3 s of simulation in the two checks after the change (rtl_simulation_s),
 as before, well inside the 40 s that the bench may take.
+
+Mutant 18 with the register block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the design, the core copies of SIZES change only with an arm, and the CSR accepts an arm only while
+ingest is not busy. So the proof of 18 keeps u_csr beside u_ingest and u_recon (5,577 register bits a
+copy), and the helpers state that rule and count the reports of a sounding. ``make mutant-induct
+MUTANT=18`` proves the mutant equivalent in 15 s with the script of ffd28f0.
+
+The CSR runs on cfg_clk, which rises with every other core_clk edge. The script turns a register on
+cfg_clk into a register on core_clk whose enable is the cfg_clk port, and a register behind a clock gate
+on cfg_clk takes the gate's enable and the cfg_clk port together. The proof drives the cfg_clk port from a
+register that toggles at every step and may start in either phase, so a step is still one core_clk edge
+and every other step is also a cfg_clk edge. The script stops with an error if cfg_clk reaches any other
+cell, because there the port would stand for the edge and not for the clock level. It was seen to stop on
+a copy whose csr_bresp is ``{1'b0, cfg_clk & csr_bready}``. A copy that wires cfg_clk straight to
+csr_bresp is proved equivalent, which is right, since that output is the same wire in both copies. With
+the CSR kept, the core reset is the CSR's register core_reset_q, which the read names u_seq.core_reset
+after the port of the cut sequencer. The start assumes it set, the cfg domain may start in any state, and
+the helpers are required from the second step on, as before.
+
+================================================ =========================================================
+Helper                                           Statement
+================================================ =========================================================
+lane j idle in a pass (four)                     pass_active implies that lane j is in L_IDLE
+lane j stages empty when idle (four)             in S_COLLECT, S_FINISH and S_COMPUTE, outside a pass, a
+                                                 lane in L_IDLE has op_valid, m1_valid and m2_valid low
+lane j stages empty in L_WRITE (four)            a lane in L_WRITE has all five stages empty
+pass stages only in a pass                       any of pp_valid 1 to 7 implies pass_active
+pass due or active                               pass_due and pass_active are never both set
+no state above S_STOP                            ingest's state is at most S_STOP
+quiet when not busy                              busy low implies S_IDLE or S_STOP and a quiet
+                                                 reconstructor: fill_full, pass_due, pass_active,
+                                                 report_done, the field register, the pass stages,
+                                                 write_en and every lane's state and stages idle
+quiet in S_IDLE                                  S_IDLE implies busy low and the same
+quiet in S_COMPUTE                               S_COMPUTE implies the same
+lanes idle in S_STOP                             after the cycle of the stop, S_STOP implies fill_full,
+                                                 the pass, report_done and the field register low and
+                                                 every lane in L_IDLE
+arm request only when not busy                   an arm toggle that waits in the core domain, outside
+                                                 the hold and with arm_valid, implies busy and
+                                                 arm_command low and 1 to 8 stations in SIZES
+stations 1 to 8                                  the core copy of the station count is 1 to 8
+unpacker idle between reports                    in S_COLLECT and S_FINISH with no report in the parser,
+                                                 the phase is U_DONE and the field register empty
+last angle of a report after its last group      an angle in the field register is in U_DELTA or U_DONE
+                                                 exactly when it closes the last group, and is then a psi
+group buffer short of the last group only for    a full group buffer without the last group of a report
+the report in the parser                         implies a report in the parser with angles still to send
+lanes outside a pass only for the report in the  a lane at work with no pass due or active and the
+parser                                           buffer empty implies the same
+all received in S_FINISH                         received equals (1 << stations) - 1 and the parser
+                                                 waits for a header
+reports counted                                  see below
+================================================ =========================================================
+
+A report is counted in received (one bit a station) when its header is taken, and in scaled when its
+pass ends. In between it is in the parser (parse in P_BODY or P_TAIL), in the group buffer or the
+lanes, or in the scaling pass, and at most three reports are on their way: one in a pass, one in the
+buffer and one in the parser. The last helper states that, in S_COLLECT and S_FINISH, the number of bits
+set in received equals scaled plus report_done plus the reports in flight, which are counted from the
+state as below. A report in the parser is unsent while its phase is before U_DELTA or an angle still
+waits in the field register.
+
+==================== ======================== ==========================================================
+Pass due or active   Buffer full or lane busy Reports in flight
+==================== ======================== ==========================================================
+yes                  either                   1, plus 1 for a full buffer, plus 1 for an unsent report
+                                              in the parser when the buffer is empty or holds a last group
+no                   yes                      1, plus 1 for an unsent report in the parser when the
+                                              buffer holds a last group
+no                   no                       1 for an unsent report in the parser
+==================== ======================== ==========================================================
+
+A report that is still in the parser but has sent all its angles is the one in the pass or in the
+buffer, so it is not counted twice. In S_FINISH every station has been received and the parser is idle,
+so when scaled equals stations nothing is in flight and ingest enters S_COMPUTE with the reconstructor
+quiet. An abort there goes to S_STOP without a stop, and the lane terms that the mutant leaves out of
+recon_busy are still idle when stop_wait runs out.
+
+The first working set had 40 helpers. The 13 that the proof also passed without, all together (the
+issue and fetch stage helpers of the old entry, report_done only after a pass, stop only into S_STOP,
+busy in a sounding and two more about the arm), were left out. Each of the 27 left was then dropped alone,
+with a limit of 300 s. 25 of them are needed, since the induction then fails on another
+helper or on a next value. Dropping "lanes idle in S_STOP" makes the next value of ingest's busy fail,
+which is where the mutant acts. Only "lane 0 stages empty in L_WRITE" and "lane 1 stages empty in
+L_WRITE" are not needed alone, and we keep them so that the four lanes have the same helpers.
+
+Each helper group was also seen to fail on a bad input. ``--change`` replaces the mutant in the mutant's
+copy, as before. The new ``--both`` makes the change in both copies, so that the mutant sits on a bad
+design, and ``--both-file`` names its file when that is not the mutant's. The changes were:
+
+- stop keeps the lanes: ``if (reset || stop) begin`` before ``state <= L_IDLE;`` in the lane becomes
+  ``if (reset) begin``, with ``--change``
+- early pass: ``if (pass_due && lane_idle == '1 && !pass_active) begin`` becomes
+  ``if (pass_due && !pass_active) begin``, with ``--both``
+- early compute: ``end else if (scaled == stations) begin`` becomes
+  ``end else if (scaled + 4'd1 >= stations) begin``, with ``--both-file rtl/txbf_ingest.sv``
+- arm while busy: ``assign arm_accepted = arm_write & !busy_view;`` becomes
+  ``assign arm_accepted = arm_write;``, with ``--both-file rtl/txbf_csr.sv``
+- reset keeps the lanes: ``if (reset || stop) begin`` before ``state <= L_IDLE;`` becomes
+  ``if (stop) begin``, with ``--both`` and ``--differ-depth 8``
+
+The runs used the script of ffd28f0 on the RTL of 80ff560 (rtl/ unchanged since), as
+``python3 scripts/mutant_induct.py 18`` with the options shown, and through make for the three proofs.
+The times are wall clock for the whole script.
+
+================================== =============================================================== =======
+Input and options                  Result                                                          Time
+================================== =============================================================== =======
+mutant 18 (``make mutant-induct``) basecase and induction pass, "successful proof by k-induction", 15 s
+                                   equivalent
+mutant 18, ``--engine "abc pdr"``  TIMEOUT with ``--seconds 1800``, no counterexample, undecided    30 min
+stop keeps the lanes               induction fails on the next value of state of lane 2, undecided 20 s
+early pass                         induction fails on "lane 2 idle in a pass" and "lane 3 idle in  20 s
+                                   a pass", undecided
+early compute                      induction fails on "quiet in S_COMPUTE", undecided              18 s
+arm while busy                     induction fails on "arm request only when not busy", undecided  17 s
+reset keeps the lanes              fails at step 1 on "quiet when not busy" and "quiet in S_IDLE", 21 s
+                                   no output difference in 8 cycles from zeros, undecided
+mutant 15 (``make mutant-induct``) basecase and induction pass, equivalent                         9 s
+rotation's load of row 0 set to 0  fails at step 0, then outputs differ at step 21 from zeros,     35 s
+                                   different
+mutant 97 (``make mutant-induct``) basecase and induction pass, equivalent                         17 s
+row 0 of lane 0 also takes row 1   induction fails on row_re of lane 0, undecided                  18 s
+================================== =============================================================== =======
+
+Unlike 97, PDR gave no second proof of 18 within the 30 minutes. It found no counterexample either, and
+the k-induction alone is a complete proof. The bad designs fail in the induction step, which shows that
+the helpers are proved and can fail, but not that the bad designs differ at the ports. Only the reset bad design fails in the basecase, at the
+first step after the reset. The same check with the default search of 40 cycles ran out of its 1,200 s
+without a difference, as expected, since both copies are the same from zeros. The miter of
+``make mutant-equiv`` was not run again with the CSR kept, so its row above is that of the earlier run.
+The proof covers mode func (scan_en at 0) and takes cfg_clk as exactly half of core_clk with rising edges
+together, as the specification gives it.
 
 Four-state reset simulation
 ---------------------------
