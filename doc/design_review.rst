@@ -243,8 +243,8 @@ Findings
      - The cut pitch of the V6 and V8 arrays is set in the grid script, where the default arrays broke
        the cut spacing. The rest is left to sign-off's rule check.
      - Sign-off's drc check.
-     - closed: the drc check of the release run of 61efbbc finds no violation in its 125 windows, nor
-       do the draws with seeds 2 and 3, nor the release run of 0d4dda3 in its 125 (runs/signoff.rst).
+     - closed: the drc check of the release runs of 61efbbc and 0d4dda3 finds no violation in its 125
+       windows, nor do the draws with seeds 2 and 3 on either layout (runs/signoff.rst).
        The windows are a sample, so rules are not checked over the whole grid.
    * - DR-25
      - medium

@@ -67,25 +67,29 @@ The command's notes that bound the figures of 1.0.1:
 - The rule check ran on 125 of the die's 624 windows; 87,001 markers lie in 14 rules that stock blocks
   break too and are not judged (86,713 in 1.0).
 - Two mutants of all modules (15, 18) and three of control logic (93, 94, 97) survived, as in earlier
-  runs. The project's own proofs have since shown 15 and 97 equivalent to the original RTL
+  runs. The project's own proofs have since shown 15, 18 and 97 equivalent to the original RTL
   (runs/function.rst), which the mutant check does not read.
 
 Further rule-check draws
 ------------------------
 
 ``make drc-seeds`` runs the rule check on the release layout with ``--seed 2`` and ``--seed 3``, each into
-a folder of its own. These draws were made on the layout of 1.0. scripts/drc_windows.py locates each sampled window by the centre of its smallest
+a folder of its own, and it ran in the clean checkouts of both releases. scripts/drc_windows.py locates each sampled window by the centre of its smallest
 layer's box.
 
-========== ==================== ======================= ========== ===================================
-Draw       Command              Windows (distinct       Violations Markers of rules that stock blocks
-                                centres found)                     break, not judged
-========== ==================== ======================= ========== ===================================
-default    ``make signoff``     125 (121)               0          86,713 in 14 rules
-seed 2     ``make drc-seeds``   125 (123)               0          88,905 in 15 rules
-seed 3     ``make drc-seeds``   125 (124)               0          85,621 in 15 rules
-========== ==================== ======================= ========== ===================================
+======= ========== ==================== ======================= ========== ==============================
+Release Draw       Command              Windows (distinct       Violations Markers of rules that stock
+                                        centres found)                     blocks break, not judged
+======= ========== ==================== ======================= ========== ==============================
+1.0     default    ``make signoff``     125 (121)               0          86,713 in 14 rules
+1.0     seed 2     ``make drc-seeds``   125 (123)               0          88,905 in 15 rules
+1.0     seed 3     ``make drc-seeds``   125 (124)               0          85,621 in 15 rules
+1.0.1   default    ``make signoff``     125 (121)               0          87,001 in 14 rules
+1.0.1   seed 2     ``make drc-seeds``   125 (123)               0          90,030 in 14 rules
+1.0.1   seed 3     ``make drc-seeds``   125 (124)               0          86,648 in 14 rules
+======= ========== ==================== ======================= ========== ==============================
 
-Together the three draws cover 259 distinct window centres of the die's 624 windows, about 41% of the
-die; runs/drc_windows.txt lists them by row. Where two windows' smallest layers share a centre they
+On each layout the three draws together cover about 41% of the die's 624 windows: 259 distinct window
+centres on 1.0 and 263 on 1.0.1. runs/drc_windows.txt (1.0) and runs/drc_windows_1.0.1.txt list them by
+row. The seed 2 and 3 draws on 1.0.1 took 826 s and 754 s. Where two windows' smallest layers share a centre they
 count once, so the counts are a little low. The other 59% of the die has not been rule-checked.
