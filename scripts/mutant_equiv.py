@@ -89,6 +89,15 @@ def _sounding_helpers():
 SOUNDING_HELPERS = _sounding_helpers()
 
 
+LANE_STAGES = ("pipe_a_re_q", "pipe_a_im_q", "pipe_b_re_q", "pipe_b_im_q", "pipe_op_conj_q", "pipe_op_sub_q",
+               "pipe_op_first_q", "pipe_op_shift_q", "pipe_m1_rr_hi_q", "pipe_m1_rr_lo_q", "pipe_m1_ii_hi_q",
+               "pipe_m1_ii_lo_q", "pipe_m1_ri_hi_q", "pipe_m1_ri_lo_q", "pipe_m1_ir_hi_q", "pipe_m1_ir_lo_q",
+               "pipe_m1_conj_q", "pipe_m1_sub_q", "pipe_m1_first_q", "pipe_m1_shift_q", "pipe_m2_re_q",
+               "pipe_m2_im_q", "pipe_m2_sub_q", "pipe_m2_first_q", "pipe_m2_shift_q", "pipe_pre_re_q",
+               "pipe_pre_im_q", "pipe_acc_re_q", "pipe_acc_im_q", "pipe_acc_shift_q", "pipe_res_re_q",
+               "pipe_res_im_q", "pipe_res_sat_q")
+
+
 # Each mutant as a change to one RTL file (the text occurs exactly once), and the instances of txbf
 # that the proof keeps. Every other instance is cut out: its outputs become free inputs, shared by
 # both sides, and its inputs are compared like the outputs of txbf. So no assumption about the rest
@@ -120,6 +129,23 @@ MUTANTS = {
         # them, so the CSR is kept, and the helpers count the reports of the sounding.
         "reset": "{u_seq.core_reset}",
         "invariants": SOUNDING_HELPERS,
+    },
+    94: {
+        "file": "rtl/txbf_opnd.sv",
+        "old": "          default: begin\n"
+               "            wb_write[lane] = column < k_streams;\n",
+        "new": "          default: begin\n"
+               "            wb_write[lane] = lane == 2 || column < k_streams;\n",
+        "keep": ["u_csr", "u_ingest", "u_seq", "u_tri", "u_opnd", "g_lane?2?.u_lane"],
+        # The solve storage of columns 2 and 5 and the stages of lane 2 are compared only while K is
+        # at least 6, where both columns are used. The read keeps each of v_re_q, v_im_q, bound_q,
+        # norm_shift_q and norm_round_q as one register, and the core copy of K is u_out.k_streams.
+        "guarded": {
+            **{f"u_opnd.{name}[0]": "{u_out.k_streams} >= 4'd6"
+               for name in ("v_re_q", "v_im_q", "bound_q", "norm_shift_q", "norm_round_q")},
+            **{f"g_lane[2].u_lane.{name}": "{u_out.k_streams} >= 4'd6" for name in LANE_STAGES},
+        },
+        "reset": "{u_recon.reset}",
     },
     97: {
         "file": "rtl/txbf_recon.sv",

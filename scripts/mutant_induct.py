@@ -34,6 +34,12 @@ def q_bits(module):
     return bits
 
 
+def drop_hidden_names(module):
+    """Yosys reads a large design back from JSON in less memory without the names of its internal
+    nets, which no later step uses."""
+    module["netnames"] = {name: net for name, net in module["netnames"].items() if not net["hide_name"]}
+
+
 def gates_to_enables(out, side):
     """Registers on a gated clock become registers with an enable on the gate's own clock, and
     registers on cfg_clk become registers on core_clk that take the cfg_clk port as their enable.
@@ -100,6 +106,7 @@ def gates_to_enables(out, side):
         if gated & set(port["bits"]):
             sys.exit(f"mutant_induct: gated clock reaches port {name}")
     design["modules"] = {side: module}
+    drop_hidden_names(module)
     (out / f"{side}_gated.json").write_text(json.dumps(design))
     mutant_equiv.yosys([
         f"read_json {out}/{side}_gated.json",
@@ -207,6 +214,7 @@ def share_registers(out, side, guarded):
     module["ports"]["state_d"] = {"direction": "output", "bits": [next_bit[key] for key in order]}
     for name in ("state_q", "state_d", "product_operands", "product_value"):
         module["netnames"][name] = {"hide_name": 0, "bits": module["ports"][name]["bits"], "attributes": {}}
+    drop_hidden_names(module)
     (out / f"{side}_shared.json").write_text(json.dumps(design))
     mutant_equiv.yosys([
         f"read_json {out}/{side}_shared.json",
