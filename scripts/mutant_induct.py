@@ -107,6 +107,13 @@ def gates_to_enables(out, side):
             sys.exit(f"mutant_induct: gated clock reaches port {name}")
     design["modules"] = {side: module}
     drop_hidden_names(module)
+
+    # A read port register of a mapped memory can have no public name, so it takes its cell's name
+    named = {bit for net in module["netnames"].values() for bit in net["bits"]}
+    for name, cell in cells.items():
+        unnamed = [bit for bit in cell["connections"].get("Q", []) if isinstance(bit, int) and bit not in named]
+        if "dff" in cell["type"] and unnamed:
+            module["netnames"][name.lstrip("$\\")] = {"hide_name": 0, "bits": cell["connections"]["Q"], "attributes": {}}
     (out / f"{side}_gated.json").write_text(json.dumps(design))
     mutant_equiv.yosys([
         f"read_json {out}/{side}_gated.json",
