@@ -94,8 +94,7 @@ LANE_STAGES = ("pipe_a_re_q", "pipe_a_im_q", "pipe_b_re_q", "pipe_b_im_q", "pipe
                "pipe_m1_ii_lo_q", "pipe_m1_ri_hi_q", "pipe_m1_ri_lo_q", "pipe_m1_ir_hi_q", "pipe_m1_ir_lo_q",
                "pipe_m1_conj_q", "pipe_m1_sub_q", "pipe_m1_first_q", "pipe_m1_shift_q", "pipe_m2_re_q",
                "pipe_m2_im_q", "pipe_m2_sub_q", "pipe_m2_first_q", "pipe_m2_shift_q", "pipe_pre_re_q",
-               "pipe_pre_im_q", "pipe_acc_re_q", "pipe_acc_im_q", "pipe_acc_shift_q", "pipe_res_re_q",
-               "pipe_res_im_q", "pipe_res_sat_q")
+               "pipe_pre_im_q", "pipe_acc_shift_q")
 
 
 # Each mutant as a change to one RTL file (the text occurs exactly once), and the instances of txbf
@@ -140,10 +139,13 @@ MUTANTS = {
         # The solve storage of columns 2 and 5 and the stages of lane 2 are compared only while K is
         # at least 6, where both columns are used. The read keeps each of v_re_q, v_im_q, bound_q,
         # norm_shift_q and norm_round_q as one register, and the core copy of K is u_out.k_streams.
+        # The accumulator and result of lane 2 take the names of the ports that they drive.
         "guarded": {
             **{f"u_opnd.{name}[0]": "{u_out.k_streams} >= 4'd6"
                for name in ("v_re_q", "v_im_q", "bound_q", "norm_shift_q", "norm_round_q")},
             **{f"g_lane[2].u_lane.{name}": "{u_out.k_streams} >= 4'd6" for name in LANE_STAGES},
+            **{name: "{u_out.k_streams} >= 4'd6"
+               for name in ("u_opnd.res_raw_re", "u_opnd.res_raw_im", "u_tri.res_re", "u_tri.res_im", "u_opnd.res_sat")},
         },
         "reset": "{u_recon.reset}",
     },
