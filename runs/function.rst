@@ -109,7 +109,9 @@ No.  Units kept        Proof                                                    
      u_recon           the same helpers undecided after 1,800 s (miter and PDR with u_ingest and
                        u_recon: undecided, 15,498 registers left, PDR at frame 2 when stopped)
 93   none              not attempted, since the mutant changes pc_tlast                           weakness
-94   none              not attempted                                                              weakness
+94   u_csr, u_ingest,  induction with coarse guards (``make mutant-induct``): fails in both       undecided
+     u_seq, u_tri,     steps, as such guards must, see below
+     u_opnd, lane 2
 97   u_ingest, u_recon induction with 14 guarded registers and 11 helpers: PASS in 21 s, and PDR  equivalent
                        "Property proved" in 146 s (miter and PDR: undecided, 11,007 registers
                        left, PDR at frame 2 when stopped)
@@ -276,8 +278,8 @@ S_COMPUTE with lane 1 in L_WRITE, because its stations input had fallen from 8 t
 scaled. With the CSR cut, SIZES and the arm are free inputs, so after the report of a single station the
 stations input can fall while the lanes still work on that report. An abort in S_COMPUTE reads recon_busy
 seven cycles later, and the mutant's recon_busy is low in the first cycles of a column, so ingest's busy
-output could differ. The proof with the CSR kept follows below. Mutant 94 was not attempted, for the
-reason given below.
+output could differ. The proof with the CSR kept follows below. The attempt on mutant 94 follows after
+it.
 
 Mutants 18 and 97 need both ingest and the reconstructor (and 18 the CSR as well), because the
 reconstructor alone is not equivalent with free inputs. For 97, an abort during a scaling pass followed
@@ -288,8 +290,7 @@ everything after a stop until software arms again.
 93 changes only pc_tlast while pc_tvalid is low. The interface leaves pc_tlast open in those cycles, so
 an assertion that required a value there would test something the specification does not ask for, and
 none was added. 94 writes zeros that come from the sequencer, the lanes and the operand registers
-together, so a proof would have to keep the whole core domain (about 24,000 registers a copy), which was
-not tried. Neither can be caught by a test of what the interface specifies, so both stay listed here as
+together, and its proof is still open (see below). Neither can be caught by a test of what the interface specifies, so both stay listed here as
 survivors that no check of the bench answers. The bench is unchanged by this work.
 
 A second draw (``--seed 2``, same command) caught 27 of 30 and 17 of 20 and showed one gap in the bench.
@@ -464,6 +465,87 @@ without a difference, as expected, since both copies are the same from zeros. Th
 ``make mutant-equiv`` was not run again with the CSR kept, so its row above is that of the earlier run.
 The proof covers mode func (scan_en at 0) and takes cfg_clk as exactly half of core_clk with rising edges
 together, as the specification gives it.
+
+Mutant 94 and the solve storage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At three lanes, lane 2 works on columns 2, 5 and 8 in the three rounds of the solve. Mutant 94 lets it
+write back and count saturation for the FZ, NZ, BT, BY and NY steps of its column, used or not (the FT
+steps keep their own condition). Column 8
+does not exist, so those write-backs reach no storage and only count. Those of column 2 (K at most 2) and
+column 5 (K at most 5) land in v_re_q, v_im_q and bound_q, and through the bound in norm_shift_q and
+norm_round_q. In the original these entries keep whatever an earlier sounding left there. So the two
+copies really do differ in them, and lane 2, which still runs the steps of its unused column and reads
+those entries, computes other discarded results in the original than the zeros of the mutant.
+
+This decides which units the proof must keep:
+
+- u_tri, because lane 2's results also go to the write port of the triangular array. The array takes
+  them only on QR write-backs, but a cut compares its inputs in every cycle.
+- u_seq, u_csr and u_ingest, because K (k_q of the sequencer) is loaded at every compute_start. Only
+  ingest, which raises compute_start once per arm, and the CSR, which accepts an arm only while ingest is
+  idle, keep K fixed during a solve.
+- u_opnd and lane 2. Lanes 0 and 1, the coefficient unit and the output stage are cut, since the
+  mutant never changes what they take from the operand registers (the operands of lanes 0 and 1, which
+  read the other columns, and the x, p and w storage).
+
+A complete proof would compare entry i of column 2 or 5 only while the column is below K, its round is
+active and the first write of i in this pass (the FZ, FT or BT step of txbf_seq's schedule) has left
+the write-back record. The stages of lane 2 would be compared while the operation that they hold, as
+wbl_round_q and wbl_kind_q at the same depth name it, is a QR step or belongs to a used column. Helpers
+on the mutant's side would state that its extra write-backs carry zero and no saturation, so that
+lane_sat_q stays shared. Helpers on the solve waits (st_wait_q against the write-backs in flight) and on
+the arm, as for mutant 18, would make all this inductive. The script can't yet express it. It compares
+whole registers and states helpers about the original only, while the read keeps v_re_q as one
+register of 1,152 bits, with entry k, j at bits 18(8k + j) + 17 down to 18(8k + j). None of these guards
+or helpers was written.
+
+What ran is an entry with coarse guards. It compares the five storage registers and the stages of lane
+2 only while K is at least 6, where columns 2 and 5 are both used, and has no helpers. That is sound, but
+it can't pass. With K below 6 it also stops comparing the entries of the used columns, which lanes 0
+and 1 read at the cut, and when K rises to 6 it requires entries equal that no step of the new sounding
+has written yet. The runs were meant to show how far the flow gets with these units kept.
+
+The runs used ``python3 scripts/mutant_induct.py 94`` with the entry and script of the commit shown, on
+the RTL of 80ff560 (rtl/ has not changed since), under a limit of 8 GB of address space. The first had
+u_tri cut and no guards, and the others keep the units above. The times are wall clock for the whole
+script.
+
+======================================== ================================================================ =======
+Script and entry                         Result                                                           Time
+======================================== ================================================================ =======
+bc47491, an entry without u_tri, guards  10,970 register bits a copy. The basecase fails on the next      4 min
+or reset step                            value of lane_sat_q, undecided
+bc47491 and the coarse entry             Yosys runs out of memory while it reads the design back from the  6 min
+                                         JSON that carries the clock gates as enables, no result
+2600645 (internal net names left out of  the read passes, with 733,287 cells and 16,216 register bits a    13 min
+the JSON)                                copy, then stops on "1 register bits of gold have no name", a
+                                         read register of u_tri (emax_q) from the memory mapping, no
+                                         result
+8bb8b51 (such a register named after     "no register g_lane[2].u_lane.pipe_acc_re_q" and four more: the   10 min
+its cell)                                accumulator and result of lane 2 go by the names of the ports
+                                         that they drive (u_opnd.res_raw_re, u_tri.res_re,
+                                         u_opnd.res_sat), no result
+b804bb4 (those names in the entry)       the model is built (4 min) and both steps fail. The basecase     19 min
+                                         fails at step 1 on v_re_q, the induction on the operands
+                                         op_b_re and op_pre_re of lane 0 at the cut. The search from
+                                         zeros was stopped at its start, undecided
+======================================== ================================================================ =======
+
+The last run is the first to reach the solver, with two copies of 733,287 cells and a basecase of
+3.5 minutes. Both failures are the ones that the coarse guards must give. In the basecase the start
+state has K at 1 and a compute_start pending, which the reset step does not clear before it loads K, so
+K is 8 at step 1, while an extra write-back of the mutant, in flight in the start state, has already
+changed column 2 or 5. In the
+induction step lane 0 reads an entry of its own column that the guards no longer compare. Neither
+failure is a difference at the ports.
+
+Mutant 94 therefore stays undecided and listed as a survivor. The argument for it above is unchanged,
+and an instrumented copy saw only zeros in its extra write-backs, but neither is a proof. The changes to
+the script (names of internal nets left out of the JSON, and a register without a public name taking its
+cell's name) leave the other proofs as they were. ``make mutant-induct`` proved mutants 15, 18 and 97 on
+8bb8b51 again, each with "successful proof by k-induction", in 9 s, 13 s and 17 s, as on 2600645 (9 s,
+13 s and 19 s).
 
 Four-state reset simulation
 ---------------------------

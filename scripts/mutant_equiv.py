@@ -136,8 +136,8 @@ MUTANTS = {
         "new": "          default: begin\n"
                "            wb_write[lane] = lane == 2 || column < k_streams;\n",
         "keep": ["u_csr", "u_ingest", "u_seq", "u_tri", "u_opnd", "g_lane?2?.u_lane"],
-        # The solve storage of columns 2 and 5 and the stages of lane 2 are compared only while K is
-        # at least 6, where both columns are used. The read keeps each of v_re_q, v_im_q, bound_q,
+        # Coarse guards, which are sound but can't pass: the solve storage of columns 2 and 5 and the
+        # stages of lane 2 are compared only while K is at least 6, where both columns are used. The read keeps each of v_re_q, v_im_q, bound_q,
         # norm_shift_q and norm_round_q as one register, and the core copy of K is u_out.k_streams.
         # The accumulator and result of lane 2 take the names of the ports that they drive.
         "guarded": {
