@@ -170,10 +170,11 @@ $(POPPY) sim --no-assert $(if $(3),-nospecify) --threads $(SIM_X_THREADS) --buil
   test $$status -eq 0 && grep -q "^RESET-X PASS" $(1)/sim.log
 endef
 
-# Routed timing ECO through the flow's run target; the repair itself is the hook in tools/
-# $(call eco,VARIANT,OUTPUT_ODB,OUTPUT_SDC)
+# Routed ECO through the flow's run target; the timing repair itself is the hook in tools/.
+# SCRIPT defaults to the timing ECO (flow/eco.tcl); ENVIRONMENT adds variables for it.
+# $(call eco,VARIANT,OUTPUT_ODB,OUTPUT_SDC[,SCRIPT,LOG_STEM,ENVIRONMENT])
 ECO_HOOK := tools/eco_repair.tcl
 define eco
-ECO_REPAIR_TCL=$(abspath $(ECO_HOOK)) ECO_ODB=$(abspath $(2)) ECO_SDC=$(abspath $(3)) \
-  $(call layout,$(NETLIST),$(1),run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco)
+$(6) ECO_REPAIR_TCL=$(abspath $(ECO_HOOK)) ECO_ODB=$(abspath $(2)) ECO_SDC=$(abspath $(3)) \
+  $(call layout,$(NETLIST),$(1),run RUN_SCRIPT=$(abspath $(or $(4),flow/eco.tcl)) RUN_LOG_NAME_STEM=$(or $(5),5_4_eco))
 endef
