@@ -33,7 +33,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
 # Every layout script but the ECO, the reports and the views' writers feeds the floorplan
-LAYOUT_SCRIPTS = $(filter-out flow/eco.tcl flow/report_timing.tcl flow/write_%.tcl,$(wildcard flow/*.tcl))
+LAYOUT_SCRIPTS = $(filter-out flow/eco.tcl flow/eco_idle.tcl flow/report_timing.tcl flow/write_%.tcl,$(wildcard flow/*.tcl))
 
 $(RESULTS)/2_floorplan.odb: $(NETLIST) $(LAYOUT_SCRIPTS) flow/config.mk constraints/txbf_func.sdc constraints/txbf_flow.sdc
 	$(call layout,$(NETLIST),$(VARIANT),floorplan)
@@ -82,6 +82,47 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl $(ECO_HOOK)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/final_rc.tcl
 	$(call layout,$(NETLIST),$(ECO_VARIANT),$(KEEP_SYNTH_ECO) do-6_report do-gds)
+
+# Release 1.1: pc_tlast and pc_tuser are gated with pc_tvalid, as an ECO on the routed database of
+# 1.0.1, which the rules above still rebuild unchanged. The RTL and bench changes are patches in eco/
+# that apply to a copy; the copy's synthesis is what sign-off compares the ECO's netlist with. The
+# ECO reads sign-off's parasitics of the start database from a run of that check alone.
+RELEASE_ECO := 1.1
+ECO_COPY := build/eco/$(RELEASE_ECO)
+ECO_PATCHES ?= eco/txbf_$(RELEASE_ECO)_rtl.patch eco/txbf_$(RELEASE_ECO)_bench.patch
+ECO_COPY_RTL = $(addprefix $(ECO_COPY)/,$(RTL_SOURCES))
+ECO_NETLIST := $(FLOW_BUILD)/synth_$(RELEASE_ECO)/$(TOP).v
+IDLE_VARIANT := $(VARIANT)_$(RELEASE_ECO)
+IDLE_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(IDLE_VARIANT)
+KEEP_SYNTH_IDLE = -o $(abspath $(IDLE_RESULTS))/1_2_yosys.v -o $(abspath $(IDLE_RESULTS))/1_2_yosys.sdc
+START_PARASITICS := build/signoff/$(TOP)_start
+.PHONY: eco-copy eco-synth eco-idle
+
+eco-copy: $(ECO_COPY)/design.json
+
+eco-synth: $(ECO_NETLIST)
+
+eco-idle: $(IDLE_RESULTS)/6_final.gds
+
+$(ECO_COPY)/design.json: design.json $(RTL_SOURCES) $(wildcard tb/*) $(ECO_PATCHES) scripts/eco_copy.py
+	python3 scripts/eco_copy.py --out $(ECO_COPY) $(addprefix --patch ,$(ECO_PATCHES))
+
+$(ECO_NETLIST): $(ECO_COPY)/design.json constraints/txbf_func.sdc tools/synth.tcl
+	$(MAKE) --no-print-directory synth VARIANT=$(RELEASE_ECO) RTL_SOURCES="$(ECO_COPY_RTL)"
+
+$(START_PARASITICS)/parasitics/SS.spef: $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/$(TOP).toml --only parasitics --out $(START_PARASITICS) -j $(SIGNOFF_JOBS)
+	ls $(START_PARASITICS)/parasitics/SS.spef $(START_PARASITICS)/parasitics/TT.spef $(START_PARASITICS)/parasitics/FF.spef
+
+$(IDLE_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(START_PARASITICS)/parasitics/SS.spef flow/eco_idle.tcl $(ECO_HOOK)
+	rm -rf $(IDLE_RESULTS) && mkdir -p $(IDLE_RESULTS)
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(IDLE_RESULTS)/
+	cp $(ECO_RESULTS)/6_final.odb $(IDLE_RESULTS)/6_0_start.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(IDLE_RESULTS)/6_0_start.sdc
+	$(call eco,$(IDLE_VARIANT),$@,$(IDLE_RESULTS)/6_1_fill.sdc,flow/eco_idle.tcl,6_0_eco,ECO_SPEF_DIR=$(abspath $(START_PARASITICS))/parasitics)
+
+$(IDLE_RESULTS)/6_final.gds: $(IDLE_RESULTS)/6_1_fill.odb flow/final_rc.tcl
+	$(call layout,$(NETLIST),$(IDLE_VARIANT),$(KEEP_SYNTH_IDLE) do-6_report do-gds)
 
 # Floorplan and scan targets, checked on the floorplan and on the placed design
 CELL_LEFS = $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_LEF)/fakeram_256x128.lef

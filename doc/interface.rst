@@ -159,6 +159,21 @@ Stream k is stacked stream k, which belongs to the station s whose streams occup
 base(s)+Nc(s)-1, with base(s) the sum of Nc over the stations with a lower index. Within a station the
 streams follow the column order of its V matrix.
 
+In a cycle where pc_tvalid is low, from the first rising core_clk edge with core_rst_n low onwards and
+during every core reset, the precoder outputs take these values:
+
+========== ============================================ ============================================
+Port       Release 1.1                                  Release 1.0.1
+========== ============================================ ============================================
+pc_tlast   low                                          free (the value of the last beat or an older one)
+pc_tuser   zero                                         free (as pc_tlast)
+pc_tdata   free                                         free
+========== ============================================ ============================================
+
+pc_tdata stays free because it comes straight from entry 0 of the four-entry output buffer, which has no
+reset. It shows the last beat accepted or an older one, and is unknown until the first beat after power-up.
+Gating it as well would put 192 more gates on the output path for a value that no AXI4-Stream receiver reads.
+
 Registers
 ---------
 
