@@ -5,7 +5,9 @@ Every run that decided something, newest last. WNS and TNS are setup slack at th
 at the last stage reached: from placement parasitics up to run 8, sign-off's extracted figures where a
 row says so. Runs 1 to 5 had no timing repair at placement. Hold is the worst hold slack over the
 corners, overflow the global router's tracks over the adjusted capacity, DRC the router's final count.
-Cells are placed standard cells, taps and scan included. Area is standard-cell area without the banks.
+Cells are the placed standard cells that ``make place-report`` counts, scan cells included and taps
+left out (run 15 places 6,665 taps besides its 111,281 cells). Area is standard-cell area without the
+banks.
 
 === ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
 No. Run                                       Commit   Stage   WNS ps   TNS ps   Hold ps  Overflow DRC   Cells    Area um2
@@ -37,7 +39,8 @@ grid check only (runs/closure.rst).
 Records
 -------
 
-- synthesis.rst: the first synthesis by unit and the choice of three lanes.
+- synthesis.rst: the first synthesis by unit, the choice of three lanes, the inferred clock gates of run
+  6, and the cells of release 1.0.1 by unit from synthesis to routing.
 - placement.rst: runs 2 to 5 and the final placement.
 - layout.rst: runs 6 to 12, from the clock-gated netlist to GDS and the whole sign-off run.
 - scan.rst: the scan shift simulation of the placed and routed netlists.
