@@ -91,7 +91,8 @@ RELEASE_ECO := 1.1
 ECO_COPY := build/eco/$(RELEASE_ECO)
 ECO_PATCHES ?= eco/txbf_$(RELEASE_ECO)_rtl.patch eco/txbf_$(RELEASE_ECO)_bench.patch
 ECO_COPY_RTL = $(addprefix $(ECO_COPY)/,$(RTL_SOURCES))
-ECO_NETLIST := $(FLOW_BUILD)/synth_$(RELEASE_ECO)/$(TOP).v
+ECO_SYNTH_DIR := $(FLOW_BUILD)/synth_eco_$(RELEASE_ECO)
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 IDLE_VARIANT := $(VARIANT)_$(RELEASE_ECO)
 IDLE_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(IDLE_VARIANT)
 KEEP_SYNTH_IDLE = -o $(abspath $(IDLE_RESULTS))/1_2_yosys.v -o $(abspath $(IDLE_RESULTS))/1_2_yosys.sdc
@@ -108,13 +109,14 @@ $(ECO_COPY)/design.json: design.json $(RTL_SOURCES) $(wildcard tb/*) $(ECO_PATCH
 	python3 scripts/eco_copy.py --out $(ECO_COPY) $(addprefix --patch ,$(ECO_PATCHES))
 
 $(ECO_NETLIST): $(ECO_COPY)/design.json constraints/txbf_func.sdc tools/synth.tcl
-	$(MAKE) --no-print-directory synth VARIANT=$(RELEASE_ECO) RTL_SOURCES="$(ECO_COPY_RTL)"
+	rm -rf $(ECO_SYNTH_DIR)/rtl && mkdir -p $(ECO_SYNTH_DIR)/rtl && cp $(ECO_COPY_RTL) $(ECO_SYNTH_DIR)/rtl/
+	$(call synthesize,$(ECO_SYNTH_DIR),$(addprefix $(ECO_SYNTH_DIR)/rtl/,$(notdir $(RTL_SOURCES))),$(TOP_PARAMETERS))
 
 $(START_PARASITICS)/parasitics/SS.spef: $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/$(TOP).toml --only parasitics --out $(START_PARASITICS) -j $(SIGNOFF_JOBS)
 	ls $(START_PARASITICS)/parasitics/SS.spef $(START_PARASITICS)/parasitics/TT.spef $(START_PARASITICS)/parasitics/FF.spef
 
-$(IDLE_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(START_PARASITICS)/parasitics/SS.spef flow/eco_idle.tcl $(ECO_HOOK)
+$(IDLE_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(START_PARASITICS)/parasitics/SS.spef flow/eco_idle.tcl
 	rm -rf $(IDLE_RESULTS) && mkdir -p $(IDLE_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(IDLE_RESULTS)/
 	cp $(ECO_RESULTS)/6_final.odb $(IDLE_RESULTS)/6_0_start.odb
@@ -146,11 +148,13 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) $(FLOORPLAN_DEF)
 	$(CHECK_FLOORPLAN) $(PLACED_CHECKS) $(PLACED_DEF)
 
-# The same targets on the routed design: slice sites, chains through hold buffers, layers
+# The same targets on the routed design: slice sites, chains through hold buffers, layers.
+# ROUTED_RESULTS names the routed database that this and the other routed checks read.
+ROUTED_RESULTS ?= $(ECO_RESULTS)
 .PHONY: check-routed
 
-check-routed: $(ECO_RESULTS)/6_final.gds
-	$(CHECK_FLOORPLAN) $(PLACED_CHECKS) $(ECO_RESULTS)/6_final.def
+check-routed: $(ROUTED_RESULTS)/6_final.gds
+	$(CHECK_FLOORPLAN) $(PLACED_CHECKS) $(ROUTED_RESULTS)/6_final.def
 
 check-floorplan-selftest: $(PLACED_DEF)
 	python3 scripts/check_floorplan_selftest.py scripts/check_floorplan.py $(PLACED_DEF) \
@@ -167,11 +171,11 @@ place-report: $(PLACED_DEF)
 	python3 scripts/report_units.py $(PLACED_DEF) --lef $(CELL_LEFS) | tee $(FLOW_BUILD)/$(TOP)_$(VARIANT)_placed_units.txt
 
 # Timing of the ECO's routed database on extracted parasitics, with the worst path of each class
-ROUTED_TIMING := $(FLOW_BUILD)/$(TOP)_$(VARIANT)_routed_timing.txt
+ROUTED_TIMING ?= $(FLOW_BUILD)/$(TOP)_$(VARIANT)_routed_timing.txt
 .PHONY: route-report
 
-route-report: $(ECO_RESULTS)/6_final.gds
-	TIMING_EXTRACT=1 $(call report_timing,$(abspath $(ECO_RESULTS)/6_final.odb),$(abspath $(ROUTED_TIMING)))
+route-report: $(ROUTED_RESULTS)/6_final.gds
+	TIMING_EXTRACT=1 $(call report_timing,$(abspath $(ROUTED_RESULTS)/6_final.odb),$(abspath $(ROUTED_TIMING)))
 	grep -A3 "^class" $(ROUTED_TIMING).log
 
 # Sign-off's early run on the placed design: constraints, exceptions and taps
@@ -210,7 +214,7 @@ equiv-selftest: $(RESULTS)/3_place.odb
 
 # Scan chains of a layout netlist, traced from scan_in to scan_out and shifted in the simulator.
 # SCAN_NETLIST takes any netlist that the layout flow writes; the routed one is the default.
-SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(ROUTED_RESULTS)/6_final.v
 SCAN_DIR ?= $(FLOW_BUILD)/scan_$(VARIANT)
 SCAN_EXTRA_CYCLES ?= 512
 SCAN_SEED ?= 1
@@ -326,7 +330,7 @@ picture-routed: $(ECO_RESULTS)/6_final.gds
 # set_driving_cell lines, since the timing model would otherwise count the clock port's driver into every
 # arc. The mode SDCs are written out in full from constraints/, with the reference registers of the
 # routed layout. The check holds the models to sign-off's timing of the same layout (VIEWS_SIGNOFF).
-VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_ODB ?= $(ROUTED_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_DEF ?= $(VIEWS_ODB:.odb=.def)
 VIEWS_SIGNOFF ?= build/signoff/$(TOP)
@@ -390,21 +394,23 @@ $(VIEWS_MODE_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEWS_R
 # together, after which every control output must be known and idle. reset-x runs the RTL and
 # reset-x-netlist the synthesized netlist, with the kit's cell models copied for each Vt.
 RESET_X_DIR ?= build/reset_x
-RESET_X_TB := tb/txbf_reset_x_tb.sv
+RESET_X_SOURCES ?= $(RTL_SOURCES)
+RESET_X_NETLIST ?= $(NETLIST)
+RESET_X_TB ?= tb/txbf_reset_x_tb.sv
 ASAP7_MODELS := $(ASAP7)/verilog
 STDCELL_MODELS = $(wildcard $(ASAP7_MODELS)/stdcell/asap7sc7p5t_*_RVT_*.v)
 .PHONY: reset-x reset-x-netlist
 
 reset-x:
 	rm -rf $(RESET_X_DIR)/rtl && mkdir -p $(RESET_X_DIR)/rtl
-	printf '%s\n' $(RTL_SOURCES) $(ASAP7_MODELS)/fakeram_256x128.v \
+	printf '%s\n' $(RESET_X_SOURCES) $(ASAP7_MODELS)/fakeram_256x128.v \
 	  "-v $(ASAP7_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" $(RESET_X_TB) > $(RESET_X_DIR)/rtl/files.f
 	$(call simulate_x,$(RESET_X_DIR)/rtl,txbf_reset_x_tb,)
 
 reset-x-netlist:
-	@test -s $(NETLIST) || { echo "reset-x-netlist: no netlist at $(NETLIST)"; exit 1; }
+	@test -s $(RESET_X_NETLIST) || { echo "reset-x-netlist: no netlist at $(RESET_X_NETLIST)"; exit 1; }
 	rm -rf $(RESET_X_DIR)/netlist && mkdir -p $(RESET_X_DIR)/netlist/cells
-	printf '%s\n' $(NETLIST) $(ASAP7_MODELS)/fakeram_256x128.v > $(RESET_X_DIR)/netlist/files.f
+	printf '%s\n' $(RESET_X_NETLIST) $(ASAP7_MODELS)/fakeram_256x128.v > $(RESET_X_DIR)/netlist/files.f
 	for model in $(STDCELL_MODELS); do \
 	  echo "-v $$model" >> $(RESET_X_DIR)/netlist/files.f; \
 	  for vt in L SL; do \
@@ -421,10 +427,11 @@ reset-x-netlist:
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 CLOCK_SLEW_LIMIT_PS ?= 60
+CLOCK_REPORT ?= $(FLOW_BUILD)/$(TOP)_$(VARIANT)_clocks.txt
 .PHONY: clock-report
 
 clock-report: $(CLOCK_ODB)
-	$(call clock_report,$(abspath $(CLOCK_ODB)),$(abspath constraints/txbf_func.sdc),$(abspath $(FLOW_BUILD))/$(TOP)_$(VARIANT)_clocks.txt,$(CLOCK_SLEW_LIMIT_PS),$(CLOCK_SPEF))
+	$(call clock_report,$(abspath $(CLOCK_ODB)),$(abspath constraints/txbf_func.sdc),$(abspath $(CLOCK_REPORT)),$(CLOCK_SLEW_LIMIT_PS),$(CLOCK_SPEF))
 
 # Supply feed points for the drop analysis, from the routed DEF's M9 straps; the result is committed
 .PHONY: supply-points
@@ -459,21 +466,38 @@ maps: $(PLACED_DEF) $(RESULTS)/5_route.odb
 	for map in density congestion; do \
 	  magick $(FLOW_BUILD)/$(TOP)_$(VARIANT)_$$map.svg $(FLOW_BUILD)/$(TOP)_$(VARIANT)_$$map.png; done
 
-# The whole sign-off from a clean checkout: every result rebuilt to GDS through the routed ECO, the
-# project's own checks on it, then the sign-off command, which writes its figures to runs/signoff.csv
+# The whole sign-off from a clean checkout: every result rebuilt to GDS through the routed ECO of
+# 1.0.1 and the ECO of release 1.1, the project's own checks on each, then the sign-off command on
+# each configuration, which writes its figures to runs/signoff.csv
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT ?= build/signoff/$(TOP)
-.PHONY: signoff own-checks drc-seeds
+SIGNOFF_OUT_ECO ?= build/signoff/$(TOP)_$(RELEASE_ECO)
+.PHONY: signoff own-checks own-checks-eco drc-seeds
 
 OWN_CHECKS := check-floorplan check-routed scan-sim reset-x reset-x-netlist clock-report route-report
+
+# On the release 1.1 database the routed checks read the ECO's results, the reset simulations the
+# patched copy and its synthesis, and the clock report the ECO's final database.
+OWN_CHECKS_ECO := check-routed scan-sim reset-x reset-x-netlist clock-report route-report
+ECO_CHECK_VARS = ROUTED_RESULTS=$(IDLE_RESULTS) \
+  ROUTED_TIMING=$(FLOW_BUILD)/$(TOP)_$(IDLE_VARIANT)_routed_timing.txt \
+  SCAN_DIR=$(FLOW_BUILD)/scan_$(IDLE_VARIANT) RESET_X_DIR=build/reset_x_$(RELEASE_ECO) \
+  RESET_X_SOURCES="$(ECO_COPY_RTL)" RESET_X_NETLIST=$(ECO_NETLIST) \
+  RESET_X_TB=$(ECO_COPY)/tb/txbf_reset_x_tb.sv CLOCK_ODB=$(IDLE_RESULTS)/6_final.odb \
+  CLOCK_REPORT=$(FLOW_BUILD)/$(TOP)_$(IDLE_VARIANT)_clocks.txt
 
 own-checks: eco
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
-# A failing own check does not hold back the sign-off run; either fails the target.
-signoff: eco
+own-checks-eco: eco-idle eco-synth
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS)
+
+# A failing own check does not hold back the sign-off runs; any failure fails the target.
+signoff: eco eco-idle eco-synth
 	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS) || status=1; \
+	signoff run signoff/$(TOP)_$(RELEASE_ECO).toml --record --out $(SIGNOFF_OUT_ECO) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 # The rule check again with two further draws of the sampled windows, each in a folder of its own

@@ -32,6 +32,9 @@ report_corners
 report_ports [get_ports [concat $gated_ports pc_tvalid]]
 
 set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set start_cell([$inst getName]) 1
+}
 set and_master [[ord::get_db] findMaster $::env(ECO_GATE_CELL)]
 set and_width [$and_master getWidth]
 
@@ -87,8 +90,11 @@ foreach port $gated_ports {
   # Gate and its output net
   set gate [odb::dbInst_create $block $and_master $stem]
   set gate_net [odb::dbNet_create $block ${stem}_gated]
+  # The port buffer is dont_touch (flow/port_buffers.tcl) and stays so once its input is moved
+  $buffer setDoNotTouch 0
   $buffer_input disconnect
   $buffer_input connect $gate_net
+  $buffer setDoNotTouch 1
   [$gate findITerm A] connect $data_net
   [$gate findITerm B] connect $valid_net
   [$gate findITerm Y] connect $gate_net
@@ -126,11 +132,33 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 
-# Timing repair at SS, TT and FF on extracted parasitics, then fill in the gaps that are left
+# Timing repair at SS, TT and FF on extracted parasitics. Only endpoints that miss are repaired: the
+# start database met every corner, and padding those that meet narrowly would change cells of 1.0.1.
+# A hold margin just under zero turns that padding off.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 puts "eco: routed, before repair"
 report_corners
-source $::env(ECO_REPAIR_TCL)
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin -0.01
+
+# Cells of the start database are locked while repair cells are legalized, so that only new cells move
+set unlocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists start_cell([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/6_0_eco_drc_repair.rpt -verbose 1
+
+# Fill in the gaps that are left beside the gates
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -9,7 +9,7 @@ patience = 2
 copy = "build/eco/1.1"
 
 [files]
-synth = "build/flow/synth_1.1/txbf.v"
+synth = "build/flow/synth_eco_1.1/txbf.v"
 def = "build/flow/results/asap7/txbf/base_1.1/6_final.def"
 gds = "build/flow/results/asap7/txbf/base_1.1/6_final.gds"
 
@@ -55,7 +55,7 @@ what = "unread_input"
 names = ["csr_wstrb", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "every write is a whole word, so the strobes are ignored, and no register has a field above bit 26"
 
-# The ECO adds eleven gates and the fill that closes the gaps beside them
+# The ECO adds the eleven gates, and fill cells only where they close the gaps beside them
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -63,3 +63,7 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 11
