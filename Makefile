@@ -443,3 +443,27 @@ drc-seeds: eco
 	  signoff run signoff/$(TOP).toml --only drc --seed $$seed --out build/signoff/drc_seed_$$seed \
 	    -j $(SIGNOFF_JOBS) || exit 1; \
 	done
+
+# Release 1.1 bench patch on the frozen RTL: the bench must fail on its idle monitor and on nothing else.
+# Every run must end with a verdict and print a nonzero count of checked idle cycles.
+ECO_COPY := python3 scripts/eco_copy.py
+ECO_BENCH_PATCH := eco/txbf_1.1_bench.patch
+ECO_BENCH_ONLY := build/eco/1.1-bench-only
+ECO_SELFTEST_OUT := build/eco/selftest
+ECO_CONFIG ?= signoff/txbf_1.1.toml
+ECO_IDLE_MESSAGE := while pc_tvalid is low
+.PHONY: eco-bench-selftest
+
+eco-bench-selftest:
+	$(ECO_COPY) --out $(ECO_BENCH_ONLY) --patch $(ECO_BENCH_PATCH)
+	status=0; signoff run $(ECO_CONFIG) -D copy=$(ECO_BENCH_ONLY) --only design,bench \
+	  --out $(ECO_SELFTEST_OUT) -j $(THREADS) || status=$$?; test $$status -eq 1
+	python3 -c 'import json, sys; checks = json.load(open("$(ECO_SELFTEST_OUT)/report.json"))["checks"]; \
+	  failed = [item["text"] for check in checks.values() for item in check["items"] if item["status"] != "pass"]; \
+	  print(*failed, sep="\n"); sys.exit(not failed or any("$(ECO_IDLE_MESSAGE)" not in text for text in failed))'
+	for log in $(ECO_SELFTEST_OUT)/bench/run.*.log; do \
+	  grep -q -E '^idle monitor: [1-9]' $$log && grep -q -E '^BENCH (PASS|FAIL .*: [0-9]+ errors)$$' $$log \
+	    || { echo "$$log: no idle count or no verdict"; exit 1; }; \
+	  ! grep -h -E 'BENCH FAIL|%Error' $$log | grep -v -E '$(ECO_IDLE_MESSAGE)$$|: [0-9]+ errors$$' || exit 1; \
+	done
+	@echo "eco-bench-selftest: the bench fails on the frozen RTL through its idle monitor alone"
