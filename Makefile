@@ -126,6 +126,29 @@ $(IDLE_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(START_PARASITICS)/par
 $(IDLE_RESULTS)/6_final.gds: $(IDLE_RESULTS)/6_1_fill.odb flow/final_rc.tcl
 	$(call layout,$(NETLIST),$(IDLE_VARIANT),$(KEEP_SYNTH_IDLE) do-6_report do-gds)
 
+# Release 1.1 bench patch on the frozen RTL: the bench must fail on its idle monitor and on nothing else.
+# Every run must end with a verdict and print a nonzero count of checked idle cycles.
+ECO_BENCH_PATCH := eco/txbf_$(RELEASE_ECO)_bench.patch
+ECO_BENCH_ONLY := build/eco/$(RELEASE_ECO)-bench-only
+ECO_SELFTEST_OUT := build/eco/selftest
+ECO_CONFIG ?= signoff/$(TOP)_$(RELEASE_ECO).toml
+ECO_IDLE_MESSAGE := while pc_tvalid is low
+.PHONY: eco-bench-selftest
+
+eco-bench-selftest:
+	python3 scripts/eco_copy.py --out $(ECO_BENCH_ONLY) --patch $(ECO_BENCH_PATCH)
+	status=0; signoff run $(ECO_CONFIG) -D copy=$(ECO_BENCH_ONLY) --only design,bench \
+	  --out $(ECO_SELFTEST_OUT) -j $(THREADS) || status=$$?; test $$status -eq 1
+	python3 -c 'import json, sys; checks = json.load(open("$(ECO_SELFTEST_OUT)/report.json"))["checks"]; \
+	  failed = [item["text"] for check in checks.values() for item in check["items"] if item["status"] != "pass"]; \
+	  print(*failed, sep="\n"); sys.exit(not failed or any("$(ECO_IDLE_MESSAGE)" not in text for text in failed))'
+	for log in $(ECO_SELFTEST_OUT)/bench/run.*.log; do \
+	  grep -q -E '^idle monitor: [1-9]' $$log && grep -q -E '^BENCH (PASS|FAIL .*: [0-9]+ errors)$$' $$log \
+	    || { echo "$$log: no idle count or no verdict"; exit 1; }; \
+	  ! grep -h -E 'BENCH FAIL|%Error' $$log | grep -v -E '$(ECO_IDLE_MESSAGE)$$|: [0-9]+ errors$$' || exit 1; \
+	done
+	@echo "eco-bench-selftest: the bench fails on the frozen RTL through its idle monitor alone"
+
 # Floorplan and scan targets, checked on the floorplan and on the placed design
 CELL_LEFS = $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_LEF)/fakeram_256x128.lef
 FLOORPLAN_DEF := $(FLOW_BUILD)/$(TOP)_$(VARIANT)_floorplan.def
@@ -249,14 +272,19 @@ mutant-induct:
 # make of its own with a pinned thread count, and writes CI_OUT/STEP.log, whose end is printed if the
 # step fails. The thread counts fit 15 cores: function (8) runs beside model-tests (1) and synth and
 # place (6), then beside early (4), equiv (1) and the two floorplan checks (1 each). With fewer than
-# 4 jobs early runs its two timing audits one after the other, which cost it over two minutes.
+# 4 jobs early runs its two timing audits one after the other, which cost it over two minutes. The
+# release 1.1 steps (lock, design and bench on the patched copy, and the bench's own test on the
+# unpatched RTL) wait for function, so that they take its cores.
 CI_OUT := build/ci
-CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early equiv
+CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early equiv \
+            eco-function eco-bench-selftest
 CI_THREADS_function ?= 8
 CI_THREADS_synth ?= 6
 CI_THREADS_place ?= 6
 CI_THREADS_early ?= 4
 CI_THREADS_equiv ?= 1
+CI_THREADS_eco-function ?= 4
+CI_THREADS_eco-bench-selftest ?= 4
 .PHONY: ci model-tests function $(addprefix ci-,$(CI_STEPS))
 
 # Installed commands that the build calls, with the asap7 platform
@@ -274,8 +302,15 @@ model-tests:
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 
+# Release 1.1: lock, design and bench of its configuration on the patched copy
+.PHONY: eco-function
+
+eco-function: eco-copy
+	signoff run signoff/$(TOP)_$(RELEASE_ECO).toml --only lock,design,bench --out $(CI_OUT)/eco-function -j $(THREADS)
+
 ci-place: ci-synth
 ci-check-floorplan ci-check-floorplan-selftest ci-early ci-equiv: ci-place
+ci-eco-function ci-eco-bench-selftest: ci-function
 
 # The place step also writes the floorplan and placed DEF files, so that the three steps that read
 # them do not each write them at the same time.
@@ -367,6 +402,13 @@ views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY) $(VIEWS_
 	  --signoff $(VIEWS_SIGNOFF) --layout $(VIEWS_DEF)
 	ls -l $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_MODE_SDC) \
 	  $(VIEWS_LIBERTY) $(VIEWS_LIBERTY:.lib=.spef)
+
+# The views of release 1.1, from the ECO's database and checked against its sign-off run
+.PHONY: views-eco
+
+views-eco: eco-idle
+	$(MAKE) --no-print-directory views ROUTED_RESULTS=$(IDLE_RESULTS) VIEWS_DIR=build/views_$(RELEASE_ECO) \
+	  VIEWS_SIGNOFF=$(SIGNOFF_OUT_ECO)
 
 # The flow's GDS, with filler and decap cells in every free site
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
@@ -508,27 +550,3 @@ drc-seeds: eco
 	  signoff run signoff/$(TOP).toml --only drc --seed $$seed --out build/signoff/drc_seed_$$seed \
 	    -j $(SIGNOFF_JOBS) || exit 1; \
 	done
-
-# Release 1.1 bench patch on the frozen RTL: the bench must fail on its idle monitor and on nothing else.
-# Every run must end with a verdict and print a nonzero count of checked idle cycles.
-ECO_COPY := python3 scripts/eco_copy.py
-ECO_BENCH_PATCH := eco/txbf_1.1_bench.patch
-ECO_BENCH_ONLY := build/eco/1.1-bench-only
-ECO_SELFTEST_OUT := build/eco/selftest
-ECO_CONFIG ?= signoff/txbf_1.1.toml
-ECO_IDLE_MESSAGE := while pc_tvalid is low
-.PHONY: eco-bench-selftest
-
-eco-bench-selftest:
-	$(ECO_COPY) --out $(ECO_BENCH_ONLY) --patch $(ECO_BENCH_PATCH)
-	status=0; signoff run $(ECO_CONFIG) -D copy=$(ECO_BENCH_ONLY) --only design,bench \
-	  --out $(ECO_SELFTEST_OUT) -j $(THREADS) || status=$$?; test $$status -eq 1
-	python3 -c 'import json, sys; checks = json.load(open("$(ECO_SELFTEST_OUT)/report.json"))["checks"]; \
-	  failed = [item["text"] for check in checks.values() for item in check["items"] if item["status"] != "pass"]; \
-	  print(*failed, sep="\n"); sys.exit(not failed or any("$(ECO_IDLE_MESSAGE)" not in text for text in failed))'
-	for log in $(ECO_SELFTEST_OUT)/bench/run.*.log; do \
-	  grep -q -E '^idle monitor: [1-9]' $$log && grep -q -E '^BENCH (PASS|FAIL .*: [0-9]+ errors)$$' $$log \
-	    || { echo "$$log: no idle count or no verdict"; exit 1; }; \
-	  ! grep -h -E 'BENCH FAIL|%Error' $$log | grep -v -E '$(ECO_IDLE_MESSAGE)$$|: [0-9]+ errors$$' || exit 1; \
-	done
-	@echo "eco-bench-selftest: the bench fails on the frozen RTL through its idle monitor alone"
