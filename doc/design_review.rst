@@ -13,6 +13,16 @@ checkout) ended in SIGNOFF PASS. Rows closed on an earlier layout name the run t
 release runs of 61efbbc (1.0) and 0d4dda3 (1.0.1) that passed after it. DR-30 came from the check of the
 hand-off views of 1.0.
 
+DR-31 to DR-37 come from a review of the release 1.1 ECO of 1d22bb6 (the plan, the RTL patch, the ECO
+script, its make rules and its sign-off configuration). The release 1.1 runs have not been made, so every
+one of these rows is open. The figures in them come from review runs on the routed database and sign-off
+parasitics of the 0d4dda3 release run: the committed ECO script, the same script with only the fix of
+DR-31, sign-off's frozen check on that result, a synthesis of the patched copy, and the bench on the
+patched RTL with two probes added to a copy of it. Port timing, hold at the new gates and on the
+pc_tvalid net, scan, register names and the internal readers of pc_tlast and pc_tuser were checked and
+gave no row. In the run with the fix of DR-31 the new gates leave 127.8 ps of setup slack at the gated
+ports at SS on the router's own extraction, and 91.9 ps of hold slack at FF.
+
 Findings
 --------
 
@@ -307,3 +317,99 @@ Findings
        views.
      - closed on 0d4dda3: 380 of 380 within 10 um after placement and after routing, and the views pass
        their check at SS, TT and FF (runs/views.rst)
+   * - DR-31
+     - high
+     - The ECO script stops at its first gate. Every port buffer is dont_touch (flow/port_buffers.tcl), and
+       the database refuses to disconnect the input of output379, the buffer of pc_tlast. Run on the routed
+       database of 0d4dda3, the script ends there and writes no database, so release 1.1 has no layout.
+     - Clear dont_touch on each port buffer just around the reconnection of its input and set it again after,
+       so that repair still leaves the buffer and its port net alone.
+     - To be covered by make eco-idle of the release 1.1 runs (eleven gates reported, then the final timing),
+       and by make check-routed on its database (every cell on a port net within 10 um of its pin).
+     - open
+   * - DR-32
+     - high
+     - The bench patch is missing. The Makefile names eco/txbf_1.1_bench.patch among the patches, which does
+       not exist, so make eco-copy stops with no rule for it, and with it eco-synth and the whole 1.1
+       sign-off, whose design is the patched copy. Without it nothing tests the new idle values either. With
+       the RTL patch alone, the 1.1 configuration passes design and bench (16 of 16 items). A mutant that
+       holds the pc_tvalid term of pc_tlast at one behaves as 1.0.1, which passes every run of the present
+       bench. A probe of the monitor as the plan describes it counts no offending cycle on the patched RTL
+       (stress seed 11, reset_both seed 15) and 14,993 on 1.0.1 in the stress run, 263 of them with pc_tlast
+       high.
+     - Commit the monitor as eco/txbf_1.1_bench.patch, in the bench's own reset tracking, so that it joins
+       every run without adding one (the bench has twelve, the most allowed).
+     - To be covered by make eco-copy and the bench and mutants checks of the release 1.1 runs, with the
+       patched bench seen to fail once on the 1.0.1 RTL.
+     - open
+   * - DR-33
+     - high
+     - make eco-synth calls itself. With VARIANT=1.1 the copy's netlist and the generic netlist are the same
+       target (build/flow/synth_1.1/txbf.v). The later rule's recipe wins, so the inner make synth runs the
+       ECO recipe again with the copy's paths prefixed twice, and stops on
+       build/eco/1.1/build/eco/1.1/rtl/txbf_tables_pkg.sv. Seen with ECO_PATCHES set to the RTL patch alone,
+       to step past DR-32. files.synth of the 1.1 configuration is never written, so its size, equiv and
+       gatesim checks cannot run.
+     - Synthesize the copy into a folder that no VARIANT can name, with the synthesis call itself rather than
+       a recursive make synth, and point files.synth there.
+     - To be covered by make eco-synth in a clean checkout and by the size and equiv checks of the release 1.1
+       runs.
+     - open
+   * - DR-34
+     - high
+     - make signoff does not reach release 1.1. Its target depends on the 1.0.1 ECO only and runs
+       signoff/txbf.toml only (make -n signoff lists no step of base_1.1 and no run of signoff/txbf_1.1.toml).
+       The plan's own checks on the ECO database are not wired either. check-routed and route-report are fixed
+       to the 1.0.1 ECO's results and reset-x to the unpatched RTL, and no target runs the own checks on the
+       1.1 database. The requirements want make signoff to rebuild every level to GDS, ECOs included, and run
+       the command and those scripts. runs/signoff.csv has no rows for txbf_1.1, so its first run needs
+       ``--record``.
+     - Make signoff depend on the 1.1 database and the copy's synthesis, run the own checks with the ECO's
+       results and the patched copy, then the sign-off command on signoff/txbf_1.1.toml with ``--record``.
+     - To be covered by the release 1.1 run of make signoff in a clean checkout, which must end in SIGNOFF
+       PASS for both configurations.
+     - open
+   * - DR-35
+     - medium
+     - The repair step changes far more than the eleven gates. With DR-31 fixed, the routed gates meet every
+       corner before repair (setup +5.1 ps, hold +9.8 ps on the router's extraction), yet the repair hook of
+       the 1.0.1 ECO pads 710 endpoints that meet hold narrowly. It resizes 337 cells (336 for hold, 1 for
+       setup), adds 273 HB1xp67 hold buffers, removes the wires of 941 nets and leaves 678 nets of 1.0.1 with
+       new wiring, 4 of them clock nets (clknet_0_u_tri__00518_ among them). This contradicts the plan's
+       "nothing else is disconnected" and "the other wires loaded as they are". Sign-off's frozen check still
+       passes on that result (cells_added 284, cells_resized 337, cells_removed 0, cells_moved 0,
+       nets_rerouted 960), because fill is not counted and the goals bound only moved and removed cells.
+     - Repair only endpoints that fail, with a hold margin just under zero, in the ECO script. Add goals on
+       cells_added (11 unless a failing endpoint needs more, with the reason) and cells_resized (0), and say
+       in the plan what the repair may touch.
+     - To be covered by the frozen figures and goals of the release 1.1 sign-off run, and the ECO log's repair
+       counts in its run record.
+     - open
+   * - DR-36
+     - low
+     - The plan says that pc_tlast and pc_tuser are low from the first core_clk edge of a reset on. The output
+       stage is reset from core_rst_n registered once (txbf specification, Clocks and resets), so count_q, and
+       with it all three outputs, clears only at the second edge. On the patched RTL, in reset_both seed 15 at
+       core cycle 1564, the cycle after the first edge with core_rst_n low shows pc_tvalid 1, pc_tready 0,
+       pc_tlast 1 and pc_tuser 004. The interface table holds, since it speaks only of cycles with pc_tvalid
+       low. The Resets table of the interface says that a core reset holds pc_tvalid low without this
+       one-cycle delay, which is 1.0.1 behaviour.
+     - Say in the ECO plan that the outputs are low from the second edge of a core reset, and in the Resets
+       table of the interface that pc_tvalid falls one cycle after the first edge with core_rst_n low. The
+       monitor keeps the plan's condition on pc_tvalid.
+     - To be covered by the bench runs of the release 1.1 runs with the monitor of DR-32, whose reset checks
+       start at the third edge as they do now.
+     - open
+   * - DR-37
+     - low
+     - The ECO edits a setting of the frozen design. ECO_GATE_CELL was added to flow/config.mk, on which the
+       1.0.1 floorplan depends, so a build area of 0d4dda3 brought up to this commit rebuilds 1.0.1 from its
+       floorplan before the ECO. In a copy of the tree with its results touched in order, make -n eco-idle
+       lists only base_1.1 steps while flow/config.mk is older than the results, and the floorplan, placement,
+       tree, routing and the 1.0.1 ECO again once it is newer. The requirements keep the frozen design's RTL
+       and scripts as they are.
+     - Pass ECO_GATE_CELL to the ECO script through the environment of the eco-idle rule, as ECO_SPEF_DIR is
+       passed, and leave flow/config.mk as in 1.0.1.
+     - To be covered by make -n eco-idle on the build area of the release 1.1 run, which must list no step of
+       the 1.0.1 layout.
+     - open
