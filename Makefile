@@ -97,6 +97,8 @@ IDLE_VARIANT := $(VARIANT)_$(RELEASE_ECO)
 IDLE_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(IDLE_VARIANT)
 KEEP_SYNTH_IDLE = -o $(abspath $(IDLE_RESULTS))/1_2_yosys.v -o $(abspath $(IDLE_RESULTS))/1_2_yosys.sdc
 START_PARASITICS := build/signoff/$(TOP)_start
+# The gate in front of each gated port buffer; it is set here, since the settings of 1.0.1 are frozen
+ECO_GATE_CELL := AND2x2_ASAP7_75t_L
 .PHONY: eco-copy eco-synth eco-idle
 
 eco-copy: $(ECO_COPY)/design.json
@@ -121,7 +123,7 @@ $(IDLE_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(START_PARASITICS)/par
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(IDLE_RESULTS)/
 	cp $(ECO_RESULTS)/6_final.odb $(IDLE_RESULTS)/6_0_start.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(IDLE_RESULTS)/6_0_start.sdc
-	$(call eco,$(IDLE_VARIANT),$@,$(IDLE_RESULTS)/6_1_fill.sdc,flow/eco_idle.tcl,6_0_eco,ECO_SPEF_DIR=$(abspath $(START_PARASITICS))/parasitics)
+	$(call eco,$(IDLE_VARIANT),$@,$(IDLE_RESULTS)/6_1_fill.sdc,flow/eco_idle.tcl,6_0_eco,ECO_SPEF_DIR=$(abspath $(START_PARASITICS))/parasitics ECO_GATE_CELL=$(ECO_GATE_CELL))
 
 $(IDLE_RESULTS)/6_final.gds: $(IDLE_RESULTS)/6_1_fill.odb flow/final_rc.tcl
 	$(call layout,$(NETLIST),$(IDLE_VARIANT),$(KEEP_SYNTH_IDLE) do-6_report do-gds)

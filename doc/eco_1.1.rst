@@ -22,8 +22,9 @@ In txbf_out.sv, the two port assignments become
    assign pc_tuser = pc_tvalid ? skid_user_q[0] : 10'd0;
    assign pc_tlast = pc_tvalid && skid_last_q[0];
 
-pc_tvalid is ``count_q != 0``, and count_q is cleared by a core reset, so both outputs are low from the first
-core_clk edge of a reset on. The output stage reads pc_tlast and pc_tuser itself only for out_done, together
+pc_tvalid is ``count_q != 0``, and count_q is cleared by a core reset, so both outputs are low from the
+second core_clk edge of a reset on. The output stage takes core_rst_n through one register, so in the cycle
+after the first edge pc_tvalid may still be high, and pc_tlast and pc_tuser then show the waiting beat. The output stage reads pc_tlast and pc_tuser itself only for out_done, together
 with a transfer, in which pc_tvalid is high, so no register sees a different value.
 
 The bench patch adds a monitor to every run: in each core_clk cycle after the first edge with core_rst_n
@@ -43,10 +44,18 @@ Each gate takes the place of the nearest filler or decap cell that is at least a
 um), so no logic cell, tap, port buffer, clock buffer or macro moves or goes. The script removes only those
 fill cells, and the gaps that are left beside the gates are filled again after repair under new names.
 
+The port buffers are dont_touch, so the script clears that flag on each buffer only while it moves the
+buffer's input to the gate, and sets it again. The gate cell is set in the Makefile and passed to the
+script, because the layout settings of 1.0.1 stay as they are.
+
 Routing is incremental: the wires of the eleven data nets and of the pc_tvalid net are removed, the new
 nets are added, and global and detailed routing run on those nets only, with the other wires loaded as
-they are. Timing is then repaired on extracted parasitics at SS, TT and FF by the same repair step as the
-timing ECO of 1.0.1, with its margins of 5 ps.
+they are. Timing is then repaired on extracted parasitics at SS, TT and FF, but only at endpoints that
+miss. The repair step of the 1.0.1 timing ECO is not used here, because it also pads endpoints that meet
+hold narrowly, which resized 337 cells of 1.0.1 and added 273 hold buffers in a trial. Start cells are
+locked while any repair cell is legalized. Where the database meets every corner after routing, as
+expected, the repair adds and resizes nothing, and the sign-off goals hold the ECO to eleven added cells
+and no moved, removed or resized one.
 
 Timing budget
 -------------
@@ -79,7 +88,8 @@ Sign-off configuration
 
 signoff/txbf_1.1.toml includes the same locked limits and names the patched copy, the synthesis of the copy
 and the ECO's DEF and GDS. Its [frozen] table takes the 1.0.1 routed DEF as start and keeps ports, pins,
-pin order, outline, clock tree and placement. Its goals bound the cells moved and removed at zero.
+pin order, outline, clock tree and placement. Its goals bound the cells moved, removed and resized at zero
+and the cells added at eleven. Fill cells are not counted by that check.
 
 The project's own checks (floorplan and scan targets with slice sites, port buffers and chains, scan shift
 simulation, four-state reset simulation and the clock report) run on the ECO database as they do on 1.0.1.

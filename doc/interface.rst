@@ -159,8 +159,10 @@ Stream k is stacked stream k, which belongs to the station s whose streams occup
 base(s)+Nc(s)-1, with base(s) the sum of Nc over the stations with a lower index. Within a station the
 streams follow the column order of its V matrix.
 
-In a cycle where pc_tvalid is low, from the first rising core_clk edge with core_rst_n low onwards and
-during every core reset, the precoder outputs take these values:
+In every cycle where pc_tvalid is low, from the first rising core_clk edge with core_rst_n low onwards,
+the precoder outputs take the values below. A core reset reaches the output stage one cycle late, because
+the stage takes core_rst_n through one register, so pc_tvalid falls at the second edge of a reset and stays
+low until the reset has ended.
 
 ========== ============================================ ============================================
 Port       Release 1.1                                  Release 1.0.1
@@ -171,7 +173,8 @@ pc_tdata   free                                         free
 ========== ============================================ ============================================
 
 pc_tdata stays free because it comes straight from entry 0 of the four-entry output buffer, which has no
-reset. It shows the last beat accepted or an older one, and is unknown until the first beat after power-up.
+reset. It shows the last beat written into that entry or an older one, and is unknown until the first beat
+after power-up.
 Gating it as well would put 192 more gates on the output path for a value that no AXI4-Stream receiver reads.
 
 Registers
@@ -253,7 +256,8 @@ order.
 Reset      Effect
 ========== ===========================================================================================
 core_rst_n Ends any sounding in the core domain without a done, clears the stack control, the skid
-           buffer and the output, and holds fb_tready and pc_tvalid low. Registers of the cfg domain
+           buffer and the output, and holds fb_tready and pc_tvalid low from the second core_clk edge
+           with core_rst_n low (the core takes the reset through one register). Registers of the cfg domain
            keep their values. No command is issued when the reset ends: the core takes the current
            state of the command toggles as its own.
 cfg_rst_n  Returns every register above to its reset value and clears the interrupt. The core domain

@@ -93,6 +93,3 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 
 export SKIP_REPORT_METRICS = 1
-
-# Release 1.1 ECO (make eco-idle): the gate in front of the pc_tlast and pc_tuser port buffers
-export ECO_GATE_CELL = AND2x2_ASAP7_75t_L

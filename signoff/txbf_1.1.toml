@@ -67,3 +67,7 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 11
+
+[[goal]]
+figure = "cells_resized"
+max = 0
