@@ -361,16 +361,17 @@ picture-routed: $(ECO_RESULTS)/6_final.gds
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1
 	convert $(FLOW_BUILD)/$(TOP)_$(VARIANT)_routed.png -resize 1000x $(FLOW_BUILD)/$(TOP)_$(VARIANT)_routed_small.png
 
-# Hand-off views of the routed block: GDS, LEF abstract, netlist, an SDC for each mode, and SPEF and
-# Liberty at SS, TT and FF. Each corner is written in a session of its own, because with several corners
-# loaded the fast model takes the slow clock-to-output. The models come from the func SDC without its
-# set_driving_cell lines, since the timing model would otherwise count the clock port's driver into every
-# arc. The mode SDCs are written out in full from constraints/, with the reference registers of the
-# routed layout. The check holds the models to sign-off's timing of the same layout (VIEWS_SIGNOFF).
-VIEWS_ODB ?= $(ROUTED_RESULTS)/6_final.odb
+# Hand-off views of the routed block (release 1.1 unless VIEWS_ODB names another): GDS, LEF abstract,
+# netlist, an SDC for each mode, and SPEF and Liberty at SS, TT and FF. Each corner is written in a
+# session of its own, because with several corners loaded the fast model takes the slow
+# clock-to-output. The models come from the func SDC without its set_driving_cell lines, since the
+# timing model would otherwise count the clock port's driver into every arc. The mode SDCs are written
+# out in full from constraints/, with the reference registers of the routed layout. The check holds the
+# models to sign-off's timing of the same layout (VIEWS_SIGNOFF).
+VIEWS_ODB ?= $(IDLE_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_DEF ?= $(VIEWS_ODB:.odb=.def)
-VIEWS_SIGNOFF ?= build/signoff/$(TOP)
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT_ECO)
 VIEWS_DIR ?= build/views
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
@@ -405,12 +406,12 @@ views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY) $(VIEWS_
 	ls -l $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_MODE_SDC) \
 	  $(VIEWS_LIBERTY) $(VIEWS_LIBERTY:.lib=.spef)
 
-# The views of release 1.1, from the ECO's database and checked against its sign-off run
-.PHONY: views-eco
+# The views of release 1.0.1, from its routed database and checked against its sign-off run
+.PHONY: views-1.0.1
 
-views-eco: eco-idle
-	$(MAKE) --no-print-directory views ROUTED_RESULTS=$(IDLE_RESULTS) VIEWS_DIR=build/views_$(RELEASE_ECO) \
-	  VIEWS_SIGNOFF=$(SIGNOFF_OUT_ECO)
+views-1.0.1: eco
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.0.1 \
+	  VIEWS_SIGNOFF=$(SIGNOFF_OUT)
 
 # The flow's GDS, with filler and decap cells in every free site
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
