@@ -262,11 +262,15 @@ mutant-equiv:
 	python3 scripts/mutant_equiv.py $(MUTANT) --out build/mutants --seconds $(MUTANT_SECONDS)
 
 # The same two copies proved by k-induction, with every register compared and those of the mutant's
-# guarded table compared only under their condition (scripts/mutant_induct.py)
+# guarded table compared only under their condition (scripts/mutant_induct.py). MUTANT_DESIGN names
+# the design whose RTL is copied, such as the patched copy build/eco/1.1/design.json, which make writes.
+MUTANT_DESIGN ?= design.json
+MUTANT_INDUCT_OUT ?= build/mutant-induct
 .PHONY: mutant-induct
 
-mutant-induct:
-	python3 scripts/mutant_induct.py $(MUTANT) --out build/mutant-induct --seconds $(MUTANT_SECONDS)
+mutant-induct: $(MUTANT_DESIGN)
+	python3 scripts/mutant_induct.py $(MUTANT) --design $(MUTANT_DESIGN) --out $(MUTANT_INDUCT_OUT) \
+	  --seconds $(MUTANT_SECONDS)
 
 # Continuous integration: the model's tests, the bench with its coverage and mutants, the flow
 # through global placement with the project's checks, the early sign-off run and the equivalence

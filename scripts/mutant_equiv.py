@@ -229,16 +229,26 @@ def yosys(script_lines, out, name):
         sys.exit(f"mutant_equiv: yosys failed on {name}, see {out}/{name}.log")
 
 
-def design_files():
-    return json.loads((ROOT / "design.json").read_text())["files"]
+def design_files(design="design.json"):
+    """The RTL files of a design, each with its name relative to the design's own folder, so that a
+    patched copy (build/eco/1.1/design.json) gives the same names as design.json and a mutant's file
+    is found in either."""
+    folder = (ROOT / design).parent
+    files = {}
+    for name in json.loads((ROOT / design).read_text())["files"]:
+        path = ROOT / name
+        if folder not in path.parents:
+            sys.exit(f"mutant_equiv: {name} lies outside the folder of {design}")
+        files[path.relative_to(folder).as_posix()] = path
+    return files
 
 
-def make_copy(folder, change):
+def make_copy(folder, change, design="design.json"):
     if folder.exists():
         shutil.rmtree(folder)
     (folder / "rtl").mkdir(parents=True)
-    for name in design_files():
-        shutil.copy(ROOT / name, folder / name)
+    for name, path in design_files(design).items():
+        shutil.copy(path, folder / name)
     path = folder / change["file"]
     text = path.read_text()
     count = text.count(change["old"])
@@ -247,9 +257,9 @@ def make_copy(folder, change):
     path.write_text(text.replace(change["old"], change["new"]))
 
 
-def read_side(side, folder, keep, out):
+def read_side(side, folder, keep, out, design="design.json"):
     """One side, read as signoff's mutant check reads the RTL, with the other instances cut out."""
-    sources = " ".join(str(folder / name) for name in design_files())
+    sources = " ".join(str(folder / name) for name in design_files(design))
     kept = " ".join(f"txbf/c:{instance}" for instance in keep) + " %u" * (len(keep) - 1)
     yosys([
         f"read_verilog -sv {out}/models.v",

@@ -461,6 +461,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mutant", type=int, choices=sorted(MUTANTS))
     parser.add_argument("--out", default="build/mutant-induct")
+    parser.add_argument("--design", default="design.json", help="design JSON whose RTL is copied, such as a patched copy's")
     parser.add_argument("--seconds", type=int, default=2400, help="time limit of each task")
     parser.add_argument("--engine", default="smtbmc yices", help="engine of the proof, such as 'abc pdr'")
     parser.add_argument("--depth", type=int, default=3, help="depth of the induction")
@@ -478,8 +479,9 @@ def main():
     out = (ROOT / arguments.out / str(arguments.mutant)).resolve()
     out.mkdir(parents=True, exist_ok=True)
     (out / "models.v").write_text(GATE_BOX + mutant_equiv.SRAM_BOX)
-    mutant_equiv.make_copy(out / "gold", {"file": mutant["file"], "old": mutant["old"], "new": mutant["old"]})
-    mutant_equiv.make_copy(out / "gate", mutant)
+    mutant_equiv.make_copy(out / "gold", {"file": mutant["file"], "old": mutant["old"], "new": mutant["old"]},
+                           arguments.design)
+    mutant_equiv.make_copy(out / "gate", mutant, arguments.design)
     if arguments.both:
         old, new = arguments.both.split("=>")
         for side in ("gold", "gate"):
@@ -489,7 +491,7 @@ def main():
                 sys.exit(f"mutant_induct: the text to change occurs {text.count(old)} times in {side}")
             path.write_text(text.replace(old, new))
     for side in ("gold", "gate"):
-        mutant_equiv.read_side(side, out / side, mutant["keep"], out)
+        mutant_equiv.read_side(side, out / side, mutant["keep"], out, arguments.design)
         gates_to_enables(out, side)
 
     # Each step must be one core_clk edge
@@ -529,7 +531,7 @@ def main():
         verdict = "different" if status == "FAIL" else "undecided"
     else:
         verdict = "undecided"
-    print(f"mutant {arguments.mutant}: {verdict}, kept {' '.join(mutant['keep'])} ({out})")
+    print(f"mutant {arguments.mutant}: {verdict} on {arguments.design}, kept {' '.join(mutant['keep'])} ({out})")
     return 0 if verdict == "equivalent" else 1
 
 
