@@ -129,6 +129,15 @@ MUTANTS = {
         "reset": "{u_seq.core_reset}",
         "invariants": SOUNDING_HELPERS,
     },
+    93: {
+        "file": "rtl/txbf_out.sv",
+        "old": "        skid_last_q[e] <= 1'b0;\n",
+        "new": "        skid_last_q[e] <= e == 1 ? skid_last_q[2] : 1'b0;\n",
+        "keep": ["u_out"],
+        # Entry e of skid_last_q is compared only while it holds a beat (e below count_q). The read
+        # keeps skid_last_q as one 4-bit register, entry e in bit e.
+        "guarded": {"u_out.skid_last_q[0]": {f"[{e}]": f"{{u_out.count_q}} > 3'd{e}" for e in range(4)}},
+    },
     94: {
         "file": "rtl/txbf_opnd.sv",
         "old": "          default: begin\n"

@@ -295,7 +295,8 @@ def write_proof(out, ports, outputs, registers, guarded, invariants, reset, shar
     # Views of the registers that conditions read, bit by bit from the shared state or the guarded
     # registers of the gold side
     read = set()
-    for expression in list(guarded.values()) + list(invariants.values()) + [reset or ""]:
+    conditions = [condition for _, _, condition in guard_parts(guarded)]
+    for expression in conditions + list(invariants.values()) + [reset or ""]:
         read.update(re.findall(r"\{([^{}\s,]+)\}", expression))
     for name in sorted(read - set(compared)):
         if name not in registers:
@@ -340,10 +341,10 @@ def write_proof(out, ports, outputs, registers, guarded, invariants, reset, shar
             part = f"[{index - 1}:{first}]"
             lines.append(f"    {label}: assert ({escaped('gold', 'state_d')}{part} == {escaped('gate', 'state_d')}{part});")
             first = index
-    for index, name in enumerate(sorted(guarded)):
-        labels[f"guarded_{index}"] = name
-        lines.append(f"    if ({gold_terms(guarded[name])}) guarded_{index}: assert "
-                     f"({escaped('gold', name)} == {escaped('gate', name)});")
+    for index, (name, part, condition) in enumerate(guard_parts(guarded)):
+        labels[f"guarded_{index}"] = name + part
+        lines.append(f"    if ({gold_terms(condition)}) guarded_{index}: assert "
+                     f"({escaped('gold', name)}{part} == {escaped('gate', name)}{part});")
     for index, (name, expression) in enumerate(invariants.items()):
         labels[f"helper_{index}"] = name
         check = f"helper_{index}: assert ({gold_terms(expression)});"
@@ -351,6 +352,18 @@ def write_proof(out, ports, outputs, registers, guarded, invariants, reset, shar
     lines += ["  end", "endmodule", ""]
     (out / "proof.sv").write_text("\n".join(lines))
     return labels
+
+
+def guard_parts(guarded):
+    """A guard is one condition for the whole register, or a condition for each of its bit ranges
+    (such as "[1]"), where one register holds several entries of an array."""
+    parts = []
+    for name in sorted(guarded):
+        if isinstance(guarded[name], str):
+            parts.append((name, "", guarded[name]))
+        else:
+            parts += [(name, part, condition) for part, condition in guarded[name].items()]
+    return parts
 
 
 def gold_terms(expression):
@@ -508,6 +521,11 @@ def main():
     missing = set(guarded) - set(registers)
     if missing:
         sys.exit(f"mutant_induct: no register {' '.join(sorted(missing))}")
+    # A range beyond the register would read as undefined, which the proof sets to zero on both sides
+    for name, part, _ in guard_parts(guarded):
+        bounds = [int(bound) for bound in re.findall(r"\d+", part)]
+        if part and (not re.fullmatch(r"\[\d+(:\d+)?\]", part) or max(bounds) >= len(ports[name]["bits"])):
+            sys.exit(f"mutant_induct: {name}{part} is not a bit range of the register")
     outputs = [name for name, port in gold["ports"].items() if port["direction"] == "output"]
     labels = write_search(out, ports, outputs)
     gold_shared = share_registers(out, "gold", guarded)
