@@ -178,3 +178,10 @@ define eco
 $(6) ECO_REPAIR_TCL=$(abspath $(ECO_HOOK)) ECO_ODB=$(abspath $(2)) ECO_SDC=$(abspath $(3)) \
   $(call layout,$(NETLIST),$(1),run RUN_SCRIPT=$(abspath $(or $(4),flow/eco.tcl)) RUN_LOG_NAME_STEM=$(or $(5),5_4_eco))
 endef
+
+# Slack at output ports on sign-off's parasitics of one corner
+# $(call port_timing,ODB,LIBS,SPEF,PORTS,REPORT)
+define port_timing
+PORT_LIBS="$(strip $(2))" LAYOUT_ODB=$(1) PORT_SDC=$(abspath constraints/txbf_func.sdc) PORT_SPEF=$(3) \
+  PORT_NAMES="$(4)" PORT_REPORT=$(5) $(LAYPNR) -exit scripts/port_timing.tcl > $(5).log 2>&1 || (tail $(5).log; exit 1)
+endef
