@@ -410,6 +410,22 @@ views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY) $(VIEWS_
 	ls -l $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_MODE_SDC) \
 	  $(VIEWS_LIBERTY) $(VIEWS_LIBERTY:.lib=.spef)
 
+# Slack at the precoder's control outputs on sign-off's parasitics, one corner a session: release 1.1
+# by default, 1.0.1 with PORT_REPORT_ODB and PORT_REPORT_SIGNOFF naming its database and run
+PORT_REPORT_NAMES ?= pc_tvalid pc_tlast pc_tuser[*]
+PORT_REPORT_ODB ?= $(IDLE_RESULTS)/6_final.odb
+PORT_REPORT_SIGNOFF ?= $(SIGNOFF_OUT_ECO)
+PORT_REPORT_DIR ?= build/ports_$(RELEASE_ECO)
+PORT_SPEF_ss := SS
+PORT_SPEF_tt := TT
+PORT_SPEF_ff := FF
+.PHONY: port-report
+
+port-report:
+	mkdir -p $(PORT_REPORT_DIR)
+	$(foreach corner,ss tt ff,$(call port_timing,$(abspath $(PORT_REPORT_ODB)),$(VIEWS_LIBS_$(corner)),$(abspath $(PORT_REPORT_SIGNOFF))/parasitics/$(PORT_SPEF_$(corner)).spef,$(PORT_REPORT_NAMES),$(abspath $(PORT_REPORT_DIR))/$(corner).txt) && ) true
+	for corner in ss tt ff; do echo "corner $$corner"; cat $(PORT_REPORT_DIR)/$$corner.txt; done
+
 # The views of release 1.0.1, from its routed database and checked against its sign-off run
 .PHONY: views-1.0.1
 
