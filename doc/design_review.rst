@@ -14,8 +14,8 @@ release runs of 61efbbc (1.0) and 0d4dda3 (1.0.1) that passed after it. DR-30 ca
 hand-off views of 1.0.
 
 DR-31 to DR-37 come from a review of the release 1.1 ECO of 1d22bb6 (the plan, the RTL patch, the ECO
-script, its make rules and its sign-off configuration). The release 1.1 runs have not been made, so every
-one of these rows is open. The figures in them come from review runs on the routed database and sign-off
+script, its make rules and its sign-off configuration). All were fixed before the release run of cfbb8c0,
+whose results close them. The figures in them come from review runs on the routed database and sign-off
 parasitics of the 0d4dda3 release run: the committed ECO script, the same script with only the fix of
 DR-31, sign-off's frozen check on that result, a synthesis of the patched copy, and the bench on the
 patched RTL with two probes added to a copy of it. Port timing, hold at the new gates and on the
@@ -326,7 +326,8 @@ Findings
        so that repair still leaves the buffer and its port net alone.
      - To be covered by make eco-idle of the release 1.1 runs (eleven gates reported, then the final timing),
        and by make check-routed on its database (every cell on a port net within 10 um of its pin).
-     - open
+     - closed: the release run of cfbb8c0 placed and routed all eleven gates (runs/eco_1.1.rst), and make
+       check-routed on its database found 380 of 380 port cells within 10 um
    * - DR-32
      - high
      - The bench patch is missing. The Makefile names eco/txbf_1.1_bench.patch among the patches, which does
@@ -341,7 +342,9 @@ Findings
        every run without adding one (the bench has twelve, the most allowed).
      - To be covered by make eco-copy and the bench and mutants checks of the release 1.1 runs, with the
        patched bench seen to fail once on the 1.0.1 RTL.
-     - open
+     - closed: the monitor is eco/txbf_1.1_bench.patch; bench 16 of 16 on the patched copy in the release run
+       of cfbb8c0, and make eco-bench-selftest (in CI) fails it on the 1.0.1 RTL through the monitor alone
+       (runs/eco_1.1_bench.rst)
    * - DR-33
      - high
      - make eco-synth calls itself. With VARIANT=1.1 the copy's netlist and the generic netlist are the same
@@ -354,7 +357,8 @@ Findings
        a recursive make synth, and point files.synth there.
      - To be covered by make eco-synth in a clean checkout and by the size and equiv checks of the release 1.1
        runs.
-     - open
+     - closed: make eco-synth synthesizes into build/flow/synth_eco_1.1; size and equiv pass in the release
+       run of cfbb8c0
    * - DR-34
      - high
      - make signoff does not reach release 1.1. Its target depends on the 1.0.1 ECO only and runs
@@ -368,7 +372,8 @@ Findings
        results and the patched copy, then the sign-off command on signoff/txbf_1.1.toml with ``--record``.
      - To be covered by the release 1.1 run of make signoff in a clean checkout, which must end in SIGNOFF
        PASS for both configurations.
-     - open
+     - closed: make signoff of cfbb8c0 built both releases and ended in SIGNOFF PASS for txbf and txbf_1.1,
+       with the own checks on both databases (runs/signoff.rst)
    * - DR-35
      - medium
      - The repair step changes far more than the eleven gates. With DR-31 fixed, the routed gates meet every
@@ -384,7 +389,8 @@ Findings
        in the plan what the repair may touch.
      - To be covered by the frozen figures and goals of the release 1.1 sign-off run, and the ECO log's repair
        counts in its run record.
-     - open
+     - closed: the ECO repairs only failing endpoints; in the release run of cfbb8c0 it repaired nothing, and
+       the frozen goals pass with 11 added, 0 moved, removed or resized (runs/eco_1.1.rst)
    * - DR-36
      - low
      - The plan says that pc_tlast and pc_tuser are low from the first core_clk edge of a reset on. The output
@@ -399,7 +405,8 @@ Findings
        monitor keeps the plan's condition on pc_tvalid.
      - To be covered by the bench runs of the release 1.1 runs with the monitor of DR-32, whose reset checks
        start at the third edge as they do now.
-     - open
+     - closed: plan and interface corrected in cfbb8c0; the bench's reset checks pass in every run
+       of the release run of cfbb8c0
    * - DR-37
      - low
      - The ECO edits a setting of the frozen design. ECO_GATE_CELL was added to flow/config.mk, on which the
@@ -412,4 +419,5 @@ Findings
        passed, and leave flow/config.mk as in 1.0.1.
      - To be covered by make -n eco-idle on the build area of the release 1.1 run, which must list no step of
        the 1.0.1 layout.
-     - open
+     - closed: flow/config.mk equals that of 0d4dda3, and the release run of cfbb8c0 rebuilt 1.0.1 with
+       figures equal to the byte to its own release run

@@ -114,3 +114,14 @@ equiv                      202
 early                      330
 function                   404
 ========================== ========
+
+Release 1.1 steps
+-----------------
+
+Release 1.1 adds two steps that start once function has passed, with four threads each: eco-function
+(lock, design and bench of signoff/txbf_1.1.toml on the patched copy) and eco-bench-selftest (the bench
+patch alone on the 1.0.1 RTL, which must fail on the idle monitor and on nothing else). In a clean clone
+of cfbb8c0 (``CI=true HOME=$(mktemp -d) bash .ci/run``, at reduced priority beside the release run and a
+sign-off run) they took 38 s and 39 s, and the whole of CI passed 10 of 10 steps in 11 minutes 7 seconds.
+The other steps ran slower than in the table above because of that load (function 540 s, equiv 327 s,
+early 503 s).

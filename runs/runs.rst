@@ -27,6 +27,7 @@ No. Run                                       Commit   Stage   WNS ps   TNS ps  
 13  slice bands by share, slanted (trial)     -        GRT     +22.1    0        +10.0    6        -     111,784  -
 14  new grid, hold at 3 corners, routed ECO   61efbbc  GDS     +20.3 s  0        +9.5 s   78       0     111,758  20,076 s
 15  port buffers at their pins                0d4dda3  GDS     +27.8 s  0        +8.6 s   85       0     111,281  20,454 s
+16  release 1.1: idle-value ECO on run 15     cfbb8c0  GDS     +27.8 s  0        +8.6 s   -        0     -        20,455 s
 === ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
 
 Figures marked s are sign-off's (extracted parasitics, every mode and corner). runs/layout.rst records
@@ -34,7 +35,9 @@ runs 6 to 13, runs/closure.rst runs 14 and 15. Run 13 was a trial of slice sites
 commit holds it). Run 14 first ran from the content of 4aa700e (layout checks,
 runs/signoff_layout_3.txt), and its release run from a clean checkout of 61efbbc (runs/signoff.rst). Run
 15 is the release run of 0d4dda3 (release 1.0.1); a release run of e40b009 before it failed sign-off's
-grid check only (runs/closure.rst).
+grid check only (runs/closure.rst). Run 16 is the release run of cfbb8c0 (release 1.1), an ECO on the routed
+database of run 15 that adds 11 cells and routes 28 nets again without global routing of the rest, so it
+has no overflow figure of its own (runs/eco_1.1.rst).
 
 Records
 -------
@@ -49,6 +52,8 @@ Records
 - equivalence.rst: the equivalence check of the placed netlist.
 - closure.rst: run 14, hold at the CSR read crossing, the power grid, setup by class; run 15, port
   buffers at their pins.
-- signoff.rst: the whole recorded sign-off run of the release and the further rule-check draws.
+- signoff.rst: the whole recorded sign-off runs of the releases and the further rule-check draws.
+- eco_1.1.rst: run 16, the ECO of release 1.1 on the routed database of 1.0.1.
+- eco_1.1_bench.rst: the bench patch of release 1.1 and its idle monitor, on the patched and frozen RTL.
 - ci.rst: the time of each CI step.
 - numerics.rst: the output accuracy against a float64 precoder, which changed the arithmetic.

@@ -17,3 +17,21 @@ txbf,sounding_overhead_cycles,-21404
 txbf,synth_cells,102485
 txbf,timed_endpoints,105920
 txbf,wire_length_um,1.23858e+06
+txbf_1.1,bench_group_cycles,858.3
+txbf_1.1,bench_lanes,3
+txbf_1.1,bench_sounding_cycles,110596
+txbf_1.1,bench_sounding_total_cycles,126520
+txbf_1.1,cell_area_um2,20454.9
+txbf_1.1,core_area_um2,54337.7
+txbf_1.1,die_area_um2,56872.7
+txbf_1.1,excepted_endpoints,0
+txbf_1.1,exceptions,2
+txbf_1.1,group_cycles_times_lanes,2574.9
+txbf_1.1,hold_slack_ns,0.008648
+txbf_1.1,period_ns,0.941
+txbf_1.1,power_mw,79.6021
+txbf_1.1,setup_slack_ns,0.027772
+txbf_1.1,sounding_overhead_cycles,-21404
+txbf_1.1,synth_cells,102909
+txbf_1.1,timed_endpoints,105920
+txbf_1.1,wire_length_um,1.23861e+06

@@ -1,45 +1,57 @@
 Release sign-off runs
 =====================
 
-A release run is ``make signoff`` in a clean checkout, started with an empty build folder: synthesis,
-the layout flow to GDS, the routed ECO, the project's own checks and then ``signoff run
-signoff/txbf.toml --record -j 6``. Release 1.0.1 is the run of 0d4dda3, which took 64 minutes on this
-machine, and the sign-off command ended with::
+A release run is ``make signoff`` in a clean checkout, started with an empty build folder. Since release
+1.1 it builds both releases: synthesis, the layout flow to GDS and the routed timing ECO of 1.0.1, then
+the ECO of 1.1 on that database (runs/eco_1.1.rst), the project's own checks on each database, and
+``signoff run --record -j 6`` on signoff/txbf.toml and on signoff/txbf_1.1.toml. The run of cfbb8c0
+(release 1.1) took 136 minutes on this machine, and the sign-off command ended with::
 
    SIGNOFF PASS txbf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txbf_1.1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-runs/signoff_release.txt holds the command's summary and runs/signoff.csv the figures that it recorded.
-The lock check had nothing to compare in the clean checkout, which lies outside the project's own
-folder; ``signoff lock`` in the project's folder passed on the same commit (1 of 1 locked files equal).
-Release 1.0 was the same run on 61efbbc, 66 minutes long, with the same verdict. A run of e40b009 in
-between failed the grid check alone, on filler cells left off the supply nets (runs/closure.rst).
+runs/signoff_release.txt and runs/signoff_release_1.1.txt hold the command's summaries and runs/signoff.csv
+the figures that it recorded. The rows of txbf came out equal to the byte to those of the release run of
+0d4dda3 (release 1.0.1, 64 minutes), so the build of 1.0.1 repeats exactly. The lock check had nothing to
+compare in the clean checkout, which lies outside the project's own folder; ``signoff lock`` in the
+project's folder passes. Release 1.0 was the same run on 61efbbc, 66 minutes long, with the same verdict.
+A run of e40b009 before 1.0.1 failed the grid check alone, on filler cells left off the supply nets
+(runs/closure.rst).
 
 Figures
 -------
 
-======================================== ======================================== ========================================
-Figure                                   1.0.1 (0d4dda3)                          1.0 (61efbbc)
-======================================== ======================================== ========================================
-setup slack, worst of modes and corners  +27.8 ps                                 +20.3 ps
-hold slack, worst of modes and corners   +8.6 ps                                  +9.5 ps
-static IR drop                           VDD 1.51% (10.6 mV), VSS 1.28% (8.93 mV) VDD 1.29% (9.03 mV), VSS 1.27% (8.86 mV)
-power (workload, TT)                     79.6 mW                                  78.8 mW
-cell area                                20,454 um2                               20,076 um2
-synthesized cells                        102,485                                  102,485
-wire length                              1.239 m                                  1.227 m
-bench and gate-level runs                16 of 16 and 24 of 24 items              16 of 16 and 24 of 24 items
-coverage                                 lines 99.09%, branches 98.25%            lines 99.09%, branches 98.25%
-mutants                                  28 of 30, 17 of 20 in control logic      28 of 30, 17 of 20 in control logic
-equivalence with the synthesized netlist 247 outputs, 24,657 registers            247 outputs, 24,657 registers
-rule check                               0 violations in 125 of 624 windows       0 violations in 125 of 624 windows
-======================================== ======================================== ========================================
+======================================== ======================================== ======================================== ========================================
+Figure                                   1.1 (cfbb8c0)                            1.0.1 (0d4dda3, and again in cfbb8c0)    1.0 (61efbbc)
+======================================== ======================================== ======================================== ========================================
+setup slack, worst of modes and corners  +27.8 ps                                 +27.8 ps                                 +20.3 ps
+hold slack, worst of modes and corners   +8.6 ps                                  +8.6 ps                                  +9.5 ps
+static IR drop                           VDD 1.51% (10.6 mV), VSS 1.28% (8.93 mV) VDD 1.51% (10.6 mV), VSS 1.28% (8.93 mV) VDD 1.29% (9.03 mV), VSS 1.27% (8.86 mV)
+power (workload, TT)                     79.6 mW                                  79.6 mW                                  78.8 mW
+cell area                                20,455 um2                               20,454 um2                               20,076 um2
+synthesized cells                        102,909 (the patched copy)               102,485                                  102,485
+placed cells                             129,501                                  129,490                                  -
+wire length                              1.239 m                                  1.239 m                                  1.227 m
+bench and gate-level runs                16 of 16 and 24 of 24 items              16 of 16 and 24 of 24 items              16 of 16 and 24 of 24 items
+coverage                                 lines 99.09%, branches 98.26%            lines 99.09%, branches 98.25%            lines 99.09%, branches 98.25%
+mutants                                  28 of 30, 17 of 20 in control logic      28 of 30, 17 of 20 in control logic      28 of 30, 17 of 20 in control logic
+equivalence with the synthesized netlist 247 outputs, 24,657 registers            247 outputs, 24,657 registers            247 outputs, 24,657 registers
+frozen (start: 1.0.1 routed DEF)         6 of 6 kept, 11 cells added, 0 moved,    -                                        -
+                                         removed or resized, 28 nets rerouted
+rule check                               0 violations in 125 of 624 windows       0 violations in 125 of 624 windows       0 violations in 125 of 624 windows
+======================================== ======================================== ======================================== ========================================
+
+In 1.1 setup at TT and FF read +206.4 and +269.7 ps against +206.6 and +271.2 ps in 1.0.1. Every worst
+path of the slack check, in each mode and corner, starts and ends where it does in 1.0.1, within 1.7 ps. The synthesis of the patched copy,
+which sign-off compares the ECO's netlist with, has 424 more cells than that of 1.0.1, because synthesis
+optimizes the whole design again; the layout of 1.1 has the 11 cells of the ECO on top of 1.0.1.
 
 Core and die (54,338 and 56,873 um2) are those of the frozen outline in both. The worst VDD drop of
 1.0.1 is at clkbuf_7_2__f_core_clk (77.6, 87.2 um), in the logic above the west banks. The figures of 1.0.1 equal those of the e40b009 run in every
 figure that both report but the drop, which moved by at most 0.003 points on a rail once the filler and
 decap cells were connected; the layouts differ only in those connections.
 
-The project's own checks in the release run of 0d4dda3 all passed: the floorplan and scan-target check
+The project's own checks in the release runs of 0d4dda3 and cfbb8c0 all passed on 1.0.1: the floorplan and scan-target check
 on the floorplan and on the placed design, the bit-slice sites, chains and port cells on the routed
 design (4,707 of 4,707 slice flops at their sites, eight chains of 3,082, 380 of 380 cells on port nets
 within 10 um of their pins), the scan shift simulation through all eight chains (3,594 cycles), the

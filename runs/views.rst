@@ -246,3 +246,33 @@ txbf_tt.lib       timing model at TT                  977,003 B
 txbf_ff.lib       timing model at FF                  974,136 B
 txbf_*.spef       extracted parasitics, each corner   210.0 MB each
 ================= =================================== ===========
+
+Views of release 1.1
+--------------------
+
+The views of 1.1 were written in the clean checkout of the release run of cfbb8c0, after its ``make
+signoff``, from the ECO's routed database and checked against sign-off's run of signoff/txbf_1.1.toml
+(``make views-eco`` at that commit, 72 s with THREADS=4, into build/views_1.1). The make target of that
+commit was later renamed: from 7429646 on, ``make views`` writes the views of 1.1 into build/views and
+``make views-1.0.1`` those of 1.0.1. In the same checkout ``make views`` of cfbb8c0 wrote the views of
+1.0.1 again from its database and passed too, with the same check lines as the 1.0.1 run above. The check
+of 1.1::
+
+   views: sign-off in build/signoff/txbf_1.1 timed the same layout (build/flow/results/asap7/txbf/base_1.1/6_final.def)
+   views: corner side   ports  worst model slack            outputs against sign-off      inputs against sign-off
+   views: SS reference registers against the mean: cfg_clk +0.1 ps, core_clk +0.5 ps; driver into the inputs 21.4 to 33.0 ps
+   views: SS     setup    379     93.3 ps pc_tready        251, median  -6.8,  -15.7 to  +14.7 ps  109, median  +8.4, up to  +30.2 ps (fb_tlast)
+   views: SS     hold     379     72.9 ps csr_awaddr[11]   251, median  +3.1,   -1.4 to  +16.4 ps  117, median +40.5, up to  +59.1 ps (fb_tdata[34])
+   views: TT reference registers against the mean: cfg_clk +1.1 ps, core_clk -1.3 ps; driver into the inputs 13.8 to 21.9 ps
+   views: TT     setup    379    222.7 ps pc_tready        251, median  -6.5,  -12.7 to  +11.3 ps  108, median  +9.3, up to  +25.5 ps (fb_tlast)
+   views: TT     hold     379     46.9 ps csr_wdata[4]     251, median  +2.3,   -1.9 to  +10.5 ps  116, median +29.1, up to  +42.1 ps (fb_tdata[34])
+   views: FF reference registers against the mean: cfg_clk +1.2 ps, core_clk -1.9 ps; driver into the inputs 9.6 to 16.1 ps
+   views: FF     setup    379    287.1 ps pc_tready        251, median  -5.5,  -10.0 to  +10.2 ps  109, median  +8.7, up to  +22.4 ps (fb_tlast)
+   views: FF     hold     379     30.1 ps csr_awaddr[11]   251, median  +1.1,   -2.7 to   +7.3 ps  116, median +22.8, up to  +32.7 ps (fb_tdata[34])
+   views: 1 passed, 0 failed
+
+Against 1.0.1 only the precoder's control outputs move. Their port timing, on sign-off's parasitics at
+each corner, is in runs/eco_1.1.rst. The clock arrivals of the models (core_clk 331.1, 249.6 and 204.0
+ps at SS, TT and FF, cfg_clk 346.8, 254.9 and 200.8 ps) equal those of 1.0.1, since the clock trees
+did not change. The GDS is 202,960,860 bytes and the netlist 22,302,856, against 202,947,194 and
+22,301,137 for 1.0.1 in the same run.
