@@ -18,7 +18,6 @@ again. The second ran the repair step of the 1.0.1 timing ECO. The database met 
 repair, yet it padded 710 endpoints that met hold narrowly, resized 336 cells of 1.0.1, inserted 273 hold
 buffers and placed 791 fill cells anew::
 
-  [INFO RSZ-9495] 710 endpoints meet hold too narrowly for coupling and variation.
   [INFO RSZ-0132] Resized 336 instances.
   [INFO RSZ-0032] Inserted 273 hold buffers.
 
