@@ -124,4 +124,5 @@ patch alone on the 1.0.1 RTL, which must fail on the idle monitor and on nothing
 of cfbb8c0 (``CI=true HOME=$(mktemp -d) bash .ci/run``, at reduced priority beside the release run and a
 sign-off run) they took 38 s and 39 s, and the whole of CI passed 10 of 10 steps in 11 minutes 7 seconds.
 The other steps ran slower than in the table above because of that load (function 540 s, equiv 327 s,
-early 503 s).
+early 503 s). A clean clone of 7dfe6d0 with nothing else running passed 10 of 10 steps in 8 minutes 34
+seconds, with eco-function and eco-bench-selftest at 26 s each.
