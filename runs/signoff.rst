@@ -99,9 +99,20 @@ Release Draw       Command              Windows (distinct       Violations Marke
 1.0.1   default    ``make signoff``     125 (121)               0          87,001 in 14 rules
 1.0.1   seed 2     ``make drc-seeds``   125 (123)               0          90,030 in 14 rules
 1.0.1   seed 3     ``make drc-seeds``   125 (124)               0          86,648 in 14 rules
+1.1     default    ``make signoff``     125 (121)               0          87,004 in 14 rules
+1.1     seed 2     signoff, see below   125 (123)               0          90,053 in 14 rules
+1.1     seed 3     signoff, see below   125 (124)               0          86,649 in 14 rules
 ======= ========== ==================== ======================= ========== ==============================
 
 On each layout the three draws together cover about 41% of the die's 624 windows: 259 distinct window
 centres on 1.0 and 263 on 1.0.1. runs/drc_windows.txt (1.0) and runs/drc_windows_1.0.1.txt list them by
 row. The seed 2 and 3 draws on 1.0.1 took 826 s and 754 s. Where two windows' smallest layers share a centre they
 count once, so the counts are a little low. The other 59% of the die has not been rule-checked.
+
+On 1.1 the two further draws ran in the clean checkout of cfbb8c0 after its release run, as ``signoff
+run signoff/txbf_1.1.toml --only drc --seed N --out build/signoff/drc11_seed_N -j 4`` for N = 2 and 3
+side by side (1,250 s each), since ``make drc-seeds`` runs the configuration of 1.0.1 only.
+runs/drc_windows_1.1.txt lists their windows. Two windows of the seed 2 draw hold the eleven gates of
+the ECO: on their device layers they span x = 342.2 to 353.3 um and 352.0 to 363.0 um, both from y = 0
+to 9.9 um, so ten gates lie wholly inside a checked window and the eleventh (x = 363.15 to 363.47 um)
+in part. Neither window has a violation.
