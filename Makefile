@@ -573,3 +573,18 @@ drc-seeds: eco
 	  signoff run signoff/$(TOP).toml --only drc --seed $$seed --out build/signoff/drc_seed_$$seed \
 	    -j $(SIGNOFF_JOBS) || exit 1; \
 	done
+
+# The LEF abstract of a new release against that of 1.1, which make views writes into build/views/.
+# The new release must be a drop-in replacement: the same outline, pins, layers and pin shapes.
+ABSTRACT_REFERENCE ?= build/views/$(TOP).lef
+ABSTRACT_CANDIDATE ?=
+.PHONY: abstract-check abstract-selftest
+
+abstract-check:
+	@test -s $(ABSTRACT_REFERENCE) || { echo "abstract-check: no reference LEF at $(ABSTRACT_REFERENCE)"; exit 1; }
+	@test -n "$(ABSTRACT_CANDIDATE)" || { echo "abstract-check: ABSTRACT_CANDIDATE names no LEF"; exit 1; }
+	python3 scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE)
+
+abstract-selftest:
+	@test -s $(ABSTRACT_REFERENCE) || { echo "abstract-selftest: no reference LEF at $(ABSTRACT_REFERENCE)"; exit 1; }
+	python3 scripts/compare_abstracts_selftest.py scripts/compare_abstracts.py $(ABSTRACT_REFERENCE)
