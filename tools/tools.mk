@@ -48,10 +48,11 @@ $(if $(SYNTH_CLOCK_GATE),python3 tools/clock_gate_scan.py $(1)/$(TOP).v scan_en)
 grep -E "FLOW-040|PROOF-001" $(1)/synth.log
 endef
 
-# Layout in OpenROAD-flow-scripts, with laypnr in place of openroad
-# $(call layout,NETLIST,VARIANT,TARGETS)
+# Layout in OpenROAD-flow-scripts, with laypnr in place of openroad. CONFIG defaults to the
+# settings of release 1.0.1 (flow/config.mk).
+# $(call layout,NETLIST,VARIANT,TARGETS[,CONFIG])
 define layout
-$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(or $(4),flow/config.mk)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(FLOW_BUILD)) \
   SYNTH_NETLIST_FILES=$(abspath $(1)) FLOW_VARIANT=$(2) $(3)
 endef
@@ -172,11 +173,11 @@ endef
 
 # Routed ECO through the flow's run target; the timing repair itself is the hook in tools/.
 # SCRIPT defaults to the timing ECO (flow/eco.tcl); ENVIRONMENT adds variables for it.
-# $(call eco,VARIANT,OUTPUT_ODB,OUTPUT_SDC[,SCRIPT,LOG_STEM,ENVIRONMENT])
+# $(call eco,VARIANT,OUTPUT_ODB,OUTPUT_SDC[,SCRIPT,LOG_STEM,ENVIRONMENT,CONFIG,NETLIST])
 ECO_HOOK := tools/eco_repair.tcl
 define eco
 $(6) ECO_REPAIR_TCL=$(abspath $(ECO_HOOK)) ECO_ODB=$(abspath $(2)) ECO_SDC=$(abspath $(3)) \
-  $(call layout,$(NETLIST),$(1),run RUN_SCRIPT=$(abspath $(or $(4),flow/eco.tcl)) RUN_LOG_NAME_STEM=$(or $(5),5_4_eco))
+  $(call layout,$(or $(8),$(NETLIST)),$(1),run RUN_SCRIPT=$(abspath $(or $(4),flow/eco.tcl)) RUN_LOG_NAME_STEM=$(or $(5),5_4_eco),$(7))
 endef
 
 # Slack at output ports on sign-off's parasitics of one corner
