@@ -56,4 +56,7 @@ Records
 - eco_1.1.rst: run 16, the ECO of release 1.1 on the routed database of 1.0.1.
 - eco_1.1_bench.rst: the bench patch of release 1.1 and its idle monitor, on the patched and frozen RTL.
 - ci.rst: the time of each CI step.
+- power_1.1.rst: sign-off's power of release 1.1 by kind of cell, by Vt, in the banks and in the clock
+  tree.
+- overflow_1.1.rst: the global-route overflow of release 1.1 by layer and region.
 - numerics.rst: the output accuracy against a float64 precoder, which changed the arithmetic.
