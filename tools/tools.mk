@@ -185,3 +185,9 @@ define port_timing
 PORT_LIBS="$(strip $(2))" LAYOUT_ODB=$(1) PORT_SDC=$(abspath constraints/txbf_func.sdc) PORT_SPEF=$(3) \
   PORT_NAMES="$(4)" PORT_REPORT=$(5) $(LAYPNR) -exit scripts/port_timing.tcl > $(5).log 2>&1 || (tail $(5).log; exit 1)
 endef
+
+# Analysis script on a layout database, reading its inputs from ENVIRONMENT
+# $(call layout_script,SCRIPT,LOG,ENVIRONMENT)
+define layout_script
+$(3) $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail $(2); exit 1)
+endef
