@@ -573,3 +573,45 @@ drc-seeds: eco
 	  signoff run signoff/$(TOP).toml --only drc --seed $$seed --out build/signoff/drc_seed_$$seed \
 	    -j $(SIGNOFF_JOBS) || exit 1; \
 	done
+
+# Hold buffers of the release 1.1 database by class, stage and corner (runs/hold_1.1.rst), and the
+# flow's endpoint slack beside sign-off's (runs/correlation_1.1.rst). ANALYSIS_BUILD names the build
+# folder of the release run that is read; nothing in it is written.
+ANALYSIS_BUILD ?= build
+ANALYSIS_RESULTS = $(ANALYSIS_BUILD)/flow/results/asap7/$(TOP)
+ANALYSIS_SIGNOFF = $(ANALYSIS_BUILD)/signoff/$(TOP)_$(RELEASE_ECO)
+ANALYSIS_ODB = $(ANALYSIS_RESULTS)/$(IDLE_VARIANT)/6_final.odb
+ANALYSIS_DIR ?= build/analysis
+HOLD_STAGES := placement:$(VARIANT)/3_place CTS:$(VARIANT)/4_cts GRT:$(VARIANT)/5_1_grt \
+               ECO:$(ECO_VARIANT)/6_final $(RELEASE_ECO):$(IDLE_VARIANT)/6_final
+ANALYSIS_ENV = TXBF_FUNC_SDC=$(abspath constraints/txbf_func.sdc) \
+  HOLD_LIBS_slow="$(strip $(VIEWS_LIBS_ss))" HOLD_LIBS_typ="$(strip $(VIEWS_LIBS_tt))" \
+  HOLD_LIBS_fast="$(strip $(VIEWS_LIBS_ff))" HOLD_RC=$(ASAP7)/setRC.tcl HOLD_RULES=$(ASAP7)/rcx_patterns.rules
+# $(call compare_run,NAME,SDC,SS_SPEF,FF_SPEF)
+compare_run = $(call layout_script,scripts/timing_compare.tcl,$(ANALYSIS_DIR)/compare_$(1).log,\
+  $(ANALYSIS_ENV) COMPARE_LIBS_slow="$(strip $(VIEWS_LIBS_ss))" COMPARE_LIBS_fast="$(strip $(VIEWS_LIBS_ff))" \
+  COMPARE_ODB=$(ANALYSIS_ODB) COMPARE_SDC=$(abspath $(2)) COMPARE_SPEF_slow=$(3) COMPARE_SPEF_fast=$(4) \
+  COMPARE_RC=$(ASAP7)/setRC.tcl COMPARE_RULES=$(ASAP7)/rcx_patterns.rules \
+  COMPARE_REPORT=$(ANALYSIS_DIR)/compare_$(1).tsv)
+.PHONY: hold-report timing-compare
+
+hold-report:
+	mkdir -p $(ANALYSIS_DIR)
+	$(foreach stage,$(HOLD_STAGES),$(call layout_script,scripts/hold_names.tcl,$(ANALYSIS_DIR)/names_$(firstword $(subst :, ,$(stage))).log,\
+	  HOLD_ODB=$(ANALYSIS_RESULTS)/$(lastword $(subst :, ,$(stage))).odb \
+	  HOLD_NAMES=$(ANALYSIS_DIR)/names_$(firstword $(subst :, ,$(stage))).txt) && ) true
+	$(call layout_script,scripts/hold_classes.tcl,$(ANALYSIS_DIR)/hold.log,$(ANALYSIS_ENV) \
+	  HOLD_ODB=$(ANALYSIS_ODB) HOLD_SDC=$(abspath constraints/txbf_flow.sdc) HOLD_REPORT=$(ANALYSIS_DIR)/hold.tsv)
+	python3 scripts/hold_classes.py $(ANALYSIS_DIR)/hold.tsv --margin 10 \
+	  $(foreach stage,$(HOLD_STAGES),--stage $(firstword $(subst :, ,$(stage))) $(ANALYSIS_DIR)/names_$(firstword $(subst :, ,$(stage))).txt) \
+	  | tee $(ANALYSIS_DIR)/hold_classes.txt
+
+timing-compare:
+	mkdir -p $(ANALYSIS_DIR)
+	$(call compare_run,flow,constraints/txbf_flow.sdc,,)
+	$(call compare_run,flow_spef,constraints/txbf_flow.sdc,$(ANALYSIS_SIGNOFF)/parasitics/SS.spef,$(ANALYSIS_SIGNOFF)/parasitics/FF.spef)
+	$(call compare_run,func_spef,constraints/txbf_func.sdc,$(ANALYSIS_SIGNOFF)/parasitics/SS.spef,$(ANALYSIS_SIGNOFF)/parasitics/FF.spef)
+	python3 scripts/timing_compare.py $(ANALYSIS_DIR)/compare_flow.tsv \
+	  --setup $(ANALYSIS_SIGNOFF)/timing/func/SS/sta.tsv --hold $(ANALYSIS_SIGNOFF)/timing/func/FF/sta.tsv \
+	  --also $(ANALYSIS_DIR)/compare_flow_spef.tsv --also $(ANALYSIS_DIR)/compare_func_spef.tsv \
+	  | tee $(ANALYSIS_DIR)/timing_compare.txt

@@ -55,5 +55,7 @@ Records
 - signoff.rst: the whole recorded sign-off runs of the releases and the further rule-check draws.
 - eco_1.1.rst: run 16, the ECO of release 1.1 on the routed database of 1.0.1.
 - eco_1.1_bench.rst: the bench patch of release 1.1 and its idle monitor, on the patched and frozen RTL.
+- hold_1.1.rst: the hold buffers of release 1.1 by path class, stage and corner.
+- correlation_1.1.rst: the flow's endpoint slack on release 1.1 beside sign-off's, and its cause.
 - ci.rst: the time of each CI step.
 - numerics.rst: the output accuracy against a float64 precoder, which changed the arithmetic.
