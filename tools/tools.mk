@@ -175,6 +175,9 @@ endef
 # SCRIPT defaults to the timing ECO (flow/eco.tcl); ENVIRONMENT adds variables for it.
 # $(call eco,VARIANT,OUTPUT_ODB,OUTPUT_SDC[,SCRIPT,LOG_STEM,ENVIRONMENT,CONFIG,NETLIST])
 ECO_HOOK := tools/eco_repair.tcl
+# Release 1.2: repair options for the hooks of flow/1.2, and the routed ECO's hook
+RECOVERY_REPAIR_HOOK := tools/repair_1.2.tcl
+RECOVERY_ECO_HOOK := tools/eco_repair_1.2.tcl
 define eco
 $(6) ECO_REPAIR_TCL=$(abspath $(ECO_HOOK)) ECO_ODB=$(abspath $(2)) ECO_SDC=$(abspath $(3)) \
   $(call layout,$(or $(8),$(NETLIST)),$(1),run RUN_SCRIPT=$(abspath $(or $(4),flow/eco.tcl)) RUN_LOG_NAME_STEM=$(or $(5),5_4_eco),$(7))
