@@ -630,3 +630,77 @@ timing-compare:
 	  --setup $(ANALYSIS_SIGNOFF)/timing/func/SS/sta.tsv --hold $(ANALYSIS_SIGNOFF)/timing/func/FF/sta.tsv \
 	  --also $(ANALYSIS_DIR)/compare_flow_spef.tsv --also $(ANALYSIS_DIR)/compare_func_spef.tsv \
 	  | tee $(ANALYSIS_DIR)/timing_compare.txt
+# Release 1.2: the function of 1.1, from the same patched copy, laid out again in the outline of 1.1
+# with its own settings (flow/1.2/config.mk) and its own build folder, then the timing ECO
+RECOVERY := 1.2
+RECOVERY_CONFIG := flow/$(RECOVERY)/config.mk
+RECOVERY_VARIANT := release_$(RECOVERY)
+RECOVERY_COPY := build/eco/$(RECOVERY)
+RECOVERY_PATCHES ?= eco/txbf_$(RELEASE_ECO)_rtl.patch eco/txbf_$(RELEASE_ECO)_bench.patch eco/txbf_$(RECOVERY)_rtl.patch
+RECOVERY_COPY_RTL = $(addprefix $(RECOVERY_COPY)/,$(RTL_SOURCES))
+RECOVERY_SYNTH_DIR := $(FLOW_BUILD)/synth_eco_$(RECOVERY)
+RECOVERY_NETLIST := $(RECOVERY_SYNTH_DIR)/$(TOP).v
+RECOVERY_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(RECOVERY_VARIANT)
+RECOVERY_ECO_VARIANT := $(RECOVERY_VARIANT)_eco
+RECOVERY_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(RECOVERY_ECO_VARIANT)
+RECOVERY_CTS_SCRIPTS = flow/$(RECOVERY)/post_cts.tcl flow/$(RECOVERY)/bank_clocks.tcl \
+                       flow/$(RECOVERY)/scan_reorder.tcl scripts/scan_order.py $(RECOVERY_REPAIR_HOOK)
+KEEP_SYNTH_RECOVERY = -o $(abspath $(RECOVERY_RESULTS))/1_2_yosys.v -o $(abspath $(RECOVERY_RESULTS))/1_2_yosys.sdc
+KEEP_SYNTH_RECOVERY_ECO = -o $(abspath $(RECOVERY_ECO_RESULTS))/1_2_yosys.v \
+                          -o $(abspath $(RECOVERY_ECO_RESULTS))/1_2_yosys.sdc
+recovery_layout = TXBF_REPAIR_HOOK=$(abspath $(RECOVERY_REPAIR_HOOK)) \
+  $(call layout,$(RECOVERY_NETLIST),$(1),$(2),$(RECOVERY_CONFIG))
+.PHONY: copy-$(RECOVERY) synth-$(RECOVERY) place-$(RECOVERY) cts-$(RECOVERY) grt-$(RECOVERY) route-$(RECOVERY) layout-$(RECOVERY)
+
+copy-$(RECOVERY): $(RECOVERY_COPY)/design.json
+
+synth-$(RECOVERY): $(RECOVERY_NETLIST)
+
+place-$(RECOVERY): $(RECOVERY_RESULTS)/3_place.odb
+
+cts-$(RECOVERY): $(RECOVERY_RESULTS)/4_cts.odb
+
+grt-$(RECOVERY): $(RECOVERY_RESULTS)/5_1_grt.odb
+
+route-$(RECOVERY): $(RECOVERY_RESULTS)/5_route.odb
+
+layout-$(RECOVERY): $(RECOVERY_ECO_RESULTS)/6_final.gds
+
+$(RECOVERY_COPY)/design.json: design.json $(RTL_SOURCES) $(wildcard tb/*) $(RECOVERY_PATCHES) scripts/eco_copy.py
+	python3 scripts/eco_copy.py --out $(RECOVERY_COPY) $(addprefix --patch ,$(RECOVERY_PATCHES))
+
+$(RECOVERY_NETLIST): $(RECOVERY_COPY)/design.json constraints/txbf_func.sdc tools/synth.tcl
+	rm -rf $(RECOVERY_SYNTH_DIR)/rtl && mkdir -p $(RECOVERY_SYNTH_DIR)/rtl && cp $(RECOVERY_COPY_RTL) $(RECOVERY_SYNTH_DIR)/rtl/
+	$(call synthesize,$(RECOVERY_SYNTH_DIR),$(addprefix $(RECOVERY_SYNTH_DIR)/rtl/,$(notdir $(RTL_SOURCES))),$(TOP_PARAMETERS))
+
+$(RECOVERY_RESULTS)/2_floorplan.odb: $(RECOVERY_NETLIST) $(LAYOUT_SCRIPTS) flow/config.mk $(RECOVERY_CONFIG) \
+                                      constraints/txbf_func.sdc constraints/txbf_flow.sdc
+	$(call recovery_layout,$(RECOVERY_VARIANT),floorplan)
+
+$(RECOVERY_RESULTS)/3_place.odb: $(RECOVERY_RESULTS)/2_floorplan.odb
+	rm -f $(RECOVERY_RESULTS)/3_*
+	$(call recovery_layout,$(RECOVERY_VARIANT),$(KEEP_SYNTH_RECOVERY) place)
+
+$(RECOVERY_RESULTS)/4_cts.odb: $(RECOVERY_RESULTS)/3_place.odb $(RECOVERY_CTS_SCRIPTS)
+	rm -f $(RECOVERY_RESULTS)/4_*
+	$(call recovery_layout,$(RECOVERY_VARIANT),$(KEEP_SYNTH_RECOVERY) cts)
+
+$(RECOVERY_RESULTS)/5_1_grt.odb: $(RECOVERY_RESULTS)/4_cts.odb flow/$(RECOVERY)/global_route.tcl
+	rm -f $(RECOVERY_RESULTS)/5_*
+	$(call recovery_layout,$(RECOVERY_VARIANT),$(KEEP_SYNTH_RECOVERY) grt)
+
+$(RECOVERY_RESULTS)/5_route.odb: $(RECOVERY_RESULTS)/5_1_grt.odb
+	$(call recovery_layout,$(RECOVERY_VARIANT),$(KEEP_SYNTH_RECOVERY) -o $(abspath $(@D))/5_1_grt.odb route)
+
+$(RECOVERY_RESULTS)/6_final.gds: $(RECOVERY_RESULTS)/5_route.odb
+	rm -f $(RECOVERY_RESULTS)/6_*
+	$(call recovery_layout,$(RECOVERY_VARIANT),$(KEEP_SYNTH_RECOVERY) finish)
+
+$(RECOVERY_ECO_RESULTS)/6_1_fill.odb: ECO_HOOK = $(RECOVERY_ECO_HOOK)
+$(RECOVERY_ECO_RESULTS)/6_1_fill.odb: $(RECOVERY_RESULTS)/5_route.odb flow/eco.tcl $(RECOVERY_ECO_HOOK)
+	rm -rf $(RECOVERY_ECO_RESULTS) && mkdir -p $(RECOVERY_ECO_RESULTS)
+	cp $(RECOVERY_RESULTS)/1_2_yosys.v $(RECOVERY_RESULTS)/1_2_yosys.sdc $(RECOVERY_ECO_RESULTS)/
+	$(call eco,$(RECOVERY_VARIANT),$@,$(RECOVERY_ECO_RESULTS)/6_1_fill.sdc,,,,$(RECOVERY_CONFIG),$(RECOVERY_NETLIST))
+
+$(RECOVERY_ECO_RESULTS)/6_final.gds: $(RECOVERY_ECO_RESULTS)/6_1_fill.odb flow/final_rc.tcl
+	$(call recovery_layout,$(RECOVERY_ECO_VARIANT),$(KEEP_SYNTH_RECOVERY_ECO) do-6_report do-gds)

@@ -1,0 +1,70 @@
+# Bank clocks ahead of the registers. The bank model asks for 50 ps of hold on every input, which
+# the tree leaves to hold buffers at each of the banks' 266 inputs. Each bank's clock gate is moved
+# up the tree, one buffer at a time, until the bank's clock pin leads the mean register by
+# TXBF_BANK_CLOCK_LEAD ps. The read path gains that time and the inputs' setup gives it up.
+
+set block [ord::get_db_block]
+set lead $::env(TXBF_BANK_CLOCK_LEAD)
+
+proc pin_latency {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set total 0.0
+set count 0
+foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {![[$inst getMaster] isBlock]} {
+    set total [expr {$total + [pin_latency $pin]}]
+    incr count
+  }
+}
+set target [expr {$total / $count - $lead}]
+utl::report [format "Bank clocks: mean register latency %.1f ps, target %.1f ps" [expr {$total / $count}] $target]
+
+foreach bank [$block getInsts] {
+  if {![[$bank getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [get_pins [$bank getName]/clk]
+
+  # The bank's clock gate, through any buffers that the tree put after it
+  set driver [driver_of [[$bank findITerm clk] getNet]]
+  while {$driver ne "" && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq ""} {
+    utl::error FLW 930 "No clock gate in front of [$bank getName]"
+  }
+  set gate_clock [[$driver getInst] findITerm CLK]
+
+  set moves 0
+  while {[pin_latency $clock_pin] > $target} {
+    set net [$gate_clock getNet]
+    set buffer [driver_of $net]
+    if {$buffer eq "" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[[$buffer getInst] findITerm A] getNet]
+    $gate_clock disconnect
+    $gate_clock connect $upper
+    incr moves
+
+    # A tree buffer that drove only this gate goes
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [$buffer getInst]
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+  }
+  utl::report [format "Bank clock %s: %d levels up, %.1f ps" [$bank getName] $moves [pin_latency $clock_pin]]
+}
