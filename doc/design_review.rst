@@ -23,6 +23,30 @@ pc_tvalid net, scan, register names and the internal readers of pc_tlast and pc_
 gave no row. In the run with the fix of DR-31 the new gates leave 127.8 ps of setup slack at the gated
 ports at SS on the router's own extraction, and 91.9 ps of hold slack at FF.
 
+DR-38 to DR-40 come from a review of the release 1.2 plan and its changes in da4950d (the plan, the RTL
+patch of the stack, the settings and hooks of flow/1.2, the scan order script, the repair hooks, the
+Makefile block, the sign-off configuration and the figures script). The review applied the patches with
+make copy-1.2 and ran sign-off's lock, design and bench checks on the copy (design 14 of 14 and bench 16
+of 16 items, with the throughput figures of 1.1). It read the trial layout of 1.2 in the main build area
+without writing into it: the routed ECO database with the router's own SPEF, timed at SS, TT and FF in
+the layout tool, the floorplan check on its DEF, make hold-report on it, and the logs of its flow and ECO.
+The stage databases of that trial were rebuilt while they were read, so only the ECO database and its
+own DEF, SPEF and logs are used here. The rest gave no row. The bank gate passes every access edge, and
+no reader of the read data sees another value. The gate enables meet setup at SS by 566 ps or more and
+hold at FF by 109 ps or more, the bank inputs keep at least 5.5 ps of hold at FF and 605 ps of setup at
+SS, and the bank reads keep at least 210 ps of setup. The lockup latch of chain 0 keeps its two flops,
+its cfg_clk leaf and its place beside the last cfg_clk flop. The cfg_clk root buffers still go in after
+the bank move and the new order (ten in the trial), and the bank move touches core_clk nets only. The
+floorplan check passes on the trial (eight chains of 3,082 flops, SLVT 12.9%, slice sites and port cells
+in place), which has 2,546 hold buffers and 19,572 um2 of cells. On the correlation data of 1.1 the
+4,502 endpoints within 15 ps of the flow's hold limit are at most 1.81 ps optimistic, and the trial's routed ECO
+ended at +3.3 ps of hold in the flow after its route had left 33 ends under the margin (worst -12.6 ps at
+u_csr.error_q[3]). The power grid settings are those of 1.1. The RTL, bench, constraints, layout scripts,
+settings and sign-off configurations of 1.0.1 and 1.1 equal those of cfbb8c0, and the Makefile and make
+include change for them only by optional arguments whose defaults are the old values. Not checked: the
+gate-level runs, equivalence, mutants, the four-state and scan shift simulations of 1.2, its power and IR
+drop, port timing on sign-off's parasitics, and sign-off's own timing of the trial.
+
 Findings
 --------
 
@@ -421,3 +445,50 @@ Findings
        the 1.0.1 layout.
      - closed: flow/config.mk equals that of 0d4dda3, and the release run of cfbb8c0 rebuilt 1.0.1 with
        figures equal to the byte to its own release run
+   * - DR-38
+     - medium
+     - The bank clock move breaks the clock-pin slew limit of 60 ps where nothing measures it. In the trial
+       the gates of B4 to B7 went one level up, onto clknet_4_4__f_core_clk, whose BUFx12f driver stands at
+       x = 323.8 um while the gates stand at x = 389.0 to 448.5 um. On the trial ECO database and its SPEF
+       at TT their CLK pins see 63.7, 68.4, 75.2 and 76.2 ps (61.8 to 75.6 ps at FF), the only 4 of 2,322
+       clock gate pins over 60 ps. make clock-report reads register and SRAM clock pins only and gives
+       27.4 ps on the same database, which is the figure that release_figures.py judges. One level is also
+       a coarse step: at the tree stage B4 and B5 lead the mean register by 61 and 57 ps instead of 40, and
+       B0 to B3 were not moved, since they already led by 42 to 44 ps.
+     - Choose the level by slew as well as by latency, and where a move leaves the gate far from the tree
+       net it joins, put a buffer beside the gates. Let make clock-report include the CLK pins of clock
+       gates, so that the release figures hold them to 60 ps.
+     - To be covered by make clock-report on the 1.2 database with clock gate pins, seen to fail on the
+       trial database.
+     - open
+   * - DR-39
+     - medium
+     - Release 1.2 is in neither CI nor make signoff. Of the ten CI steps only eco-function reads a patched
+       copy, that of 1.1, so the stack patch of 1.2 lands on every commit with no lock, design or bench
+       check. make signoff builds and signs off 1.0.1 and 1.1 only. No target runs the own checks on the
+       1.2 database (check-routed, scan-sim, reset-x on the copy and reset-x-netlist on its synthesis,
+       clock-report, port-report, abstract-check), and no target calls scripts/release_figures.py, although
+       the plan names all of them as the checks of 1.2. On the copy, lock, design and bench pass (14 of 14
+       and 16 of 16 items), so nothing fails yet, but nothing runs them either.
+     - A CI step that runs lock, design and bench of signoff/txbf_1.2.toml on make copy-1.2, and a release
+       1.2 part of make signoff: layout-1.2, the own checks with the results, copy and synthesis of 1.2,
+       the figures script with the plan's targets, and the sign-off command with ``--record``.
+     - To be covered by make -n ci and make -n signoff listing the 1.2 steps, and by the release 1.2 run
+       of make signoff.
+     - open
+   * - DR-40
+     - low
+     - The scan order prices a hop by the difference of the mean clock latencies of its two flops, which is
+       not the skew that the hold check sees. On the trial ECO database every one of the 978 repaired scan
+       hops joins flops on different leaf nets (none on one leaf). Their mean latencies at FF differ by a
+       median of +0.9 ps (5th to 95th percentile -5.1 to +7.2 ps), which the walk takes as almost free,
+       while the hold check sees a median skew of 18.7 ps (11.5 to 28.2 ps) at the same hops, from the 5%
+       early and late derates on the clock paths below their common point, net of CRPR. The walk crosses
+       between leaf nets at 9,065 of 24,647 hops, with the scan flops on 3,061 leaf nets. The plan's
+       reason, that a near hop between flops of equal latency needs no hold delay, holds only within a leaf.
+     - Price a hop by its change of leaf: walk the flops of one leaf net together, and charge a hop to
+       another leaf by the derated latency below the common point (about a tenth of it), then take the
+       nearest flop.
+     - To be covered by make hold-report on the 1.2 database, with the scan shift hops split by leaf,
+       against the plan's figure of under 1,500 buffers on scan hops.
+     - open
