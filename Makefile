@@ -88,6 +88,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/final_rc.tcl
 # that apply to a copy; the copy's synthesis is what sign-off compares the ECO's netlist with. The
 # ECO reads sign-off's parasitics of the start database from a run of that check alone.
 RELEASE_ECO := 1.1
+RECOVERY := 1.2
 ECO_COPY := build/eco/$(RELEASE_ECO)
 ECO_PATCHES ?= eco/txbf_$(RELEASE_ECO)_rtl.patch eco/txbf_$(RELEASE_ECO)_bench.patch
 ECO_COPY_RTL = $(addprefix $(ECO_COPY)/,$(RTL_SOURCES))
@@ -280,10 +281,11 @@ mutant-induct: $(MUTANT_DESIGN)
 # place (6), then beside early (4), equiv (1) and the two floorplan checks (1 each). With fewer than
 # 4 jobs early runs its two timing audits one after the other, which cost it over two minutes. The
 # release 1.1 steps (lock, design and bench on the patched copy, and the bench's own test on the
-# unpatched RTL) wait for function, so that they take its cores.
+# unpatched RTL) and the release 1.2 step (lock, design and bench on its patched copy) wait for
+# function, so that they take its cores.
 CI_OUT := build/ci
 CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early equiv \
-            eco-function eco-bench-selftest
+            eco-function eco-bench-selftest recovery-function
 CI_THREADS_function ?= 8
 CI_THREADS_synth ?= 6
 CI_THREADS_place ?= 6
@@ -291,6 +293,7 @@ CI_THREADS_early ?= 4
 CI_THREADS_equiv ?= 1
 CI_THREADS_eco-function ?= 4
 CI_THREADS_eco-bench-selftest ?= 4
+CI_THREADS_recovery-function ?= 4
 .PHONY: ci model-tests function $(addprefix ci-,$(CI_STEPS))
 
 # Installed commands that the build calls, with the asap7 platform
@@ -314,9 +317,15 @@ function:
 eco-function: eco-copy
 	signoff run signoff/$(TOP)_$(RELEASE_ECO).toml --only lock,design,bench --out $(CI_OUT)/eco-function -j $(THREADS)
 
+# Release 1.2: lock, design and bench of its configuration on its patched copy
+.PHONY: recovery-function
+
+recovery-function: copy-$(RECOVERY)
+	signoff run signoff/$(TOP)_$(RECOVERY).toml --only lock,design,bench --out $(CI_OUT)/recovery-function -j $(THREADS)
+
 ci-place: ci-synth
 ci-check-floorplan ci-check-floorplan-selftest ci-early ci-equiv: ci-place
-ci-eco-function ci-eco-bench-selftest: ci-function
+ci-eco-function ci-eco-bench-selftest ci-recovery-function: ci-function
 
 # The place step also writes the floorplan and placed DEF files, so that the three steps that read
 # them do not each write them at the same time.
@@ -365,17 +374,17 @@ picture-routed: $(ECO_RESULTS)/6_final.gds
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1
 	convert $(FLOW_BUILD)/$(TOP)_$(VARIANT)_routed.png -resize 1000x $(FLOW_BUILD)/$(TOP)_$(VARIANT)_routed_small.png
 
-# Hand-off views of the routed block (release 1.1 unless VIEWS_ODB names another): GDS, LEF abstract,
+# Hand-off views of the routed block (release 1.2 unless VIEWS_ODB names another): GDS, LEF abstract,
 # netlist, an SDC for each mode, and SPEF and Liberty at SS, TT and FF. Each corner is written in a
 # session of its own, because with several corners loaded the fast model takes the slow
 # clock-to-output. The models come from the func SDC without its set_driving_cell lines, since the
 # timing model would otherwise count the clock port's driver into every arc. The mode SDCs are written
 # out in full from constraints/, with the reference registers of the routed layout. The check holds the
 # models to sign-off's timing of the same layout (VIEWS_SIGNOFF).
-VIEWS_ODB ?= $(IDLE_RESULTS)/6_final.odb
+VIEWS_ODB ?= $(RECOVERY_ECO_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_DEF ?= $(VIEWS_ODB:.odb=.def)
-VIEWS_SIGNOFF ?= $(SIGNOFF_OUT_ECO)
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT_RECOVERY)
 VIEWS_DIR ?= build/views
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
@@ -426,8 +435,13 @@ port-report:
 	$(foreach corner,ss tt ff,$(call port_timing,$(abspath $(PORT_REPORT_ODB)),$(VIEWS_LIBS_$(corner)),$(abspath $(PORT_REPORT_SIGNOFF))/parasitics/$(PORT_SPEF_$(corner)).spef,$(PORT_REPORT_NAMES),$(abspath $(PORT_REPORT_DIR))/$(corner).txt) && ) true
 	for corner in ss tt ff; do echo "corner $$corner"; cat $(PORT_REPORT_DIR)/$$corner.txt; done
 
-# The views of release 1.0.1, from its routed database and checked against its sign-off run
-.PHONY: views-1.0.1
+# The views of releases 1.1 and 1.0.1, from their routed databases and checked against their sign-off
+# runs
+.PHONY: views-1.1 views-1.0.1
+
+views-1.1: eco-idle
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(IDLE_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.1 \
+	  VIEWS_SIGNOFF=$(SIGNOFF_OUT_ECO)
 
 views-1.0.1: eco
 	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.0.1 \
@@ -537,6 +551,7 @@ maps: $(PLACED_DEF) $(RESULTS)/5_route.odb
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_OUT_ECO ?= build/signoff/$(TOP)_$(RELEASE_ECO)
+SIGNOFF_OUT_RECOVERY ?= build/signoff/$(TOP)_$(RECOVERY)
 .PHONY: signoff own-checks own-checks-eco drc-seeds
 
 OWN_CHECKS := check-floorplan check-routed scan-sim reset-x reset-x-netlist clock-report route-report
@@ -557,12 +572,16 @@ own-checks: eco
 own-checks-eco: eco-idle eco-synth
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS)
 
-# A failing own check does not hold back the sign-off runs; any failure fails the target.
-signoff: eco eco-idle eco-synth
+# A failing own check does not hold back the sign-off runs; any failure fails the target. The checks
+# of release 1.2 that read sign-off's parasitics or the views (port report, abstracts) follow its run.
+signoff: eco eco-idle eco-synth layout-$(RECOVERY) synth-$(RECOVERY)
 	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS) || status=1; \
 	signoff run signoff/$(TOP)_$(RELEASE_ECO).toml --record --out $(SIGNOFF_OUT_ECO) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_RECOVERY) $(RECOVERY_CHECK_VARS) || status=1; \
+	signoff run signoff/$(TOP)_$(RECOVERY).toml --record --out $(SIGNOFF_OUT_RECOVERY) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k port-report abstract-lefs abstract-check $(RECOVERY_PORT_VARS) || status=1; \
 	exit $$status
 
 # The rule check again with two further draws of the sampled windows, each in a folder of its own
@@ -574,11 +593,16 @@ drc-seeds: eco
 	    -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 
-# The LEF abstract of a new release against that of 1.1, which make views writes into build/views/.
-# The new release must be a drop-in replacement: the same outline, pins, layers and pin shapes.
-ABSTRACT_REFERENCE ?= build/views/$(TOP).lef
-ABSTRACT_CANDIDATE ?=
-.PHONY: abstract-check abstract-selftest
+# The LEF abstract of a new release against that of 1.1. The new release must be a drop-in
+# replacement: the same outline, pins, layers and pin shapes. abstract-lefs writes the abstracts of
+# 1.1 and 1.2 as make views-1.1 and make views do.
+ABSTRACT_REFERENCE ?= build/views_1.1/$(TOP).lef
+ABSTRACT_CANDIDATE ?= build/views/$(TOP).lef
+.PHONY: abstract-check abstract-selftest abstract-lefs
+
+abstract-lefs: eco-idle layout-$(RECOVERY)
+	$(MAKE) --no-print-directory build/views_1.1/$(TOP).lef VIEWS_ODB=$(IDLE_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.1
+	$(MAKE) --no-print-directory build/views/$(TOP).lef
 
 abstract-check:
 	@test -s $(ABSTRACT_REFERENCE) || { echo "abstract-check: no reference LEF at $(ABSTRACT_REFERENCE)"; exit 1; }
@@ -632,7 +656,6 @@ timing-compare:
 	  | tee $(ANALYSIS_DIR)/timing_compare.txt
 # Release 1.2: the function of 1.1, from the same patched copy, laid out again in the outline of 1.1
 # with its own settings (flow/1.2/config.mk) and its own build folder, then the timing ECO
-RECOVERY := 1.2
 RECOVERY_CONFIG := flow/$(RECOVERY)/config.mk
 RECOVERY_VARIANT := release_$(RECOVERY)
 RECOVERY_COPY := build/eco/$(RECOVERY)
@@ -677,7 +700,8 @@ $(RECOVERY_RESULTS)/2_floorplan.odb: $(RECOVERY_NETLIST) $(LAYOUT_SCRIPTS) flow/
                                       constraints/txbf_func.sdc constraints/txbf_flow.sdc
 	$(call recovery_layout,$(RECOVERY_VARIANT),floorplan)
 
-$(RECOVERY_RESULTS)/3_place.odb: $(RECOVERY_RESULTS)/2_floorplan.odb
+$(RECOVERY_RESULTS)/3_place.odb: $(RECOVERY_RESULTS)/2_floorplan.odb flow/$(RECOVERY)/pin_padding.tcl \
+                                  flow/$(RECOVERY)/place_repair.tcl
 	rm -f $(RECOVERY_RESULTS)/3_*
 	$(call recovery_layout,$(RECOVERY_VARIANT),$(KEEP_SYNTH_RECOVERY) place)
 
@@ -696,6 +720,12 @@ $(RECOVERY_RESULTS)/6_final.gds: $(RECOVERY_RESULTS)/5_route.odb
 	rm -f $(RECOVERY_RESULTS)/6_*
 	$(call recovery_layout,$(RECOVERY_VARIANT),$(KEEP_SYNTH_RECOVERY) finish)
 
+RECOVERY_FLOORPLAN_DEF := $(FLOW_BUILD)/$(TOP)_$(RECOVERY_VARIANT)_floorplan.def
+RECOVERY_SLICE_SITES := flow/slice_sites.tsv
+
+$(RECOVERY_FLOORPLAN_DEF): $(RECOVERY_RESULTS)/2_floorplan.odb
+	$(call write_def,$<,$@)
+
 $(RECOVERY_ECO_RESULTS)/6_1_fill.odb: ECO_HOOK = $(RECOVERY_ECO_HOOK)
 $(RECOVERY_ECO_RESULTS)/6_1_fill.odb: $(RECOVERY_RESULTS)/5_route.odb flow/eco.tcl $(RECOVERY_ECO_HOOK)
 	rm -rf $(RECOVERY_ECO_RESULTS) && mkdir -p $(RECOVERY_ECO_RESULTS)
@@ -704,3 +734,38 @@ $(RECOVERY_ECO_RESULTS)/6_1_fill.odb: $(RECOVERY_RESULTS)/5_route.odb flow/eco.t
 
 $(RECOVERY_ECO_RESULTS)/6_final.gds: $(RECOVERY_ECO_RESULTS)/6_1_fill.odb flow/final_rc.tcl
 	$(call recovery_layout,$(RECOVERY_ECO_VARIANT),$(KEEP_SYNTH_RECOVERY_ECO) do-6_report do-gds)
+
+# Own checks of release 1.2: floorplan and scan targets with its own slice sites, the routed checks,
+# shift and reset simulations on its netlists and patched copy, clock and route reports, and the
+# figures that its goals name beside sign-off's (hold buffers, overflow, skew, slew)
+RECOVERY_PLACED_DEF := $(FLOW_BUILD)/$(TOP)_$(RECOVERY_VARIANT)_placed.def
+RECOVERY_CLOCKS := $(FLOW_BUILD)/$(TOP)_$(RECOVERY_ECO_VARIANT)_clocks.txt
+RECOVERY_CONGESTION := build/flow/reports/asap7/$(TOP)/$(RECOVERY_VARIANT)/congestion_post_recover_power.rpt
+OWN_CHECKS_RECOVERY := check-floorplan-$(RECOVERY) check-routed scan-sim reset-x reset-x-netlist clock-report \
+                       route-report figures-$(RECOVERY)
+RECOVERY_CHECK_VARS = ROUTED_RESULTS=$(RECOVERY_ECO_RESULTS) SLICE_SITES=$(RECOVERY_SLICE_SITES) \
+  ROUTED_TIMING=$(FLOW_BUILD)/$(TOP)_$(RECOVERY_ECO_VARIANT)_routed_timing.txt \
+  SCAN_DIR=$(FLOW_BUILD)/scan_$(RECOVERY_ECO_VARIANT) RESET_X_DIR=build/reset_x_$(RECOVERY) \
+  RESET_X_SOURCES="$(RECOVERY_COPY_RTL)" RESET_X_NETLIST=$(RECOVERY_NETLIST) \
+  RESET_X_TB=$(RECOVERY_COPY)/tb/txbf_reset_x_tb.sv CLOCK_ODB=$(RECOVERY_ECO_RESULTS)/6_final.odb \
+  CLOCK_REPORT=$(RECOVERY_CLOCKS)
+RECOVERY_PORT_VARS = PORT_REPORT_ODB=$(RECOVERY_ECO_RESULTS)/6_final.odb PORT_REPORT_SIGNOFF=$(SIGNOFF_OUT_RECOVERY) \
+  PORT_REPORT_DIR=build/ports_$(RECOVERY)
+CHECK_FLOORPLAN_RECOVERY = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) --config $(RECOVERY_CONFIG)
+.PHONY: own-checks-$(RECOVERY) check-floorplan-$(RECOVERY) figures-$(RECOVERY)
+
+own-checks-$(RECOVERY): layout-$(RECOVERY) synth-$(RECOVERY)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_RECOVERY) $(RECOVERY_CHECK_VARS)
+
+$(RECOVERY_PLACED_DEF): $(RECOVERY_RESULTS)/3_place.odb
+	$(call write_def,$<,$@)
+
+check-floorplan-$(RECOVERY): $(RECOVERY_FLOORPLAN_DEF) $(RECOVERY_PLACED_DEF)
+	$(CHECK_FLOORPLAN_RECOVERY) $(RECOVERY_FLOORPLAN_DEF)
+	$(CHECK_FLOORPLAN_RECOVERY) $(PLACED_CHECKS) $(RECOVERY_PLACED_DEF)
+
+# Targets of release 1.2 that sign-off does not measure; reads the clock report of make clock-report
+figures-$(RECOVERY): $(RECOVERY_ECO_RESULTS)/6_final.gds
+	python3 scripts/release_figures.py --def $(RECOVERY_ECO_RESULTS)/6_final.def \
+	  --congestion $(RECOVERY_CONGESTION) --clock-report $(RECOVERY_CLOCKS) \
+	  --max-hold-buffers 3400 --max-overflow 0 --max-skew 46.1 --max-slew 60

@@ -455,12 +455,12 @@ Findings
        27.4 ps on the same database, which is the figure that release_figures.py judges. One level is also
        a coarse step: at the tree stage B4 and B5 lead the mean register by 61 and 57 ps instead of 40, and
        B0 to B3 were not moved, since they already led by 42 to 44 ps.
-     - Choose the level by slew as well as by latency, and where a move leaves the gate far from the tree
-       net it joins, put a buffer beside the gates. Let make clock-report include the CLK pins of clock
-       gates, so that the release figures hold them to 60 ps.
-     - To be covered by make clock-report on the 1.2 database with clock gate pins, seen to fail on the
-       trial database.
-     - open
+     - A gate now joins a tree net only where that net's driver stands within 30 um of it
+       (TXBF_BANK_CLOCK_REACH), so B0, B1 and B4 to B7 stay on their own nets and B2 and B3 move one level.
+       make clock-report now reads the CLK pins of the clock gates as well: it fails on the trial database
+       (102.2 ps at the gate of B7 on the flow's estimate) and gives 54.7 ps on that of 1.1.
+     - make clock-report on the 1.2 database: 43.3 ps at a clock gate of u_out (run 22).
+     - fixed, to be closed by the release run of 1.2
    * - DR-39
      - medium
      - Release 1.2 is in neither CI nor make signoff. Of the ten CI steps only eco-function reads a patched
@@ -470,12 +470,13 @@ Findings
        clock-report, port-report, abstract-check), and no target calls scripts/release_figures.py, although
        the plan names all of them as the checks of 1.2. On the copy, lock, design and bench pass (14 of 14
        and 16 of 16 items), so nothing fails yet, but nothing runs them either.
-     - A CI step that runs lock, design and bench of signoff/txbf_1.2.toml on make copy-1.2, and a release
-       1.2 part of make signoff: layout-1.2, the own checks with the results, copy and synthesis of 1.2,
-       the figures script with the plan's targets, and the sign-off command with ``--record``.
-     - To be covered by make -n ci and make -n signoff listing the 1.2 steps, and by the release 1.2 run
-       of make signoff.
-     - open
+     - CI step recovery-function (lock, design and bench of signoff/txbf_1.2.toml on make copy-1.2).
+       make signoff builds layout-1.2 and synth-1.2, runs own-checks-1.2 (floorplan and routed checks,
+       shift and reset simulations, clock and route reports, figures-1.2), sign-off of txbf_1.2 with
+       ``--record``, then the port report and the abstract check against 1.1.
+     - make own-checks-1.2 on run 22 (all passed but the overflow figure, which is pending); the release
+       run of make signoff.
+     - fixed, to be closed by the release run of 1.2
    * - DR-40
      - low
      - The scan order prices a hop by the difference of the mean clock latencies of its two flops, which is
@@ -486,9 +487,7 @@ Findings
        early and late derates on the clock paths below their common point, net of CRPR. The walk crosses
        between leaf nets at 9,065 of 24,647 hops, with the scan flops on 3,061 leaf nets. The plan's
        reason, that a near hop between flops of equal latency needs no hold delay, holds only within a leaf.
-     - Price a hop by its change of leaf: walk the flops of one leaf net together, and charge a hop to
-       another leaf by the derated latency below the common point (about a tenth of it), then take the
-       nearest flop.
-     - To be covered by make hold-report on the 1.2 database, with the scan shift hops split by leaf,
-       against the plan's figure of under 1,500 buffers on scan hops.
-     - open
+     - The walk now charges a change of clock leaf net 10 um of wire (TXBF_SCAN_LEAF_PENALTY) besides the
+       late-capture price, so the flops of one leaf are walked together.
+     - Run 22: 2,005 hold buffers in all, against 2,546 in run 18 without the leaf price.
+     - fixed, to be closed by the release run of 1.2

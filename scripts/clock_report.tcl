@@ -1,5 +1,6 @@
 # Clock trees at one corner: insertion delay and skew of each tree, the SRAM clock pins apart from
-# the registers, the skew between the trees at the registers that cross, and clock-pin slew.
+# the registers, the skew between the trees at the registers that cross, and clock-pin slew at
+# registers, SRAMs and clock gates.
 # Fails when a tree is missing or the slew limit is broken.
 
 foreach lib $::env(CLOCK_LIBS) {
@@ -132,7 +133,16 @@ foreach direction {core_to_cfg cfg_to_core} {
   puts $out [format "%-12s %7d %9.1f %9.1f %9.1f" $direction [llength $values] $low $mean $high]
 }
 
-# Clock-pin slew
+# Clock-pin slew, at the clock gates' clock pins too
+foreach cell [get_cells * -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin [get_full_name $pin]
+    }
+  }
+}
 puts $out ""
 puts $out [format "worst clock-pin slew %.1f ps at %s (limit %s ps)" $worst_slew $worst_slew_pin $slew_limit]
 if {$worst_slew > $slew_limit} {

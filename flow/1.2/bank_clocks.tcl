@@ -2,9 +2,12 @@
 # the tree leaves to hold buffers at each of the banks' 266 inputs. Each bank's clock gate is moved
 # up the tree, one buffer at a time, until the bank's clock pin leads the mean register by
 # TXBF_BANK_CLOCK_LEAD ps. The read path gains that time and the inputs' setup gives it up.
+# A gate joins a tree net only if that net's driver stands within TXBF_BANK_CLOCK_REACH um of it,
+# since a longer branch broke the 60 ps clock-pin slew limit at the gate in a trial.
 
 set block [ord::get_db_block]
 set lead $::env(TXBF_BANK_CLOCK_LEAD)
+set reach [expr {$::env(TXBF_BANK_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
 
 proc pin_latency {pin} {
   expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
@@ -55,6 +58,15 @@ foreach bank [$block getInsts] {
       break
     }
     set upper [[[$buffer getInst] findITerm A] getNet]
+    set upper_driver [driver_of $upper]
+    if {$upper_driver eq ""} {
+      break
+    }
+    lassign [[$upper_driver getInst] getLocation] driver_x driver_y
+    lassign [[$gate_clock getInst] getLocation] gate_x gate_y
+    if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > $reach} {
+      break
+    }
     $gate_clock disconnect
     $gate_clock connect $upper
     incr moves

@@ -8,11 +8,17 @@ export TXBF_ROOT
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Placement: pin-dense cells padded in every detailed placement
+export PRE_DETAIL_PLACE_TCL = $(RELEASE_DIR)pin_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(RELEASE_DIR)place_repair.tcl
+
 # Clock trees: the bank clocks lead the registers (ps), and the scan chains are ordered again by
 # clock latency before repair
 export POST_CTS_TCL = $(RELEASE_DIR)post_cts.tcl
 export TXBF_BANK_CLOCK_LEAD = 40
+export TXBF_BANK_CLOCK_REACH = 30
 export TXBF_SCAN_ORDER_PENALTY = 4
+export TXBF_SCAN_LEAF_PENALTY = 10
 
 # Routing resources as in 1.1
 export PRE_GLOBAL_ROUTE_TCL = $(RELEASE_DIR)global_route.tcl

@@ -2,3 +2,4 @@
 # global route
 source [file join [file dirname [info script]] .. global_route.tcl]
 source $::env(TXBF_REPAIR_HOOK)
+source [file join [file dirname [info script]] pin_padding.tcl]

@@ -1,7 +1,8 @@
 # Scan chains ordered again once the clock tree is built. Each chain keeps its flops, its ends and
 # its lockup latch, so the chains stay balanced. Within each stretch between those fixed points the
-# flops are walked nearest first, and a hop into a flop that is clocked later than the one before
-# it is avoided where a near flop is clocked earlier, since only such hops need hold delay.
+# flops are walked nearest first. A hop to another clock leaf, and more so one into a flop that is
+# clocked later than the one before it, is avoided where a near flop allows, since only such hops
+# need hold delay: the derates of the hold check act below the leaves' common point.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -110,8 +111,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set name [lindex $stretch $index]
         lassign [[$block findInst $name] getLocation] x y
         set role [expr {$index == 0 ? "first" : ($index == $last ? "last" : "middle")}]
-        puts $table [format "%d.%d %s %.3f %.3f %.2f %s" $chain $segment $name \
-          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [clock_latency $name] $role]
+        set leaf [[[[$block findInst $name] findITerm CLK] getNet] getName]
+        puts $table [format "%d.%d %s %.3f %.3f %.2f %s %s" $chain $segment $name \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [clock_latency $name] $role $leaf]
         incr flops
       }
       set stretch {}
@@ -132,7 +134,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 close $table
 
 exec python3 [file join $::env(TXBF_ROOT) scripts scan_order.py] $table_file $order_file \
-  --penalty $::env(TXBF_SCAN_ORDER_PENALTY)
+  --penalty $::env(TXBF_SCAN_ORDER_PENALTY) --leaf-penalty $::env(TXBF_SCAN_LEAF_PENALTY)
 
 # Stitch in the new order: each flop's SI takes the QN net of the flop before it
 set previous ""
