@@ -28,6 +28,12 @@ No. Run                                       Commit   Stage   WNS ps   TNS ps  
 14  new grid, hold at 3 corners, routed ECO   61efbbc  GDS     +20.3 s  0        +9.5 s   78       0     111,758  20,076 s
 15  port buffers at their pins                0d4dda3  GDS     +27.8 s  0        +8.6 s   85       0     111,281  20,454 s
 16  release 1.1: idle-value ECO on run 15     cfbb8c0  GDS     +27.8 s  0        +8.6 s   -        0     -        20,455 s
+17  1.2: scan order after the tree            -        GRT     -        -        -        85       -     -        -
+18  1.2: missed ends only, bank clocks ahead  da4950d  GDS     +20.2 s  0        +2.1 s   219      0     117,735  19,572
+19  1.2: all nets routed again after repair   -        GRT     -        -        -        140      -     -        -
+20  1.2: nine-pin muxes padded                -        GRT     -        -        -        83       -     -        -
+21  1.2: array flops in 18 bands (trial)      -        GRT     -        -        -        357      -     -        -
+22  1.2: gate move within reach, leaf price   d062469  GDS     +21.9 s  0        +1.9 s   104      0     117,134  19,455
 === ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
 
 Figures marked s are sign-off's (extracted parasitics, every mode and corner). runs/layout.rst records
@@ -37,7 +43,9 @@ runs/signoff_layout_3.txt), and its release run from a clean checkout of 61efbbc
 15 is the release run of 0d4dda3 (release 1.0.1); a release run of e40b009 before it failed sign-off's
 grid check only (runs/closure.rst). Run 16 is the release run of cfbb8c0 (release 1.1), an ECO on the routed
 database of run 15 that adds 11 cells and routes 28 nets again without global routing of the rest, so it
-has no overflow figure of its own (runs/eco_1.1.rst).
+has no overflow figure of its own (runs/eco_1.1.rst). Runs 17 to 22 lay out release 1.2 again inside the
+outline of 1.1 (runs/release_1.2.rst); their cells count the routed standard cells without taps, and the
+s figures of runs 18 and 22 come from sign-off's slack check on their routed databases, not a whole run.
 
 Records
 -------
@@ -61,4 +69,6 @@ Records
 - power_1.1.rst: sign-off's power of release 1.1 by kind of cell, by Vt, in the banks and in the clock
   tree.
 - overflow_1.1.rst: the global-route overflow of release 1.1 by layer and region.
+- release_1.2.rst: runs 17 to 22, the layout of release 1.2: hold repair, bank clocks, scan order and
+  the three attempts on overflow.
 - numerics.rst: the output accuracy against a float64 precoder, which changed the arithmetic.
