@@ -83,12 +83,24 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl $(ECO_HOOK)
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/final_rc.tcl
 	$(call layout,$(NETLIST),$(ECO_VARIANT),$(KEEP_SYNTH_ECO) do-6_report do-gds)
 
+# Release 1.2 (see its block below), named here since the views and sign-off rules read its results
+RECOVERY := 1.2
+RECOVERY_CONFIG := flow/$(RECOVERY)/config.mk
+RECOVERY_VARIANT := release_$(RECOVERY)
+RECOVERY_COPY := build/eco/$(RECOVERY)
+RECOVERY_PATCHES ?= eco/txbf_$(RELEASE_ECO)_rtl.patch eco/txbf_$(RELEASE_ECO)_bench.patch eco/txbf_$(RECOVERY)_rtl.patch
+RECOVERY_COPY_RTL = $(addprefix $(RECOVERY_COPY)/,$(RTL_SOURCES))
+RECOVERY_SYNTH_DIR := $(FLOW_BUILD)/synth_eco_$(RECOVERY)
+RECOVERY_NETLIST := $(RECOVERY_SYNTH_DIR)/$(TOP).v
+RECOVERY_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(RECOVERY_VARIANT)
+RECOVERY_ECO_VARIANT := $(RECOVERY_VARIANT)_eco
+RECOVERY_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(RECOVERY_ECO_VARIANT)
+
 # Release 1.1: pc_tlast and pc_tuser are gated with pc_tvalid, as an ECO on the routed database of
 # 1.0.1, which the rules above still rebuild unchanged. The RTL and bench changes are patches in eco/
 # that apply to a copy; the copy's synthesis is what sign-off compares the ECO's netlist with. The
 # ECO reads sign-off's parasitics of the start database from a run of that check alone.
 RELEASE_ECO := 1.1
-RECOVERY := 1.2
 ECO_COPY := build/eco/$(RELEASE_ECO)
 ECO_PATCHES ?= eco/txbf_$(RELEASE_ECO)_rtl.patch eco/txbf_$(RELEASE_ECO)_bench.patch
 ECO_COPY_RTL = $(addprefix $(ECO_COPY)/,$(RTL_SOURCES))
@@ -656,16 +668,6 @@ timing-compare:
 	  | tee $(ANALYSIS_DIR)/timing_compare.txt
 # Release 1.2: the function of 1.1, from the same patched copy, laid out again in the outline of 1.1
 # with its own settings (flow/1.2/config.mk) and its own build folder, then the timing ECO
-RECOVERY_CONFIG := flow/$(RECOVERY)/config.mk
-RECOVERY_VARIANT := release_$(RECOVERY)
-RECOVERY_COPY := build/eco/$(RECOVERY)
-RECOVERY_PATCHES ?= eco/txbf_$(RELEASE_ECO)_rtl.patch eco/txbf_$(RELEASE_ECO)_bench.patch eco/txbf_$(RECOVERY)_rtl.patch
-RECOVERY_COPY_RTL = $(addprefix $(RECOVERY_COPY)/,$(RTL_SOURCES))
-RECOVERY_SYNTH_DIR := $(FLOW_BUILD)/synth_eco_$(RECOVERY)
-RECOVERY_NETLIST := $(RECOVERY_SYNTH_DIR)/$(TOP).v
-RECOVERY_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(RECOVERY_VARIANT)
-RECOVERY_ECO_VARIANT := $(RECOVERY_VARIANT)_eco
-RECOVERY_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(RECOVERY_ECO_VARIANT)
 RECOVERY_CTS_SCRIPTS = flow/$(RECOVERY)/post_cts.tcl flow/$(RECOVERY)/bank_clocks.tcl \
                        flow/$(RECOVERY)/scan_reorder.tcl scripts/scan_order.py $(RECOVERY_REPAIR_HOOK)
 KEEP_SYNTH_RECOVERY = -o $(abspath $(RECOVERY_RESULTS))/1_2_yosys.v -o $(abspath $(RECOVERY_RESULTS))/1_2_yosys.sdc
