@@ -12,6 +12,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 TOKEN = re.compile(r'/\*.*?\*/|"(?:[^"\\]|\\.)*"|[{}();:,]|\\\n|[^\s{}();:,"]+', re.S)
 
@@ -306,9 +307,18 @@ def signoff_layout(folder, layout):
     with open(layout, 'rb') as handle:
         for block in iter(lambda: handle.read(1 << 24), b''):
             digest.update(block)
-    if inputs[checked[0]] != digest.hexdigest():
+    # An ECO's configuration also reads its start layout, which sign-off does not time, so the timed
+    # layout is the one that the configuration names under [files]
+    with open(os.path.join(folder, 'report.json')) as handle:
+        config = os.path.join('signoff', json.load(handle)['name'] + '.toml')
+    with open(config, 'rb') as handle:
+        settings = tomllib.load(handle)
+    timed = settings['files']['def']
+    for key, value in settings.get('vars', {}).items():
+        timed = timed.replace('$' + key, value)
+    if os.path.normpath(timed) not in checked or inputs[os.path.normpath(timed)] != digest.hexdigest():
         raise ValueError(f'sign-off in {folder} timed another layout than {layout}')
-    return checked[0]
+    return timed
 
 
 def read_means(path):
