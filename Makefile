@@ -376,15 +376,18 @@ picture: $(PLACED_DEF)
 	  LAYOUT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
-# The same picture of the routed block after the ECO, wires included, and a copy 1000 pixels wide
-# for the README (runs/txbf_routed.png)
+# The same picture of a routed block, wires included, and a copy 1000 pixels wide for the README:
+# release 1.0.1 after its ECO (runs/txbf_routed.png), or with PICTURE_VARIANT=release_1.2_eco that of
+# release 1.2 (runs/txbf_routed_1.2.png)
+PICTURE_VARIANT ?= $(ECO_VARIANT)
+PICTURE_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(PICTURE_VARIANT)
 .PHONY: picture-routed
 
-picture-routed: $(ECO_RESULTS)/6_final.gds
-	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$(abspath $(FLOW_BUILD))/$(TOP)_$(VARIANT)_routed.png \
+picture-routed: $(PICTURE_RESULTS)/6_final.gds
+	LAYOUT_DEF=$(PICTURE_RESULTS)/6_final.def LAYOUT_PNG=$(abspath $(FLOW_BUILD))/$(TOP)_$(PICTURE_VARIANT)_routed.png \
 	  LAYOUT_WIDTH=2000 LAYOUT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1
-	convert $(FLOW_BUILD)/$(TOP)_$(VARIANT)_routed.png -resize 1000x $(FLOW_BUILD)/$(TOP)_$(VARIANT)_routed_small.png
+	convert $(FLOW_BUILD)/$(TOP)_$(PICTURE_VARIANT)_routed.png -resize 1000x $(FLOW_BUILD)/$(TOP)_$(PICTURE_VARIANT)_routed_small.png
 
 # Hand-off views of the routed block (release 1.2 unless VIEWS_ODB names another): GDS, LEF abstract,
 # netlist, an SDC for each mode, and SPEF and Liberty at SS, TT and FF. Each corner is written in a
