@@ -65,6 +65,19 @@ doubled the overflow at the first route, since the array's logic then met the la
 whole height. The padding is kept. Run 22 has 104 tracks, 93 of them in the array, 42 of all on M6. The
 goal of 0 stays pending with this figure. Detailed routing ends with 0 violations in every run.
 
+The map of run 22 shows where the rest lies. Most of it stands on two vertical lines inside the array,
+at x = 175 um (15 edges on M6, 5 on M4, 5 on M2) and x = 212 um (12 on M2, 6 on M6), where every
+horizontal layer is full in the slice rows. The nets on those edges belong to all three lanes and to
+the top level, so these are cuts through the strip that the west-east traffic of the slice rows must
+cross, rather than crowded cells. A fix would change what crosses them: the order of the slices or the
+place of the operand and coefficient registers, which is left for a later release.
+
+.. image:: overflow_1.2.png
+   :alt: Overflowed gcell edges of run 22 by layer over the banks and slices of the strip
+
+The map is drawn by scripts/overflow_regions.py with ``--svg`` from the router's grid of
+release_1.2/5_1_grt.odb, read by scripts/gcell_usage.tcl as in *Global-route overflow of release 1.1*.
+
 Run 22
 ------
 
@@ -84,6 +97,26 @@ worst clock-pin slew at TT, ps         54.7        43.3
 global-route overflow, tracks          85          104
 flow setup / hold after the ECO, ps    +5.1/+10.2  +6.1/+3.1
 ====================================== =========== ==========
+
+make hold-report on the databases of run 22 (``ANALYSIS_ODB`` and ``HOLD_STAGES`` naming the stages of
+release_1.2 and release_1.2_eco, into build/analysis_1.2) sorts its hold buffers by the class of path
+that each repairs, as for 1.1 (*Hold buffers of release 1.1*):
+
+================================== ========= ========= ============
+Class                              1.1       Run 22    Ends, run 22
+================================== ========= ========= ============
+scan shift hop                     10,475    570       416
+core_clk to core_clk               1,305     932       513
+bank input                         1,237     24        16
+port                               327       242       149
+cfg_clk to core_clk                205       202       61
+core_clk to cfg_clk                67        28        29
+other and mixed                    132       7         3
+all                                13,748    2,005     1,187
+================================== ========= ========= ============
+
+Every scan hop that still has hold buffers joins flops on different clock leaves. The report's columns
+of forcing corner use its margin of 10 ps, not the 4 and 3 ps of release 1.2.
 
 The clock report now includes the clock gates' CLK pins (DR-38), which gives 54.7 ps on the routed
 database of 1.1 where its report of the release run gave 42.3 ps over register and SRAM pins. The 1.1
