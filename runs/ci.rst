@@ -126,3 +126,13 @@ sign-off run) they took 38 s and 39 s, and the whole of CI passed 10 of 10 steps
 The other steps ran slower than in the table above because of that load (function 540 s, equiv 327 s,
 early 503 s). A clean clone of 7dfe6d0 with nothing else running passed 10 of 10 steps in 8 minutes 34
 seconds, with eco-function and eco-bench-selftest at 26 s each.
+
+Release 1.2 step
+----------------
+
+Release 1.2 adds recovery-function, the lock, design and bench checks of signoff/txbf_1.2.toml on its
+patched copy (``make copy-1.2``), which also starts once function has passed, with four threads. In a
+clean clone of d062469 (``CI=true HOME=(empty) bash .ci/run``) the whole of CI passed 11 of 11 steps in 7
+minutes 38 seconds, with recovery-function at 25 s. The machine was shared with the start of a release
+run and with a whole sign-off run of the working folder, so the other steps ran a little slower than
+alone (function 420 s, equiv 235 s, early 358 s).
