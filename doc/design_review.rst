@@ -460,7 +460,7 @@ Findings
        make clock-report now reads the CLK pins of the clock gates as well: it fails on the trial database
        (102.2 ps at the gate of B7 on the flow's estimate) and gives 54.7 ps on that of 1.1.
      - make clock-report on the 1.2 database: 43.3 ps at a clock gate of u_out (run 22).
-     - fixed, to be closed by the release run of 1.2
+     - closed by the release run of 761a4a5
    * - DR-39
      - medium
      - Release 1.2 is in neither CI nor make signoff. Of the ten CI steps only eco-function reads a patched
@@ -476,7 +476,7 @@ Findings
        ``--record``, then the port report and the abstract check against 1.1.
      - make own-checks-1.2 on run 22 (all passed but the overflow figure, which is pending); the release
        run of make signoff.
-     - fixed, to be closed by the release run of 1.2
+     - closed by the release run of 761a4a5
    * - DR-40
      - low
      - The scan order prices a hop by the difference of the mean clock latencies of its two flops, which is
@@ -490,4 +490,4 @@ Findings
      - The walk now charges a change of clock leaf net 10 um of wire (TXBF_SCAN_LEAF_PENALTY) besides the
        late-capture price, so the flops of one leaf are walked together.
      - Run 22: 2,005 hold buffers in all, against 2,546 in run 18 without the leaf price.
-     - fixed, to be closed by the release run of 1.2
+     - closed by the release run of 761a4a5

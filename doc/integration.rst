@@ -8,6 +8,44 @@ provide at the boundary, what the hand-off views contain and assume, and how to 
 and their protocols are given in the txbf interface document, and the layout in the txbf specification
 (Floorplan, Power grid).
 
+Release 1.2
+-----------
+
+Release 1.2 takes the place of 1.1 in the SoC without change to the footprint. Its LEF abstract has the
+outline, the pins with their layers and shapes, and the M9 supply straps of 1.1 (``make abstract-check``
+passed in the release run of 761a4a5), and its ports behave exactly as in 1.1. Inside the outline the block is laid out again
+(doc/release_1.2.rst): each bank is clocked through its own clock gate only in cycles with an access,
+the scan chains are ordered again once the clock tree is built, and hold repair mends only the ends that
+miss. Three things change for the SoC.
+
+The block draws 56.3 mW at TT on the sustained workload, against 79.6 mW for 1.1, and its worst
+static drop is VDD 1.83% and VSS 1.15% (1.1: 1.51% and 1.28%). The feed points of Supplies and keep-outs are unchanged.
+
+The timing models are new, because the clock trees and every path inside the block were built again.
+The mean clock arrival at the registers is 344.6 ps on core_clk and 354.0 ps on cfg_clk at SS (1.1: 349.2 and 351.6 ps). The precoder's control outputs keep these slacks
+against the 376 ps output budget on sign-off's parasitics (``make port-report``):
+
+=================== ======= ============= ============= =============
+Ports               Release SS setup/hold TT setup/hold FF setup/hold
+=================== ======= ============= ============= =============
+pc_tlast, pc_tuser  1.2     54.7/190.1    188.5/147.7   263.1/108.5
+pc_tlast, pc_tuser  1.1     129.5/124.5   260.3/89.8    320.5/73.6
+=================== ======= ============= ============= =============
+
+Each figure is the worst over the ports of its row, in ps. A top that was timed with the views of 1.1
+must be timed again with those of 1.2.
+
+The scan chains keep their ports, their eight lengths of 3,082 flops and the lockup latch of chain 0,
+but the order of the flops within each chain is new, and a chain may change polarity at a hop where 1.1
+had an inverter pair. Test patterns made for 1.1 do not apply; they must be generated again from the
+netlist of 1.2.
+
+All three releases are rebuilt from one checkout. ``make signoff`` rebuilds 1.0.1 and the ECO of 1.1 as
+before, then lays out 1.2 from the synthesis of its patched copy (build/eco/1.2, with the patches of 1.1
+and eco/txbf_1.2_rtl.patch), and runs the project's checks and the sign-off command on the three
+configurations. ``make views`` then writes the views of 1.2 into build/views/, ``make views-1.1`` those
+of 1.1 into build/views_1.1/ and ``make views-1.0.1`` those of 1.0.1 into build/views_1.0.1/.
+
 Release 1.1
 -----------
 
@@ -38,8 +76,8 @@ those of 1.1. The clock arrivals, input arcs and every other output arc are unch
 
 Either release is rebuilt from one checkout. ``make signoff`` rebuilds 1.0.1 to GDS (make eco), then the
 ECO of 1.1 on its routed database (make eco-idle), and runs the sign-off command on both configurations,
-signoff/txbf.toml and signoff/txbf_1.1.toml. ``make views`` then writes the views of 1.1 into
-build/views/ and ``make views-1.0.1`` those of 1.0.1 into build/views_1.0.1/. The RTL, bench and layout
+signoff/txbf.toml and signoff/txbf_1.1.toml. ``make views-1.1`` then writes the views of 1.1 into
+build/views_1.1/ and ``make views-1.0.1`` those of 1.0.1 into build/views_1.0.1/. The RTL, bench and layout
 scripts of 1.0.1 are unchanged in the repository; the RTL and bench of 1.1 are the patches in eco/,
 which make applies to a copy in build/eco/1.1.
 
@@ -79,16 +117,19 @@ flow's ASAP7 platform provides no fill rules.
 Rebuilding the views
 ~~~~~~~~~~~~~~~~~~~~
 
-The views of 1.1 are rebuilt from the ECO's routed database with::
+The views of 1.2 are rebuilt from its routed database with::
 
-    make eco-idle eco-copy eco-synth
-    signoff run signoff/txbf_1.1.toml --only slack --out build/signoff/txbf_1.1
+    make layout-1.2 copy-1.2 synth-1.2
+    signoff run signoff/txbf_1.2.toml --only slack --out build/signoff/txbf_1.2
     make views
 
 The check at the end of ``make views`` (scripts/check_views.py) compares every model with sign-off's
-timing of the same routed DEF, found in build/signoff/txbf_1.1, and fails when sign-off timed another
-layout or has not run. For 1.0.1 the same steps are ``make eco``, the slack check of signoff/txbf.toml
-with ``--out build/signoff/txbf``, and ``make views-1.0.1``. Sign-off's slack check is enough for it (about 16 minutes with ``-j 2``), and a whole
+timing of the same routed DEF, found in build/signoff/txbf_1.2, and fails when sign-off timed another
+layout or has not run. The timed layout is the one that the sign-off configuration names under [files],
+not the start layout of its [frozen] table. For 1.1 the same steps are ``make eco-idle eco-copy
+eco-synth``, the slack check of signoff/txbf_1.1.toml with ``--out build/signoff/txbf_1.1``, and ``make
+views-1.1``; for 1.0.1 they are ``make eco``, that of signoff/txbf.toml with ``--out
+build/signoff/txbf``, and ``make views-1.0.1``. Sign-off's slack check is enough for it (about 16 minutes with ``-j 2``), and a whole
 sign-off run serves as well. Other databases are named with make variables, for example::
 
     make views VIEWS_ODB=/path/to/6_final.odb VIEWS_SIGNOFF=/path/to/signoff/txbf

@@ -103,3 +103,24 @@ and the port report. Two more are new. make abstract-check compares the LEF abst
 1.1 (outline, every pin's layer and shapes, the supply straps on M9). scripts/release_figures.py reads
 the hold buffers in the routed DEF, the overflow of the last global route and the clock report against
 the targets of 1.2 (3,400 hold buffers, 0 tracks, 46.1 ps of core_clk skew, 60 ps of clock-pin slew).
+
+Outcome
+-------
+
+The layout runs are recorded in runs/ (*Release 1.2 layout runs*, runs 17 to 22), and the release run in
+runs/ (*Release sign-off runs*). Every fix moved its figure as planned but the overflow. The padding of
+the nine-pin muxes was added on the way, and two more attempts on overflow were not kept: routing every
+net again after the repairs on the global route, and the triangular array in 18 bands over all slice
+rows.
+
+==================================== ============= ============== ===============
+Figure                               1.1           Planned        1.2
+==================================== ============= ============== ===============
+power at TT on the workload          79.6 mW       about 57 mW    56.3 mW
+cell area                            20,455 um2    under 19,700   19,455 um2
+hold buffers in the routed database  13,748        under 3,400    2,005
+of them on scan hops                 10,475        under 1,500    570
+of them at bank inputs               1,237         near 0         24
+global-route overflow                85 tracks     0              104 tracks
+core_clk skew at TT                  46.1 ps       at most 46.1   34.5 ps
+==================================== ============= ============== ===============

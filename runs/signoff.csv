@@ -35,3 +35,21 @@ txbf_1.1,sounding_overhead_cycles,-21404
 txbf_1.1,synth_cells,102909
 txbf_1.1,timed_endpoints,105920
 txbf_1.1,wire_length_um,1.23861e+06
+txbf_1.2,bench_group_cycles,858.3
+txbf_1.2,bench_lanes,3
+txbf_1.2,bench_sounding_cycles,110596
+txbf_1.2,bench_sounding_total_cycles,126520
+txbf_1.2,cell_area_um2,19454.8
+txbf_1.2,core_area_um2,54337.7
+txbf_1.2,die_area_um2,56872.7
+txbf_1.2,excepted_endpoints,0
+txbf_1.2,exceptions,2
+txbf_1.2,group_cycles_times_lanes,2574.9
+txbf_1.2,hold_slack_ns,0.001909
+txbf_1.2,period_ns,0.941
+txbf_1.2,power_mw,56.2856
+txbf_1.2,setup_slack_ns,0.021865
+txbf_1.2,sounding_overhead_cycles,-21404
+txbf_1.2,synth_cells,102354
+txbf_1.2,timed_endpoints,105936
+txbf_1.2,wire_length_um,1.20898e+06

@@ -18,6 +18,28 @@ project's folder passes. Release 1.0 was the same run on 61efbbc, 66 minutes lon
 A run of e40b009 before 1.0.1 failed the grid check alone, on filler cells left off the supply nets
 (runs/closure.rst).
 
+Release 1.2
+-----------
+
+The release run of 761a4a5 (``make signoff THREADS=8`` in a clean checkout, 194 minutes) built 1.0.1,
+the ECO of 1.1 and the layout of 1.2, ran the own checks on all three databases and the sign-off command
+on the three configurations, then the port report and the abstract check of 1.2. It ended with::
+
+   SIGNOFF PASS txbf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txbf_1.1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txbf_1.2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The rows of txbf and txbf_1.1 in runs/signoff.csv came out equal to the byte to those of cfbb8c0, and
+the 18 rows of txbf_1.2 were added. runs/signoff_release_1.2.txt holds the summary of txbf_1.2: setup
++21.9 ps and hold +1.9 ps over both modes and all corners, power 56.3 mW (25.3 mW of it in the banks),
+cell area 19,455 um2, static drop VDD 1.83% and VSS 1.15%, DRC 0 in 125 windows, equivalence of 247
+outputs and 24,665 registers, mutants with the five survivors of 1.1, and the frozen ports, pins, pin
+order and outline of 1.1. The make target itself exited 1, only because make figures-1.2 failed on the
+overflow goal of 1.2 (104 tracks), which signoff/pending lists; every other own check passed, and the
+abstract check of 1.2 against 1.1 passed. The VDD drop of 1.2 is higher than that of 1.1 (1.51%) at
+lower power; where its worst point lies was not traced. ``make views``, ``make views-1.1`` and ``make
+views-1.0.1`` in the same checkout then passed their check at SS, TT and FF.
+
 Figures
 -------
 
