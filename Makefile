@@ -608,6 +608,17 @@ drc-seeds: eco
 	    -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 
+# Draws of the rule check on a release's routed layout, seed after seed, until every window of the
+# die has been checked; each draw has a folder of its own and the record lists the windows of each.
+# A folder that already holds a report is read again, not run again.
+DRC_COVER_JOBS ?= 4
+DRC_COVER_PARALLEL ?= 2
+.PHONY: drc-cover-1.2
+
+drc-cover-%: layout-%
+	python3 scripts/drc_cover.py --config signoff/$(TOP)_$*.toml --out build/signoff/drc_cover_$* \
+	  --record runs/drc_cover_$*.txt --jobs $(DRC_COVER_JOBS) --parallel $(DRC_COVER_PARALLEL)
+
 # The LEF abstract of a new release against that of 1.1. The new release must be a drop-in
 # replacement: the same outline, pins, layers and pin shapes. abstract-lefs writes the abstracts of
 # 1.1 and 1.2 as make views-1.1 and make views do.
