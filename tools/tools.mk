@@ -9,6 +9,10 @@ TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 
+# Functional-mode SDC that synthesis, timing reports, views and port reports read; release 1.3 names
+# its own
+FUNC_SDC ?= constraints/txbf_func.sdc
+
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(ASAP7)/lib/NLDM
 ASAP7_LEF := $(ASAP7)/lef
@@ -40,7 +44,7 @@ define synthesize
 mkdir -p $(1)
 SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
   SYNTH_SOURCES="$(abspath $(2))" SYNTH_PARAMS="$(3)" \
-  SYNTH_SDC=$(abspath constraints/txbf_func.sdc) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_EFFORT=$(SYNTH_EFFORT) \
   SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" \
   SYNTH_DONT_USE="$(strip $(SYNTH_DONT_USE))" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
   $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
@@ -64,7 +68,7 @@ endef
 
 # $(call report_timing,ODB,REPORT)
 define report_timing
-TIMING_LIBS="$(strip $(SYNTH_LIBS))" LAYOUT_ODB=$(1) TIMING_SDC=$(abspath constraints/txbf_func.sdc) \
+TIMING_LIBS="$(strip $(SYNTH_LIBS))" LAYOUT_ODB=$(1) TIMING_SDC=$(abspath $(FUNC_SDC)) \
   TIMING_REPORT=$(2) FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit flow/report_timing.tcl > $(2).log 2>&1 || (tail $(2).log; exit 1)
 grep -E "^(worst slack|tns)" $(2).log
 endef
@@ -141,7 +145,7 @@ VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_TOP=$(TOP) VIEWS_CLOCKS=$(VI
 
 define write_views
 $(VIEWS_ENV) VIEWS_ODB=$(1) VIEWS_LIBS="$(strip $(2))" VIEWS_SPEF=$(abspath $(3)) \
-  VIEWS_FUNC_SDC=$(abspath constraints/txbf_func.sdc) $(LAYPNR) -threads $(THREADS) -exit flow/write_views.tcl \
+  VIEWS_FUNC_SDC=$(abspath $(FUNC_SDC)) $(LAYPNR) -threads $(THREADS) -exit flow/write_views.tcl \
   > $(VIEWS_DIR)/$(TOP)_views.log 2>&1 || (tail $(VIEWS_DIR)/$(TOP)_views.log; exit 1)
 endef
 
@@ -178,6 +182,9 @@ ECO_HOOK := tools/eco_repair.tcl
 # Release 1.2: repair options for the hooks of flow/1.2, and the routed ECO's hook
 RECOVERY_REPAIR_HOOK := tools/repair_1.2.tcl
 RECOVERY_ECO_HOOK := tools/eco_repair_1.2.tcl
+# Release 1.3: the same repair options, and its routed ECO's hook
+GRADE_REPAIR_HOOK := tools/repair_1.2.tcl
+GRADE_ECO_HOOK := tools/eco_repair_1.2.tcl
 define eco
 $(6) ECO_REPAIR_TCL=$(abspath $(ECO_HOOK)) ECO_ODB=$(abspath $(2)) ECO_SDC=$(abspath $(3)) \
   $(call layout,$(or $(8),$(NETLIST)),$(1),run RUN_SCRIPT=$(abspath $(or $(4),flow/eco.tcl)) RUN_LOG_NAME_STEM=$(or $(5),5_4_eco),$(7))
@@ -186,7 +193,7 @@ endef
 # Slack at output ports on sign-off's parasitics of one corner
 # $(call port_timing,ODB,LIBS,SPEF,PORTS,REPORT)
 define port_timing
-PORT_LIBS="$(strip $(2))" LAYOUT_ODB=$(1) PORT_SDC=$(abspath constraints/txbf_func.sdc) PORT_SPEF=$(3) \
+PORT_LIBS="$(strip $(2))" LAYOUT_ODB=$(1) PORT_SDC=$(abspath $(FUNC_SDC)) PORT_SPEF=$(3) \
   PORT_NAMES="$(4)" PORT_REPORT=$(5) $(LAYPNR) -exit scripts/port_timing.tcl > $(5).log 2>&1 || (tail $(5).log; exit 1)
 endef
 
