@@ -785,3 +785,79 @@ figures-$(RECOVERY): $(RECOVERY_ECO_RESULTS)/6_final.gds
 	python3 scripts/release_figures.py --def $(RECOVERY_ECO_RESULTS)/6_final.def \
 	  --congestion $(RECOVERY_CONGESTION) --clock-report $(RECOVERY_CLOCKS) \
 	  --max-hold-buffers 3400 --max-overflow 0 --max-skew 46.1 --max-slew 60
+
+# Release 1.3, the 1.2 GHz grade: the function of 1.2 from its own patched copy, synthesized and laid
+# out again at 833/1,666 ps in the outline of 1.2, with its own settings (flow/1.3/config.mk) and
+# build folder, then the timing ECO
+GRADE := 1.3
+GRADE_CONFIG := flow/$(GRADE)/config.mk
+GRADE_SDC := constraints/txbf_func_$(GRADE).sdc
+GRADE_VARIANT := release_$(GRADE)
+GRADE_COPY := build/eco/$(GRADE)
+GRADE_PATCHES ?= $(RECOVERY_PATCHES)
+GRADE_COPY_RTL = $(addprefix $(GRADE_COPY)/,$(RTL_SOURCES))
+GRADE_SYNTH_DIR := $(FLOW_BUILD)/synth_eco_$(GRADE)
+GRADE_NETLIST := $(GRADE_SYNTH_DIR)/$(TOP).v
+GRADE_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(GRADE_VARIANT)
+GRADE_ECO_VARIANT := $(GRADE_VARIANT)_eco
+GRADE_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(GRADE_ECO_VARIANT)
+GRADE_SCRIPTS = $(wildcard flow/$(GRADE)/*.tcl)
+KEEP_SYNTH_GRADE = -o $(abspath $(GRADE_RESULTS))/1_2_yosys.v -o $(abspath $(GRADE_RESULTS))/1_2_yosys.sdc
+KEEP_SYNTH_GRADE_ECO = -o $(abspath $(GRADE_ECO_RESULTS))/1_2_yosys.v -o $(abspath $(GRADE_ECO_RESULTS))/1_2_yosys.sdc
+grade_layout = TXBF_REPAIR_HOOK=$(abspath $(GRADE_REPAIR_HOOK)) \
+  $(call layout,$(GRADE_NETLIST),$(1),$(2),$(GRADE_CONFIG))
+.PHONY: copy-$(GRADE) synth-$(GRADE) place-$(GRADE) cts-$(GRADE) grt-$(GRADE) route-$(GRADE) layout-$(GRADE)
+
+copy-$(GRADE): $(GRADE_COPY)/design.json
+
+synth-$(GRADE): $(GRADE_NETLIST)
+
+place-$(GRADE): $(GRADE_RESULTS)/3_place.odb
+
+cts-$(GRADE): $(GRADE_RESULTS)/4_cts.odb
+
+grt-$(GRADE): $(GRADE_RESULTS)/5_1_grt.odb
+
+route-$(GRADE): $(GRADE_RESULTS)/5_route.odb
+
+layout-$(GRADE): $(GRADE_ECO_RESULTS)/6_final.gds
+
+$(GRADE_COPY)/design.json: design.json $(RTL_SOURCES) $(wildcard tb/*) $(GRADE_PATCHES) scripts/eco_copy.py
+	python3 scripts/eco_copy.py --out $(GRADE_COPY) $(addprefix --patch ,$(GRADE_PATCHES))
+
+$(GRADE_NETLIST): FUNC_SDC = $(GRADE_SDC)
+$(GRADE_NETLIST): $(GRADE_COPY)/design.json $(GRADE_SDC) tools/synth.tcl
+	rm -rf $(GRADE_SYNTH_DIR)/rtl && mkdir -p $(GRADE_SYNTH_DIR)/rtl && cp $(GRADE_COPY_RTL) $(GRADE_SYNTH_DIR)/rtl/
+	$(call synthesize,$(GRADE_SYNTH_DIR),$(addprefix $(GRADE_SYNTH_DIR)/rtl/,$(notdir $(RTL_SOURCES))),$(TOP_PARAMETERS))
+
+$(GRADE_RESULTS)/2_floorplan.odb: $(GRADE_NETLIST) $(LAYOUT_SCRIPTS) flow/config.mk $(RECOVERY_CONFIG) \
+                                  $(GRADE_CONFIG) $(GRADE_SDC) constraints/txbf_flow.sdc
+	$(call grade_layout,$(GRADE_VARIANT),floorplan)
+
+$(GRADE_RESULTS)/3_place.odb: $(GRADE_RESULTS)/2_floorplan.odb $(wildcard flow/$(RECOVERY)/*.tcl) $(GRADE_SCRIPTS)
+	rm -f $(GRADE_RESULTS)/3_*
+	$(call grade_layout,$(GRADE_VARIANT),$(KEEP_SYNTH_GRADE) place)
+
+$(GRADE_RESULTS)/4_cts.odb: $(GRADE_RESULTS)/3_place.odb $(RECOVERY_CTS_SCRIPTS) $(GRADE_REPAIR_HOOK)
+	rm -f $(GRADE_RESULTS)/4_*
+	$(call grade_layout,$(GRADE_VARIANT),$(KEEP_SYNTH_GRADE) cts)
+
+$(GRADE_RESULTS)/5_1_grt.odb: $(GRADE_RESULTS)/4_cts.odb
+	rm -f $(GRADE_RESULTS)/5_*
+	$(call grade_layout,$(GRADE_VARIANT),$(KEEP_SYNTH_GRADE) grt)
+
+$(GRADE_RESULTS)/5_route.odb: $(GRADE_RESULTS)/5_1_grt.odb
+	$(call grade_layout,$(GRADE_VARIANT),$(KEEP_SYNTH_GRADE) -o $(abspath $(@D))/5_1_grt.odb route)
+
+$(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/5_route.odb
+	rm -f $(GRADE_RESULTS)/6_*
+	$(call grade_layout,$(GRADE_VARIANT),$(KEEP_SYNTH_GRADE) finish)
+
+$(GRADE_ECO_RESULTS)/6_1_fill.odb: ECO_HOOK = $(GRADE_ECO_HOOK)
+$(GRADE_ECO_RESULTS)/6_1_fill.odb: $(GRADE_RESULTS)/5_route.odb flow/eco.tcl $(GRADE_ECO_HOOK)
+	rm -rf $(GRADE_ECO_RESULTS) && mkdir -p $(GRADE_ECO_RESULTS)
+	cp $(GRADE_RESULTS)/1_2_yosys.v $(GRADE_RESULTS)/1_2_yosys.sdc $(GRADE_ECO_RESULTS)/
+	$(call eco,$(GRADE_VARIANT),$@,$(GRADE_ECO_RESULTS)/6_1_fill.sdc,,,,$(GRADE_CONFIG),$(GRADE_NETLIST))
+
+$(GRADE_ECO_RESULTS)/6_final.gds: $(GRADE_ECO_RESULTS)/6_1_fill.odb flow/final_rc.tcl
+	$(call grade_layout,$(GRADE_ECO_VARIANT),$(KEEP_SYNTH_GRADE_ECO) do-6_report do-gds)
