@@ -96,6 +96,20 @@ RECOVERY_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(RECOVERY_VARIANT)
 RECOVERY_ECO_VARIANT := $(RECOVERY_VARIANT)_eco
 RECOVERY_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(RECOVERY_ECO_VARIANT)
 
+# Release 1.3, the 1.2 GHz grade (see its block below)
+GRADE := 1.3
+GRADE_CONFIG := flow/$(GRADE)/config.mk
+GRADE_SDC := constraints/txbf_func_$(GRADE).sdc
+GRADE_VARIANT := release_$(GRADE)
+GRADE_COPY := build/eco/$(GRADE)
+GRADE_PATCHES ?= $(RECOVERY_PATCHES)
+GRADE_COPY_RTL = $(addprefix $(GRADE_COPY)/,$(RTL_SOURCES))
+GRADE_SYNTH_DIR := $(FLOW_BUILD)/synth_eco_$(GRADE)
+GRADE_NETLIST := $(GRADE_SYNTH_DIR)/$(TOP).v
+GRADE_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(GRADE_VARIANT)
+GRADE_ECO_VARIANT := $(GRADE_VARIANT)_eco
+GRADE_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(GRADE_ECO_VARIANT)
+
 # Release 1.1: pc_tlast and pc_tuser are gated with pc_tvalid, as an ECO on the routed database of
 # 1.0.1, which the rules above still rebuild unchanged. The RTL and bench changes are patches in eco/
 # that apply to a copy; the copy's synthesis is what sign-off compares the ECO's netlist with. The
@@ -293,11 +307,11 @@ mutant-induct: $(MUTANT_DESIGN)
 # place (6), then beside early (4), equiv (1) and the two floorplan checks (1 each). With fewer than
 # 4 jobs early runs its two timing audits one after the other, which cost it over two minutes. The
 # release 1.1 steps (lock, design and bench on the patched copy, and the bench's own test on the
-# unpatched RTL) and the release 1.2 step (lock, design and bench on its patched copy) wait for
-# function, so that they take its cores.
+# unpatched RTL) and the release 1.2 and 1.3 steps (lock, design and bench on their patched copies)
+# wait for function, so that they take its cores.
 CI_OUT := build/ci
 CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early equiv \
-            eco-function eco-bench-selftest recovery-function
+            eco-function eco-bench-selftest recovery-function grade-function
 CI_THREADS_function ?= 8
 CI_THREADS_synth ?= 6
 CI_THREADS_place ?= 6
@@ -306,6 +320,7 @@ CI_THREADS_equiv ?= 1
 CI_THREADS_eco-function ?= 4
 CI_THREADS_eco-bench-selftest ?= 4
 CI_THREADS_recovery-function ?= 4
+CI_THREADS_grade-function ?= 4
 .PHONY: ci model-tests function $(addprefix ci-,$(CI_STEPS))
 
 # Installed commands that the build calls, with the asap7 platform
@@ -335,9 +350,15 @@ eco-function: eco-copy
 recovery-function: copy-$(RECOVERY)
 	signoff run signoff/$(TOP)_$(RECOVERY).toml --only lock,design,bench --out $(CI_OUT)/recovery-function -j $(THREADS)
 
+# Release 1.3: lock, design and bench of its configuration on its patched copy
+.PHONY: grade-function
+
+grade-function: copy-$(GRADE)
+	signoff run signoff/$(TOP)_$(GRADE).toml --only lock,design,bench --out $(CI_OUT)/grade-function -j $(THREADS)
+
 ci-place: ci-synth
 ci-check-floorplan ci-check-floorplan-selftest ci-early ci-equiv: ci-place
-ci-eco-function ci-eco-bench-selftest ci-recovery-function: ci-function
+ci-eco-function ci-eco-bench-selftest ci-recovery-function ci-grade-function: ci-function
 
 # The place step also writes the floorplan and placed DEF files, so that the three steps that read
 # them do not each write them at the same time.
@@ -467,12 +488,12 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_SDC): constraints/txbf_func.sdc
+$(VIEWS_SDC): $(FUNC_SDC)
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_REFERENCES) &: $(VIEWS_ODB) $(VIEWS_DIR)/$(TOP)_ss.lib constraints/txbf_func.sdc flow/write_views.tcl
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_REFERENCES) &: $(VIEWS_ODB) $(VIEWS_DIR)/$(TOP)_ss.lib $(FUNC_SDC) flow/write_views.tcl
 	$(call write_views,$(abspath $(VIEWS_ODB)),$(VIEWS_LIBS_ss),$(VIEWS_DIR)/$(TOP)_ss.spef)
 	grep -E '^views:' $(VIEWS_DIR)/$(TOP)_views.log
 
@@ -525,7 +546,7 @@ CLOCK_REPORT ?= $(FLOW_BUILD)/$(TOP)_$(VARIANT)_clocks.txt
 .PHONY: clock-report
 
 clock-report: $(CLOCK_ODB)
-	$(call clock_report,$(abspath $(CLOCK_ODB)),$(abspath constraints/txbf_func.sdc),$(abspath $(CLOCK_REPORT)),$(CLOCK_SLEW_LIMIT_PS),$(CLOCK_SPEF))
+	$(call clock_report,$(abspath $(CLOCK_ODB)),$(abspath $(FUNC_SDC)),$(abspath $(CLOCK_REPORT)),$(CLOCK_SLEW_LIMIT_PS),$(CLOCK_SPEF))
 
 # Supply feed points for the drop analysis, from the routed DEF's M9 straps; the result is committed
 .PHONY: supply-points
@@ -789,18 +810,6 @@ figures-$(RECOVERY): $(RECOVERY_ECO_RESULTS)/6_final.gds
 # Release 1.3, the 1.2 GHz grade: the function of 1.2 from its own patched copy, synthesized and laid
 # out again at 833/1,666 ps in the outline of 1.2, with its own settings (flow/1.3/config.mk) and
 # build folder, then the timing ECO
-GRADE := 1.3
-GRADE_CONFIG := flow/$(GRADE)/config.mk
-GRADE_SDC := constraints/txbf_func_$(GRADE).sdc
-GRADE_VARIANT := release_$(GRADE)
-GRADE_COPY := build/eco/$(GRADE)
-GRADE_PATCHES ?= $(RECOVERY_PATCHES)
-GRADE_COPY_RTL = $(addprefix $(GRADE_COPY)/,$(RTL_SOURCES))
-GRADE_SYNTH_DIR := $(FLOW_BUILD)/synth_eco_$(GRADE)
-GRADE_NETLIST := $(GRADE_SYNTH_DIR)/$(TOP).v
-GRADE_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(GRADE_VARIANT)
-GRADE_ECO_VARIANT := $(GRADE_VARIANT)_eco
-GRADE_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(GRADE_ECO_VARIANT)
 GRADE_SCRIPTS = $(wildcard flow/$(GRADE)/*.tcl)
 KEEP_SYNTH_GRADE = -o $(abspath $(GRADE_RESULTS))/1_2_yosys.v -o $(abspath $(GRADE_RESULTS))/1_2_yosys.sdc
 KEEP_SYNTH_GRADE_ECO = -o $(abspath $(GRADE_ECO_RESULTS))/1_2_yosys.v -o $(abspath $(GRADE_ECO_RESULTS))/1_2_yosys.sdc
