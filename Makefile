@@ -548,6 +548,26 @@ ir-sparse: $(ECO_RESULTS)/6_final.gds
 	-signoff run build/signoff/$(TOP)_sparse_feed.toml --only ir --out $(SPARSE_DIR) -j 3
 	grep -h "Percentage drop" $(SPARSE_DIR)/ir/*.log
 
+# Where the worst drop of each rail of a release lies and what sits there, against an earlier
+# release, from the reports of their sign-off runs (ir/ and power/) and their routed DEFs. A run
+# made elsewhere is read with IR_BUILD, e.g. the build folder of a release checkout. A new release
+# names its routed variant in IR_VARIANT_<release>.
+IR_RELEASE ?= $(RECOVERY)
+IR_AGAINST ?= $(RELEASE_ECO)
+IR_BUILD ?= build
+IR_VARIANT_1.1 := $(IDLE_VARIANT)
+IR_VARIANT_1.2 := $(RECOVERY_ECO_VARIANT)
+IR_TRACE_DIR ?= build/ir_trace
+.PHONY: ir-trace
+
+ir-trace:
+	python3 scripts/ir_trace.py \
+	  --run $(IR_BUILD)/signoff/$(TOP)_$(IR_RELEASE) --label $(IR_RELEASE) \
+	  --def $(IR_BUILD)/flow/results/asap7/$(TOP)/$(IR_VARIANT_$(IR_RELEASE))/6_final.def \
+	  --against $(IR_BUILD)/signoff/$(TOP)_$(IR_AGAINST) --against-label $(IR_AGAINST) \
+	  --against-def $(IR_BUILD)/flow/results/asap7/$(TOP)/$(IR_VARIANT_$(IR_AGAINST))/6_final.def \
+	  --lef $(ASAP7_LEF)/fakeram_256x128.lef --out $(IR_TRACE_DIR)/ir_$(IR_RELEASE).txt
+
 # Density map of the placed design and congestion map of the final global route (SVG, and PNG where
 # ImageMagick is installed)
 GRT_CONGESTION := build/flow/reports/asap7/$(TOP)/$(VARIANT)/congestion_post_recover_power.rpt
