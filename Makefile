@@ -785,3 +785,45 @@ figures-$(RECOVERY): $(RECOVERY_ECO_RESULTS)/6_final.gds
 	python3 scripts/release_figures.py --def $(RECOVERY_ECO_RESULTS)/6_final.def \
 	  --congestion $(RECOVERY_CONGESTION) --clock-report $(RECOVERY_CLOCKS) \
 	  --max-hold-buffers 3400 --max-overflow 0 --max-skew 46.1 --max-slew 60
+
+# Setup and hold of a routed database by path class at the 1.2 GHz grade (runs/speed_1.2.rst), one
+# corner per run of the timer on sign-off's SPEF files and with sign-off's cell libraries, whose
+# sequential ones it keeps under its own liberty folder. SPEED_ODB and SPEED_SIGNOFF name the database
+# and the sign-off run that extracted it; nothing there is written.
+SPEED_BUILD ?= build
+SPEED_ODB ?= $(SPEED_BUILD)/flow/results/asap7/$(TOP)/release_1.2_eco/6_final.odb
+SPEED_SIGNOFF ?= $(SPEED_BUILD)/signoff/$(TOP)_1.2
+SPEED_FUNC_SDC ?= constraints/txbf_func_1.3.sdc
+SPEED_SHIFT_SDC ?= constraints/txbf_shift.sdc
+SPEED_DIR ?= build/speed
+SPEED_RECORD ?= $(SPEED_DIR)/speed.txt
+SPEED_CUTS ?= 175 212
+SPEED_NEAR ?= 108
+speed_libs = $(foreach vt,RVT LVT SLVT,\
+               $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(abspath $(SPEED_SIGNOFF))/liberty$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+               $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+             $(ASAP7_LIB)/fakeram_256x128.lib
+# $(call speed_run,MODE,CORNER,SDC)
+speed_run = $(call layout_script,scripts/speed_classes.tcl,$(SPEED_DIR)/$(1)_$(2).log,\
+  SPEED_LIBS="$(strip $(call speed_libs,$(2)))" SPEED_ODB=$(abspath $(SPEED_ODB)) \
+  SPEED_SPEF=$(abspath $(SPEED_SIGNOFF))/parasitics/$(2).spef SPEED_SDC=$(abspath $(3)) \
+  SPEED_MODE=$(1) SPEED_CORNER=$(2) SPEED_DIR=$(SPEED_DIR) SPEED_CUTS="$(SPEED_CUTS)" SPEED_NEAR=$(SPEED_NEAR))
+
+.PHONY: speed-analysis
+
+speed-analysis:
+	@for file in $(SPEED_ODB) $(foreach corner,SS TT FF,$(SPEED_SIGNOFF)/parasitics/$(corner).spef $(call speed_libs,$(corner))); do \
+	  test -s $$file || { echo "speed-analysis: missing $$file"; exit 1; }; done
+	mkdir -p $(SPEED_DIR)
+	$(foreach corner,SS TT FF,$(call speed_run,func,$(corner),$(SPEED_FUNC_SDC)) && $(call speed_run,shift,$(corner),$(SPEED_SHIFT_SDC)) && ) true
+	python3 scripts/speed_classes.py $(SPEED_DIR) --near $(SPEED_NEAR) --swap-list $(SPEED_DIR)/swap_list.tsv > /dev/null
+	$(call layout_script,scripts/speed_swap.tcl,$(SPEED_DIR)/swap.log,\
+	  SPEED_LIBS="$(strip $(call speed_libs,SS))" SPEED_ODB=$(abspath $(SPEED_ODB)) \
+	  SPEED_SPEF=$(abspath $(SPEED_SIGNOFF))/parasitics/SS.spef SPEED_SDC=$(abspath $(SPEED_FUNC_SDC)) \
+	  SPEED_DIR=$(SPEED_DIR) SPEED_SWAP_LIST=$(SPEED_DIR)/swap_list.tsv)
+	python3 scripts/speed_classes.py $(SPEED_DIR) --near $(SPEED_NEAR) --swap $(SPEED_DIR)/swap.tsv \
+	  --leakage-libs $(filter %.lib %.lib.gz,$(call speed_libs,TT)) --paths-out $(SPEED_DIR)/worst_paths.tsv \
+	  | tee $(SPEED_RECORD)
