@@ -410,7 +410,8 @@ picture-routed: $(PICTURE_RESULTS)/6_final.gds
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1
 	convert $(FLOW_BUILD)/$(TOP)_$(PICTURE_VARIANT)_routed.png -resize 1000x $(FLOW_BUILD)/$(TOP)_$(PICTURE_VARIANT)_routed_small.png
 
-# Hand-off views of the routed block (release 1.2 unless VIEWS_ODB names another): GDS, LEF abstract,
+# Hand-off views of a routed block (views-release; make views for release 1.3, views-1.2, views-1.1
+# and views-1.0.1 for the older ones, below): GDS, LEF abstract,
 # netlist, an SDC for each mode, and SPEF and Liberty at SS, TT and FF. Each corner is written in a
 # session of its own, because with several corners loaded the fast model takes the slow
 # clock-to-output. The models come from the func SDC without its set_driving_cell lines, since the
@@ -445,9 +446,9 @@ VIEWS_LIBS_ss = $(call corner_libs,SS)
 VIEWS_LIBS_tt = $(call corner_libs,TT)
 VIEWS_LIBS_ff = $(call corner_libs,FF)
 
-.PHONY: views
+.PHONY: views-release
 
-views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY) $(VIEWS_MODE_SDC)
+views-release: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY) $(VIEWS_MODE_SDC)
 	python3 scripts/check_views.py --slow $(VIEWS_DIR)/$(TOP)_ss.lib \
 	  --typical $(VIEWS_DIR)/$(TOP)_tt.lib --fast $(VIEWS_DIR)/$(TOP)_ff.lib \
 	  --sdc $(VIEWS_DIR)/$(TOP)_func.sdc --other-sdc $(filter-out %_func.sdc,$(VIEWS_MODE_SDC)) \
@@ -471,16 +472,23 @@ port-report:
 	$(foreach corner,ss tt ff,$(call port_timing,$(abspath $(PORT_REPORT_ODB)),$(VIEWS_LIBS_$(corner)),$(abspath $(PORT_REPORT_SIGNOFF))/parasitics/$(PORT_SPEF_$(corner)).spef,$(PORT_REPORT_NAMES),$(abspath $(PORT_REPORT_DIR))/$(corner).txt) && ) true
 	for corner in ss tt ff; do echo "corner $$corner"; cat $(PORT_REPORT_DIR)/$$corner.txt; done
 
-# The views of releases 1.1 and 1.0.1, from their routed databases and checked against their sign-off
-# runs
-.PHONY: views-1.1 views-1.0.1
+# The views of release 1.3, with its own SDC, and those of 1.2, 1.1 and 1.0.1, each from its routed
+# database and checked against its sign-off run
+.PHONY: views views-1.2 views-1.1 views-1.0.1
+
+views: layout-$(GRADE)
+	$(MAKE) --no-print-directory views-release VIEWS_ODB=$(GRADE_ECO_RESULTS)/6_final.odb \
+	  VIEWS_SIGNOFF=$(SIGNOFF_OUT_GRADE) FUNC_SDC=$(GRADE_SDC)
+
+views-1.2: layout-$(RECOVERY)
+	$(MAKE) --no-print-directory views-release VIEWS_DIR=build/views_1.2
 
 views-1.1: eco-idle
-	$(MAKE) --no-print-directory views VIEWS_ODB=$(IDLE_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.1 \
+	$(MAKE) --no-print-directory views-release VIEWS_ODB=$(IDLE_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.1 \
 	  VIEWS_SIGNOFF=$(SIGNOFF_OUT_ECO)
 
 views-1.0.1: eco
-	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.0.1 \
+	$(MAKE) --no-print-directory views-release VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.0.1 \
 	  VIEWS_SIGNOFF=$(SIGNOFF_OUT)
 
 # The flow's GDS, with filler and decap cells in every free site
@@ -500,10 +508,18 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_REFERENCES) &: $(VIEWS_ODB
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SDC) flow/write_corner_views.tcl
 	$(call write_corner_views,$(abspath $(VIEWS_ODB)),$*,$(VIEWS_LIBS_$*))
 
-$(VIEWS_MODE_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEWS_REFERENCES) scripts/gen_view_sdc.tcl
-	tclsh scripts/gen_view_sdc.tcl $< $(VIEWS_REFERENCES) \
-	  "$< of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- $< || echo ', changed since')" > $@.part
-	mv $@.part $@
+# The func view SDC comes from the release's own functional SDC (FUNC_SDC)
+define view_sdc
+tclsh scripts/gen_view_sdc.tcl $< $(VIEWS_REFERENCES) \
+  "$< of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- $< || echo ', changed since')" > $@.part
+mv $@.part $@
+endef
+
+$(VIEWS_DIR)/$(TOP)_func.sdc: $(FUNC_SDC) $(VIEWS_REFERENCES) scripts/gen_view_sdc.tcl
+	$(view_sdc)
+
+$(VIEWS_DIR)/$(TOP)_shift.sdc: constraints/$(TOP)_shift.sdc $(VIEWS_REFERENCES) scripts/gen_view_sdc.tcl
+	$(view_sdc)
 
 # Four-state reset simulation: from a start with every register unknown, each reset alone and both
 # together, after which every control output must be known and idle. reset-x runs the RTL and
@@ -608,7 +624,8 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_OUT_ECO ?= build/signoff/$(TOP)_$(RELEASE_ECO)
 SIGNOFF_OUT_RECOVERY ?= build/signoff/$(TOP)_$(RECOVERY)
-.PHONY: signoff own-checks own-checks-eco drc-seeds
+SIGNOFF_OUT_GRADE ?= build/signoff/$(TOP)_$(GRADE)
+.PHONY: signoff signoff-older own-checks own-checks-eco drc-seeds
 
 OWN_CHECKS := check-floorplan check-routed scan-sim reset-x reset-x-netlist clock-report route-report
 
@@ -628,16 +645,28 @@ own-checks: eco
 own-checks-eco: eco-idle eco-synth
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS)
 
-# A failing own check does not hold back the sign-off runs; any failure fails the target. The checks
-# of release 1.2 that read sign-off's parasitics or the views (port report, abstracts) follow its run.
-signoff: eco eco-idle eco-synth layout-$(RECOVERY) synth-$(RECOVERY)
+# A failing own check does not hold back the sign-off runs; any failure fails the target. Releases 1.3
+# and 1.2 come first, then 1.0.1 and 1.1 (make signoff-older). The checks that read sign-off's
+# parasitics or the views (port reports, abstracts) follow the runs of 1.3 and 1.2.
+signoff: layout-$(GRADE) synth-$(GRADE) layout-$(RECOVERY) synth-$(RECOVERY)
+	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS_GRADE) $(GRADE_CHECK_VARS) || status=1; \
+	signoff run signoff/$(TOP)_$(GRADE).toml --record --out $(SIGNOFF_OUT_GRADE) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_RECOVERY) $(RECOVERY_CHECK_VARS) || status=1; \
+	signoff run signoff/$(TOP)_$(RECOVERY).toml --record --out $(SIGNOFF_OUT_RECOVERY) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k port-report $(GRADE_PORT_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k port-report $(RECOVERY_PORT_VARS) || status=1; \
+	$(MAKE) --no-print-directory abstract-lefs || status=1; \
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_REFERENCE=build/views_1.1/$(TOP).lef \
+	  ABSTRACT_CANDIDATE=build/views_1.2/$(TOP).lef || status=1; \
+	$(MAKE) --no-print-directory abstract-check || status=1; \
+	$(MAKE) --no-print-directory signoff-older || status=1; \
+	exit $$status
+
+signoff-older: eco eco-idle eco-synth
 	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS) || status=1; \
 	signoff run signoff/$(TOP)_$(RELEASE_ECO).toml --record --out $(SIGNOFF_OUT_ECO) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS_RECOVERY) $(RECOVERY_CHECK_VARS) || status=1; \
-	signoff run signoff/$(TOP)_$(RECOVERY).toml --record --out $(SIGNOFF_OUT_RECOVERY) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -k port-report abstract-lefs abstract-check $(RECOVERY_PORT_VARS) || status=1; \
 	exit $$status
 
 # The rule check again with two further draws of the sampled windows, each in a folder of its own
@@ -660,16 +689,17 @@ drc-cover-%: layout-%
 	python3 scripts/drc_cover.py --config signoff/$(TOP)_$*.toml --out build/signoff/drc_cover_$* \
 	  --record runs/drc_cover_$*.txt --jobs $(DRC_COVER_JOBS) --parallel $(DRC_COVER_PARALLEL)
 
-# The LEF abstract of a new release against that of 1.1. The new release must be a drop-in
-# replacement: the same outline, pins, layers and pin shapes. abstract-lefs writes the abstracts of
-# 1.1 and 1.2 as make views-1.1 and make views do.
-ABSTRACT_REFERENCE ?= build/views_1.1/$(TOP).lef
+# The LEF abstract of a new release against that of the release before it (by default 1.3 against
+# 1.2). The new release must be a drop-in replacement: the same outline, pins, layers and pin shapes.
+# abstract-lefs writes the abstracts of 1.1, 1.2 and 1.3 as make views-1.1, views-1.2 and views do.
+ABSTRACT_REFERENCE ?= build/views_1.2/$(TOP).lef
 ABSTRACT_CANDIDATE ?= build/views/$(TOP).lef
 .PHONY: abstract-check abstract-selftest abstract-lefs
 
-abstract-lefs: eco-idle layout-$(RECOVERY)
+abstract-lefs: eco-idle layout-$(RECOVERY) layout-$(GRADE)
 	$(MAKE) --no-print-directory build/views_1.1/$(TOP).lef VIEWS_ODB=$(IDLE_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.1
-	$(MAKE) --no-print-directory build/views/$(TOP).lef
+	$(MAKE) --no-print-directory build/views_1.2/$(TOP).lef VIEWS_DIR=build/views_1.2
+	$(MAKE) --no-print-directory build/views/$(TOP).lef VIEWS_ODB=$(GRADE_ECO_RESULTS)/6_final.odb FUNC_SDC=$(GRADE_SDC)
 
 abstract-check:
 	@test -s $(ABSTRACT_REFERENCE) || { echo "abstract-check: no reference LEF at $(ABSTRACT_REFERENCE)"; exit 1; }
@@ -860,7 +890,7 @@ $(GRADE_NETLIST): $(GRADE_COPY)/design.json $(GRADE_SDC) tools/synth.tcl
 	$(call synthesize,$(GRADE_SYNTH_DIR),$(addprefix $(GRADE_SYNTH_DIR)/rtl/,$(notdir $(RTL_SOURCES))),$(TOP_PARAMETERS))
 
 $(GRADE_RESULTS)/2_floorplan.odb: $(GRADE_NETLIST) $(LAYOUT_SCRIPTS) flow/config.mk $(RECOVERY_CONFIG) \
-                                  $(GRADE_CONFIG) $(GRADE_SDC) constraints/txbf_flow.sdc
+                                  $(GRADE_CONFIG) $(GRADE_SCRIPTS) $(GRADE_SDC) constraints/txbf_flow.sdc
 	$(call grade_layout,$(GRADE_VARIANT),floorplan)
 
 $(GRADE_RESULTS)/3_place.odb: $(GRADE_RESULTS)/2_floorplan.odb $(wildcard flow/$(RECOVERY)/*.tcl) $(GRADE_SCRIPTS)
@@ -932,3 +962,42 @@ speed-analysis:
 	python3 scripts/speed_classes.py $(SPEED_DIR) --near $(SPEED_NEAR) --swap $(SPEED_DIR)/swap.tsv \
 	  --leakage-libs $(filter %.lib %.lib.gz,$(call speed_libs,TT)) --paths-out $(SPEED_DIR)/worst_paths.tsv \
 	  | tee $(SPEED_RECORD)
+
+# Own checks of release 1.3: those of 1.2 on the 1.3 database, its patched copy and its synthesis, with
+# its own SDC, and the figures that its goals name beside sign-off's against the targets of 1.3
+GRADE_PLACED_DEF := $(FLOW_BUILD)/$(TOP)_$(GRADE_VARIANT)_placed.def
+GRADE_FLOORPLAN_DEF := $(FLOW_BUILD)/$(TOP)_$(GRADE_VARIANT)_floorplan.def
+GRADE_CLOCKS := $(FLOW_BUILD)/$(TOP)_$(GRADE_ECO_VARIANT)_clocks.txt
+GRADE_CONGESTION := build/flow/reports/asap7/$(TOP)/$(GRADE_VARIANT)/congestion_post_recover_power.rpt
+OWN_CHECKS_GRADE := check-floorplan-$(GRADE) check-routed scan-sim reset-x reset-x-netlist clock-report \
+                    route-report figures-$(GRADE)
+GRADE_CHECK_VARS = FUNC_SDC=$(GRADE_SDC) ROUTED_RESULTS=$(GRADE_ECO_RESULTS) SLICE_SITES=$(RECOVERY_SLICE_SITES) \
+  ROUTED_TIMING=$(FLOW_BUILD)/$(TOP)_$(GRADE_ECO_VARIANT)_routed_timing.txt \
+  SCAN_DIR=$(FLOW_BUILD)/scan_$(GRADE_ECO_VARIANT) RESET_X_DIR=build/reset_x_$(GRADE) \
+  RESET_X_SOURCES="$(GRADE_COPY_RTL)" RESET_X_NETLIST=$(GRADE_NETLIST) \
+  RESET_X_TB=$(GRADE_COPY)/tb/txbf_reset_x_tb.sv CLOCK_ODB=$(GRADE_ECO_RESULTS)/6_final.odb \
+  CLOCK_REPORT=$(GRADE_CLOCKS)
+GRADE_PORT_VARS = FUNC_SDC=$(GRADE_SDC) PORT_REPORT_ODB=$(GRADE_ECO_RESULTS)/6_final.odb \
+  PORT_REPORT_SIGNOFF=$(SIGNOFF_OUT_GRADE) PORT_REPORT_DIR=build/ports_$(GRADE)
+CHECK_FLOORPLAN_GRADE = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) --config $(GRADE_CONFIG)
+.PHONY: own-checks-$(GRADE) check-floorplan-$(GRADE) figures-$(GRADE)
+
+own-checks-$(GRADE): layout-$(GRADE) synth-$(GRADE)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_GRADE) $(GRADE_CHECK_VARS)
+
+$(GRADE_FLOORPLAN_DEF): $(GRADE_RESULTS)/2_floorplan.odb
+	$(call write_def,$<,$@)
+
+$(GRADE_PLACED_DEF): $(GRADE_RESULTS)/3_place.odb
+	$(call write_def,$<,$@)
+
+check-floorplan-$(GRADE): $(GRADE_FLOORPLAN_DEF) $(GRADE_PLACED_DEF)
+	$(CHECK_FLOORPLAN_GRADE) $(GRADE_FLOORPLAN_DEF)
+	$(CHECK_FLOORPLAN_GRADE) $(PLACED_CHECKS) $(GRADE_PLACED_DEF)
+
+# Targets of release 1.3 that sign-off does not measure; reads the clock report of make clock-report.
+# The overflow may not exceed that of 1.2, whose slice order and register places 1.3 keeps.
+figures-$(GRADE): $(GRADE_ECO_RESULTS)/6_final.gds
+	python3 scripts/release_figures.py --def $(GRADE_ECO_RESULTS)/6_final.def \
+	  --congestion $(GRADE_CONGESTION) --clock-report $(GRADE_CLOCKS) \
+	  --max-hold-buffers 3000 --max-overflow 104 --max-skew 40 --max-slew 60

@@ -5,13 +5,15 @@ design = "$copy/design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 patience = 2
 
+# layout: the routed layout that is judged; a trial layout can be named with -D layout=FOLDER
 [vars]
 copy = "build/eco/1.3"
+layout = "build/flow/results/asap7/txbf/release_1.3_eco"
 
 [files]
 synth = "build/flow/synth_eco_1.3/txbf.v"
-def = "build/flow/results/asap7/txbf/release_1.3_eco/6_final.def"
-gds = "build/flow/results/asap7/txbf/release_1.3_eco/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # The footprint of the routed database of 1.2; inside the outline everything may change
 [frozen]
