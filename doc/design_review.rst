@@ -47,6 +47,41 @@ include change for them only by optional arguments whose defaults are the old va
 gate-level runs, equivalence, mutants, the four-state and scan shift simulations of 1.2, its power and IR
 drop, port timing on sign-off's parasitics, and sign-off's own timing of the trial.
 
+DR-41 to DR-45 come from a review of the release 1.3 plan of ad86dda (the plan, the timing analysis of
+1.2 at 833 ps, the record of the static drop of 1.2, the constraints of both modes, flow/1.3 with the
+hooks of flow/1.2 that it reuses, signoff/txbf_1.3.toml and the Makefile block of the grade). The review
+wrote the patched copy with make copy-1.3 and ran sign-off's lock, design and bench checks on it (design
+14 of 14, bench 16 of 16 items, with the cycle counts of 1.2), then the copy's bench once more with
++period_ns=0.833 (workload and crossing runs). It timed the routed database of trial run 23 on the
+parasitics that sign-off extracted from it, with sign-off's libraries, one corner and mode a run, ran
+make clock-report and the floorplan check on it, and timed the routed database of 1.2 on its release
+parasitics for comparison. It read the clock tree log of run 23 and, without writing into it, the
+floorplan database and clock tree log of a layout with the settings of flow/1.3 that was running in the
+main build area (r24). On run 23 the rest gave no row. Hold at FF is +1.9 ps at a port and +2.6 ps
+between registers, with 1,228 endpoints under 10 ps against 1,236 in 1.2, so the SLVT share of 20.4%
+(13.9% in 1.2) left the hold margins as they were, with 1,051 hold buffers in the trial. Each crossing gets
+one core_clk period: cfg_clk to core_clk launches at the cfg_clk edge and captures 833 ps later (setup
++12.7 ps at SS, the worst path of the block, on u_csr.streams), core_clk to cfg_clk launches at the
+core_clk edge between two cfg_clk edges (setup +165.6 ps), and hold is checked on the shared edge
+(+11.7 and +7.2 ps at FF). The lockup latch of chain 0 opens on the falling cfg_clk edge at 833 ps and
+its first core_clk flop captures at 1,666 ps in the func mode (setup +464.6 ps at SS, hold +18.4 ps at
+FF, and +11.2 ps of hold into the latch), and in the shift mode it keeps 4,815.6 ps of setup and
+5,018.4 ps of hold. The bank gate enables keep +490.4 ps of setup at SS and +104.8 ps of hold at FF,
+the bank inputs +527.5 ps and +7.2 ps, and the bank reads +157.8 ps of setup. The port paths meet at
+SS: feedback in +33.1 ps, pc_tready +33.5 ps, precoder out +44.6 ps, AXI4-Lite in +144.1 ps and out
++376.9 ps. The eight chains hold 3,082 flops each, as in 1.2 (24,656 flops in both), the cell area is
+19,563 um2 and every slice flop sits at its site. The bench counts cycles, not ns: at 833 ps it gives
+858.3 cycles a group, 110,596 sounding cycles and 126,520 in all, as at 941 ps, and the 150 us of a
+sounding are 180,072 cycles at 833 ps, so the locked goal of 159,375 cycles is the stricter one. The
+plan's power sum holds: 24.0 mW of bank allowance, 1.36 mW of leakage and 30.9 mW scaled by 941/833
+give 60.3 mW, and 7,800 more SLVT cells add about 0.1 mW of leakage at the mean leakage per swapped cell
+of the analysis of 1.2. The grid change works in the floorplan of r24: the VDD rail at y = 87.21 um has
+a via stack to M5 every 5.4 um from x = 2.6 to 116.0 um (22 stacks, 8 in 1.2 with none from 40.4 to
+83.6 um). The RTL, patches, bench, constraints, layout settings, hooks and sign-off configurations of
+1.0.1, 1.1 and 1.2 equal those of 761a4a5, and the 1.2 own checks, port report and abstract check still
+run in make signoff with the old SDC. Not checked: a layout, IR drop or power with the 1.3 settings, the
+clock-pin slew with the cluster bound, gate-level runs, equivalence, mutants and the rule check.
+
 Findings
 --------
 
@@ -491,3 +526,74 @@ Findings
        late-capture price, so the flops of one leaf are walked together.
      - Run 22: 2,005 hold buffers in all, against 2,546 in run 18 without the leaf price.
      - closed by the release run of 761a4a5
+   * - DR-41
+     - high
+     - The patched copy of 1.3 keeps the clocks of design.json, 0.941 and 1.882 ns, so sign-off runs the
+       bench and the power workload at 941 ps while the func SDC signs off 833 ps. In the review's bench
+       check every run took +period_ns=0.941 ("the runs applied 0.941 ns"), and the activity run of the
+       trial's power check did the same (core_clk at 2.1254e9 transitions a second, 1.0627 GHz). The power
+       check compares the workload's period with the func SDC's (in 1.2: "runs core_clk at 0.941 ns, and
+       the mode func signs it off at 0.941 ns"), within 1%, so in the release run of 1.3 it fails by 13%
+       and txbf_1.3 cannot pass. Were it to pass, the 68.0 mW goal and the static drop would be judged at
+       the power of 1.0625 GHz, about 4 mW under that of 1.2 GHz. The trial's power check did not finish,
+       so the plan's 61 mW is not a measured figure.
+     - Write core_clk 0.833 ns and cfg_clk 1.666 ns (period_ns and target_ns), and the settings and SDC
+       of 1.3 under flow, into build/eco/1.3/design.json when make copy-1.3 writes the copy. The bench
+       needs no change: run at 0.833 ns in the review, the workload passed with 858.3 cycles a group,
+       110,596 sounding cycles and 126,520 in all, as at 941 ps.
+     - grade-function in CI (bench items clock/core_clk and clock/cfg_clk at 0.833 and 1.666 ns); the
+       power check's items period/core_clk and period/cfg_clk and the power goal in the release run.
+     - open
+   * - DR-42
+     - medium
+     - make check-floorplan-1.3 fails on every layout of 1.3, and with it own-checks-1.3 and make signoff.
+       The routing layer item reads MAX_ROUTING_LAYER from the named settings file only, and
+       flow/1.3/config.mk takes it from flow/1.2/config.mk by include. On the routed DEF of run 23 with
+       flow/1.3/config.mk it gives "FAIL routing_layers: top signal layer None, 0 pins and 0 nets above
+       M7", and with flow/1.2/config.mk every item passes (eight chains of 3,082 flops, SLVT 20.4%, 4,707
+       of 4,707 slice flops at their sites, 380 port cells within 10 um).
+     - Let scripts/check_floorplan.py follow include lines, with the folder variables of the including
+       file, or set export MAX_ROUTING_LAYER = M7 in flow/1.3/config.mk as flow/1.2/config.mk does.
+     - make check-floorplan-1.3 on the 1.3 layout, and a case of the floorplan self-test whose settings
+       file includes the one that sets the layer.
+     - open
+   * - DR-43
+     - medium
+     - A skew bound of 60 ps at SS does not give at most 40 ps at TT. On sign-off's parasitics of run 23
+       the same tree spreads its register clock pins over 62.3 ps at SS and 48.1 ps at TT (0.77), and
+       that of 1.2 over 52.5 and 38.8 ps (0.74), so a tree at the bound reads 44 to 46 ps at TT. make
+       clock-report, whose figure release_figures.py judges, reads 52.3 ps at TT on run 23 with placement
+       estimates, 0.84 of the SS spread, which would put a tree at the bound near 50 ps. The builder also
+       passes trees beyond the bound: in the clock tree log of r24, with the settings of flow/1.3, "The
+       tree of core_clk has a skew of 50.3 ps, and routing may add 27.8 ps. That passes -max_skew." and
+       "By the timer the registers of core_clk lie 104.7 ps apart ... That passes -max_skew."
+     - Derive the bound from the TT target and the measured ratio, 40 ps / 0.84, or about 47 ps with the
+       routing share inside it, and read make clock-report on 4_cts.odb before routing, so that a tree
+       over 40 ps at TT is seen at the clock tree stage. If the builder cannot hold it, state in the plan
+       which skew it bounds and set the TT goal from that.
+     - make clock-report on the clock tree and routed databases of 1.3; figures-1.3 with --max-skew 40.
+     - open
+   * - DR-44
+     - low
+     - The budget of core_rst_n, scan_en, scan_in and scan_out moves from 376.4 ps to 333.2 ps, since the
+       SDC takes 40% of the core period, while the plan says that every other budget stands, the SDC's
+       comment says "as at the abutments" (which stay at 376 ps, 45.1% of 833 ps), and the integration
+       notes give 376.4 ps and the interface 941 ps. A SoC that keeps the budget of 1.2 and delivers
+       core_rst_n 376.4 ps after the mean clock arrival is 43.2 ps outside what 1.3 is closed for.
+       The paths have room for the old figure: on run 23 at SS core_rst_n keeps +249.9 ps, scan_in
+       +232.5 ps and scan_out +125.3 ps with 333.2 ps, so +206.7, +189.3 and +82.1 ps with 376.4 ps.
+     - Keep 376.4 ps for these ports in the 1.3 SDC, which still meets the locked bar of 40% of the period,
+       so that the drop-in needs no new budget at the SoC. Otherwise state 333.2 ps for 1.3 in the plan,
+       the interface and the integration notes.
+     - Sign-off's sdc and slack checks of 1.3; the port table of the integration notes for 1.3.
+     - open
+   * - DR-45
+     - low
+     - make views no longer writes the views of 1.2. It now builds the layout of 1.3 and writes its views
+       into build/views, and 1.2 moved to make views-1.2 (build/views_1.2), while the README, for the
+       current release 1.2, still says that make views writes the hand-off views of 1.2. Following it
+       rebuilds a 1.3 layout and hands out 1.3 views under the name of 1.2.
+     - Say in the README that the views of 1.2 come from make views-1.2, or keep make views on the
+       current release until 1.3 is released.
+     - Reading of the README against the Makefile.
+     - open
