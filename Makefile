@@ -881,8 +881,11 @@ route-$(GRADE): $(GRADE_RESULTS)/5_route.odb
 
 layout-$(GRADE): $(GRADE_ECO_RESULTS)/6_final.gds
 
+# The copy of 1.3 states the grade's clocks, and its bench runs at 833 ps
 $(GRADE_COPY)/design.json: design.json $(RTL_SOURCES) $(wildcard tb/*) $(GRADE_PATCHES) scripts/eco_copy.py
-	python3 scripts/eco_copy.py --out $(GRADE_COPY) $(addprefix --patch ,$(GRADE_PATCHES))
+	python3 scripts/eco_copy.py --out $(GRADE_COPY) $(addprefix --patch ,$(GRADE_PATCHES)) \
+	  --clock core_clk=0.833 --clock cfg_clk=1.666 --plusarg +period_ns=0.833 \
+	  --flow-config $(GRADE_CONFIG) --flow-sdc $(GRADE_SDC)
 
 $(GRADE_NETLIST): FUNC_SDC = $(GRADE_SDC)
 $(GRADE_NETLIST): $(GRADE_COPY)/design.json $(GRADE_SDC) tools/synth.tcl

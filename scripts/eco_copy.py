@@ -14,6 +14,11 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the project root")
     parser.add_argument("--patch", action="append", default=[], help="patch for patch -p1, in order")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="period and target of a clock in the copy's design.json")
+    parser.add_argument("--plusarg", action="append", default=[], help="added to every run of the bench")
+    parser.add_argument("--flow-config", help="layout settings that the copy's design.json names")
+    parser.add_argument("--flow-sdc", action="append", default=[], help="SDC that the copy's design.json names")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -49,6 +54,20 @@ def main():
     design["inc"] = [str(out / name) for name in design.get("inc", [])]
     bench["files"] = [str(out / name) for name in bench["files"]]
     bench["inc"] = [str(out / name) for name in bench.get("inc", [])]
+
+    # A speed grade runs its clocks, bench and flow at its own periods
+    for setting in args.clock:
+        port, period = setting.split("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            sys.exit(f"eco_copy: design.json has no clock {port}")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if args.plusarg:
+        bench["plusargs"] = [" ".join([run] + args.plusarg) for run in bench["plusargs"]]
+    if args.flow_config:
+        design["flow"]["config"] = args.flow_config
+    if args.flow_sdc:
+        design["flow"]["sdc"] = args.flow_sdc
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_copy: {len(sources)} files in {out}, {len(args.patch)} patches applied")
 
