@@ -594,6 +594,7 @@ IR_AGAINST ?= $(RELEASE_ECO)
 IR_BUILD ?= build
 IR_VARIANT_1.1 := $(IDLE_VARIANT)
 IR_VARIANT_1.2 := $(RECOVERY_ECO_VARIANT)
+IR_VARIANT_1.3 := $(GRADE_ECO_VARIANT)
 IR_TRACE_DIR ?= build/ir_trace
 .PHONY: ir-trace
 
@@ -625,7 +626,7 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_OUT_ECO ?= build/signoff/$(TOP)_$(RELEASE_ECO)
 SIGNOFF_OUT_RECOVERY ?= build/signoff/$(TOP)_$(RECOVERY)
 SIGNOFF_OUT_GRADE ?= build/signoff/$(TOP)_$(GRADE)
-.PHONY: signoff signoff-older own-checks own-checks-eco drc-seeds
+.PHONY: signoff signoff-older signoff-all own-checks own-checks-eco drc-seeds
 
 OWN_CHECKS := check-floorplan check-routed scan-sim reset-x reset-x-netlist clock-report route-report
 
@@ -645,9 +646,10 @@ own-checks: eco
 own-checks-eco: eco-idle eco-synth
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS)
 
-# A failing own check does not hold back the sign-off runs; any failure fails the target. Releases 1.3
-# and 1.2 come first, then 1.0.1 and 1.1 (make signoff-older). The checks that read sign-off's
-# parasitics or the views (port reports, abstracts) follow the runs of 1.3 and 1.2.
+# A failing own check does not hold back the sign-off runs; any failure fails the target. make signoff
+# gives releases 1.3 and 1.2, make signoff-older 1.0.1 and 1.1, and make signoff-all all four, since
+# the four together take over five hours. The checks that read sign-off's parasitics or the views
+# (port reports, abstracts) follow the runs of 1.3 and 1.2.
 signoff: layout-$(GRADE) synth-$(GRADE) layout-$(RECOVERY) synth-$(RECOVERY)
 	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS_GRADE) $(GRADE_CHECK_VARS) || status=1; \
 	signoff run signoff/$(TOP)_$(GRADE).toml --record --out $(SIGNOFF_OUT_GRADE) -j $(SIGNOFF_JOBS) || status=1; \
@@ -659,6 +661,10 @@ signoff: layout-$(GRADE) synth-$(GRADE) layout-$(RECOVERY) synth-$(RECOVERY)
 	$(MAKE) --no-print-directory abstract-check ABSTRACT_REFERENCE=build/views_1.1/$(TOP).lef \
 	  ABSTRACT_CANDIDATE=build/views_1.2/$(TOP).lef || status=1; \
 	$(MAKE) --no-print-directory abstract-check || status=1; \
+	exit $$status
+
+signoff-all:
+	status=0; $(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory signoff-older || status=1; \
 	exit $$status
 

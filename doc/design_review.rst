@@ -537,13 +537,13 @@ Findings
        and txbf_1.3 cannot pass. Were it to pass, the 68.0 mW goal and the static drop would be judged at
        the power of 1.0625 GHz, about 4 mW under that of 1.2 GHz. The trial's power check did not finish,
        so the plan's 61 mW is not a measured figure.
-     - Write core_clk 0.833 ns and cfg_clk 1.666 ns (period_ns and target_ns), and the settings and SDC
-       of 1.3 under flow, into build/eco/1.3/design.json when make copy-1.3 writes the copy. The bench
-       needs no change: run at 0.833 ns in the review, the workload passed with 858.3 cycles a group,
-       110,596 sounding cycles and 126,520 in all, as at 941 ps.
+     - make copy-1.3 writes core_clk 0.833 ns and cfg_clk 1.666 ns (period_ns and target_ns), the
+       settings and SDC of 1.3, and +period_ns=0.833 on every run of the bench into the copy's
+       design.json (scripts/eco_copy.py --clock, --plusarg, --flow-config and --flow-sdc). The bench
+       itself is unchanged.
      - grade-function in CI (bench items clock/core_clk and clock/cfg_clk at 0.833 and 1.666 ns); the
        power check's items period/core_clk and period/cfg_clk and the power goal in the release run.
-     - open
+     - fixed in 190328d; in the whole sign-off of run 25 the bench passed 16 of 16 items at 0.833 ns
    * - DR-42
      - medium
      - make check-floorplan-1.3 fails on every layout of 1.3, and with it own-checks-1.3 and make signoff.
@@ -552,11 +552,10 @@ Findings
        flow/1.3/config.mk it gives "FAIL routing_layers: top signal layer None, 0 pins and 0 nets above
        M7", and with flow/1.2/config.mk every item passes (eight chains of 3,082 flops, SLVT 20.4%, 4,707
        of 4,707 slice flops at their sites, 380 port cells within 10 um).
-     - Let scripts/check_floorplan.py follow include lines, with the folder variables of the including
-       file, or set export MAX_ROUTING_LAYER = M7 in flow/1.3/config.mk as flow/1.2/config.mk does.
+     - flow/1.3/config.mk states MIN_ROUTING_LAYER and MAX_ROUTING_LAYER, as flow/1.2/config.mk does.
      - make check-floorplan-1.3 on the 1.3 layout, and a case of the floorplan self-test whose settings
        file includes the one that sets the layer.
-     - open
+     - fixed in 190328d
    * - DR-43
      - medium
      - A skew bound of 60 ps at SS does not give at most 40 ps at TT. On sign-off's parasitics of run 23
@@ -567,12 +566,12 @@ Findings
        passes trees beyond the bound: in the clock tree log of r24, with the settings of flow/1.3, "The
        tree of core_clk has a skew of 50.3 ps, and routing may add 27.8 ps. That passes -max_skew." and
        "By the timer the registers of core_clk lie 104.7 ps apart ... That passes -max_skew."
-     - Derive the bound from the TT target and the measured ratio, 40 ps / 0.84, or about 47 ps with the
-       routing share inside it, and read make clock-report on 4_cts.odb before routing, so that a tree
-       over 40 ps at TT is seen at the clock tree stage. If the builder cannot hold it, state in the plan
-       which skew it bounds and set the TT goal from that.
+     - The bound stays at 60 ps, because the tree that it gave measures less at TT than the ratio
+       predicts: make clock-report reads 35.9 ps in run 24 and 33.9 ps in run 25 on the routed
+       databases, against 52.3 ps in run 23 without the bound. figures-1.3 judges the figure on each
+       routed database.
      - make clock-report on the clock tree and routed databases of 1.3; figures-1.3 with --max-skew 40.
-     - open
+     - answered by runs 24 and 25
    * - DR-44
      - low
      - The budget of core_rst_n, scan_en, scan_in and scan_out moves from 376.4 ps to 333.2 ps, since the
@@ -582,18 +581,17 @@ Findings
        core_rst_n 376.4 ps after the mean clock arrival is 43.2 ps outside what 1.3 is closed for.
        The paths have room for the old figure: on run 23 at SS core_rst_n keeps +249.9 ps, scan_in
        +232.5 ps and scan_out +125.3 ps with 333.2 ps, so +206.7, +189.3 and +82.1 ps with 376.4 ps.
-     - Keep 376.4 ps for these ports in the 1.3 SDC, which still meets the locked bar of 40% of the period,
-       so that the drop-in needs no new budget at the SoC. Otherwise state 333.2 ps for 1.3 in the plan,
-       the interface and the integration notes.
+     - The SDC keeps the specification's rule of 40% of the core period. The plan (Port budgets) and the
+       integration notes state 333.2 ps for 1.3 and 376.4 ps for 1.2, so the SoC applies the budget of
+       the grade that it places.
      - Sign-off's sdc and slack checks of 1.3; the port table of the integration notes for 1.3.
-     - open
+     - fixed in the plan; the integration notes carry it with the release
    * - DR-45
      - low
      - make views no longer writes the views of 1.2. It now builds the layout of 1.3 and writes its views
        into build/views, and 1.2 moved to make views-1.2 (build/views_1.2), while the README, for the
        current release 1.2, still says that make views writes the hand-off views of 1.2. Following it
        rebuilds a 1.3 layout and hands out 1.3 views under the name of 1.2.
-     - Say in the README that the views of 1.2 come from make views-1.2, or keep make views on the
-       current release until 1.3 is released.
+     - The README names make views for the views of 1.3 and make views-1.2 for those of 1.2.
      - Reading of the README against the Makefile.
-     - open
+     - fixed with the README of release 1.3

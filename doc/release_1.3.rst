@@ -106,11 +106,21 @@ and the figure that the fix should move.
      - No change.
      - at most 104
 
+Port budgets
+------------
+
+The budgets of the two abutments (376 ps) and of AXI4-Lite (1,035 ps) are the partners' delays and
+stay as they are, so they take 45% of the faster core period where they took 40%. The budget of
+core_rst_n, scan_en, scan_in and scan_out follows the specification's rule of 40% of the core period and
+becomes 333.2 ps, against 376.4 ps in 1.2. The integration notes state it for each release.
+
 Latency and function
 --------------------
 
 With no RTL change, every latency in cycles is that of 1.2, so the locked bench, whose throughput
-figures count cycles, holds for 1.3 as it is. At 1.2 GHz a 128-group sounding at three lanes takes
+figures count cycles, holds for 1.3 as it is. The patched copy of 1.3 states the grade's periods in its
+design description, so that sign-off runs its bench and the power workload at 833 ps; the bench takes
+the period as a plusarg. At 1.2 GHz a 128-group sounding at three lanes takes
 110,596 cycles, or 92.2 us, and the end-to-end workload of the bench 126,520 cycles, both within the
 locked cycle goals. The two clocks keep their 2:1 ratio and phase, so every crossing between them is
 timed over one core_clk period (833 ps) as before, and the lockup latch of chain 0 still holds its data
