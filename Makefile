@@ -943,6 +943,8 @@ SPEED_DIR ?= build/speed
 SPEED_RECORD ?= $(SPEED_DIR)/speed.txt
 SPEED_CUTS ?= 175 212
 SPEED_NEAR ?= 108
+# --all-paths lists the worst paths of each class where none fails, as on a closed layout
+SPEED_OPTIONS ?=
 speed_libs = $(foreach vt,RVT LVT SLVT,\
                $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -970,7 +972,7 @@ speed-analysis:
 	  SPEED_DIR=$(SPEED_DIR) SPEED_SWAP_LIST=$(SPEED_DIR)/swap_list.tsv)
 	python3 scripts/speed_classes.py $(SPEED_DIR) --near $(SPEED_NEAR) --swap $(SPEED_DIR)/swap.tsv \
 	  --leakage-libs $(filter %.lib %.lib.gz,$(call speed_libs,TT)) --paths-out $(SPEED_DIR)/worst_paths.tsv \
-	  | tee $(SPEED_RECORD)
+	  $(SPEED_OPTIONS) | tee $(SPEED_RECORD)
 
 # Own checks of release 1.3: those of 1.2 on the 1.3 database, its patched copy and its synthesis, with
 # its own SDC, and the figures that its goals name beside sign-off's against the targets of 1.3

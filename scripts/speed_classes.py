@@ -165,6 +165,8 @@ def main():
     parser.add_argument("--swap", help="results of speed_swap.tcl")
     parser.add_argument("--leakage-libs", nargs="*", default=[])
     parser.add_argument("--paths-out", help="write the worst paths of each class here")
+    parser.add_argument("--all-paths", action="store_true",
+                        help="take the worst paths of each class from every detailed path, not only failing ones")
     parser.add_argument("--runs", nargs="*", default=[f"{mode}_{corner}" for mode, corner in RUNS])
     args = parser.parse_args()
 
@@ -226,8 +228,11 @@ def main():
         detail.write("# Written by scripts/speed_classes.py: the worst setup paths of each class, func mode at SS\n")
         detail.write("# class\tslack_ps\tendpoint\tstartpoint\tlevels\tcell_ps\tnet_ps\tskew_ps\tmanhattan_um\thops_um\n")
     failing_paths = [path for path in paths[base] if path["side"] == "max" and path["slack"] < 0]
+    listed_paths = failing_paths
+    if args.all_paths:
+        listed_paths = [path for path in paths[base] if path["side"] == "max"]
     for label in CLASSES:
-        members = sorted((path for path in failing_paths if path["class"] == label), key=lambda path: path["slack"])
+        members = sorted((path for path in listed_paths if path["class"] == label), key=lambda path: path["slack"])
         chosen = members[:args.worst]
         if not chosen:
             continue
