@@ -658,14 +658,15 @@ signoff: layout-$(GRADE) synth-$(GRADE) layout-$(RECOVERY) synth-$(RECOVERY)
 	$(MAKE) --no-print-directory -k port-report $(GRADE_PORT_VARS) || status=1; \
 	$(MAKE) --no-print-directory -k port-report $(RECOVERY_PORT_VARS) || status=1; \
 	$(MAKE) --no-print-directory abstract-lefs || status=1; \
-	$(MAKE) --no-print-directory abstract-check ABSTRACT_REFERENCE=build/views_1.1/$(TOP).lef \
-	  ABSTRACT_CANDIDATE=build/views_1.2/$(TOP).lef || status=1; \
 	$(MAKE) --no-print-directory abstract-check || status=1; \
 	exit $$status
 
 signoff-all:
 	status=0; $(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory signoff-older || status=1; \
+	$(MAKE) --no-print-directory abstract-lefs-1.1 || status=1; \
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_REFERENCE=build/views_1.1/$(TOP).lef \
+	  ABSTRACT_CANDIDATE=build/views_1.2/$(TOP).lef || status=1; \
 	exit $$status
 
 signoff-older: eco eco-idle eco-synth
@@ -697,15 +698,18 @@ drc-cover-%: layout-%
 
 # The LEF abstract of a new release against that of the release before it (by default 1.3 against
 # 1.2). The new release must be a drop-in replacement: the same outline, pins, layers and pin shapes.
-# abstract-lefs writes the abstracts of 1.1, 1.2 and 1.3 as make views-1.1, views-1.2 and views do.
+# abstract-lefs writes the abstracts of 1.2 and 1.3 as make views-1.2 and views do, abstract-lefs-1.1
+# that of 1.1 as make views-1.1 does.
 ABSTRACT_REFERENCE ?= build/views_1.2/$(TOP).lef
 ABSTRACT_CANDIDATE ?= build/views/$(TOP).lef
-.PHONY: abstract-check abstract-selftest abstract-lefs
+.PHONY: abstract-check abstract-selftest abstract-lefs abstract-lefs-1.1
 
-abstract-lefs: eco-idle layout-$(RECOVERY) layout-$(GRADE)
-	$(MAKE) --no-print-directory build/views_1.1/$(TOP).lef VIEWS_ODB=$(IDLE_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.1
+abstract-lefs: layout-$(RECOVERY) layout-$(GRADE)
 	$(MAKE) --no-print-directory build/views_1.2/$(TOP).lef VIEWS_DIR=build/views_1.2
 	$(MAKE) --no-print-directory build/views/$(TOP).lef VIEWS_ODB=$(GRADE_ECO_RESULTS)/6_final.odb FUNC_SDC=$(GRADE_SDC)
+
+abstract-lefs-1.1: eco-idle
+	$(MAKE) --no-print-directory build/views_1.1/$(TOP).lef VIEWS_ODB=$(IDLE_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.1
 
 abstract-check:
 	@test -s $(ABSTRACT_REFERENCE) || { echo "abstract-check: no reference LEF at $(ABSTRACT_REFERENCE)"; exit 1; }

@@ -2,11 +2,53 @@ txbf integration notes
 ======================
 
 txbf is one flat ASAP7 macro of 470.178 x 120.960 um, a strip between the MAC on its north edge and the
-TX baseband on its south edge. It has two synchronous clocks, core_clk at 1.0625 GHz and cfg_clk at half
-that rate, one supply pair on M9, and full scan in eight chains. These notes give what the SoC must
-provide at the boundary, what the hand-off views contain and assume, and how to rebuild them. The ports
-and their protocols are given in the txbf interface document, and the layout in the txbf specification
-(Floorplan, Power grid).
+TX baseband on its south edge. It has two synchronous clocks, core_clk at 1.0625 GHz (1.2 GHz in release
+1.3) and cfg_clk at half that rate, one supply pair on M9, and full scan in eight chains. These notes
+give what the SoC must provide at the boundary, what the hand-off views contain and assume, and how to
+rebuild them. The ports and their protocols are given in the txbf interface document, and the layout in
+the txbf specification (Floorplan, Power grid).
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 GHz grade of 1.2. It takes the place of 1.2 in an SoC whose bin runs core_clk
+at 1.2 GHz (833 ps) and cfg_clk at 600 MHz (1,666 ps), still synchronous 2:1 from one source with the
+same 20 ps of port skew between them. Scan shift stays at 100 MHz. Its LEF abstract has the outline, the
+pins with their layers and shapes, and the M9 supply straps of 1.2 (``make abstract-check``), and its
+ports behave exactly as in 1.2: the RTL is that of 1.2, and every latency in cycles is unchanged. The
+block was synthesized again at 833 ps and laid out again in the same outline (doc/release_1.3.rst).
+Four things change for the SoC.
+
+The clocks are faster, and the budgets of the abutments and of AXI4-Lite stand as they were, since they
+are the partners' delays. The budget of core_rst_n, scan_en, scan_in and scan_out is 40% of the core
+period, which is 333.2 ps in 1.3 against 376.4 ps in 1.2. A sounding of 128 groups at three lanes takes
+110,596 cycles in either grade, which is 92.2 us at 1.2 GHz.
+
+The block draws about 60 mW at TT on the sustained workload at 1.2 GHz (56.3 mW for 1.2 at 1.0625 GHz),
+of which 24.0 mW is the allowance of 3.0 mW per bank.
+
+The timing models are new, because the netlist and every path inside the block were built again. The
+precoder's control outputs keep these slacks against the 376 ps output budget at 833 ps, on sign-off's
+parasitics of the layout (``make port-report`` with the variables of 1.3):
+
+=================== ======= ============= ============= =============
+Ports               Release SS setup/hold TT setup/hold FF setup/hold
+=================== ======= ============= ============= =============
+pc_tlast, pc_tuser  1.3     47.9/160.2    168.6/135.3   216.3/103.2
+pc_tvalid           1.3     57.2/233.4    174.4/180.9   224.0/135.6
+pc_tlast, pc_tuser  1.2     54.7/190.1    188.5/147.7   263.1/108.5
+=================== ======= ============= ============= =============
+
+The scan chains keep their ports, their eight lengths of 3,082 flops and the lockup latch of chain 0,
+but the order of the flops within each chain is new, so test patterns must be generated again from the
+netlist of 1.3.
+
+Every release is rebuilt from one checkout. ``make signoff`` lays out 1.3 from the synthesis of its
+patched copy at 833 ps (build/eco/1.3, with the patches of 1.1 and 1.2) and 1.2 from that of its own,
+and runs the project's checks and the sign-off command on both; ``make signoff-older`` does the same
+for 1.0.1 and the ECO of 1.1, and ``make signoff-all`` runs both. ``make views`` writes the views of 1.3
+into build/views/, ``make views-1.2`` those of 1.2 into build/views_1.2/, and ``make views-1.1`` and
+``make views-1.0.1`` those of the older releases.
 
 Release 1.2
 -----------
@@ -43,8 +85,7 @@ netlist of 1.2.
 All three releases are rebuilt from one checkout. ``make signoff`` rebuilds 1.0.1 and the ECO of 1.1 as
 before, then lays out 1.2 from the synthesis of its patched copy (build/eco/1.2, with the patches of 1.1
 and eco/txbf_1.2_rtl.patch), and runs the project's checks and the sign-off command on the three
-configurations. ``make views`` then writes the views of 1.2 into build/views/, ``make views-1.1`` those
-of 1.1 into build/views_1.1/ and ``make views-1.0.1`` those of 1.0.1 into build/views_1.0.1/.
+configurations. The views of 1.2 are now written by ``make views-1.2`` into build/views_1.2/.
 
 Release 1.1
 -----------
@@ -203,6 +244,9 @@ pc_tready
 csr_*, cfg_rst_n                         cfg_clk      west     1,035      1,035
 core_rst_n, scan_en, scan_in, scan_out   core_clk     west     376.4      376.4
 ======================================== ============ ======== ========== ============
+
+The table gives the budgets of releases 1.0.1 to 1.2 at 941 ps. In release 1.3, at 833 ps, those of the
+last row are 333.2 ps, and the others stand.
 
 The budgets are the external delays of the func SDC, counted from the mean clock arrival at the block's
 registers, with a minimum delay of 0 everywhere, a BUFx2_ASAP7_75t_R driving every input and 4 fF on
