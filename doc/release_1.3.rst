@@ -147,3 +147,29 @@ pins, the shift simulation through all eight chains, the four-state reset simula
 the port report, scripts/release_figures.py against the targets of 1.3 (3,000 hold buffers, 104
 tracks, 40 ps of skew, 60 ps of slew), and make abstract-check against the abstract of 1.2. The rule
 check covers every window of the routed layouts of 1.2 and 1.3 (make drc-cover-1.2 and drc-cover-1.3).
+
+Outcome
+-------
+
+The layout runs are recorded in runs/ (*Release 1.3 layout runs*, runs 23 to 25). The synthesis at
+833 ps closed setup without an RTL stage, so none of the reserve stages was needed. Two fixes were
+added on the way. The skew bound balanced the tree so well that the bank clock gates found no tree
+buffer within 30 um to climb to, which cost about 2,000 hold buffers at the bank inputs in run 24, so
+flow/1.3 lets them reach 60 um. A leaf that drove 28 of the RTL's clock gates broke the slew limit in
+run 24, so no leaf now drives more than 16 sinks. The review of the plan (DR-41 to DR-45) found that the
+copy of 1.3 still ran its bench and power workload at 941 ps, which is fixed in make copy-1.3.
+
+==================================== ============= ============== ===============
+Figure                               1.2           Planned        1.3 (run 25)
+==================================== ============= ============== ===============
+setup at SS (sign-off)               +21.9 ps      met at 833 ps  +10.9 ps
+hold at FF (sign-off)                +1.9 ps       met            +2.6 ps
+SLVT share                           13.9%         under 28%      18.1%
+power at TT on the workload          56.3 mW       about 61 mW    60.3 mW
+cell area                            19,455 um2    under 20,500   19,608 um2
+hold buffers in the routed database  2,005         under 2,500    1,569
+core_clk skew at TT                  34.5 ps       at most 40 ps  33.9 ps
+clock-pin slew at TT                 43.3 ps       at most 60 ps  50.6 ps
+static drop, VDD and VSS             1.83%, 1.15%  under 1.5%     1.27%, 1.26%
+global-route overflow                104 tracks    at most 104    103 tracks
+==================================== ============= ============== ===============

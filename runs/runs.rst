@@ -34,6 +34,9 @@ No. Run                                       Commit   Stage   WNS ps   TNS ps  
 20  1.2: nine-pin muxes padded                -        GRT     -        -        -        83       -     -        -
 21  1.2: array flops in 18 bands (trial)      -        GRT     -        -        -        357      -     -        -
 22  1.2: gate move within reach, leaf price   d062469  GDS     +21.9 s  0        +1.9 s   104      0     117,134  19,455
+23  1.3: synthesis at 833 ps, 1.2 settings    492b9d3  GDS     +12.8 s  0        +2.0 s   89       0     118,463  19,563 s
+24  1.3: tree skew bounded, grid halo 0.9 um  ad86dda  GDS     0.0      0        +3.1     92       0     -        -
+25  1.3: leaves of 16, bank gates reach 60 um 190328d  GDS     +10.9 s  0        +2.6 s   103      0     118,323  19,608 s
 === ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
 
 Figures marked s are sign-off's (extracted parasitics, every mode and corner). runs/layout.rst records
@@ -46,6 +49,11 @@ database of run 15 that adds 11 cells and routes 28 nets again without global ro
 has no overflow figure of its own (runs/eco_1.1.rst). Runs 17 to 22 lay out release 1.2 again inside the
 outline of 1.1 (runs/release_1.2.rst); their cells count the routed standard cells without taps, and the
 s figures of runs 18 and 22 come from sign-off's slack check on their routed databases, not a whole run.
+Runs 23 to 25 lay out release 1.3, the 1.2 GHz grade, at 833 ps (runs/release_1.3.rst). The s figures
+of run 23 come from sign-off's slack, electrical, power, placement and routing checks, whose routing
+check found 3 end-of-line markers on M2 that the router's own count did not, and those of run 25 from a
+whole sign-off run of its routed database (29 checks passed, the record check waiting for a run with
+--record).
 
 Records
 -------
@@ -71,4 +79,11 @@ Records
 - overflow_1.1.rst: the global-route overflow of release 1.1 by layer and region.
 - release_1.2.rst: runs 17 to 22, the layout of release 1.2: hold repair, bank clocks, scan order and
   the three attempts on overflow.
+- speed_1.2.rst: the routed database of 1.2 timed at 833 ps by path class, with the Vt swap of each
+  class and the paths across the array's cuts, before the plan of 1.3.
+- ir_1.2.rst: where the worst static drop of 1.2 lies and why it rose against 1.1.
+- release_1.3.rst: runs 23 to 25, the layout of release 1.3 at 833 ps: synthesis at the faster clock,
+  the skew bound, the clusters of clock gates and the bank clocks under a balanced tree.
+- drc_cover_1.2.txt: the windows of each draw of the rule check on the layout of 1.2 (make
+  drc-cover-1.2).
 - numerics.rst: the output accuracy against a float64 precoder, which changed the arithmetic.
