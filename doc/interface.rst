@@ -1,9 +1,10 @@
 txbf interface
 ==============
 
-txbf has two clock domains. The core domain (core_clk, 941 ps) holds the feedback stream, the precoder
-stream and all computation. The configuration domain (cfg_clk, 1,882 ps) holds the AXI4-Lite slave and the
-interrupt. cfg_clk is divided 2:1 from the same source as core_clk, and its rising edges fall on every other
+txbf has two clock domains. The core domain (core_clk, 941 ps, or 833 ps in release 1.3) holds the
+feedback stream, the precoder stream and all computation. The configuration domain (cfg_clk, 1,882 ps, or
+1,666 ps in release 1.3) holds the AXI4-Lite slave and the interrupt. Every cycle count in this document
+holds for both grades. cfg_clk is divided 2:1 from the same source as core_clk, and its rising edges fall on every other
 rising edge of core_clk, so the two domains are timed together and no signal between them needs a
 synchronizer.
 

@@ -394,9 +394,13 @@ Modes
 ============ ========= =====================================================================
 Mode         scan_en   Clocks
 ============ ========= =====================================================================
-func         0         core_clk 941 ps, cfg_clk 1,882 ps
+func         0         core_clk 941 ps, cfg_clk 1,882 ps (release 1.3: 833 ps and 1,666 ps)
 shift        1         both clock ports at 10 ns, scan chains shift
 ============ ========= =====================================================================
+
+Release 1.3 is the 1.2 GHz grade of the same design. Its clocks keep their 2:1 ratio and phase, every
+latency and throughput in cycles is unchanged, and the port budgets of the abutments and of AXI4-Lite
+stand in ps, while those of core_rst_n and scan stay at 40% of the core period.
 
 Every flip-flop becomes a scan flip-flop after the floorplan. Eight chains are stitched by location and
 balanced to within one flop, with a lockup latch wherever a chain passes from one clock tree to the other.

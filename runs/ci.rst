@@ -136,3 +136,13 @@ clean clone of d062469 (``CI=true HOME=(empty) bash .ci/run``) the whole of CI p
 minutes 38 seconds, with recovery-function at 25 s. The machine was shared with the start of a release
 run and with a whole sign-off run of the working folder, so the other steps ran a little slower than
 alone (function 420 s, equiv 235 s, early 358 s).
+
+Release 1.3 step
+----------------
+
+Release 1.3 adds grade-function, the lock, design and bench checks of signoff/txbf_1.3.toml on its
+patched copy (``make copy-1.3``), whose bench runs at 833 ps; it starts once function has passed, with
+four threads. In a clean clone of ab1707d (``CI=true HOME=(empty) bash .ci/run``) the whole of CI
+passed 12 of 12 steps in 12 minutes 50 seconds, with grade-function at 40 s. The machine was shared
+with a whole sign-off run of the working folder at six jobs, so the other steps ran slower than alone
+(function 542 s, equiv 328 s, early 574 s).
