@@ -3,9 +3,9 @@
 
 Each draw is `signoff run CONFIG --only drc --seed N` with its own folder under OUT. A draw that
 already has a report there is read again, not run again, so the target can resume. The windows of a
-draw are located from its window GDS files (see locate_window). The record lists each draw's
-verdict, markers and windows, and the windows still missing, and the script exits 1 when a draw
-fails, a window can't be located or the die is not covered within --max-draws.
+draw are located from its window GDS files (see locate_window). The record, written again after each
+draw, lists each draw's verdict, markers and windows, and the windows still missing, and the script
+exits 1 when a draw fails, a window can't be located or the die is not covered within --max-draws.
 
 Usage: drc_cover.py --config signoff/NAME.toml --out DIR --record FILE [--jobs J] [--parallel P]
                     [--first-seed S] [--max-draws N]
@@ -163,6 +163,7 @@ def main():
                       flush=True)
                 if draw["status"] != "pass":
                     failed = True
+                write_record(args, draws, covered, total, grid)
             if failed:
                 for future in running:
                     future.cancel()
