@@ -649,8 +649,9 @@ own-checks-eco: eco-idle eco-synth
 # A failing own check does not hold back the sign-off runs; any failure fails the target. make signoff
 # gives releases 1.3 and 1.2, make signoff-older 1.0.1 and 1.1, and make signoff-all all four, since
 # the four together take over five hours. The checks that read sign-off's parasitics or the views
-# (port reports, abstracts) follow the runs of 1.3 and 1.2.
-signoff: layout-$(GRADE) synth-$(GRADE) layout-$(RECOVERY) synth-$(RECOVERY)
+# (port reports, abstracts) follow the runs of 1.3 and 1.2. The frozen check of 1.2 reads the routed
+# layout of 1.1, so that is built too.
+signoff: layout-$(GRADE) synth-$(GRADE) eco-idle layout-$(RECOVERY) synth-$(RECOVERY)
 	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS_GRADE) $(GRADE_CHECK_VARS) || status=1; \
 	signoff run signoff/$(TOP)_$(GRADE).toml --record --out $(SIGNOFF_OUT_GRADE) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_RECOVERY) $(RECOVERY_CHECK_VARS) || status=1; \
