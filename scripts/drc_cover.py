@@ -20,13 +20,19 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 import klayout.db as db
 
 WINDOW_UM = 10.0
 BOUNDARY_LAYER = (235, 0)
-# The drawn tile must be touched by this many times the shapes of any other tile
+# A window is located only where its tile is touched by this many times the shapes of any other
 RATIO = 1.4
+# A tile with cells in its interior (the tile less this margin, um) is a window only if the window's
+# file has shapes there too
+INTERIOR_UM = 3.0
+# Shapes smaller than this (um) in both directions count as a cell's or a local wire's
+LOCAL_UM = 5.0
 
 
 def die_grid(layout):
@@ -39,18 +45,52 @@ def die_grid(layout):
     return columns, rows, box.width() / columns, box.height() / rows, box.left, box.bottom
 
 
+def interior_cells(def_path, columns, rows, tile_x, tile_y, margin=INTERIOR_UM):
+    """Standard cells of the routed DEF placed in each tile's interior (the tile less a margin)."""
+    scale = 1000.0
+    cells = {}
+    pattern = re.compile(r"^\s*- \S+ (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+    with open(def_path) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = pattern.match(line)
+                if not match or "fakeram" in match.group(1):
+                    continue
+                x = int(match.group(2)) / scale
+                y = int(match.group(3)) / scale
+                column = math.floor(x / tile_x)
+                row = math.floor(y / tile_y)
+                if (margin <= x - column * tile_x <= tile_x - margin
+                        and margin <= y - row * tile_y <= tile_y - margin):
+                    cells[column, row] = cells.get((column, row), 0) + 1
+    if not cells:
+        raise ValueError(f"{def_path}: no placed cells")
+    return cells
+
+
 def locate_window(path):
-    """The window that a window GDS was cut for.
+    """The tiles touched by the shapes of a window GDS, most shapes first, and the small shapes in
+    each tile's interior.
 
     The file holds every shape that touches its window or a thin band around it, whole, so the
-    window is the tile that most shapes touch. Returns ((column, row), (columns, rows)), or raises
-    ValueError when no tile is touched by RATIO times as many shapes as any other.
+    window is normally the tile that most shapes touch. A window over a bank holds little but the
+    straps over it and the shapes of the band, which lie at the edge of its neighbour, so that
+    neighbour may lead; pick_window rules it out. Returns ([(tile, count), ...], {tile: count},
+    (columns, rows, tile_x, tile_y)).
     """
     layout = db.Layout()
     layout.read(path)
     columns, rows, tile_x, tile_y, left, bottom = die_grid(layout)
     top = layout.top_cell()
     counts = {}
+    local = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) == BOUNDARY_LAYER:
@@ -65,17 +105,31 @@ def locate_window(path):
             for column in range(first_column, last_column + 1):
                 for row in range(first_row, last_row + 1):
                     counts[column, row] = counts.get((column, row), 0) + 1
+            if box.width() < LOCAL_UM and box.height() < LOCAL_UM:
+                x, y = box.center().x - left, box.center().y - bottom
+                column, row = math.floor(x / tile_x), math.floor(y / tile_y)
+                if (INTERIOR_UM <= x - column * tile_x <= tile_x - INTERIOR_UM
+                        and INTERIOR_UM <= y - row * tile_y <= tile_y - INTERIOR_UM):
+                    local[column, row] = local.get((column, row), 0) + 1
             iterator.next()
     ranked = sorted(counts.items(), key=lambda item: -item[1])
     if not ranked:
         raise ValueError(f"{path}: no shapes")
-    if len(ranked) > 1 and ranked[0][1] < RATIO * ranked[1][1]:
-        raise ValueError(f"{path}: tiles {ranked[0][0]} and {ranked[1][0]} are touched by "
-                         f"{ranked[0][1]} and {ranked[1][1]} shapes")
-    return ranked[0][0], (columns, rows)
+    return ranked, local, (columns, rows, tile_x, tile_y)
 
 
-def run_draw(config, folder, seed, jobs):
+def pick_window(ranked, local, interior):
+    """The window's tile, or None where it is not clear. A tile whose interior holds cells of the
+    layout but no small shape of the file is not the window."""
+    possible = [(tile, count) for tile, count in ranked if not interior.get(tile) or local.get(tile)]
+    if not possible:
+        return None
+    if len(possible) > 1 and possible[0][1] < RATIO * possible[1][1]:
+        return None
+    return possible[0][0]
+
+
+def run_draw(config, folder, seed, jobs, def_path):
     report = os.path.join(folder, "report.json")
     if not os.path.exists(report):
         command = ["signoff", "run", config, "--only", "drc", "--seed", str(seed), "--out", folder,
@@ -84,10 +138,13 @@ def run_draw(config, folder, seed, jobs):
             subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, check=False)
     if not os.path.exists(report):
         raise RuntimeError(f"seed {seed}: no report in {folder}")
-    return read_draw(folder, seed)
+    return read_draw(folder, seed, def_path)
 
 
-def read_draw(folder, seed):
+INTERIOR = {}
+
+
+def read_draw(folder, seed, def_path):
     with open(os.path.join(folder, "report.json")) as handle:
         check = json.load(handle)["checks"]["drc"]
     if not isinstance(check, dict) or "status" not in check:
@@ -101,17 +158,28 @@ def read_draw(folder, seed):
         raise RuntimeError(f"seed {seed}: no window count in the rule check's notes")
     figures = check.get("figures", {})
     violations = figures.get("drc_violations", {}).get("value")
-    windows = set()
+    windows = {}
+    unclear = []
     grid = (0, 0)
-    for path in sorted(glob.glob(os.path.join(folder, "drc", "window*.gds"))):
-        window, grid = locate_window(path)
-        windows.add(window)
+    files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+    for path in files:
+        ranked, local, geometry = locate_window(path)
+        grid = geometry[:2]
+        if def_path not in INTERIOR:
+            INTERIOR[def_path] = interior_cells(def_path, *geometry)
+        window = pick_window(ranked, local, INTERIOR[def_path])
+        if window is None:
+            unclear.append(f"{os.path.basename(path)} near {ranked[0][0]}")
+            continue
+        if window in windows:
+            raise RuntimeError(f"seed {seed}: {path} and {windows[window]} both lie on tile {window}")
+        windows[window] = path
     total = grid[0] * grid[1]
-    if len(windows) != drawn[0] or total != drawn[1]:
-        raise RuntimeError(f"seed {seed}: located {len(windows)} windows of {total}, the check "
+    if len(files) != drawn[0] or total != drawn[1]:
+        raise RuntimeError(f"seed {seed}: {len(files)} window files of {total} windows, the check "
                            f"reports {drawn[0]} of {drawn[1]}")
-    return {"seed": seed, "status": check["status"], "violations": violations, "windows": windows,
-            "total": total, "grid": grid}
+    return {"seed": seed, "status": check["status"], "violations": violations, "windows": set(windows),
+            "unclear": unclear, "total": total, "grid": grid}
 
 
 def main():
@@ -124,6 +192,13 @@ def main():
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--max-draws", type=int, default=60)
     args = parser.parse_args()
+
+    # The routed layout that the configuration judges, for the cells in each window
+    with open(args.config, "rb") as handle:
+        settings = tomllib.load(handle)
+    def_path = settings["files"]["def"]
+    for key, value in settings.get("vars", {}).items():
+        def_path = def_path.replace("$" + key, value)
 
     os.makedirs(args.out, exist_ok=True)
     draws = []
@@ -140,7 +215,7 @@ def main():
                 if seed is None:
                     break
                 folder = os.path.join(args.out, f"seed_{seed}")
-                running[pool.submit(run_draw, args.config, folder, seed, args.jobs)] = seed
+                running[pool.submit(run_draw, args.config, folder, seed, args.jobs, def_path)] = seed
             if not running:
                 break
             done, _ = concurrent.futures.wait(running, return_when=concurrent.futures.FIRST_COMPLETED)
@@ -159,8 +234,8 @@ def main():
                 draw["covered"] = len(covered)
                 draws.append(draw)
                 print(f"seed {seed}: {draw['status']}, {draw['violations']} violations, "
-                      f"{len(draw['windows'])} windows, {draw['new']} new, {len(covered)} of {total}",
-                      flush=True)
+                      f"{len(draw['windows'])} windows located and {len(draw['unclear'])} not, "
+                      f"{draw['new']} new, {len(covered)} of {total}", flush=True)
                 if draw["status"] != "pass":
                     failed = True
                 write_record(args, draws, covered, total, grid)
@@ -176,11 +251,13 @@ def main():
 
 def write_record(args, draws, covered, total, grid):
     lines = [f"# Generated by scripts/drc_cover.py: draws of the sign-off rule check on {args.config},",
-             "# windows as (column, row) of the die's 10 um grid from its south-west corner.", ""]
-    lines.append("seed  status  violations  windows  new  covered")
+             "# windows as (column, row) of the die's grid of 10 um windows from its south-west corner.",
+             "# A window whose tile is not clear from its shapes (a window over a bank, whose shapes lie",
+             "# mostly in the band at its neighbour's edge) counts as not covered.", ""]
+    lines.append("seed  status  violations  located  not located  new  covered")
     for draw in sorted(draws, key=lambda item: item["seed"]):
         lines.append(f"{draw['seed']:4d}  {draw['status']:6s}  {str(draw['violations']):>10s}  "
-                     f"{len(draw['windows']):7d}  {draw['new']:3d}  {draw['covered']:7d}")
+                     f"{len(draw['windows']):7d}  {len(draw['unclear']):11d}  {draw['new']:3d}  {draw['covered']:7d}")
     lines.append("")
     if total is None:
         lines.append("no draw was read")
@@ -196,6 +273,8 @@ def write_record(args, draws, covered, total, grid):
     for draw in sorted(draws, key=lambda item: item["seed"]):
         cells = " ".join(f"({c},{r})" for c, r in sorted(draw["windows"]))
         lines.append(f"seed {draw['seed']}: {cells}")
+        if draw["unclear"]:
+            lines.append(f"seed {draw['seed']}, not located: {'; '.join(draw['unclear'])}")
     with open(args.record, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
