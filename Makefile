@@ -647,8 +647,7 @@ own-checks-eco: eco-idle eco-synth
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS)
 
 # A failing own check does not hold back the sign-off runs; any failure fails the target. make signoff
-# gives releases 1.3 and 1.2, make signoff-older 1.0.1 and 1.1, and make signoff-all all four, since
-# the four together take over five hours. The checks that read sign-off's parasitics or the views
+# gives releases 1.3 and 1.2, make signoff-older 1.0.1 and 1.1, and make signoff-all all four. The checks that read sign-off's parasitics or the views
 # (port reports, abstracts) follow the runs of 1.3 and 1.2. The frozen check of 1.2 reads the routed
 # layout of 1.1, so that is built too.
 signoff: layout-$(GRADE) synth-$(GRADE) eco-idle layout-$(RECOVERY) synth-$(RECOVERY)

@@ -543,7 +543,7 @@ Findings
        itself is unchanged.
      - grade-function in CI (bench items clock/core_clk and clock/cfg_clk at 0.833 and 1.666 ns); the
        power check's items period/core_clk and period/cfg_clk and the power goal in the release run.
-     - fixed in 190328d; in the whole sign-off of run 25 the bench passed 16 of 16 items at 0.833 ns
+     - closed by the release run of 942d308 (bench 16 of 16 items at 0.833 ns, power check at 833 ps)
    * - DR-42
      - medium
      - make check-floorplan-1.3 fails on every layout of 1.3, and with it own-checks-1.3 and make signoff.
@@ -555,7 +555,7 @@ Findings
      - flow/1.3/config.mk states MIN_ROUTING_LAYER and MAX_ROUTING_LAYER, as flow/1.2/config.mk does.
      - make check-floorplan-1.3 on the 1.3 layout, and a case of the floorplan self-test whose settings
        file includes the one that sets the layer.
-     - fixed in 190328d
+     - closed by the release run of 942d308 (own checks of 1.3 passed)
    * - DR-43
      - medium
      - A skew bound of 60 ps at SS does not give at most 40 ps at TT. On sign-off's parasitics of run 23
@@ -571,7 +571,7 @@ Findings
        databases, against 52.3 ps in run 23 without the bound. figures-1.3 judges the figure on each
        routed database.
      - make clock-report on the clock tree and routed databases of 1.3; figures-1.3 with --max-skew 40.
-     - answered by runs 24 and 25
+     - answered by runs 24 and 25; 33.9 ps in the release run of 942d308
    * - DR-44
      - low
      - The budget of core_rst_n, scan_en, scan_in and scan_out moves from 376.4 ps to 333.2 ps, since the
@@ -585,7 +585,7 @@ Findings
        integration notes state 333.2 ps for 1.3 and 376.4 ps for 1.2, so the SoC applies the budget of
        the grade that it places.
      - Sign-off's sdc and slack checks of 1.3; the port table of the integration notes for 1.3.
-     - fixed in the plan; the integration notes carry it with the release
+     - closed: the plan and the integration notes state 333.2 ps for 1.3
    * - DR-45
      - low
      - make views no longer writes the views of 1.2. It now builds the layout of 1.3 and writes its views
@@ -594,4 +594,4 @@ Findings
        rebuilds a 1.3 layout and hands out 1.3 views under the name of 1.2.
      - The README names make views for the views of 1.3 and make views-1.2 for those of 1.2.
      - Reading of the README against the Makefile.
-     - fixed with the README of release 1.3
+     - closed with the README of release 1.3

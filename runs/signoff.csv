@@ -53,3 +53,21 @@ txbf_1.2,sounding_overhead_cycles,-21404
 txbf_1.2,synth_cells,102354
 txbf_1.2,timed_endpoints,105936
 txbf_1.2,wire_length_um,1.20898e+06
+txbf_1.3,bench_group_cycles,858.3
+txbf_1.3,bench_lanes,3
+txbf_1.3,bench_sounding_cycles,110596
+txbf_1.3,bench_sounding_total_cycles,126520
+txbf_1.3,cell_area_um2,19607.6
+txbf_1.3,core_area_um2,54337.7
+txbf_1.3,die_area_um2,56872.7
+txbf_1.3,excepted_endpoints,0
+txbf_1.3,exceptions,2
+txbf_1.3,group_cycles_times_lanes,2574.9
+txbf_1.3,hold_slack_ns,0.002648
+txbf_1.3,period_ns,0.833
+txbf_1.3,power_mw,60.3223
+txbf_1.3,setup_slack_ns,0.010864
+txbf_1.3,sounding_overhead_cycles,-21404
+txbf_1.3,synth_cells,103753
+txbf_1.3,timed_endpoints,105936
+txbf_1.3,wire_length_um,1.21565e+06

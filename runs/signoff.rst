@@ -18,6 +18,40 @@ project's folder passes. Release 1.0 was the same run on 61efbbc, 66 minutes lon
 A run of e40b009 before 1.0.1 failed the grid check alone, on filler cells left off the supply nets
 (runs/closure.rst).
 
+Release 1.3
+-----------
+
+The release run of 1.3 was made in a clean checkout of 942d308 laid out as CI's, with the locked files
+beside it (../shared/lock), so that its lock check compared them: ``make signoff THREADS=8
+SIGNOFF_JOBS=8``, started with an empty build folder at 16:54. It synthesized the patched copy of 1.3 at
+833 ps, laid it out (six minutes), ran the own checks of 1.3 (all passed, with 1,569 hold buffers, 103
+tracks of overflow, 33.9 ps of skew and 50.6 ps of clock-pin slew) and the sign-off command on
+signoff/txbf_1.3.toml with ``--record`` (58 minutes), which ended with::
+
+   SIGNOFF PASS txbf_1.3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+runs/signoff_release_1.3.txt holds its summary, and its 18 rows of txbf_1.3 are in runs/signoff.csv. Its
+routed DEF has the MD5 sum of that of run 25, and its figures equal those of the whole sign-off run of run
+25 but for the RTL simulation time. The lock check passed, 57 locked files unchanged.
+
+The run of 942d308 then failed on 1.2. Its make signoff built no layout of 1.1, but the frozen check of
+1.2 starts from the routed DEF of 1.1, so that check ended in an error (``frozen.start: there is no file
+build/flow/results/asap7/txbf/base_1.1/6_final.def``). While it ran the disk of the machine filled,
+which ended the run. 73835c3 makes make signoff build the ECO of 1.1 too. In the same checkout, after pulling 73835c3,
+the rest of what make signoff now does was run by hand, in its order (62 minutes): ``make eco-idle``
+(1.0.1 to GDS and the ECO of 1.1), ``signoff run signoff/txbf_1.2.toml --record -j 10``, the port
+reports of 1.3 and 1.2, ``make abstract-lefs`` and ``make abstract-check``. The own checks of 1.2 had
+passed in the first part, but for the overflow figure that signoff/pending lists. It ended with::
+
+   SIGNOFF PASS txbf_1.2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the lock compared, and the rows of txbf_1.2 in runs/signoff.csv came out equal to the byte to those
+of the release run of 761a4a5. The abstract check of 1.3 against 1.2 passed (402 pins with the same
+layers and shapes, the outline and the 65 supply shapes on M9). ``make views`` (after pulling 70427e2,
+whose fix of the view SDC's name it needed) and ``make views-1.2`` then passed their checks at SS, TT and
+FF (runs/views.rst). Releases 1.0.1 and 1.1 were not signed off again in this checkout (``make
+signoff-older``); their verdicts are those of the release run of 761a4a5, which compared no lock.
+
 Release 1.2
 -----------
 

@@ -276,3 +276,35 @@ each corner, is in runs/eco_1.1.rst. The clock arrivals of the models (core_clk 
 ps at SS, TT and FF, cfg_clk 346.8, 254.9 and 200.8 ps) equal those of 1.0.1, since the clock trees
 did not change. The GDS is 202,960,860 bytes and the netlist 22,302,856, against 202,947,194 and
 22,301,137 for 1.0.1 in the same run.
+
+Release 1.3
+-----------
+
+The views of 1.3 were built with ``make views`` in the clean checkout of the release run of 1.3 (942d308,
+with the fix of the view SDC name in 70427e2 pulled in, since the first try stopped on the name
+txbf_func_1.3.sdc), from its routed database and against its sign-off run, with the SDC at 833 and
+1,666 ps. Their check passed at SS, TT and FF:
+
+.. code-block:: text
+
+   views: SS build/views/txbf_ss.lib reads back, 412 ports, 1004 clock-to-output and 258 setup tables, clock arrival core_clk 333.9 ps, cfg_clk 361.5 ps
+   views: TT build/views/txbf_tt.lib reads back, 412 ports, 1004 clock-to-output and 258 setup tables, clock arrival core_clk 251.3 ps, cfg_clk 265.8 ps
+   views: FF build/views/txbf_ff.lib reads back, 412 ports, 1004 clock-to-output and 258 setup tables, clock arrival core_clk 205.2 ps, cfg_clk 209.7 ps
+   views: TT against SS on 21844 table points: median 0.738, highest 0.768 at pc_tdata[181] early cell_fall (20.0, 0.221) (419.27 against 545.96)
+   views: FF against SS on 21844 table points: median 0.588, highest 0.635 at pc_tdata[181] early cell_fall (20.0, 0.221) (346.67 against 545.96)
+   views: build/views/txbf_shift.sdc stands alone, 796 port delays
+   views: sign-off in build/signoff/txbf_1.3 timed the same layout (build/flow/results/asap7/txbf/release_1.3_eco/6_final.def)
+   views: corner side   ports  worst model slack            outputs against sign-off      inputs against sign-off
+   views: SS reference registers against the mean: cfg_clk -1.0 ps, core_clk -0.1 ps; driver into the inputs 21.4 to 32.9 ps
+   views: SS     setup    379     45.3 ps pc_tready        251, median  -4.7,  -18.0 to  +18.3 ps  110, median  +7.3, up to  +32.0 ps (fb_tdata[63])
+   views: SS     hold     379     62.1 ps csr_wdata[1]     251, median  +7.9,  -28.5 to  +22.2 ps  117, median +41.8, up to  +56.4 ps (fb_tdata[33])
+   views: TT reference registers against the mean: cfg_clk -1.2 ps, core_clk -1.7 ps; driver into the inputs 13.8 to 21.8 ps
+   views: TT     setup    379    143.2 ps pc_tready        251, median  -5.3,  -15.9 to  +13.7 ps  110, median  +8.6, up to  +27.5 ps (fb_tdata[63])
+   views: TT     hold     379     43.3 ps csr_wdata[1]     251, median  +4.6,  -12.8 to  +14.1 ps  117, median +30.9, up to  +41.9 ps (fb_tdata[52])
+   views: FF reference registers against the mean: cfg_clk -1.3 ps, core_clk -3.6 ps; driver into the inputs 9.6 to 16.0 ps
+   views: FF     setup    379    195.7 ps pc_tready        251, median  -3.3,  -11.6 to  +14.6 ps  111, median  +6.6, up to  +23.4 ps (fb_tvalid)
+   views: FF     hold     379     28.7 ps csr_wdata[1]     251, median  +4.3,  -13.4 to  +12.5 ps  117, median +22.6, up to  +31.3 ps (fb_tdata[52])
+   views: 1 passed, 0 failed
+
+The clock arrivals of the models (core_clk 333.9, 251.3 and 205.2 ps at SS, TT and FF, cfg_clk 361.5,
+265.8 and 209.7 ps) differ from those of 1.2, since the trees were built again.
