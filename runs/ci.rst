@@ -146,3 +146,6 @@ four threads. In a clean clone of ab1707d (``CI=true HOME=(empty) bash .ci/run``
 passed 12 of 12 steps in 12 minutes 50 seconds, with grade-function at 40 s. The machine was shared
 with a whole sign-off run of the working folder at six jobs, so the other steps ran slower than alone
 (function 542 s, equiv 328 s, early 574 s).
+
+A clean clone of a7d4125, with the release 1.3 records, passed 12 of 12 steps in 8 minutes 58 seconds,
+beside two draws of the rule check at three jobs each (grade-function 30 s, early 412 s).
