@@ -626,7 +626,7 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_OUT_ECO ?= build/signoff/$(TOP)_$(RELEASE_ECO)
 SIGNOFF_OUT_RECOVERY ?= build/signoff/$(TOP)_$(RECOVERY)
 SIGNOFF_OUT_GRADE ?= build/signoff/$(TOP)_$(GRADE)
-.PHONY: signoff signoff-older signoff-all own-checks own-checks-eco drc-seeds
+.PHONY: signoff signoff-current signoff-older signoff-all own-checks own-checks-eco drc-seeds
 
 OWN_CHECKS := check-floorplan check-routed scan-sim reset-x reset-x-netlist clock-report route-report
 
@@ -647,10 +647,12 @@ own-checks-eco: eco-idle eco-synth
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS)
 
 # A failing own check does not hold back the sign-off runs; any failure fails the target. make signoff
-# gives releases 1.3 and 1.2, make signoff-older 1.0.1 and 1.1, and make signoff-all all four. The checks that read sign-off's parasitics or the views
+# gives all four releases (about four and a half hours on 8 threads): first 1.3 and 1.2, which make
+# signoff-current gives alone, then 1.0.1 and 1.1, which make signoff-older gives alone, then the
+# abstract check of 1.2 against 1.1. signoff-all is the same as signoff. The checks that read sign-off's parasitics or the views
 # (port reports, abstracts) follow the runs of 1.3 and 1.2. The frozen check of 1.2 reads the routed
 # layout of 1.1, so that is built too.
-signoff: layout-$(GRADE) synth-$(GRADE) eco-idle layout-$(RECOVERY) synth-$(RECOVERY)
+signoff-current: layout-$(GRADE) synth-$(GRADE) eco-idle layout-$(RECOVERY) synth-$(RECOVERY)
 	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS_GRADE) $(GRADE_CHECK_VARS) || status=1; \
 	signoff run signoff/$(TOP)_$(GRADE).toml --record --out $(SIGNOFF_OUT_GRADE) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_RECOVERY) $(RECOVERY_CHECK_VARS) || status=1; \
@@ -661,8 +663,8 @@ signoff: layout-$(GRADE) synth-$(GRADE) eco-idle layout-$(RECOVERY) synth-$(RECO
 	$(MAKE) --no-print-directory abstract-check || status=1; \
 	exit $$status
 
-signoff-all:
-	status=0; $(MAKE) --no-print-directory signoff || status=1; \
+signoff signoff-all:
+	status=0; $(MAKE) --no-print-directory signoff-current || status=1; \
 	$(MAKE) --no-print-directory signoff-older || status=1; \
 	$(MAKE) --no-print-directory abstract-lefs-1.1 || status=1; \
 	$(MAKE) --no-print-directory abstract-check ABSTRACT_REFERENCE=build/views_1.1/$(TOP).lef \
