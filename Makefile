@@ -688,15 +688,52 @@ drc-seeds: eco
 	done
 
 # Draws of the rule check on a release's routed layout, seed after seed, until every window of the
-# die has been checked; each draw has a folder of its own and the record lists the windows of each.
-# A folder that already holds a report is read again, not run again.
+# die has been checked or DRC_COVER_DRAWS draws are made (those of runs/drc_cover_RELEASE.txt); each
+# draw has a folder of its own and the record lists the windows of each. A folder that already holds
+# a report is read again, not run again. The draws favour windows with standard cells and seldom
+# reach those over the banks, so the target fails with windows missing; make drc-whole-RELEASE then checks the missing windows with the kit's deck
+# (scripts/drc_whole_die.py; signoff/pending says why), and make drc-die-RELEASE runs both.
 DRC_COVER_JOBS ?= 4
 DRC_COVER_PARALLEL ?= 2
-.PHONY: drc-cover-1.2
+DRC_COVER_DRAWS_1.2 = 8
+DRC_COVER_DRAWS_1.3 = 3
+DRC_WHOLE_JOBS ?= 6
+DRC_DECK = $(ASAP7)/drc/asap7.lydrc
+DRC_WHOLE_ARGS = --deck $(DRC_DECK) --macro-lef $(ASAP7_LEF)/fakeram_256x128.lef \
+  $(foreach vt,L SL R,--cell-lef $(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --jobs $(DRC_WHOLE_JOBS)
+.PHONY: drc-cover-1.2 drc-cover-1.3 drc-whole-1.2 drc-whole-1.3 drc-die-1.2 drc-die-1.3 drc-whole-selftest
 
 drc-cover-%: layout-%
 	python3 scripts/drc_cover.py --config signoff/$(TOP)_$*.toml --out build/signoff/drc_cover_$* \
-	  --record runs/drc_cover_$*.txt --jobs $(DRC_COVER_JOBS) --parallel $(DRC_COVER_PARALLEL)
+	  --record runs/drc_cover_$*.txt --jobs $(DRC_COVER_JOBS) --parallel $(DRC_COVER_PARALLEL) \
+	  --max-draws $(DRC_COVER_DRAWS_$*)
+
+drc-whole-%: layout-%
+	python3 scripts/drc_whole_die.py --config signoff/$(TOP)_$*.toml --draws build/signoff/drc_cover_$* \
+	  --cover runs/drc_cover_$*.txt --out build/drc_whole_$* --record runs/drc_whole_$*.txt $(DRC_WHOLE_ARGS)
+
+drc-die-%:
+	$(MAKE) --no-print-directory drc-cover-$* || true; \
+	$(MAKE) --no-print-directory drc-whole-$* || exit 1; \
+	echo "drc-die-$*: the draws' windows and the kit's deck on the rest; see runs/drc_cover_$*.txt and runs/drc_whole_$*.txt"
+
+# Self-test: the check must fail on two M3 wires 10 nm apart put into one window of 1.2, on an M4 wire
+# 10 nm from a bank's signal pin in another (judged, not taken as the bank's own), and its tap reach
+# on the routed DEF of 1.2 with every tap cell made a filler
+drc-whole-selftest: layout-1.2
+	rm -rf build/drc_whole_selftest && mkdir -p build/drc_whole_selftest
+	! python3 scripts/drc_whole_die.py --config signoff/$(TOP)_1.2.toml --draws build/signoff/drc_cover_1.2 \
+	  --window 20,6 --inject pair --out build/drc_whole_selftest --record build/drc_whole_selftest/pair.txt \
+	  $(DRC_WHOLE_ARGS)
+	grep -E '^injected pair flagged: .*M3\.S' build/drc_whole_selftest/pair.txt
+	! python3 scripts/drc_whole_die.py --config signoff/$(TOP)_1.2.toml --draws build/signoff/drc_cover_1.2 \
+	  --window 3,1 --inject pin --out build/drc_whole_selftest --record build/drc_whole_selftest/pin.txt \
+	  $(DRC_WHOLE_ARGS)
+	grep -E '^injected pin flagged: .*M4\.S' build/drc_whole_selftest/pin.txt
+	sed -E 's/ TAPCELL_ASAP7_75t_(L|SL|R) / FILLERxp5_ASAP7_75t_\1 /' $(RECOVERY_ECO_RESULTS)/6_final.def \
+	  > build/drc_whole_selftest/no_taps.def
+	! python3 scripts/drc_whole_die.py --tap-only build/drc_whole_selftest/no_taps.def $(DRC_WHOLE_ARGS) \
+	  --config x --draws x --out x --record x
 
 # The LEF abstract of a new release against that of the release before it (by default 1.3 against
 # 1.2). The new release must be a drop-in replacement: the same outline, pins, layers and pin shapes.
