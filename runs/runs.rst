@@ -84,6 +84,9 @@ Records
 - ir_1.2.rst: where the worst static drop of 1.2 lies and why it rose against 1.1.
 - release_1.3.rst: runs 23 to 25, the layout of release 1.3 at 833 ps: synthesis at the faster clock,
   the skew bound, the clusters of clock gates and the bank clocks under a balanced tree.
-- drc_cover_1.2.txt: the windows of each draw of the rule check on the layout of 1.2 (make
-  drc-cover-1.2).
+- drc_cover_1.2.txt and drc_cover_1.3.txt: the windows of each draw of sign-off's rule check on the
+  layouts of 1.2 and 1.3 (make drc-cover-1.2, drc-cover-1.3).
+- drc_whole_1.2.txt and drc_whole_1.3.txt: the kit's deck on each window that those draws missed, and
+  the tap reach on the routed DEF (make drc-whole-1.2, drc-whole-1.3); runs/signoff.rst, Whole-die rule
+  check.
 - numerics.rst: the output accuracy against a float64 precoder, which changed the arithmetic.

@@ -138,6 +138,55 @@ The command's notes that bound the figures of 1.0.1:
   runs. The project's own proofs have since shown 15, 18 and 97 equivalent to the original RTL
   (runs/function.rst), which the mutant check does not read.
 
+Whole-die rule check of 1.2 and 1.3
+-----------------------------------
+
+Sign-off's rule check runs the kit's deck on 125 of the die's 624 windows of 10 um a draw, and
+``--seed`` draws others. ``make drc-cover-1.2`` and ``make drc-cover-1.3`` (scripts/drc_cover.py) draw
+it seed after seed, each draw with its own folder, and record the windows of each (runs/drc_cover_1.2.txt,
+runs/drc_cover_1.3.txt). Every draw passed with 0 violations. The draws do not reach the whole die in
+practice: they favour windows with standard cells. In the 8 draws of 1.2 (1,000 windows drawn) the 273
+windows of columns 0 to 10 and 38 to 47, over and beside the banks, were drawn 106 times, and columns 1, 5
+and 47 never; each further draw added fewer new windows (125, 86, 59, 37, 32, 22, 18 and 13). At that rate
+every window would take about a hundred draws of some 25 minutes each. signoff/pending keeps both items
+open with a reason that starts with 'tool:', and the project's stand-in checks the rest.
+
+The stand-in, ``make drc-whole-1.2`` and ``make drc-whole-1.3`` (scripts/drc_whole_die.py), runs the
+flow's KLayout deck of the kit on each window that the draws' record lists as missing: the window is
+clipped from the release GDS with a halo of 2 um, flattened, and checked alone, six at a time; markers
+in the halo, where the clip cut shapes, are left out. The banks, whose GDS cell is empty, are taken as
+their LEF pins, as sign-off takes them, so that the vias of the bank grid land on the M4 supply stripes.
+The rules that the stand-in does not judge are those whose markers sign-off's own draws of the same
+layout list (15 rules, such as V7.M8.AUX.2 and M1.S.2); any other marker in a window fails it. Two kinds
+are counted apart: markers whose edges all lie on a bank's own pins (M4.S.2 between a supply stripe's
+end and a signal pin 24 nm from it, inside the bank's LEF), and those of the latch-up rule ACTIVE.LUP.1,
+which reaches 30 um to a tap, further than a window can carry (a flat window with that halo took over
+20 GB and was stopped). That rule is judged on the whole die from the routed DEF instead: every cell lies
+within 30 um of a tap cell in its own row. ``make drc-whole-selftest`` shows the stand-in failing on two
+M3 wires 10 nm apart put into window (20,6) (M3.S.2, M3.S.4-5 and M3.S.6 flagged), on an M4 wire 10 nm
+from a bank's signal pin in window (3,1) (M4.S.1 flagged, not taken as the bank's), and on the DEF of
+1.2 with its tap cells made fillers (every cell beyond reach).
+
+======= ============ =============== ============================================= ==================
+Release Draws        Windows drawn   Stand-in on the other windows                 Whole die
+======= ============ =============== ============================================= ==================
+1.2     8, 0 viol.   392 of 624      232 windows in 21.7 min, 0 judged markers;     624 of 624, clean
+                                     702 bank-pin and 68 latch-up markers apart;
+                                     272,680 cells within 30 um of a tap
+1.3     3, 0 viol.   274 of 624      350 windows in 45.5 min, 0 judged markers;     624 of 624, clean
+                                     900 bank-pin and 140 latch-up markers apart;
+                                     272,166 cells within 30 um of a tap
+======= ============ =============== ============================================= ==================
+
+Both stand-in runs were made on this machine's build of the release layouts, whose routed DEFs have the
+MD5 sums of those of the release run of fee1b63, with the draws of the same layouts. The deck ran on each
+window once (21.7 minutes for 1.2 and 45.5 for 1.3 with six jobs; 126 and 267 minutes of deck time); the
+records runs/drc_whole_1.2.txt and runs/drc_whole_1.3.txt, which give each window and rule, were then
+written again from those reports by the script as committed with them, which reads a window's report
+again while the layout's GDS and the deck are the same (an MD5 stamp beside each report). What the stand-in does not
+see: markers that only a window larger than 14 um would show, other than latch-up (the deck has no
+density rule), and any difference between the flow's deck and the deck that sign-off runs.
+
 Further rule-check draws
 ------------------------
 

@@ -456,6 +456,7 @@ def main():
                 digest.update(block)
     stamp = digest.hexdigest()
     start = time.time()
+    reused = 0
     results = {}
     failed = []
     pending = list(windows)
@@ -468,6 +469,7 @@ def main():
                 earlier = None if args.inject else reuse(path, stamp)
                 if earlier is not None:
                     running[pool.submit(lambda result=earlier: result)] = (window, window_box(die, window), None)
+                    reused += 1
                     continue
                 path, _, area = write_window(layout, die, window, HALO_UM, args.out, args.inject, pins)
                 running[pool.submit(run_deck, args.deck, path, stamp)] = (window, area, path)
@@ -510,7 +512,9 @@ def main():
              "# banks taken as their LEF pins; markers in the halo are left out. Rules not judged are those that",
              f"# the sign-off check's draws of this layout list ({', '.join(draws)} in {args.draws}).",
              "", f"{len(checked)} of {len(windows)} windows checked in {(time.time() - start) / 60:.1f} min "
-             f"with {args.jobs} jobs", "", "rule                  stock   reach  black box  judged"]
+             f"with {args.jobs} jobs ({reused} read again from earlier reports of the same layout and "
+             f"deck); the deck's own time, summed over the windows, {sum(r['minutes'] for r in results.values()):.1f} min",
+             "", "rule                  stock   reach  black box  judged"]
     for rule in sorted(totals):
         count = totals[rule]
         lines.append(f"{rule:20s} {count['stock']:7d} {count['reach']:7d} {count['black box']:10d} {count['judged']:7d}")
