@@ -183,7 +183,32 @@ MD5 sums of those of the release run of fee1b63, with the draws of the same layo
 window once (21.7 minutes for 1.2 and 45.5 for 1.3 with six jobs; 126 and 267 minutes of deck time); the
 records runs/drc_whole_1.2.txt and runs/drc_whole_1.3.txt, which give each window and rule, were then
 written again from those reports by the script as committed with them, which reads a window's report
-again while the layout's GDS and the deck are the same (an MD5 stamp beside each report). What the stand-in does not
+again while the layout's GDS and the deck are the same (an MD5 stamp beside each report). ``make drc-whole-compare-1.2`` ran the stand-in on the 125 windows of sign-off's eighth draw of 1.2,
+which passed there (runs/drc_whole_1.2_seed8.txt, 27.6 minutes): it passed too, with 0 judged markers,
+and its markers of the rules not judged match sign-off's list of that draw (drc/violations.txt) rule by
+rule within half a percent, but for M4.S.3 (96 against 32):
+
+============== ======== ==========
+Rule           sign-off stand-in
+============== ======== ==========
+GATE.S.1       132      132
+LIG.LISD.S.7   4        4
+LIG.S.4-5      7,609    7,617
+M1.S.2         7,706    7,706
+M4.S.3         32       96
+M4.S.4         25       25
+M4.S.5         4,799    4,799
+M5.S.5         1,252    1,252
+V0.S.1         723      724
+V2.M3.AUX.2    7,430    7,430
+V4.M5.AUX.2    14,863   14,863
+V5.M6.AUX.2    19,097   19,126
+V6.M7.AUX.2    2,744    2,744
+V7.M8.AUX.2    16,905   16,940
+============== ======== ==========
+
+Sign-off's list has neither the 32 markers between the banks' own pins (M4.S.2) nor the 90 latch-up
+markers (ACTIVE.LUP.1) that the stand-in counts apart in those windows. What the stand-in does not
 see: markers that only a window larger than 14 um would show, other than latch-up (the deck has no
 density rule), and any difference between the flow's deck and the deck that sign-off runs.
 
