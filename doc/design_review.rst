@@ -82,6 +82,9 @@ a via stack to M5 every 5.4 um from x = 2.6 to 116.0 um (22 stacks, 8 in 1.2 wit
 run in make signoff with the old SDC. Not checked: a layout, IR drop or power with the 1.3 settings, the
 clock-pin slew with the cluster bound, gate-level runs, equivalence, mutants and the rule check.
 
+The rows closed by the release run of 942d308 passed again in that of fee1b63, which signed off all four
+releases in one clean checkout with the lock compared and recorded the same figures (runs/signoff.rst).
+
 Findings
 --------
 

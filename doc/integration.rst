@@ -45,8 +45,9 @@ netlist of 1.3.
 
 Every release is rebuilt from one checkout. ``make signoff`` lays out 1.3 from the synthesis of its
 patched copy at 833 ps (build/eco/1.3, with the patches of 1.1 and 1.2) and 1.2 from that of its own,
-and runs the project's checks and the sign-off command on both; ``make signoff-older`` does the same
-for 1.0.1 and the ECO of 1.1, and ``make signoff-all`` runs both. ``make views`` writes the views of 1.3
+and runs the project's checks and the sign-off command on both, then does the same for 1.0.1 and the
+ECO of 1.1; ``make signoff-current`` gives 1.3 and 1.2 alone and ``make signoff-older`` the two older
+releases alone. ``make views`` writes the views of 1.3
 into build/views/, ``make views-1.2`` those of 1.2 into build/views_1.2/, and ``make views-1.1`` and
 ``make views-1.0.1`` those of the older releases.
 

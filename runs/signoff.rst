@@ -10,13 +10,41 @@ the ECO of 1.1 on that database (runs/eco_1.1.rst), the project's own checks on 
    SIGNOFF PASS txbf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS txbf_1.1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-runs/signoff_release.txt and runs/signoff_release_1.1.txt hold the command's summaries and runs/signoff.csv
+runs/signoff_release.txt and runs/signoff_release_1.1.txt held the command's summaries (at cfbb8c0) and runs/signoff.csv
 the figures that it recorded. The rows of txbf came out equal to the byte to those of the release run of
 0d4dda3 (release 1.0.1, 64 minutes), so the build of 1.0.1 repeats exactly. The lock check had nothing to
 compare in the clean checkout, which lies outside the project's own folder; ``signoff lock`` in the
 project's folder passes. Release 1.0 was the same run on 61efbbc, 66 minutes long, with the same verdict.
 A run of e40b009 before 1.0.1 failed the grid check alone, on filler cells left off the supply nets
 (runs/closure.rst).
+
+All four releases, run of fee1b63
+---------------------------------
+
+Since fee1b63 ``make signoff`` gives all four releases. Its release run was made in a clean checkout of
+fee1b63 laid out as CI's, with the locked files beside it, and an empty build folder: ``make signoff
+THREADS=8 SIGNOFF_JOBS=8``, from 20:05 to 23:58 (3 hours 52 minutes, 25.7 GB at most in memory). It
+built the four layouts (1.3, 1.0.1, the ECO of 1.1 and 1.2), ran the own checks and the sign-off
+command with ``--record`` on 1.3 (until 21:21) and 1.2 (until 22:12), the port reports of both and the
+abstract check of 1.3 against 1.2, then the own checks and sign-off of 1.0.1 (until 23:05) and 1.1
+(until 23:57), and the abstract check of 1.2 against 1.1. The sign-off command ended with::
+
+   SIGNOFF PASS txbf_1.3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txbf_1.2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txbf_1.1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Each lock check compared the 57 locked files, unchanged, so the two older releases too are now signed off
+with the lock compared. runs/signoff_release_1.3.txt, runs/signoff_release_1.2.txt,
+runs/signoff_release_1.1.txt and runs/signoff_release.txt (1.0.1) now hold this run's summaries (those of
+the earlier release runs are in the history: a7d4125 for 1.3, 761a4a5 for 1.2, cfbb8c0 for 1.1). The
+run's --record left runs/signoff.csv as it was, so every recorded figure of the four configurations
+equals to the byte that of the earlier release runs, and the routed DEFs of 1.3 and 1.2 have the MD5
+sums of those on which the whole-die rule checks ran. Both abstract checks passed (402 pins with the same
+layers and shapes). make exited 2 on one step alone: ``make figures-1.2`` failed on the overflow goal
+of 1.2 (104 tracks, goal 0), which signoff/pending lists; every other own check passed. ``make views`` and
+``make views-1.2`` then ran in the same checkout (66 s) and passed their check at SS, TT and FF
+(runs/views.rst).
 
 Release 1.3
 -----------
@@ -30,7 +58,7 @@ signoff/txbf_1.3.toml with ``--record`` (58 minutes), which ended with::
 
    SIGNOFF PASS txbf_1.3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-runs/signoff_release_1.3.txt holds its summary, and its 18 rows of txbf_1.3 are in runs/signoff.csv. Its
+runs/signoff_release_1.3.txt held its summary (at a7d4125), and its 18 rows of txbf_1.3 are in runs/signoff.csv. Its
 routed DEF has the MD5 sum of that of run 25, and its figures equal those of the whole sign-off run of run
 25 but for the RTL simulation time. The lock check passed, 57 locked files unchanged.
 
@@ -64,7 +92,7 @@ on the three configurations, then the port report and the abstract check of 1.2.
    SIGNOFF PASS txbf_1.2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 The rows of txbf and txbf_1.1 in runs/signoff.csv came out equal to the byte to those of cfbb8c0, and
-the 18 rows of txbf_1.2 were added. runs/signoff_release_1.2.txt holds the summary of txbf_1.2: setup
+the 18 rows of txbf_1.2 were added. runs/signoff_release_1.2.txt held the summary of txbf_1.2 (at 761a4a5): setup
 +21.9 ps and hold +1.9 ps over both modes and all corners, power 56.3 mW (25.3 mW of it in the banks),
 cell area 19,455 um2, static drop VDD 1.83% and VSS 1.15%, DRC 0 in 125 windows, equivalence of 247
 outputs and 24,665 registers, mutants with the five survivors of 1.1, and the frozen ports, pins, pin

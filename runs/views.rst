@@ -308,3 +308,7 @@ txbf_func_1.3.sdc), from its routed database and against its sign-off run, with 
 
 The clock arrivals of the models (core_clk 333.9, 251.3 and 205.2 ps at SS, TT and FF, cfg_clk 361.5,
 265.8 and 209.7 ps) differ from those of 1.2, since the trees were built again.
+
+In the clean checkout of the release run of fee1b63 (all four releases; runs/signoff.rst), ``make views``
+and ``make views-1.2`` ran again after ``make signoff`` (66 s for both) and passed their check at SS, TT
+and FF. Every check line of the views of 1.3 equals one of those above, line for line.
