@@ -149,3 +149,6 @@ with a whole sign-off run of the working folder at six jobs, so the other steps 
 
 A clean clone of a7d4125, with the release 1.3 records, passed 12 of 12 steps in 8 minutes 58 seconds,
 beside two draws of the rule check at three jobs each (grade-function 30 s, early 412 s).
+
+A clean clone of f263dce, with the whole-die rule check and the records of the release run of fee1b63,
+passed 12 of 12 steps in 9 minutes 22 seconds on an idle machine (grade-function 34 s, early 432 s).
