@@ -50,7 +50,7 @@ Release 1.3
 -----------
 
 The release run of 1.3 was made in a clean checkout of 942d308 laid out as CI's, with the locked files
-beside it (../shared/lock), so that its lock check compared them: ``make signoff THREADS=8
+beside it (the lock folder next to the checkout), so that its lock check compared them: ``make signoff THREADS=8
 SIGNOFF_JOBS=8``, started with an empty build folder at 16:54. It synthesized the patched copy of 1.3 at
 833 ps, laid it out (six minutes), ran the own checks of 1.3 (all passed, with 1,569 hold buffers, 103
 tracks of overflow, 33.9 ps of skew and 50.6 ps of clock-pin slew) and the sign-off command on
