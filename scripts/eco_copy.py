@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the project root")
     parser.add_argument("--patch", action="append", default=[], help="patch for patch -p1, in order")
+    parser.add_argument("--add-file", action="append", default=[], metavar="NEW=AFTER",
+                        help="RTL file that a patch creates, listed after an existing one")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="period and target of a clock in the copy's design.json")
     parser.add_argument("--plusarg", action="append", default=[], help="added to every run of the bench")
@@ -48,6 +50,13 @@ def main():
         if result.returncode != 0 or list(out.rglob("*.rej")):
             print(result.stderr, end="", file=sys.stderr)
             sys.exit(f"eco_copy: {patch} does not apply")
+
+    # Files that the patches create join the RTL list
+    for setting in args.add_file:
+        name, after = setting.split("=")
+        if not (out / name).is_file() or after not in design["files"]:
+            sys.exit(f"eco_copy: no {name} in the copy, or no {after} in the design")
+        design["files"].insert(design["files"].index(after) + 1, name)
 
     # The copy's design.json names the copied files; test data and documents stay where they are
     design["files"] = [str(out / name) for name in design["files"]]
