@@ -110,6 +110,21 @@ GRADE_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(GRADE_VARIANT)
 GRADE_ECO_VARIANT := $(GRADE_VARIANT)_eco
 GRADE_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(GRADE_ECO_VARIANT)
 
+# Release 1.4, the 1.2 GHz grade with spare cells and a metal-programmable revision (see its block below)
+SPARE := 1.4
+SPARE_CONFIG := flow/$(SPARE)/config.mk
+SPARE_SDC := $(GRADE_SDC)
+SPARE_VARIANT := release_$(SPARE)
+SPARE_COPY := build/eco/$(SPARE)
+SPARE_PATCHES ?= $(GRADE_PATCHES) eco/txbf_$(SPARE)_rtl.patch
+SPARE_RTL_SOURCES = $(patsubst rtl/txbf_clock_gate.sv,rtl/txbf_clock_gate.sv rtl/txbf_revision.sv,$(RTL_SOURCES))
+SPARE_COPY_RTL = $(addprefix $(SPARE_COPY)/,$(SPARE_RTL_SOURCES))
+SPARE_SYNTH_DIR := $(FLOW_BUILD)/synth_eco_$(SPARE)
+SPARE_NETLIST := $(SPARE_SYNTH_DIR)/$(TOP).v
+SPARE_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(SPARE_VARIANT)
+SPARE_ECO_VARIANT := $(SPARE_VARIANT)_eco
+SPARE_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(SPARE_ECO_VARIANT)
+
 # Release 1.1: pc_tlast and pc_tuser are gated with pc_tvalid, as an ECO on the routed database of
 # 1.0.1, which the rules above still rebuild unchanged. The RTL and bench changes are patches in eco/
 # that apply to a copy; the copy's synthesis is what sign-off compares the ECO's netlist with. The
@@ -1063,3 +1078,70 @@ figures-$(GRADE): $(GRADE_ECO_RESULTS)/6_final.gds
 	python3 scripts/release_figures.py --def $(GRADE_ECO_RESULTS)/6_final.def \
 	  --congestion $(GRADE_CONGESTION) --clock-report $(GRADE_CLOCKS) \
 	  --max-hold-buffers 3000 --max-overflow 104 --max-skew 40 --max-slew 60
+
+# Release 1.4: the function and clocks of 1.3, with the revision field of the ID register in tie
+# cells behind a wrapper (eco/txbf_1.4_rtl.patch), synthesized and laid out again in the footprint of
+# 1.3 with spare cell groups (flow/1.4), then the timing ECO
+SPARE_SCRIPTS = $(wildcard flow/$(SPARE)/*.tcl) scripts/spare_places.py
+KEEP_SYNTH_SPARE = -o $(abspath $(SPARE_RESULTS))/1_2_yosys.v -o $(abspath $(SPARE_RESULTS))/1_2_yosys.sdc
+KEEP_SYNTH_SPARE_ECO = -o $(abspath $(SPARE_ECO_RESULTS))/1_2_yosys.v -o $(abspath $(SPARE_ECO_RESULTS))/1_2_yosys.sdc
+spare_layout = TXBF_REPAIR_HOOK=$(abspath $(GRADE_REPAIR_HOOK)) \
+  $(call layout,$(SPARE_NETLIST),$(1),$(2),$(SPARE_CONFIG))
+.PHONY: copy-$(SPARE) synth-$(SPARE) place-$(SPARE) cts-$(SPARE) grt-$(SPARE) route-$(SPARE) layout-$(SPARE)
+
+copy-$(SPARE): $(SPARE_COPY)/design.json
+
+synth-$(SPARE): $(SPARE_NETLIST)
+
+place-$(SPARE): $(SPARE_RESULTS)/3_place.odb
+
+cts-$(SPARE): $(SPARE_RESULTS)/4_cts.odb
+
+grt-$(SPARE): $(SPARE_RESULTS)/5_1_grt.odb
+
+route-$(SPARE): $(SPARE_RESULTS)/5_route.odb
+
+layout-$(SPARE): $(SPARE_ECO_RESULTS)/6_final.gds
+
+$(SPARE_COPY)/design.json: design.json $(RTL_SOURCES) $(wildcard tb/*) $(SPARE_PATCHES) scripts/eco_copy.py
+	python3 scripts/eco_copy.py --out $(SPARE_COPY) $(addprefix --patch ,$(SPARE_PATCHES)) \
+	  --add-file rtl/txbf_revision.sv=rtl/txbf_clock_gate.sv \
+	  --clock core_clk=0.833 --clock cfg_clk=1.666 --plusarg +period_ns=0.833 \
+	  --flow-config $(SPARE_CONFIG) --flow-sdc $(SPARE_SDC)
+
+$(SPARE_NETLIST): FUNC_SDC = $(SPARE_SDC)
+$(SPARE_NETLIST): $(SPARE_COPY)/design.json $(SPARE_SDC) tools/synth.tcl
+	rm -rf $(SPARE_SYNTH_DIR)/rtl && mkdir -p $(SPARE_SYNTH_DIR)/rtl && cp $(SPARE_COPY_RTL) $(SPARE_SYNTH_DIR)/rtl/
+	$(call synthesize,$(SPARE_SYNTH_DIR),$(addprefix $(SPARE_SYNTH_DIR)/rtl/,$(notdir $(SPARE_RTL_SOURCES))),$(TOP_PARAMETERS))
+
+$(SPARE_RESULTS)/2_floorplan.odb: $(SPARE_NETLIST) $(LAYOUT_SCRIPTS) flow/config.mk $(RECOVERY_CONFIG) $(GRADE_CONFIG) \
+                                  $(SPARE_CONFIG) $(GRADE_SCRIPTS) $(SPARE_SDC) constraints/txbf_flow.sdc
+	$(call spare_layout,$(SPARE_VARIANT),floorplan)
+
+$(SPARE_RESULTS)/3_place.odb: $(SPARE_RESULTS)/2_floorplan.odb $(wildcard flow/$(RECOVERY)/*.tcl) $(SPARE_SCRIPTS)
+	rm -f $(SPARE_RESULTS)/3_*
+	$(call spare_layout,$(SPARE_VARIANT),$(KEEP_SYNTH_SPARE) place)
+
+$(SPARE_RESULTS)/4_cts.odb: $(SPARE_RESULTS)/3_place.odb $(RECOVERY_CTS_SCRIPTS) $(SPARE_SCRIPTS) $(GRADE_REPAIR_HOOK)
+	rm -f $(SPARE_RESULTS)/4_*
+	$(call spare_layout,$(SPARE_VARIANT),$(KEEP_SYNTH_SPARE) cts)
+
+$(SPARE_RESULTS)/5_1_grt.odb: $(SPARE_RESULTS)/4_cts.odb
+	rm -f $(SPARE_RESULTS)/5_*
+	$(call spare_layout,$(SPARE_VARIANT),$(KEEP_SYNTH_SPARE) grt)
+
+$(SPARE_RESULTS)/5_route.odb: $(SPARE_RESULTS)/5_1_grt.odb
+	$(call spare_layout,$(SPARE_VARIANT),$(KEEP_SYNTH_SPARE) -o $(abspath $(@D))/5_1_grt.odb route)
+
+$(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/5_route.odb
+	rm -f $(SPARE_RESULTS)/6_*
+	$(call spare_layout,$(SPARE_VARIANT),$(KEEP_SYNTH_SPARE) finish)
+
+$(SPARE_ECO_RESULTS)/6_1_fill.odb: ECO_HOOK = $(GRADE_ECO_HOOK)
+$(SPARE_ECO_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/5_route.odb flow/eco.tcl $(GRADE_ECO_HOOK)
+	rm -rf $(SPARE_ECO_RESULTS) && mkdir -p $(SPARE_ECO_RESULTS)
+	cp $(SPARE_RESULTS)/1_2_yosys.v $(SPARE_RESULTS)/1_2_yosys.sdc $(SPARE_ECO_RESULTS)/
+	$(call eco,$(SPARE_VARIANT),$@,$(SPARE_ECO_RESULTS)/6_1_fill.sdc,,,,$(SPARE_CONFIG),$(SPARE_NETLIST))
+
+$(SPARE_ECO_RESULTS)/6_final.gds: $(SPARE_ECO_RESULTS)/6_1_fill.odb flow/final_rc.tcl
+	$(call spare_layout,$(SPARE_ECO_VARIANT),$(KEEP_SYNTH_SPARE_ECO) do-6_report do-gds)
