@@ -12,6 +12,7 @@ GROUP_MEMBER = re.compile(r"^spare_(\d{3})_(.+)_(\d+)$")
 REVISION_PARTNER = re.compile(r"^spare_revision_(\d+)_(lo|hi)$")
 REVISION_TIE = re.compile(r"^u_csr\.u_revision\.g_bit\\?\[(\d+)\\?\]\.g_(high|low)\.u_tie$")
 BUFFER = re.compile(r"^(BUF|HB)")
+CLOCK_GATE = re.compile(r"^ICG")
 ROTATED = ("E", "W", "FE", "FW")
 
 
@@ -161,23 +162,28 @@ def drivers(design, macros, net):
 
 
 def clock_tree(design, macros, port):
-    """Nets reached from the clock port through buffers alone, the nets that a tree builder makes."""
+    """Nets reached from the clock port through buffers and clock gates, and those of them behind a gate."""
     start = design.net_of.get(("PIN", port))
     if start is None:
-        return set()
-    tree, frontier = {start}, [start]
+        return set(), set()
+    tree, gated, frontier = {start}, set(), [(start, False)]
     while frontier:
-        net = frontier.pop()
+        net, behind_gate = frontier.pop()
         for inst, pin in design.nets[net]:
             master = design.components.get(inst, ("", None))[0]
-            if inst == "PIN" or not BUFFER.match(master) or pin_direction(design, macros, inst, pin) != "INPUT":
+            if inst == "PIN" or pin_direction(design, macros, inst, pin) != "INPUT":
+                continue
+            gate = CLOCK_GATE.match(master) and macros[master]["pins"][pin][1] == "CLOCK"
+            if not gate and not BUFFER.match(master):
                 continue
             for output, (direction, _) in macros[master]["pins"].items():
                 following = design.net_of.get((inst, output))
                 if direction == "OUTPUT" and following and following not in tree:
                     tree.add(following)
-                    frontier.append(following)
-    return tree
+                    if gate or behind_gate:
+                        gated.add(following)
+                    frontier.append((following, gate or behind_gate))
+    return tree, gated
 
 
 def read_table(path):
@@ -339,9 +345,9 @@ def spare_cells(design):
 
 
 def check_inputs(design, macros, clock_port, checker):
-    tree = clock_tree(design, macros, clock_port)
+    tree, gated = clock_tree(design, macros, clock_port)
     bad = []
-    tied = clocked = 0
+    tied = clocked = behind_gate = 0
     for name in spare_cells(design):
         master = design.components[name][0]
         for pin, (direction, use) in macros[master]["pins"].items():
@@ -354,6 +360,7 @@ def check_inputs(design, macros, clock_port, checker):
             if use == "CLOCK":
                 if net in tree:
                     clocked += 1
+                    behind_gate += net in gated
                 else:
                     bad.append(f"{name}/{pin} on {net}, not on the {clock_port} tree")
                 continue
@@ -365,8 +372,9 @@ def check_inputs(design, macros, clock_port, checker):
             else:
                 bad.append(f"{name}/{pin} on {net}, driven by {' '.join('/'.join(s) for s in sources) or 'nothing'}")
     checker.result("inputs", bool(tied) and not bad,
-                   f"{tied} inputs on tie nets, {clocked} clock pins on the {clock_port} tree ({len(tree)} nets "
-                   f"from the port through buffers), {len(bad)} wrong" + (f", first {'; '.join(bad[:3])}" if bad else ""))
+                   f"{tied} inputs on tie nets, {clocked} clock pins on the {clock_port} tree ({behind_gate} of them behind "
+                   f"a clock gate; the tree is the {len(tree)} nets reached from the port through buffers and "
+                   f"clock gates), {len(bad)} wrong" + (f", first {'; '.join(bad[:3])}" if bad else ""))
 
 
 def check_outputs(design, macros, checker):

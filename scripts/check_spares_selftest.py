@@ -100,10 +100,12 @@ def main():
             path.write_text(broken)
             run = subprocess.run([sys.executable, check, str(path), *rest], capture_output=True, text=True)
             caught = run.returncode == 1 and f"FAIL {item}:" in run.stdout
-            ok = broken != good and caught
+            innocent = f"FAIL {item}:" not in clean.stdout
+            ok = broken != good and caught and innocent
             line = next((line for line in run.stdout.splitlines() if line.startswith(f"FAIL {item}:")), "")
             print(f"{'PASS' if ok else 'FAIL'} broken {item}: {'caught' if caught else 'missed'}"
-                  + (f" ({line[len(f'FAIL {item}: '):][:160]})" if line else ""))
+                  + ("" if innocent else ", but the good DEF fails it too")
+                  + (f" ({line[len(f'FAIL {item}: '):]})" if line else ""))
             if not caught and run.stderr:
                 print(run.stderr, end="")
             failures += not ok
