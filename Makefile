@@ -322,11 +322,13 @@ mutant-induct: $(MUTANT_DESIGN)
 # place (6), then beside early (4), equiv (1) and the two floorplan checks (1 each). With fewer than
 # 4 jobs early runs its two timing audits one after the other, which cost it over two minutes. The
 # release 1.1 steps (lock, design and bench on the patched copy, and the bench's own test on the
-# unpatched RTL) and the release 1.2 and 1.3 steps (lock, design and bench on their patched copies)
-# wait for function, so that they take its cores.
+# unpatched RTL) and the release 1.2, 1.3 and 1.4 steps (lock, design and bench on their patched
+# copies) wait for function, so that they take its cores. The synthesis and placement of 1.4 (6)
+# follow those of 1.0.1, and the floorplan and spare checks of its placed design follow them.
 CI_OUT := build/ci
 CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early equiv \
-            eco-function eco-bench-selftest recovery-function grade-function
+            eco-function eco-bench-selftest recovery-function grade-function spare-function \
+            spare-place check-spares
 CI_THREADS_function ?= 8
 CI_THREADS_synth ?= 6
 CI_THREADS_place ?= 6
@@ -336,6 +338,9 @@ CI_THREADS_eco-function ?= 4
 CI_THREADS_eco-bench-selftest ?= 4
 CI_THREADS_recovery-function ?= 4
 CI_THREADS_grade-function ?= 4
+CI_THREADS_spare-function ?= 4
+CI_THREADS_spare-place ?= 6
+CI_THREADS_check-spares ?= 1
 .PHONY: ci model-tests function $(addprefix ci-,$(CI_STEPS))
 
 # Installed commands that the build calls, with the asap7 platform
@@ -371,13 +376,23 @@ recovery-function: copy-$(RECOVERY)
 grade-function: copy-$(GRADE)
 	signoff run signoff/$(TOP)_$(GRADE).toml --only lock,design,bench --out $(CI_OUT)/grade-function -j $(THREADS)
 
+# Release 1.4: lock, design and bench of its configuration on its patched copy
+.PHONY: spare-function
+
+spare-function: copy-$(SPARE)
+	signoff run signoff/$(TOP)_$(SPARE).toml --only lock,design,bench --out $(CI_OUT)/spare-function -j $(THREADS)
+
 ci-place: ci-synth
+ci-spare-place: ci-place
+ci-check-spares: ci-spare-place
 ci-check-floorplan ci-check-floorplan-selftest ci-early ci-equiv: ci-place
-ci-eco-function ci-eco-bench-selftest ci-recovery-function ci-grade-function: ci-function
+ci-eco-function ci-eco-bench-selftest ci-recovery-function ci-grade-function ci-spare-function: ci-function
 
 # The place step also writes the floorplan and placed DEF files, so that the three steps that read
 # them do not each write them at the same time.
 CI_GOALS_place = place $(FLOORPLAN_DEF) $(PLACED_DEF)
+CI_GOALS_spare-place = place-$(SPARE) $(SPARE_FLOORPLAN_DEF) $(SPARE_PLACED_DEF)
+CI_GOALS_check-spares = check-floorplan-$(SPARE) check-spares-$(SPARE) check-spares-selftest
 
 $(addprefix ci-,$(CI_STEPS)): ci-%:
 	@echo "ci: start $*"
@@ -487,12 +502,17 @@ port-report:
 	$(foreach corner,ss tt ff,$(call port_timing,$(abspath $(PORT_REPORT_ODB)),$(VIEWS_LIBS_$(corner)),$(abspath $(PORT_REPORT_SIGNOFF))/parasitics/$(PORT_SPEF_$(corner)).spef,$(PORT_REPORT_NAMES),$(abspath $(PORT_REPORT_DIR))/$(corner).txt) && ) true
 	for corner in ss tt ff; do echo "corner $$corner"; cat $(PORT_REPORT_DIR)/$$corner.txt; done
 
-# The views of release 1.3, with its own SDC, and those of 1.2, 1.1 and 1.0.1, each from its routed
-# database and checked against its sign-off run
-.PHONY: views views-1.2 views-1.1 views-1.0.1
+# The views of release 1.4 with its spare map, and those of 1.3, 1.2, 1.1 and 1.0.1, each from its
+# routed database and checked against its sign-off run
+.PHONY: views views-1.3 views-1.2 views-1.1 views-1.0.1
 
-views: layout-$(GRADE)
-	$(MAKE) --no-print-directory views-release VIEWS_ODB=$(GRADE_ECO_RESULTS)/6_final.odb \
+views: layout-$(SPARE)
+	$(MAKE) --no-print-directory views-release VIEWS_ODB=$(SPARE_ECO_RESULTS)/6_final.odb \
+	  VIEWS_SIGNOFF=$(SIGNOFF_OUT_SPARE) FUNC_SDC=$(SPARE_SDC)
+	$(MAKE) --no-print-directory spare-map SPARE_MAP=build/views/$(TOP)_spares.tsv
+
+views-1.3: layout-$(GRADE)
+	$(MAKE) --no-print-directory views-release VIEWS_ODB=$(GRADE_ECO_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.3 \
 	  VIEWS_SIGNOFF=$(SIGNOFF_OUT_GRADE) FUNC_SDC=$(GRADE_SDC)
 
 views-1.2: layout-$(RECOVERY)
@@ -610,6 +630,7 @@ IR_BUILD ?= build
 IR_VARIANT_1.1 := $(IDLE_VARIANT)
 IR_VARIANT_1.2 := $(RECOVERY_ECO_VARIANT)
 IR_VARIANT_1.3 := $(GRADE_ECO_VARIANT)
+IR_VARIANT_1.4 := $(SPARE_ECO_VARIANT)
 IR_TRACE_DIR ?= build/ir_trace
 .PHONY: ir-trace
 
@@ -641,6 +662,7 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_OUT_ECO ?= build/signoff/$(TOP)_$(RELEASE_ECO)
 SIGNOFF_OUT_RECOVERY ?= build/signoff/$(TOP)_$(RECOVERY)
 SIGNOFF_OUT_GRADE ?= build/signoff/$(TOP)_$(GRADE)
+SIGNOFF_OUT_SPARE ?= build/signoff/$(TOP)_$(SPARE)
 .PHONY: signoff signoff-current signoff-older signoff-all own-checks own-checks-eco drc-seeds
 
 OWN_CHECKS := check-floorplan check-routed scan-sim reset-x reset-x-netlist clock-report route-report
@@ -662,35 +684,39 @@ own-checks-eco: eco-idle eco-synth
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS)
 
 # A failing own check does not hold back the sign-off runs; any failure fails the target. make signoff
-# gives all four releases (about four and a half hours on 8 threads): first 1.3 and 1.2, which make
-# signoff-current gives alone, then 1.0.1 and 1.1, which make signoff-older gives alone, then the
-# abstract check of 1.2 against 1.1. signoff-all is the same as signoff. The checks that read sign-off's parasitics or the views
-# (port reports, abstracts) follow the runs of 1.3 and 1.2. The frozen check of 1.2 reads the routed
-# layout of 1.1, so that is built too.
-signoff-current: layout-$(GRADE) synth-$(GRADE) eco-idle layout-$(RECOVERY) synth-$(RECOVERY)
-	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS_GRADE) $(GRADE_CHECK_VARS) || status=1; \
+# gives the two current releases, 1.4 and 1.3, each with its own checks, then their port reports and
+# the abstract check of 1.4 against 1.3. The frozen checks of 1.4 and 1.3 read the routed layouts of
+# 1.3 and 1.2, so those are built too. make signoff-older gives 1.2, 1.1 and 1.0.1 as before (1.2 and
+# its port report, 1.0.1, 1.1, then the abstract check of 1.2 against 1.1); signoff-all runs both, in
+# about six hours on 8 threads.
+signoff signoff-current: layout-$(SPARE) synth-$(SPARE) layout-$(GRADE) synth-$(GRADE) layout-$(RECOVERY)
+	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS_SPARE) $(SPARE_CHECK_VARS) || status=1; \
+	signoff run signoff/$(TOP)_$(SPARE).toml --record --out $(SIGNOFF_OUT_SPARE) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_GRADE) $(GRADE_CHECK_VARS) || status=1; \
 	signoff run signoff/$(TOP)_$(GRADE).toml --record --out $(SIGNOFF_OUT_GRADE) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS_RECOVERY) $(RECOVERY_CHECK_VARS) || status=1; \
-	signoff run signoff/$(TOP)_$(RECOVERY).toml --record --out $(SIGNOFF_OUT_RECOVERY) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k port-report $(SPARE_PORT_VARS) || status=1; \
 	$(MAKE) --no-print-directory -k port-report $(GRADE_PORT_VARS) || status=1; \
-	$(MAKE) --no-print-directory -k port-report $(RECOVERY_PORT_VARS) || status=1; \
 	$(MAKE) --no-print-directory abstract-lefs || status=1; \
 	$(MAKE) --no-print-directory abstract-check || status=1; \
 	exit $$status
 
-signoff signoff-all:
+signoff-all:
 	status=0; $(MAKE) --no-print-directory signoff-current || status=1; \
 	$(MAKE) --no-print-directory signoff-older || status=1; \
-	$(MAKE) --no-print-directory abstract-lefs-1.1 || status=1; \
-	$(MAKE) --no-print-directory abstract-check ABSTRACT_REFERENCE=build/views_1.1/$(TOP).lef \
-	  ABSTRACT_CANDIDATE=build/views_1.2/$(TOP).lef || status=1; \
 	exit $$status
 
-signoff-older: eco eco-idle eco-synth
-	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+signoff-older: eco eco-idle eco-synth layout-$(RECOVERY) synth-$(RECOVERY)
+	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS_RECOVERY) $(RECOVERY_CHECK_VARS) || status=1; \
+	signoff run signoff/$(TOP)_$(RECOVERY).toml --record --out $(SIGNOFF_OUT_RECOVERY) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k port-report $(RECOVERY_PORT_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS) || status=1; \
 	signoff run signoff/$(TOP)_$(RELEASE_ECO).toml --record --out $(SIGNOFF_OUT_ECO) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory abstract-lefs-1.2 || status=1; \
+	$(MAKE) --no-print-directory abstract-lefs-1.1 || status=1; \
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_REFERENCE=build/views_1.1/$(TOP).lef \
+	  ABSTRACT_CANDIDATE=build/views_1.2/$(TOP).lef || status=1; \
 	exit $$status
 
 # The rule check again with two further draws of the sampled windows, each in a folder of its own
@@ -712,12 +738,13 @@ DRC_COVER_JOBS ?= 4
 DRC_COVER_PARALLEL ?= 2
 DRC_COVER_DRAWS_1.2 = 8
 DRC_COVER_DRAWS_1.3 = 3
+DRC_COVER_DRAWS_1.4 = 3
 DRC_WHOLE_JOBS ?= 6
 DRC_DECK = $(ASAP7)/drc/asap7.lydrc
 DRC_WHOLE_ARGS = --deck $(DRC_DECK) --macro-lef $(ASAP7_LEF)/fakeram_256x128.lef \
   $(foreach vt,L SL R,--cell-lef $(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --jobs $(DRC_WHOLE_JOBS)
-.PHONY: drc-cover-1.2 drc-cover-1.3 drc-whole-1.2 drc-whole-1.3 drc-die-1.2 drc-die-1.3 drc-whole-selftest \
-  drc-whole-compare-1.2 drc-whole-compare-1.3
+.PHONY: drc-cover-1.2 drc-cover-1.3 drc-cover-1.4 drc-whole-1.2 drc-whole-1.3 drc-whole-1.4 drc-die-1.2 drc-die-1.3 \
+  drc-die-1.4 drc-whole-selftest drc-whole-compare-1.2 drc-whole-compare-1.3
 
 drc-cover-%: layout-%
 	python3 scripts/drc_cover.py --config signoff/$(TOP)_$*.toml --out build/signoff/drc_cover_$* \
@@ -758,17 +785,21 @@ drc-whole-selftest: layout-1.2
 	! python3 scripts/drc_whole_die.py --tap-only build/drc_whole_selftest/no_taps.def $(DRC_WHOLE_ARGS) \
 	  --config x --draws x --out x --record x
 
-# The LEF abstract of a new release against that of the release before it (by default 1.3 against
-# 1.2). The new release must be a drop-in replacement: the same outline, pins, layers and pin shapes.
-# abstract-lefs writes the abstracts of 1.2 and 1.3 as make views-1.2 and views do, abstract-lefs-1.1
-# that of 1.1 as make views-1.1 does.
-ABSTRACT_REFERENCE ?= build/views_1.2/$(TOP).lef
+# The LEF abstract of a new release against that of the release before it (by default 1.4 against
+# 1.3). The new release must be a drop-in replacement: the same outline, pins, layers and pin shapes.
+# abstract-lefs writes the abstracts of 1.3 and 1.4 as make views-1.3 and views do, abstract-lefs-1.2
+# and abstract-lefs-1.1 those of 1.2 and 1.1 as make views-1.2 and views-1.1 do.
+ABSTRACT_REFERENCE ?= build/views_1.3/$(TOP).lef
 ABSTRACT_CANDIDATE ?= build/views/$(TOP).lef
-.PHONY: abstract-check abstract-selftest abstract-lefs abstract-lefs-1.1
+.PHONY: abstract-check abstract-selftest abstract-lefs abstract-lefs-1.2 abstract-lefs-1.1
 
-abstract-lefs: layout-$(RECOVERY) layout-$(GRADE)
+abstract-lefs: layout-$(GRADE) layout-$(SPARE)
+	$(MAKE) --no-print-directory build/views_1.3/$(TOP).lef VIEWS_ODB=$(GRADE_ECO_RESULTS)/6_final.odb \
+	  VIEWS_DIR=build/views_1.3 FUNC_SDC=$(GRADE_SDC)
+	$(MAKE) --no-print-directory build/views/$(TOP).lef VIEWS_ODB=$(SPARE_ECO_RESULTS)/6_final.odb FUNC_SDC=$(SPARE_SDC)
+
+abstract-lefs-1.2: layout-$(RECOVERY)
 	$(MAKE) --no-print-directory build/views_1.2/$(TOP).lef VIEWS_DIR=build/views_1.2
-	$(MAKE) --no-print-directory build/views/$(TOP).lef VIEWS_ODB=$(GRADE_ECO_RESULTS)/6_final.odb FUNC_SDC=$(GRADE_SDC)
 
 abstract-lefs-1.1: eco-idle
 	$(MAKE) --no-print-directory build/views_1.1/$(TOP).lef VIEWS_ODB=$(IDLE_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.1
@@ -1145,3 +1176,74 @@ $(SPARE_ECO_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/5_route.odb flow/eco.tcl $(G
 
 $(SPARE_ECO_RESULTS)/6_final.gds: $(SPARE_ECO_RESULTS)/6_1_fill.odb flow/final_rc.tcl
 	$(call spare_layout,$(SPARE_ECO_VARIANT),$(KEEP_SYNTH_SPARE_ECO) do-6_report do-gds)
+
+# Own checks of release 1.4: those of 1.3 on the 1.4 database, its patched copy and its synthesis,
+# the figures that its goals name, and the spare check on the placed and the routed design. The
+# four-state simulations read the kit's tie cell models renamed for the SLVT cells of the revision
+# field, as the netlist simulation does for every cell.
+SPARE_FLOORPLAN_DEF := $(FLOW_BUILD)/$(TOP)_$(SPARE_VARIANT)_floorplan.def
+SPARE_PLACED_DEF := $(FLOW_BUILD)/$(TOP)_$(SPARE_VARIANT)_placed.def
+SPARE_CLOCKS := $(FLOW_BUILD)/$(TOP)_$(SPARE_ECO_VARIANT)_clocks.txt
+SPARE_CONGESTION := build/flow/reports/asap7/$(TOP)/$(SPARE_VARIANT)/congestion_post_recover_power.rpt
+SPARE_TIE_MODELS := $(SPARE_COPY)/tie_cells_slvt.v
+OWN_CHECKS_SPARE := check-floorplan-$(SPARE) check-spares-$(SPARE) check-routed check-spares-routed-$(SPARE) \
+                    scan-sim reset-x reset-x-netlist clock-report route-report figures-$(SPARE)
+SPARE_CHECK_VARS = FUNC_SDC=$(SPARE_SDC) ROUTED_RESULTS=$(SPARE_ECO_RESULTS) SLICE_SITES=$(RECOVERY_SLICE_SITES) \
+  ROUTED_TIMING=$(FLOW_BUILD)/$(TOP)_$(SPARE_ECO_VARIANT)_routed_timing.txt \
+  SCAN_DIR=$(FLOW_BUILD)/scan_$(SPARE_ECO_VARIANT) RESET_X_DIR=build/reset_x_$(SPARE) \
+  RESET_X_SOURCES="$(SPARE_COPY_RTL) $(SPARE_TIE_MODELS)" RESET_X_NETLIST=$(SPARE_NETLIST) \
+  RESET_X_TB=$(SPARE_COPY)/tb/txbf_reset_x_tb.sv CLOCK_ODB=$(SPARE_ECO_RESULTS)/6_final.odb \
+  CLOCK_REPORT=$(SPARE_CLOCKS)
+SPARE_PORT_VARS = FUNC_SDC=$(SPARE_SDC) PORT_REPORT_ODB=$(SPARE_ECO_RESULTS)/6_final.odb \
+  PORT_REPORT_SIGNOFF=$(SIGNOFF_OUT_SPARE) PORT_REPORT_DIR=build/ports_$(SPARE)
+CHECK_FLOORPLAN_SPARE = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) --config $(SPARE_CONFIG)
+.PHONY: own-checks-$(SPARE) check-floorplan-$(SPARE) figures-$(SPARE)
+
+own-checks-$(SPARE): layout-$(SPARE) synth-$(SPARE) $(SPARE_TIE_MODELS)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_SPARE) $(SPARE_CHECK_VARS)
+
+$(SPARE_TIE_MODELS): $(SPARE_COPY)/design.json
+	awk '/^module TIE(HI|LO)x1_ASAP7_75t_R/,/^endmodule/' $(ASAP7_MODELS)/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/' > $@
+	test $$(grep -c '^module TIE' $@) -eq 2
+
+$(SPARE_FLOORPLAN_DEF): $(SPARE_RESULTS)/2_floorplan.odb
+	$(call write_def,$<,$@)
+
+$(SPARE_PLACED_DEF): $(SPARE_RESULTS)/3_place.odb
+	$(call write_def,$<,$@)
+
+check-floorplan-$(SPARE): $(SPARE_FLOORPLAN_DEF) $(SPARE_PLACED_DEF)
+	$(CHECK_FLOORPLAN_SPARE) $(SPARE_FLOORPLAN_DEF)
+	$(CHECK_FLOORPLAN_SPARE) $(PLACED_CHECKS) $(SPARE_PLACED_DEF)
+
+# Targets of release 1.4 that sign-off does not measure, as for 1.3
+figures-$(SPARE): $(SPARE_ECO_RESULTS)/6_final.gds
+	python3 scripts/release_figures.py --def $(SPARE_ECO_RESULTS)/6_final.def \
+	  --congestion $(SPARE_CONGESTION) --clock-report $(SPARE_CLOCKS) \
+	  --max-hold-buffers 3000 --max-overflow 104 --max-skew 40 --max-slew 60
+
+# Spares on the placed and on the routed design: every group whole by kind against the stage's own
+# list, every logic cell within reach of a group, inputs tied or on the tree, outputs open, none on a
+# slice site or in a keep-out, and the revision cells paired. The self-test must see a group removed,
+# a floating input and a loaded output.
+SPARE_REACH ?= 30
+CHECK_SPARES = python3 scripts/check_spares.py --lef $(CELL_LEFS) --config $(SPARE_CONFIG) \
+  --groups-file $(SPARE_RESULTS)/spare_groups.tsv --sites $(RECOVERY_SLICE_SITES) --reach $(SPARE_REACH)
+SPARE_MAP ?= build/views/$(TOP)_spares.tsv
+.PHONY: check-spares-$(SPARE) check-spares-routed-$(SPARE) check-spares-selftest spare-map
+
+check-spares-$(SPARE): $(SPARE_PLACED_DEF)
+	$(CHECK_SPARES) --stage placed $(SPARE_PLACED_DEF)
+
+check-spares-routed-$(SPARE): $(SPARE_ECO_RESULTS)/6_final.gds
+	$(CHECK_SPARES) --stage routed $(SPARE_ECO_RESULTS)/6_final.def
+
+check-spares-selftest: $(SPARE_PLACED_DEF)
+	python3 scripts/check_spares_selftest.py scripts/check_spares.py $(SPARE_PLACED_DEF) \
+	  --lef $(CELL_LEFS) --config $(SPARE_CONFIG) --groups-file $(SPARE_RESULTS)/spare_groups.tsv \
+	  --sites $(RECOVERY_SLICE_SITES) --reach $(SPARE_REACH) --stage placed
+
+spare-map: $(SPARE_ECO_RESULTS)/6_final.gds
+	mkdir -p $(dir $(SPARE_MAP))
+	python3 scripts/spare_map.py $(SPARE_ECO_RESULTS)/6_final.def --lef $(CELL_LEFS) --out $(SPARE_MAP)
