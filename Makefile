@@ -285,6 +285,8 @@ SCAN_NETLIST ?= $(ROUTED_RESULTS)/6_final.v
 SCAN_DIR ?= $(FLOW_BUILD)/scan_$(VARIANT)
 SCAN_EXTRA_CYCLES ?= 512
 SCAN_SEED ?= 1
+# Sequential cells that stand off the chains on purpose, as PATTERN COUNT (release 1.4's spare flops)
+SCAN_UNSCANNED ?=
 SCAN_MODELS = $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v) $(ASAP7)/verilog/stdcell/empty.v
 .PHONY: scan-sim
 
@@ -292,6 +294,7 @@ scan-sim:
 	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) --out $(SCAN_DIR) --chains 8 \
 	  --models $(SCAN_MODELS) --macro-model $(ASAP7)/verilog/fakeram_256x128.v \
 	  --testbench tb/txbf_scan_tb.sv --extra-cycles $(SCAN_EXTRA_CYCLES) --seed $(SCAN_SEED) \
+	  $(if $(SCAN_UNSCANNED),--unscanned $(SCAN_UNSCANNED)) \
 	  --simulator "$(SCAN_SIMULATOR)"
 
 # Equivalence of a surviving mutant with the original RTL: the mutant's unit is cut out of txbf in
@@ -1190,7 +1193,8 @@ OWN_CHECKS_SPARE := check-floorplan-$(SPARE) check-spares-$(SPARE) check-routed 
                     scan-sim reset-x reset-x-netlist clock-report route-report figures-$(SPARE)
 SPARE_CHECK_VARS = FUNC_SDC=$(SPARE_SDC) ROUTED_RESULTS=$(SPARE_ECO_RESULTS) SLICE_SITES=$(RECOVERY_SLICE_SITES) \
   ROUTED_TIMING=$(FLOW_BUILD)/$(TOP)_$(SPARE_ECO_VARIANT)_routed_timing.txt \
-  SCAN_DIR=$(FLOW_BUILD)/scan_$(SPARE_ECO_VARIANT) RESET_X_DIR=build/reset_x_$(SPARE) \
+  SCAN_DIR=$(FLOW_BUILD)/scan_$(SPARE_ECO_VARIANT) SCAN_UNSCANNED="spare_*_DFFHQNx1_* $$(grep -c -v '^\#' $(SPARE_RESULTS)/spare_groups.tsv | awk '{print 2 * $$1}')" \
+  RESET_X_DIR=build/reset_x_$(SPARE) \
   RESET_X_SOURCES="$(SPARE_COPY_RTL) $(SPARE_TIE_MODELS)" RESET_X_NETLIST=$(SPARE_NETLIST) \
   RESET_X_TB=$(SPARE_COPY)/tb/txbf_reset_x_tb.sv CLOCK_ODB=$(SPARE_ECO_RESULTS)/6_final.odb \
   CLOCK_REPORT=$(SPARE_CLOCKS)
@@ -1234,15 +1238,15 @@ SPARE_MAP ?= build/views/$(TOP)_spares.tsv
 .PHONY: check-spares-$(SPARE) check-spares-routed-$(SPARE) check-spares-selftest spare-map
 
 check-spares-$(SPARE): $(SPARE_PLACED_DEF)
-	$(CHECK_SPARES) --stage placed $(SPARE_PLACED_DEF)
+	$(CHECK_SPARES) $(SPARE_PLACED_DEF)
 
 check-spares-routed-$(SPARE): $(SPARE_ECO_RESULTS)/6_final.gds
-	$(CHECK_SPARES) --stage routed $(SPARE_ECO_RESULTS)/6_final.def
+	$(CHECK_SPARES) $(SPARE_ECO_RESULTS)/6_final.def
 
 check-spares-selftest: $(SPARE_PLACED_DEF)
 	python3 scripts/check_spares_selftest.py scripts/check_spares.py $(SPARE_PLACED_DEF) \
 	  --lef $(CELL_LEFS) --config $(SPARE_CONFIG) --groups-file $(SPARE_RESULTS)/spare_groups.tsv \
-	  --sites $(RECOVERY_SLICE_SITES) --reach $(SPARE_REACH) --stage placed
+	  --sites $(RECOVERY_SLICE_SITES) --reach $(SPARE_REACH)
 
 spare-map: $(SPARE_ECO_RESULTS)/6_final.gds
 	mkdir -p $(dir $(SPARE_MAP))

@@ -82,6 +82,16 @@ a via stack to M5 every 5.4 um from x = 2.6 to 116.0 um (22 stacks, 8 in 1.2 wit
 run in make signoff with the old SDC. Not checked: a layout, IR drop or power with the 1.3 settings, the
 clock-pin slew with the cluster bound, gate-level runs, equivalence, mutants and the rule check.
 
+DR-46 to DR-54 come from a review of the release 1.4 plan of 8df64fc (the plan, the RTL patch, flow/1.4
+with the scripts that it calls, the hooks of 1.2 and 1.3 that it reuses, and the trial layouts in the
+main build area, read without writing into them). The review ran sign-off's early check on the placed
+DEF of the trial and its coverage check on the patched copy (3 of 3 items), and sign-off's structure,
+equiv and rtl checks on a small design with an unloaded spare flop and gate on a tie cell and an SLVT
+tie cell instantiated in the RTL, which passed. It recomputed the group area (2.041 um2) and the tie
+cells' load (about 10 fF; TIELOx1 has no capacitance or fanout limit in Liberty), and found the chain
+scripts (scan_stitch.tcl, scan_reorder.tcl, the chain check) unaffected, since they trace SDFH flops
+only. The revision change was found to be metal-only, with each pair 0.16 to 1.78 um apart.
+
 The rows closed by the release run of 942d308 passed again in that of fee1b63, which signed off all four
 releases in one clean checkout with the lock compared and recorded the same figures (runs/signoff.rst).
 
@@ -598,3 +608,85 @@ Findings
      - The README names make views for the views of 1.3 and make views-1.2 for those of 1.2.
      - Reading of the README against the Makefile.
      - closed with the README of release 1.3
+   * - DR-46
+     - high
+     - flow/1.4/spare_clocks.tcl asked the timer for a pin's clocks with get_clocks -of_objects, which
+       the layout tool rejects: the trial's clock tree step stopped with STA-0562 after the bank clocks.
+     - The script finds each leaf's clock by following the net through buffers and clock gates to its
+       port.
+     - make cts-1.4 reaches "Spare flops on the tree".
+     - closed by the layout of 1.4 in the release run
+   * - DR-47
+     - high
+     - The shift simulation (scripts/scan_shift_sim.py) fails on any sequential cell that is on no chain,
+       and reported "230 sequential cells on no chain" on the routed trial, so the plan's claim that
+       the shift simulation is that of a design without spares was wrong.
+     - scan_shift_sim.py takes --unscanned PATTERN COUNT: cells that match stand off the chains on
+       purpose, and their number must be the stage's (two flops a group), so that a scan flop that drops
+       off a chain still fails it.
+     - make scan-sim on the routed netlist of 1.4 (own checks of 1.4).
+     - closed by the own checks of 1.4 in the release run
+   * - DR-48
+     - medium
+     - The spare flops' clock pins were left open from global placement until the tree was built, so
+       sign-off's early run on the placed DEF failed constrained ("230 register clock pins have no
+       clock") in both modes.
+     - The stage hangs the spare flops on the core_clk port; a PRE_CTS_TCL hook takes them off before
+       the tree is built, and spare_clocks.tcl joins them to leaves after it.
+     - The spare check (inputs) on the placed and routed DEF; sign-off's constrained check of 1.4.
+     - closed by the release run
+   * - DR-49
+     - medium
+     - The stage wrote the cell names with Tcl's list quoting, which put names holding \[ or $ in braces,
+       so the place finder missed 3,228 of the 12,521 cells of the control units. After detailed
+       placement 85 of them lay more than 15 um from every group centre (worst 23.9 um,
+       u_ingest.stream_exp[30]).
+     - The dump is tab-separated with the names as the database gives them.
+     - The place finder's count of control cells in the layout log; the spare check's reach.
+     - closed by the layout of 1.4 in the release run
+   * - DR-50
+     - medium
+     - The crowding rule never acted: the densest candidate that the trial could take filled 0.734 of its
+       window, under the 0.80 threshold, eleven groups stood within 10 um of the cells that held 67 of
+       the 103 overflow tracks of 1.3, and the limit of 1.4 is 104 tracks. The plan also said that the
+       cover reaches the middle of the triangular array from its edges, which it does not (25.4 and
+       26.6 um against 25).
+     - The threshold is 0.60, and the plan says that groups stand inside the array's box where the cover
+       needs them.
+     - Global-route overflow of 1.4 (figures-1.4, at most 104 tracks).
+     - closed by figures-1.4 in the release run
+   * - DR-51
+     - medium
+     - 81% of the flops are behind clock gates of the RTL and u_csr runs mostly on cfg_clk, so spare flops
+       joined to the nearest core_clk register mostly land on gated core_clk leaves, and a fix that needs
+       a free-running or a cfg_clk flop must also move the clock pin.
+     - A spare flop joins the leaf of core_clk or cfg_clk whose driver is nearest, a gated leaf counted
+       20 um farther. The spare map names each spare's leaf net, and the qualification trial moves one
+       spare flop's clock by metal.
+     - The spare check (clock pins on the core_clk or cfg_clk tree, with the count behind a gate); the
+       qualification trial.
+     - closed by the spare check of the release run; the trial is recorded in runs/
+   * - DR-52
+     - low
+     - The blockage cut left 20 blockages where the floorplan check asks for 4 (its channels item failed),
+       and cutting whole row bands let 109 other cells into the channel's middle.
+     - Each cut is the box of the group alone, and the floorplan check judges a channel over the joint box
+       of its blockages, with every cell in it.
+     - make check-floorplan-1.4 and check-routed on 1.4.
+     - closed by the own checks of 1.4 in the release run
+   * - DR-53
+     - low
+     - Only the revision tie cells were dont_touch; their nets and the read-mux gates that they feed were
+       not, and the ties stayed PLACED while repair rebuilt logic cones in the same stage.
+     - The nets and their loads are dont_touch, and the ties are fixed (FIRM) after detailed placement.
+     - The spare check's revision item on the routed DEF (each tie driving its read-mux pins, paired
+       within 5 um).
+     - closed by the spare check of the release run
+   * - DR-54
+     - low
+     - Figures of the plan were wrong: a group has 33 tied inputs (18 and 15 on its two ties), the trial
+       had 115 groups, 2,070 cells and 234.7 um2, and a spare flop's clock pin draws about 1 uW at
+       1.2 GHz (0.24 mW for 230), so the cost is more than leakage.
+     - The plan gives the figures of the release run and the clock power of the spare flops.
+     - Reading of the plan against the spare check's figures.
+     - closed with the plan of the release run

@@ -47,16 +47,15 @@ than spare gates, so it is not planned for. The control units are another matter
 
 The flops of the design are scan flops (SDFHx1), swapped in after synthesis from the plain flops
 DFFHQNx1. A spare flop is a DFFHQNx1, the design's own flop before the swap. It stays off the eight
-scan chains, so the chains, their balance and the shift simulation are those of a design without
-spares. A spare flop used by a fix is therefore not scanned; the fix's note must say so, and its
+scan chains, so the chains and their balance are those of a design without spares. A spare flop used by a fix is therefore not scanned; the fix's note must say so, and its
 faults count as untested until the next base revision.
 
 One spare group
 ---------------
 
 Each group holds the cells below, all LVT like the bulk of the logic, with every input tied low by
-two TIELOx1 cells of its own and every output open. The flops' clock pins are joined to the leaf net
-of the nearest core_clk register after the clock tree is built (see *Clock tree*).
+two TIELOx1 cells of its own and every output open. The flops' clock pins hang on the core_clk port
+until the clock tree is built and on a leaf of it afterwards (see the table of costs).
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +95,7 @@ of the nearest core_clk register after the clock tree is built (see *Clock tree*
      - 18
      - 2.041
 
-A group has 31 tied inputs, 15 or 16 on each tie cell. The drive strengths are the x1 and x2 cells
+A group has 33 tied inputs, 18 on one tie cell and 15 on the other. The drive strengths are the x1 and x2 cells
 that repair uses most in this design (INVx1 to INVx3, NAND2x1, AO21x1, AO22x1), so that a spare can
 take the place of the gate that a fix changes without a new timing problem. The BUFx4 restores the
 edge of a net that a rewire makes longer.
@@ -113,31 +112,35 @@ leave a choice. The group places are found on the globally placed design by scri
   its 1 um halo) or of a slice site;
 * every logic cell must have a candidate within 25 um, which leaves 5 um of the 30 for the group's
   own spread and for legalization;
+* every 2 um of the core outside the banks counts as a cell too, because repair, the port buffers and
+  the tree put cells after this stage where none stood (the port buffers on the west edge were 38 um
+  from any group in a trial without this);
 * every cell of the control units (u_csr, u_seq, u_ingest and u_out) must have one within 15 um, so
   that the units where fixes are likely have groups denser than the rest;
 * groups are taken greedily, each time the candidate that reaches the most cells still uncovered;
-  a candidate where the placed cells already fill more than 80% of a 10 um window is taken only
-  where nothing else reaches.
+  a candidate where the placed cells already fill more than 60% of a 10 um window is taken only
+  where nothing else reaches. The slice-column ends, where congestion collects, are such windows.
 
-The triangular array is 42 um tall and full of slice sites, and the cover of 25 um reaches its middle
-from its upper and lower edges. The channels between paired banks are 14 um wide and hold the banks'
+The triangular array is 42 um tall and full of slice sites. Its middle is 25.4 and 26.6 um from the
+nearest candidates above and below it, so the cover puts some groups inside the array's box, on
+candidates between the slice columns. The channels between paired banks are 14 um wide and hold the banks'
 own registers in 2 um strips beside a placement blockage that keeps the channel's middle free for the
 pin escapes. Cells there are farther than 30 um from anything outside the channel, so groups must
 stand in it. The detailed placer puts nothing in a blockage and found no room in the full strips (in
 the first trial it spread one group over 36 um), so a group whose centre falls in a blockage is put
 on legal sites inside it by the stage itself and fixed. Eighteen small cells take well under 1% of
-the channel's tracks.
+the channel's tracks, and the blockage is cut around the group's own box.
 
-On the placed design of the first trial, this gave 102 groups for 113,383 logic cells, 9,293 of them
-in the control units: 1,836 spare cells and 208 um2, about 1.1% of the cell area of 1.3. Together
-with the revision cells below the spares cost about 210 um2, well inside the cell area goal of
-21,000 um2 (1.3: 19,608). The figures of the release run are in runs/.
+On the placed design this gives 122 groups for 113,383 logic cells, 12,521 of them in the control
+units: 2,196 spare cells and 249 um2, about 1.3% of the cell area of 1.3. Together with the revision
+cells below the spares cost about 250 um2, well inside the cell area goal of 21,000 um2 (1.3:
+19,608). The figures of the release run are in runs/.
 
 The stage (flow/1.4/spares.tcl, run after the scan stitch of global placement) creates the cells by
 query from the config's group list, names them spare_NNN_KIND_K and their ties spare_NNN_tie_K,
 marks every spare and tie net dont_touch, and places each group in three rows about its centre.
-After detailed placement every spare is fixed (FIRM), so that the clock tree, repair and the routed
-ECO place around it and none of them can resize, remove or move a spare.
+After detailed placement every spare and revision tie is fixed (FIRM), so that the clock tree, repair
+and the routed ECO place around it and none of them can resize, remove or move a spare.
 
 The revision field
 ------------------
@@ -150,7 +153,8 @@ the flow replaces every tie cell of its own (LVT) master with one at each load, 
 layout stage places beside each of the eight a tie cell of the other value, spare_revision_B_lo or
 spare_revision_B_hi, with its output open. To set revision 2, a metal change moves the read-mux pin
 of bit 0 from its TIEHI to spare_revision_0_lo and that of bit 1 from its TIELO to
-spare_revision_1_hi. The patch is eco/txbf_1.4_rtl.patch, applied after those of 1.1 and 1.2; the
+spare_revision_1_hi. The ties, their nets and the read-mux gates that they feed are dont_touch. The
+patch is eco/txbf_1.4_rtl.patch, applied after those of 1.1 and 1.2; the
 bench, coverage, mutants, gate-level runs and equivalence all run on the patched copy, and the
 locked bench reads the ID as in 1.3.
 
@@ -170,15 +174,20 @@ Costs and how the flow keeps the spares
      - Checked by sign-off at SS, TT and FF
    * - Clock tree
      - 204 spare flops as sinks raised the skew of core_clk from 50 to 70 ps in the first trial,
-       with branches to flops that stand alone. They are left out of the tree and join the leaf of
-       the nearest core_clk register afterwards: one pin more on a leaf of up to 16.
+       with branches to flops that stand alone. They hang on the core_clk port until the tree is
+       built (so that timing sees them clocked), leave it while the tree is built, and then join
+       the core_clk or cfg_clk leaf whose driver is nearest, a leaf behind a clock gate counted 20 um
+       farther: one pin more on a leaf of up to 16. 81% of the flops are behind clock gates of the
+       RTL, so a fix that needs a free-running flop may have to move the clock pin too; the spare map
+       names each spare's leaf.
      - Skew and clock-pin slew targets (40 ps, 60 ps at TT)
    * - Congestion
      - 18 cells of about 2 um2 every 30 um or so. Candidates in crowded windows, at the
        slice-column ends among them, are taken last.
      - Global-route overflow at most 104 tracks
-   * - Drop
-     - Leakage only, about 0.2% of the block's power
+   * - Power and drop
+     - A spare flop's clock pin draws about 1 uW at 1.2 GHz (0.87 fJ a cycle at TT), about 0.25 mW
+       for the 244 flops, and the rest leaks
      - Static drop per rail
    * - Removal
      - Repair, the tree builder and the ECO skip dont_touch cells and nets; FIRM cells are not
@@ -186,8 +195,9 @@ Costs and how the flow keeps the spares
      - The spare check after placement and after routing
 
 The own check (scripts/check_spares.py) counts the groups and cells by kind against the stage's own
-list, measures the 30 um reach, and checks that every input is tied or on the clock tree, every
-output is open, no spare is on a slice site or in a keep-out, and the revision cells are paired.
+list, measures the 30 um reach, and checks that every input is tied or on a clock tree, every output
+is open, no spare is on a slice site or in a keep-out, and the revision cells are paired. The shift
+simulation takes the spare flops as cells off the chains on purpose and checks their number.
 
 Qualification
 -------------

@@ -146,15 +146,25 @@ def check_keepouts(design, sizes, checker, halo, channel_density):
     checker.result("keepouts", not intruders,
                    f"{len(intruders)} cells in halos or outside the core" + (f", first {intruders[0]}" if intruders else ""))
 
+    # A channel may be held by several blockages, as where release 1.4 cuts one around a spare group:
+    # blockages that overlap in x make one channel, judged over their joint box with every cell in it
+    channels = []
+    for _, box in sorted(design.blockages, key=lambda item: item[1][0]):
+        if channels and box[0] < channels[-1][2] - 1e-6:
+            last = channels[-1]
+            channels[-1] = (min(last[0], box[0]), min(last[1], box[1]), max(last[2], box[2]), max(last[3], box[3]))
+        else:
+            channels.append(tuple(box))
     dense = []
-    for _, (x1, y1, x2, y2) in design.blockages:
+    for x1, y1, x2, y2 in channels:
         area = sum(sizes[m][0] * sizes[m][1] for m, p in design.components.values()
                    if p and not m.startswith(("fakeram", "TAPCELL")) and x1 <= p[0] < x2 and y1 <= p[1] < y2)
         density = area / ((x2 - x1) * (y2 - y1))
         if density > channel_density:
             dense.append(f"{100 * density:.0f}% at x {x1:.1f}")
-    checker.result("channels", len(design.blockages) == 4 and not dense,
-                   f"{len(design.blockages)} channel blockages, over {100 * channel_density:.0f}%: {dense or 'none'}")
+    checker.result("channels", len(channels) == 4 and not dense,
+                   f"{len(channels)} channels in {len(design.blockages)} blockages, "
+                   f"over {100 * channel_density:.0f}%: {dense or 'none'}")
 
 
 def pin_side(design, place):

@@ -344,23 +344,21 @@ def spare_cells(design):
     return [name for name in design.components if name.startswith("spare_")]
 
 
-def check_inputs(design, macros, clock_port, stage, checker):
-    tree, gated = clock_tree(design, macros, clock_port)
+def check_inputs(design, macros, clock_ports, checker):
+    tree, gated = set(), set()
+    for port in clock_ports:
+        port_tree, port_gated = clock_tree(design, macros, port)
+        tree |= port_tree
+        gated |= port_gated
+    clock_port = " or ".join(clock_ports)
     bad = []
-    tied = clocked = behind_gate = waiting = 0
+    tied = clocked = behind_gate = 0
     for name in spare_cells(design):
         master = design.components[name][0]
         for pin, (direction, use) in macros[master]["pins"].items():
             if direction != "INPUT" or use in ("POWER", "GROUND"):
                 continue
             net = design.net_of.get((name, pin))
-            # Spare flops join the tree after it is built, so on the placed design their clock pins are open
-            if use == "CLOCK" and stage == "placed":
-                if net is None:
-                    waiting += 1
-                else:
-                    bad.append(f"{name}/{pin} on {net} before the tree is built")
-                continue
             if net is None:
                 bad.append(f"{name}/{pin} unconnected")
                 continue
@@ -378,9 +376,8 @@ def check_inputs(design, macros, clock_port, stage, checker):
                 tied += 1
             else:
                 bad.append(f"{name}/{pin} on {net}, driven by {' '.join('/'.join(s) for s in sources) or 'nothing'}")
-    checker.result("inputs", bool(tied) and bool(clocked or waiting) and not bad,
-                   f"{tied} inputs on tie nets, {waiting} clock pins open until the tree is built, "
-                   f"{clocked} clock pins on the {clock_port} tree ({behind_gate} of them behind "
+    checker.result("inputs", bool(tied) and bool(clocked) and not bad,
+                   f"{tied} inputs on tie nets, {clocked} clock pins on the {clock_port} tree ({behind_gate} of them behind "
                    f"a clock gate; the tree is the {len(tree)} nets reached from the port through buffers and "
                    f"clock gates), {len(bad)} wrong" + (f", first {'; '.join(bad[:3])}" if bad else ""))
 
@@ -537,13 +534,11 @@ def main():
     parser.add_argument("--reach", type=float, default=30.0, help="um, Manhattan, cell centre to every member's centre")
     parser.add_argument("--halo", type=float, help="bank keep-out margin (um), by default TXBF_BANK_HALO")
     parser.add_argument("--revision", type=lambda text: int(text, 0), default=0x01, help="value of the revision field")
-    parser.add_argument("--stage", choices=["placed", "routed"], required=True,
-                        help="placed: spare clock pins still open; routed: on the clock tree")
     parser.add_argument("--pair-distance", type=float, default=5.0, help="um from a revision tie to its partner")
     args = parser.parse_args()
 
     config = read_make(args.config)
-    missing = [name for name in ("TXBF_SPARE_GROUP", "TXBF_SPARE_TIE", "TXBF_SPARE_TIE_LOADS", "TXBF_SPARE_CLOCK")
+    missing = [name for name in ("TXBF_SPARE_GROUP", "TXBF_SPARE_TIE", "TXBF_SPARE_TIE_LOADS", "TXBF_SPARE_TREES")
                if name not in config]
     halo = args.halo if args.halo is not None else float(config.get("TXBF_BANK_HALO", "nan"))
     if missing or math.isnan(halo):
@@ -559,7 +554,7 @@ def main():
     checker = Checker()
     complete = check_groups(design, macros, config, args.groups_file, checker)
     check_reach(design, macros, complete, args.reach, checker)
-    check_inputs(design, macros, config["TXBF_SPARE_CLOCK"], args.stage, checker)
+    check_inputs(design, macros, config["TXBF_SPARE_TREES"].split(), checker)
     check_outputs(design, macros, checker)
     check_clearance(design, macros, args.sites, halo, checker)
     check_revision(design, macros, args.revision, args.pair_distance, checker)

@@ -2,6 +2,7 @@
 """Traces the scan chains of a layout netlist of txbf and shifts a pattern through them in the simulator."""
 
 import argparse
+import fnmatch
 import re
 import shlex
 import subprocess
@@ -364,7 +365,7 @@ def check_enables(netlist, cells):
     return wrong
 
 
-def trace(netlist, cells, chains):
+def trace(netlist, cells, chains, unscanned=None):
     clocks = {}
     traced = [trace_chain(netlist, cells, chain, clocks) for chain in range(chains)]
     problems = []
@@ -376,6 +377,12 @@ def trace(netlist, cells, chains):
     sequential = ("flop", "latch", "sequential")
     off_chain = sorted(name for name in netlist.instances
                        if kind_of(netlist, cells, name) in sequential and name not in on_chain)
+    # Spare flops stand off the chains by design; their number must be the one given
+    spares = [name for name in off_chain if unscanned and fnmatch.fnmatchcase(name, unscanned[0])]
+    if unscanned:
+        off_chain = [name for name in off_chain if name not in spares]
+        if len(spares) != unscanned[1]:
+            problems.append(f"{len(spares)} unscanned cells match {unscanned[0]}, expected {unscanned[1]}")
     if off_chain:
         problems.append(f"{len(off_chain)} sequential cells on no chain: {', '.join(off_chain[:5])}")
 
@@ -473,6 +480,8 @@ def main():
     parser.add_argument("--flip", metavar="CHAIN,CYCLE", help="expect one bit inverted, to see the check fail")
     parser.add_argument("--simulator", default="", help="simulator command with {files}, {top} and {seed}")
     parser.add_argument("--trace-only", action="store_true")
+    parser.add_argument("--unscanned", nargs=2, metavar=("PATTERN", "COUNT"),
+                        help="sequential cells left off the chains on purpose (spare flops), and their number")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     if not args.simulator and not args.trace_only:
@@ -484,7 +493,8 @@ def main():
     try:
         cells, primitives = read_models(args.models + args.macro_model)
         netlist = Netlist(args.netlist, args.top, cells)
-        traced, problems, clocks = trace(netlist, cells, args.chains)
+        traced, problems, clocks = trace(netlist, cells, args.chains,
+                                           (args.unscanned[0], int(args.unscanned[1])) if args.unscanned else None)
     except (ScanError, OSError) as error:
         sys.exit(f"scan: FAIL: {error}")
 

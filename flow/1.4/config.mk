@@ -9,12 +9,18 @@ include $(SPARE_DIR)../1.3/config.mk
 export POST_GLOBAL_PLACE_TCL = $(SPARE_DIR)global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SPARE_DIR)detail_place.tcl
 
-# Clock trees as in 1.3, then the steps after the tree with the spare flops joined to it
+# Clock trees as in 1.3, with the spare flops off the clock while the tree is built, then the steps
+# after the tree with the spare flops joined to its leaves
+export PRE_CTS_TCL = $(SPARE_DIR)pre_cts.tcl
+
+# The bound of 1.3 (60 ps at SS) gave a tree of 60.5 ps here, and 51.3 ps at TT on the routed
+# design against the target of 40 ps, so the bound is tighter
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+                  -max_skew 40 -sink_clustering_max_diameter 60 -sink_clustering_size 16
 export POST_CTS_TCL = $(SPARE_DIR)post_cts.tcl
 
-# Spare group: master and count of each kind. The tie cells hold every input low. The flops join
-# a core_clk leaf after the tree is built (flow/1.4/post_cts.tcl), since spare flops among the sinks
-# raised the tree's skew from 50 to 70 ps in the first layout of 1.4.
+# Spare group: master and count of each kind. The tie cells hold every input low. The flops hang on
+# the core_clk port until the tree is built and on a core_clk or cfg_clk leaf afterwards.
 export TXBF_SPARE_GROUP = INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
                           AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 2 \
                           AO21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 \
@@ -22,19 +28,20 @@ export TXBF_SPARE_GROUP = INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7
 export TXBF_SPARE_TIE = TIELOx1_ASAP7_75t_L
 export TXBF_SPARE_TIE_LOADS = 18
 export TXBF_SPARE_CLOCK = core_clk
+export TXBF_SPARE_TREES = core_clk cfg_clk
 
 # Group places (um): every logic cell within TXBF_SPARE_COVER of a group's centre, and every cell of
 # the control units within TXBF_SPARE_CONTROL_COVER, from candidates on a grid of TXBF_SPARE_PITCH.
-# The cover leaves 5 um of the 30 um reach for the group's own spread and legalization; it reaches
-# the middle of the triangular array, 42 um tall and full of slice sites, from its edges. Candidates
-# keep TXBF_SPARE_CLEARANCE from a bank's keep-out and from slice sites, and one where the placed
-# cells already fill more than TXBF_SPARE_MAX_DENSITY of a 10 um window is taken last.
+# The cover leaves 5 um of the 30 um reach for the group's own spread and legalization. Candidates
+# keep TXBF_SPARE_CLEARANCE from a bank's keep-out and from slice sites. One where the placed cells
+# fill more than TXBF_SPARE_MAX_DENSITY of a 10 um window is taken last: the window density of the
+# candidates went up to 0.73 in the first layout, beside the slice-column ends.
 export TXBF_SPARE_COVER = 25
 export TXBF_SPARE_CONTROL_COVER = 15
 export TXBF_SPARE_CONTROL_UNITS = u_csr u_seq u_ingest u_out
 export TXBF_SPARE_PITCH = 4
 export TXBF_SPARE_CLEARANCE = 2
-export TXBF_SPARE_MAX_DENSITY = 0.80
+export TXBF_SPARE_MAX_DENSITY = 0.60
 
 # Routing layers as in 1.3, stated here for the floorplan check, which reads this file alone
 export MIN_ROUTING_LAYER = M2

@@ -1,25 +1,69 @@
-# Spare flops on the built tree: each clock pin joins the leaf net of the nearest core_clk register,
-# so that the tree builder never sees the spares and a spare adds one pin to a leaf. A leaf behind a
-# clock gate clocks the spare only when that gate is open; the spare map lists each spare's leaf.
+# Spare flops on the built tree. Each clock pin joins the leaf net, of core_clk or cfg_clk, whose
+# driver stands nearest to it, with a leaf behind a clock gate counted 20 um farther, so that most
+# spares clock freely and a spare adds one pin and a short wire to a leaf of up to 16. The tree
+# builder never sees the spares, since as sinks they raised the skew of core_clk from 50 to 70 ps in
+# the first layout of 1.4.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bin_size [expr {10 * $dbu}]
-set clock_name $::env(TXBF_SPARE_CLOCK)
+set gate_penalty [expr {20 * $dbu}]
 
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Clock port at the root of a leaf, and whether a clock gate lies on the way
+proc clock_source {net} {
+  set gated 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      return [list "" $gated]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+      set gated 1
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [list "" $gated]
+    }
+    set net [$input getNet]
+  }
+  return [list [[lindex [$net getBTerms] 0] getName] $gated]
+}
+
+# Leaf nets of the registers, by the place of their driver
 set leaves [dict create]
+set seen [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq "NULL"} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
     continue
   }
-  lassign [$inst getLocation] x y
-  dict lappend leaves "[expr {$x / $bin_size}] [expr {$y / $bin_size}]" [list $x $y $inst]
+  dict set seen [$net getName] 1
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [clock_source $net] root gated
+  if {$root ni {core_clk cfg_clk}} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  dict lappend leaves "[expr {$x / $bin_size}] [expr {$y / $bin_size}]" [list $x $y $net $gated $root]
 }
 
 set joined 0
+set free 0
 set farthest 0
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
@@ -29,35 +73,39 @@ foreach inst [$block getInsts] {
   set bin_x [expr {$x / $bin_size}]
   set bin_y [expr {$y / $bin_size}]
   set best ""
-  for {set reach 1} {$best eq "" && $reach <= 8} {incr reach} {
-    set best_distance ""
+  set best_score ""
+  for {set reach 1} {$best eq "" && $reach <= 10} {incr reach 2} {
     for {set i [expr {$bin_x - $reach}]} {$i <= $bin_x + $reach} {incr i} {
       for {set j [expr {$bin_y - $reach}]} {$j <= $bin_y + $reach} {incr j} {
         if {![dict exists $leaves "$i $j"]} {
           continue
         }
         foreach entry [dict get $leaves "$i $j"] {
-          lassign $entry other_x other_y other
-          set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-          if {$best_distance ne "" && $distance >= $best_distance} {
-            continue
+          lassign $entry leaf_x leaf_y net gated root
+          set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+          set score [expr {$distance + $gated * $gate_penalty}]
+          if {$best_score eq "" || $score < $best_score} {
+            set best_score $score
+            set best [list $net $distance $gated]
           }
-          set clocks [get_clocks -quiet -of_objects [get_pins [$other getName]/CLK]]
-          if {[lsearch -exact [get_property $clocks full_name] $clock_name] < 0} {
-            continue
-          }
-          set best_distance $distance
-          set best $other
         }
       }
     }
   }
   if {$best eq ""} {
-    utl::error FLW 933 "No $clock_name register near [$inst getName]"
+    utl::error FLW 933 "No clock leaf near [$inst getName]"
   }
-  [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
-  set farthest [expr {max($farthest, $best_distance)}]
+  lassign $best net distance gated
+  set clock_pin [$inst findITerm CLK]
+  $inst setDoNotTouch 0
+  if {[$clock_pin getNet] ne "NULL"} {
+    $clock_pin disconnect
+  }
+  $clock_pin connect $net
+  $inst setDoNotTouch 1
+  set farthest [expr {max($farthest, $distance)}]
+  incr free [expr {!$gated}]
   incr joined
 }
-utl::report [format "Spare flops on the tree: %d, farthest from their leaf's register %.1f um" \
-  $joined [expr {double($farthest) / $dbu}]]
+utl::report [format "Spare flops on the tree: %d, %d of them on leaves without a clock gate, farthest %.1f um from its leaf's driver" \
+  $joined $free [expr {double($farthest) / $dbu}]]

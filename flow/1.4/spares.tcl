@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  puts $channel [list [$inst getName] [$master getName] [um [$box xMin]] [um [$box yMin]] \
-    [um [$box xMax]] [um [$box yMax]]]
+  puts $channel [join [list [$inst getName] [$master getName] [um [$box xMin]] [um [$box yMin]] \
+    [um [$box xMax]] [um [$box yMax]]] "\t"]
 }
 close $channel
 
@@ -59,6 +59,7 @@ exec python3 [file join $::env(TXBF_ROOT) scripts spare_places.py] \
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set tie_master [$db findMaster $::env(TXBF_SPARE_TIE)]
+set clock_net [[$block findBTerm $::env(TXBF_SPARE_CLOCK)] getNet]
 set contents {}
 foreach {name count} $::env(TXBF_SPARE_GROUP) {
   set master [$db findMaster $name]
@@ -108,7 +109,21 @@ proc place_row_on_sites {names x y box} {
     $inst setDoNotTouch 1
     incr start [[$inst getMaster] getWidth]
   }
-  return [list [$row_box yMin] [$row_box yMax]]
+  return [list [lindex [[$block findInst [lindex $names 0]] getLocation] 0] [$row_box yMin] $start [$row_box yMax]]
+}
+
+proc cut_extent {boxes} {
+  set x1 [lindex $boxes 0]
+  set y1 [lindex $boxes 1]
+  set x2 [lindex $boxes 2]
+  set y2 [lindex $boxes 3]
+  foreach {left bottom right top} $boxes {
+    set x1 [expr {min($x1, $left)}]
+    set y1 [expr {min($y1, $bottom)}]
+    set x2 [expr {max($x2, $right)}]
+    set y2 [expr {max($y2, $top)}]
+  }
+  return [list $x1 $y1 $x2 $y2]
 }
 
 proc blockage_at {x y} {
@@ -153,8 +168,10 @@ foreach line [split [string trim [read [set channel [open $groups_file]]]] "\n"]
       if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
         continue
       }
-      # The flops' clock pins join the built tree after clock tree synthesis (spare_clocks.tcl)
+      # The flops' clock pins stay on the clock port until the tree is built, then join a leaf
+      # (pre_cts.tcl, spare_clocks.tcl)
       if {[$mterm getName] eq "CLK"} {
+        $iterm connect $clock_net
         continue
       }
       if {$tie_net eq "NULL" || $loads == $::env(TXBF_SPARE_TIE_LOADS)} {
@@ -196,6 +213,7 @@ foreach line [split [string trim [read [set channel [open $groups_file]]]] "\n"]
   lappend rows $current
 
   set blockage [blockage_at $x0 $y0]
+  set cut_box {}
   set row -1
   foreach row_members $rows {
     set y [expr {$y0 + $row * $row_height}]
@@ -208,40 +226,48 @@ foreach line [split [string trim [read [set channel [open $groups_file]]]] "\n"]
         set x [expr {$x + [[$inst getMaster] getWidth]}]
       }
     } else {
-      lassign [place_row_on_sites $row_members $x0 $y [$blockage getBBox]] low high
-      dict lappend cuts [$blockage getId] $low $high
+      lappend cut_box {*}[place_row_on_sites $row_members $x0 $y [$blockage getBBox]]
     }
   }
   if {$blockage ne ""} {
+    dict lappend cuts [$blockage getId] [cut_extent $cut_box]
     incr in_channels
   }
   incr groups
 }
 close $channel
 
-# Channel blockages cut around the rows of their groups, keeping their density limit
+# Channel blockages cut around the box of their groups, keeping their density limit: each box that a
+# piece overlaps splits it into the pieces below, above, left and right of the box
 set blockages_by_id [dict create]
 foreach blockage [$block getBlockages] {
   dict set blockages_by_id [$blockage getId] $blockage
 }
-dict for {id spans} $cuts {
+dict for {id boxes} $cuts {
   set blockage [dict get $blockages_by_id $id]
   set box [$blockage getBBox]
   set density [$blockage getMaxDensity]
-  set x1 [$box xMin]
-  set x2 [$box xMax]
-  set bottom [$box yMin]
-  set top [$box yMax]
+  set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
   odb::dbBlockage_destroy $blockage
-  set pieces {}
-  foreach {low high} [lsort -integer -stride 2 -index 0 $spans] {
-    lappend pieces $bottom $low
-    set bottom [expr {max($bottom, $high)}]
+  foreach cut $boxes {
+    lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      if {$cut_x1 >= $x2 || $cut_x2 <= $x1 || $cut_y1 >= $y2 || $cut_y2 <= $y1} {
+        lappend kept $piece
+        continue
+      }
+      lappend kept [list $x1 $y1 $x2 [expr {max($y1, $cut_y1)}]] [list $x1 [expr {min($y2, $cut_y2)}] $x2 $y2] \
+        [list $x1 [expr {max($y1, $cut_y1)}] [expr {max($x1, $cut_x1)}] [expr {min($y2, $cut_y2)}]] \
+        [list [expr {min($x2, $cut_x2)}] [expr {max($y1, $cut_y1)}] $x2 [expr {min($y2, $cut_y2)}]]
+    }
+    set pieces $kept
   }
-  lappend pieces $bottom $top
-  foreach {low high} $pieces {
-    if {$high > $low} {
-      [odb::dbBlockage_create $block $x1 $low $x2 $high] setMaxDensity $density
+  foreach piece $pieces {
+    lassign $piece x1 y1 x2 y2
+    if {$x2 > $x1 && $y2 > $y1} {
+      [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setMaxDensity $density
     }
   }
 }
@@ -264,7 +290,19 @@ foreach inst [$block getInsts] {
   set partner [odb::dbInst_create $block [$db findMaster $other] spare_revision_${bit}_$suffix]
   lassign [$inst getLocation] x y
   place_near $partner [expr {$x + [[$inst getMaster] getWidth]}] $y
+
+  # The tie, its net and the read-mux gates that it feeds keep their cells through repair
   $inst setDoNotTouch 1
+  set net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+  $net setDoNotTouch 1
   incr pairs
 }
 if {$pairs != 8} {
