@@ -13,10 +13,10 @@ export POST_DETAIL_PLACE_TCL = $(SPARE_DIR)detail_place.tcl
 # after the tree with the spare flops joined to its leaves
 export PRE_CTS_TCL = $(SPARE_DIR)pre_cts.tcl
 
-# The bound of 1.3 (60 ps at SS) gave a tree of 60.5 ps here, and 51.3 ps at TT on the routed
-# design against the target of 40 ps, so the bound is tighter
+# The bound of 1.3. A bound of 40 ps kept 52 ps back for routing, built a later tree and gave 56.6 ps
+# at TT on the routed design, against 51.3 ps with 60 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-                  -max_skew 40 -sink_clustering_max_diameter 60 -sink_clustering_size 16
+                  -max_skew 60 -sink_clustering_max_diameter 60 -sink_clustering_size 16
 export POST_CTS_TCL = $(SPARE_DIR)post_cts.tcl
 
 # Spare group: master and count of each kind. The tie cells hold every input low. The flops hang on
@@ -29,6 +29,14 @@ export TXBF_SPARE_TIE = TIELOx1_ASAP7_75t_L
 export TXBF_SPARE_TIE_LOADS = 18
 export TXBF_SPARE_CLOCK = core_clk
 export TXBF_SPARE_TREES = core_clk cfg_clk
+export TXBF_SPARE_LEAF_SINKS = 18
+export TXBF_SPARE_LEAF_LATE = 10
+
+# Leaf sizing after the spares join the tree: the spread of core_clk registers that a leaf may
+# exceed before its driver is sized (ps, at SS, where the target of 40 ps at TT is about 44), and
+# the slew aim of a smaller driver
+export TXBF_LEAF_SKEW = 42
+export TXBF_LEAF_SLEW = 45
 
 # Group places (um): every logic cell within TXBF_SPARE_COVER of a group's centre, and every cell of
 # the control units within TXBF_SPARE_CONTROL_COVER, from candidates on a grid of TXBF_SPARE_PITCH.
