@@ -1251,3 +1251,31 @@ check-spares-selftest: $(SPARE_PLACED_DEF)
 spare-map: $(SPARE_ECO_RESULTS)/6_final.gds
 	mkdir -p $(dir $(SPARE_MAP))
 	python3 scripts/spare_map.py $(SPARE_ECO_RESULTS)/6_final.def --lef $(CELL_LEFS) --out $(SPARE_MAP)
+
+# Qualification trial of release 1.4, not a release: a metal-only change on a copy of its routed
+# database sets the revision to 2 and wires spare cells into u_csr (flow/1.4/eco_trial.tsv). Its
+# sign-off compares the result with the routed DEF of 1.4, base layers kept, and leaves out the
+# function checks, because the ID register reads another revision.
+TRIAL_VARIANT := $(SPARE_VARIANT)_trial
+TRIAL_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(TRIAL_VARIANT)
+TRIAL_CHANGES := flow/$(SPARE)/eco_trial.tsv
+TRIAL_ECO_ENV = ECO_CHANGES=$(abspath $(TRIAL_CHANGES))
+KEEP_SYNTH_TRIAL = -o $(abspath $(TRIAL_RESULTS))/1_2_yosys.v -o $(abspath $(TRIAL_RESULTS))/1_2_yosys.sdc
+SIGNOFF_OUT_TRIAL ?= build/signoff/$(TOP)_$(SPARE)_trial
+.PHONY: eco-trial-$(SPARE) signoff-eco-trial-$(SPARE)
+
+eco-trial-$(SPARE): $(TRIAL_RESULTS)/6_final.gds
+
+$(TRIAL_RESULTS)/6_1_fill.odb: $(SPARE_ECO_RESULTS)/6_final.gds flow/eco_metal.tcl $(TRIAL_CHANGES)
+	rm -rf $(TRIAL_RESULTS) && mkdir -p $(TRIAL_RESULTS)
+	cp $(SPARE_ECO_RESULTS)/1_2_yosys.v $(SPARE_ECO_RESULTS)/1_2_yosys.sdc $(TRIAL_RESULTS)/
+	cp $(SPARE_ECO_RESULTS)/6_final.odb $(TRIAL_RESULTS)/6_0_start.odb
+	cp $(SPARE_ECO_RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/6_0_start.sdc
+	$(call eco,$(TRIAL_VARIANT),$@,$(TRIAL_RESULTS)/6_1_fill.sdc,flow/eco_metal.tcl,6_0_eco_metal,$(TRIAL_ECO_ENV),$(SPARE_CONFIG),$(SPARE_NETLIST))
+
+$(TRIAL_RESULTS)/6_final.gds: $(TRIAL_RESULTS)/6_1_fill.odb flow/final_rc.tcl
+	$(call spare_layout,$(TRIAL_VARIANT),$(KEEP_SYNTH_TRIAL) do-6_report do-gds)
+
+signoff-eco-trial-$(SPARE): eco-trial-$(SPARE) synth-$(SPARE)
+	signoff run signoff/$(TOP)_$(SPARE)_trial.toml --only frozen,routing,parasitics,corners,slack \
+	  --out $(SIGNOFF_OUT_TRIAL) -j 4
