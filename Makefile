@@ -33,7 +33,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
 # Every layout script but the ECO, the reports and the views' writers feeds the floorplan
-LAYOUT_SCRIPTS = $(filter-out flow/eco.tcl flow/eco_idle.tcl flow/report_timing.tcl flow/write_%.tcl,$(wildcard flow/*.tcl))
+LAYOUT_SCRIPTS = $(filter-out flow/eco.tcl flow/eco_idle.tcl flow/eco_metal.tcl flow/report_timing.tcl flow/write_%.tcl,$(wildcard flow/*.tcl))
 
 $(RESULTS)/2_floorplan.odb: $(NETLIST) $(LAYOUT_SCRIPTS) flow/config.mk constraints/txbf_func.sdc constraints/txbf_flow.sdc
 	$(call layout,$(NETLIST),$(VARIANT),floorplan)
