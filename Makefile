@@ -395,7 +395,7 @@ ci-eco-function ci-eco-bench-selftest ci-recovery-function ci-grade-function ci-
 # them do not each write them at the same time.
 CI_GOALS_place = place $(FLOORPLAN_DEF) $(PLACED_DEF)
 CI_GOALS_spare-place = place-$(SPARE) $(SPARE_FLOORPLAN_DEF) $(SPARE_PLACED_DEF)
-CI_GOALS_check-spares = check-floorplan-$(SPARE) check-spares-$(SPARE) check-spares-selftest
+CI_GOALS_check-spares = check-floorplan-$(SPARE) check-floorplan-selftest-$(SPARE) check-spares-$(SPARE) check-spares-selftest
 
 $(addprefix ci-,$(CI_STEPS)): ci-%:
 	@echo "ci: start $*"
@@ -1201,7 +1201,7 @@ SPARE_CHECK_VARS = FUNC_SDC=$(SPARE_SDC) ROUTED_RESULTS=$(SPARE_ECO_RESULTS) SLI
 SPARE_PORT_VARS = FUNC_SDC=$(SPARE_SDC) PORT_REPORT_ODB=$(SPARE_ECO_RESULTS)/6_final.odb \
   PORT_REPORT_SIGNOFF=$(SIGNOFF_OUT_SPARE) PORT_REPORT_DIR=build/ports_$(SPARE)
 CHECK_FLOORPLAN_SPARE = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) --config $(SPARE_CONFIG)
-.PHONY: own-checks-$(SPARE) check-floorplan-$(SPARE) figures-$(SPARE)
+.PHONY: own-checks-$(SPARE) check-floorplan-$(SPARE) check-floorplan-selftest-$(SPARE) figures-$(SPARE)
 
 own-checks-$(SPARE): layout-$(SPARE) synth-$(SPARE) $(SPARE_TIE_MODELS)
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_SPARE) $(SPARE_CHECK_VARS)
@@ -1220,6 +1220,11 @@ $(SPARE_PLACED_DEF): $(SPARE_RESULTS)/3_place.odb
 check-floorplan-$(SPARE): $(SPARE_FLOORPLAN_DEF) $(SPARE_PLACED_DEF)
 	$(CHECK_FLOORPLAN_SPARE) $(SPARE_FLOORPLAN_DEF)
 	$(CHECK_FLOORPLAN_SPARE) $(PLACED_CHECKS) $(SPARE_PLACED_DEF)
+
+# The floorplan check's self-test on the placed design of 1.4, whose channels are held by pieces
+check-floorplan-selftest-$(SPARE): $(SPARE_PLACED_DEF)
+	python3 scripts/check_floorplan_selftest.py scripts/check_floorplan.py $(SPARE_PLACED_DEF) \
+	  --lef $(CELL_LEFS) --config $(SPARE_CONFIG) $(PLACED_CHECKS) --sites $(RECOVERY_SLICE_SITES)
 
 # Targets of release 1.4 that sign-off does not measure, as for 1.3
 figures-$(SPARE): $(SPARE_ECO_RESULTS)/6_final.gds

@@ -177,7 +177,8 @@ Costs and how the flow keeps the spares
        with branches to flops that stand alone. They hang on the core_clk port until the tree is
        built (so that timing sees them clocked), leave it while the tree is built, and then join
        the core_clk or cfg_clk leaf whose driver is nearest, a leaf behind a clock gate counted 20 um
-       farther: one pin more on a leaf of up to 16. 81% of the flops are behind clock gates of the
+       farther and a late leaf or one of 18 pins 30 um farther: one pin more on a leaf of up to 16.
+       Then the drivers of the latest leaves are sized up (flow/1.4/leaf_sizing.tcl). 81% of the flops are behind clock gates of the
        RTL, so a fix that needs a free-running flop may have to move the clock pin too; the spare map
        names each spare's leaf.
      - Skew and clock-pin slew targets (40 ps, 60 ps at TT)
@@ -204,7 +205,10 @@ Qualification
 
 On a scratch copy of the routed 1.4 database a scripted metal-only change (flow/eco_metal.tcl, the
 ECO stage that the next release will use) sets the revision to 2 and connects spare cells into the
-logic of u_csr, with a spare flop moved from its core_clk leaf to a cfg_clk leaf by metal alone. A
+logic of u_csr, with a spare flop moved between the two clock trees by metal alone. The trial moves
+one from its cfg_clk leaf to the core_clk leaf of the register it feeds, because the cfg_clk leaves
+near u_csr's spare flops also clock error_seen, whose hold slack is below 5 ps
+(runs/eco_trial_1.4.rst). A
 scratch sign-off configuration with a [frozen] table on the routed 1.4 DEF (base_layers, ports, pins,
 pin_order, outline) must pass its frozen and routing checks, with setup and hold met at SS and FF.
 If the trial needs a change of the base layers, the base is wrong and is fixed.

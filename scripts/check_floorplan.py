@@ -162,9 +162,36 @@ def check_keepouts(design, sizes, checker, halo, channel_density):
         density = area / ((x2 - x1) * (y2 - y1))
         if density > channel_density:
             dense.append(f"{100 * density:.0f}% at x {x1:.1f}")
-    checker.result("channels", len(channels) == 4 and not dense,
+
+    # Where the pieces leave a gap in a channel, a spare group must stand in it
+    groups = {}
+    for name, (master, place) in design.components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match and place:
+            width, height = sizes[master]
+            box = groups.get(match.group(1), (place[0], place[1], place[0] + width, place[1] + height))
+            groups[match.group(1)] = (min(box[0], place[0]), min(box[1], place[1]),
+                                      max(box[2], place[0] + width), max(box[3], place[1] + height))
+    pieces = [box for _, box in design.blockages]
+    holes = []
+    bank_places = [(place, sizes[master]) for _, master, place in banks(design).values()]
+    bottom = min(place[1] for place, _ in bank_places)
+    top = max(place[1] + size[1] for place, size in bank_places)
+    for x1, y1, x2, y2 in channels:
+        if abs(y1 - bottom) > 0.01 or abs(y2 - top) > 0.01:
+            holes.append(f"channel at x {x1:.1f} spans y {y1:.2f} to {y2:.2f}, the banks {bottom:.2f} to {top:.2f}")
+        columns, rows = int((x2 - x1) / 0.25), int((y2 - y1) / 0.27)
+        for i in range(columns):
+            x = x1 + (i + 0.5) * (x2 - x1) / columns
+            for j in range(rows):
+                y = y1 + (j + 0.5) * (y2 - y1) / rows
+                inside = lambda box: box[0] - 1e-6 <= x <= box[2] + 1e-6 and box[1] - 1e-6 <= y <= box[3] + 1e-6
+                if not any(inside(box) for box in pieces) and not any(inside(box) for box in groups.values()):
+                    holes.append(f"gap at ({x:.2f}, {y:.2f})")
+    checker.result("channels", len(channels) == 4 and not dense and not holes,
                    f"{len(channels)} channels in {len(design.blockages)} blockages, "
-                   f"over {100 * channel_density:.0f}%: {dense or 'none'}")
+                   f"over {100 * channel_density:.0f}%: {dense or 'none'}, "
+                   f"{len(holes)} points without a blockage or a spare group" + (f", first {holes[0]}" if holes else ""))
 
 
 def pin_side(design, place):
