@@ -747,25 +747,28 @@ DRC_DECK = $(ASAP7)/drc/asap7.lydrc
 DRC_WHOLE_ARGS = --deck $(DRC_DECK) --macro-lef $(ASAP7_LEF)/fakeram_256x128.lef \
   $(foreach vt,L SL R,--cell-lef $(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --jobs $(DRC_WHOLE_JOBS)
 .PHONY: drc-cover-1.2 drc-cover-1.3 drc-cover-1.4 drc-whole-1.2 drc-whole-1.3 drc-whole-1.4 drc-die-1.2 drc-die-1.3 \
-  drc-die-1.4 drc-whole-selftest drc-whole-compare-1.2 drc-whole-compare-1.3
+  drc-die-1.4 drc-whole-selftest drc-whole-compare-1.2 drc-whole-compare-1.3 drc-whole-compare-1.4
 
-drc-cover-%: layout-%
+# Static pattern rules, since make finds no implicit rule for a phony target
+DRC_RELEASES := 1.2 1.3 1.4
+
+$(addprefix drc-cover-,$(DRC_RELEASES)): drc-cover-%: layout-%
 	python3 scripts/drc_cover.py --config signoff/$(TOP)_$*.toml --out build/signoff/drc_cover_$* \
 	  --record runs/drc_cover_$*.txt --jobs $(DRC_COVER_JOBS) --parallel $(DRC_COVER_PARALLEL) \
 	  --max-draws $(DRC_COVER_DRAWS_$*)
 
-drc-whole-%: layout-%
+$(addprefix drc-whole-,$(DRC_RELEASES)): drc-whole-%: layout-%
 	python3 scripts/drc_whole_die.py --config signoff/$(TOP)_$*.toml --draws build/signoff/drc_cover_$* \
 	  --cover runs/drc_cover_$*.txt --out build/drc_whole_$* --record runs/drc_whole_$*.txt $(DRC_WHOLE_ARGS)
 
 # The stand-in on the windows of one sign-off draw, which passed there: the two must agree
 DRC_COMPARE_SEED ?= 8
-drc-whole-compare-%: layout-%
+$(addprefix drc-whole-compare-,$(DRC_RELEASES)): drc-whole-compare-%: layout-%
 	python3 scripts/drc_whole_die.py --config signoff/$(TOP)_$*.toml --draws build/signoff/drc_cover_$* \
 	  --cover runs/drc_cover_$*.txt --drawn $(DRC_COMPARE_SEED) --out build/drc_whole_$* \
 	  --record runs/drc_whole_$*_seed$(DRC_COMPARE_SEED).txt $(DRC_WHOLE_ARGS)
 
-drc-die-%:
+$(addprefix drc-die-,$(DRC_RELEASES)): drc-die-%:
 	$(MAKE) --no-print-directory drc-cover-$* || true; \
 	$(MAKE) --no-print-directory drc-whole-$* || exit 1; \
 	echo "drc-die-$*: the draws' windows and the kit's deck on the rest; see runs/drc_cover_$*.txt and runs/drc_whole_$*.txt"
