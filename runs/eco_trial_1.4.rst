@@ -9,8 +9,9 @@ trial is flow/1.4/eco_trial.tsv. ``make eco-trial-1.4`` copies the routed databa
 (build/flow/results/asap7/txbf/release_1.4_eco) into release_1.4_trial, runs the ECO stage and writes
 the final views with the flow's own final stage. ``make signoff-eco-trial-1.4`` runs
 signoff/txbf_1.4_trial.toml with ``--only frozen,routing,parasitics,corners,slack`` into
-build/signoff/txbf_1.4_trial. Both ran at commit e28058d, on the routed 1.4 database built from
-0f30d19, and every figure below comes from them unless a line names another run.
+build/signoff/txbf_1.4_trial. Both were first made at commit e28058d on the routed database of
+run 26, and then again at 74aee5a on the routed database of run 28 (fdf0c83), the layout of the
+release. Every figure below comes from the second pair of runs unless a line names another run.
 
 The change
 ----------
@@ -43,7 +44,8 @@ change list                  18 lines: 2 new nets, 8 pins disconnected, 8 connec
 
 The gate and flop were chosen by timing. We listed every register of u_csr with the setup and hold
 slack at its D pin on the flow's extraction of the routed 1.4 database and the spare group nearest
-to it. u_csr._0656_ had 301.6 ps of setup slack at SS and 44.9 ps of hold slack at FF, drives only
+to it, on the routed database of run 26. u_csr._0656_ had 301.6 ps of setup slack at SS and 44.9 ps
+of hold slack at FF there (300.5 and 44.3 ps on that of run 28), drives only
 cycles[11], and group 005 stands over it: the driver, the register, the AND2, the flop and the
 leaf's buffer all lie within 4.3 um of each other. The plan describes a flop moved from a core_clk
 leaf to a cfg_clk leaf, which is the same metal change in the other direction. The cfg_clk registers
@@ -65,9 +67,8 @@ nets_rerouted                      9          frozen check
 router violations                  0          ECO stage and sign-off's routing check
 routing: opens, shorts, rules      0, 0, 0    routing check, 128,818 signal nets
 antenna violations                 0          ECO stage (check_antennas), not sign-off
-ECO stage                          21 s       ``make eco-trial-1.4``, under 50 s with the
-                                              final views, 2.9 s of it detailed routing
-sign-off                           17.5 min   ``make signoff-eco-trial-1.4``, ``-j 4``
+ECO stage                          49 s       ``make eco-trial-1.4``, with the final views
+sign-off                           17.6 min   ``make signoff-eco-trial-1.4``, ``-j 4``
 ================================== ========== ===============================================
 
 The nine rerouted nets are exactly the nets whose pins changed (both revision nets, u_csr._0656_,
@@ -84,27 +85,28 @@ database, sign-off on its own parasitics of the trial's DEF, over both modes.
 ======================================== ======== ======== ======== ======== ======== ========
 Run                                      SS setup SS hold  TT setup TT hold  FF setup FF hold
 ======================================== ======== ======== ======== ======== ======== ========
-ECO stage, start (routed 1.4)            +2.1     +9.6     +137.2   +7.0     +192.0   +3.2
-ECO stage, result                        +2.1     +9.6     +137.2   +7.0     +192.0   +3.2
-sign-off, trial                          +11.2    +8.9     +133.0   +7.8     +187.5   +1.9
-ECO stage, cycles[11]/D before           +301.6   +97.2    +438.2   +63.7    +514.1   +44.9
-ECO stage, cycles[11]/D after            +273.4   +61.4    +418.2   +37.1    +498.7   +24.4
-ECO stage, spare_005_DFFHQNx1_0/D after  +316.0   +86.3    +445.7   +58.1    +518.2   +40.9
+ECO stage, start (routed 1.4)            +3.5     +6.2     +145.1   +6.0     +195.3   +3.1
+ECO stage, result                        +3.5     +6.2     +145.1   +6.0     +195.3   +3.1
+sign-off, trial                          +14.7    +7.6     +137.6   +5.8     +190.8   +2.3
+ECO stage, cycles[11]/D before           +300.5   +95.7    +444.2   +62.7    +522.9   +44.3
+ECO stage, cycles[11]/D after            +272.4   +61.6    +424.2   +37.5    +507.5   +24.6
+ECO stage, spare_005_DFFHQNx1_0/D after  +315.1   +84.1    +451.8   +56.6    +527.2   +39.9
 ======================================== ======== ======== ======== ======== ======== ========
 
 The worst paths of the design are outside u_csr and are not changed by the trial. Sign-off's worst
-hold, +1.9 ps at FF, is on u_stack.g_bank[0].addr_q[3] into the bank's address pin. At cycles[11]/D
-the hold slack falls to +24.4 ps at FF, because the shortest path now runs from the spare flop
-through the AND2. In the whole-design report of the ECO stage only the cfg_clk hold changed: the
-path into u_csr.csr_rdata[5] gained 0.4 ps at FF (+3.9 to +4.3 ps) and at least 0.7 ps at SS,
-where u_csr.waiting_index[3] is now the worst at +23.2 ps.
+hold, +2.3 ps at FF, is on u_stack.g_bank[7].addr_q[7] into the bank's address pin. At cycles[11]/D
+the hold slack falls to +24.6 ps at FF, because the shortest path now runs from the spare flop
+through the AND2. In the whole-design report of the ECO stage only the cfg_clk hold changed: its
+worst fell from +5.0 to +3.9 ps at FF and from +18.9 to +17.5 ps at SS, on the read paths of the ID
+register (below).
 
 A revision change is not free of timing either. The value of each tie decides which arcs of its
-read-mux gate are live, so the paths into the two changed ID bits change with it. On the same
-extraction, with the start and the trial database read in turn, the FF hold slack into
-u_csr.csr_rdata[8] went from +11.2 to +9.8 ps and into csr_rdata[9] from +7.5 to +8.0 ps, and their
-setup slack at SS stayed at +199.7 and +174.9 ps. A later ECO that sets another revision should read
-these endpoints.
+read-mux gate are live, so the paths into the two changed ID bits change with it. On the database of
+run 26, with the start and the trial database read in turn on the same extraction, the FF hold slack
+into u_csr.csr_rdata[8] went from +11.2 to +9.8 ps and into csr_rdata[9] from +7.5 to +8.0 ps, and
+their setup slack at SS stayed at +199.7 and +174.9 ps. On that of run 28 the worst cfg_clk hold at FF
+after the change, +3.9 ps in the ECO stage (+8.1 ps in sign-off), is the path into
+csr_rdata[8]. A later ECO that sets another revision should read these endpoints.
 
 Report lines
 ------------
@@ -118,12 +120,12 @@ From the ECO stage (build/flow/logs/asap7/txbf/release_1.4_trial/6_0_eco_metal.l
 
 From sign-off::
 
-  PASS  frozen       5 of 5 items passed, 264 s
-  PASS  parasitics   3 of 3 items passed, 824 s
-  PASS  slack        36 of 36 items passed, 829 s
-  PASS  corners      11 of 11 items passed, 829 s
-  PASS  routing      6 of 6 items passed, 993 s
-  figures: wire_length_um=1.2386e+06 period_ns=0.833 setup_slack_ns=0.011191 hold_slack_ns=0.001916
+  PASS  frozen       5 of 5 items passed, 289 s
+  PASS  parasitics   3 of 3 items passed, 879 s
+  PASS  slack        36 of 36 items passed, 884 s
+  PASS  corners      11 of 11 items passed, 884 s
+  PASS  routing      6 of 6 items passed, 1058 s
+  figures: wire_length_um=1.248e+06 period_ns=0.833 setup_slack_ns=0.014746 hold_slack_ns=0.002252
   SIGNOFF PARTIAL txbf_1.4_trial (not signed off): 5 passed; not run: lock, design, bench, ...
 
 A bad change list stops the stage. With the pin B of the spare AND2 written as C in a copy of the
