@@ -1119,7 +1119,8 @@ figures-$(GRADE): $(GRADE_ECO_RESULTS)/6_final.gds
 # Release 1.4: the function and clocks of 1.3, with the revision field of the ID register in tie
 # cells behind a wrapper (eco/txbf_1.4_rtl.patch), synthesized and laid out again in the footprint of
 # 1.3 with spare cell groups (flow/1.4), then the timing ECO
-SPARE_SCRIPTS = $(wildcard flow/$(SPARE)/*.tcl) scripts/spare_places.py
+SPARE_SCRIPTS = $(filter-out flow/$(SPARE)/eco_repair.tcl flow/$(SPARE)/channel_taps.tcl,$(wildcard flow/$(SPARE)/*.tcl)) \
+                scripts/spare_places.py
 KEEP_SYNTH_SPARE = -o $(abspath $(SPARE_RESULTS))/1_2_yosys.v -o $(abspath $(SPARE_RESULTS))/1_2_yosys.sdc
 KEEP_SYNTH_SPARE_ECO = -o $(abspath $(SPARE_ECO_RESULTS))/1_2_yosys.v -o $(abspath $(SPARE_ECO_RESULTS))/1_2_yosys.sdc
 spare_layout = TXBF_REPAIR_HOOK=$(abspath $(GRADE_REPAIR_HOOK)) \
@@ -1174,11 +1175,13 @@ $(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/5_route.odb
 	rm -f $(SPARE_RESULTS)/6_*
 	$(call spare_layout,$(SPARE_VARIANT),$(KEEP_SYNTH_SPARE) finish)
 
-$(SPARE_ECO_RESULTS)/6_1_fill.odb: ECO_HOOK = $(GRADE_ECO_HOOK)
-$(SPARE_ECO_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/5_route.odb flow/eco.tcl $(GRADE_ECO_HOOK)
+# The routed ECO's hook is that of 1.3 followed by the taps beside the channel groups
+$(SPARE_ECO_RESULTS)/6_1_fill.odb: ECO_HOOK = flow/$(SPARE)/eco_repair.tcl
+$(SPARE_ECO_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/5_route.odb flow/eco.tcl $(GRADE_ECO_HOOK) \
+                                   flow/$(SPARE)/eco_repair.tcl flow/$(SPARE)/channel_taps.tcl
 	rm -rf $(SPARE_ECO_RESULTS) && mkdir -p $(SPARE_ECO_RESULTS)
 	cp $(SPARE_RESULTS)/1_2_yosys.v $(SPARE_RESULTS)/1_2_yosys.sdc $(SPARE_ECO_RESULTS)/
-	$(call eco,$(SPARE_VARIANT),$@,$(SPARE_ECO_RESULTS)/6_1_fill.sdc,,,,$(SPARE_CONFIG),$(SPARE_NETLIST))
+	$(call eco,$(SPARE_VARIANT),$@,$(SPARE_ECO_RESULTS)/6_1_fill.sdc,,,TXBF_ECO_REPAIR_TCL=$(abspath $(GRADE_ECO_HOOK)),$(SPARE_CONFIG),$(SPARE_NETLIST))
 
 $(SPARE_ECO_RESULTS)/6_final.gds: $(SPARE_ECO_RESULTS)/6_1_fill.odb flow/final_rc.tcl
 	$(call spare_layout,$(SPARE_ECO_VARIANT),$(KEEP_SYNTH_SPARE_ECO) do-6_report do-gds)

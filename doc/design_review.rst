@@ -671,8 +671,10 @@ Findings
      - The blockage cut left 20 blockages where the floorplan check asks for 4 (its channels item failed),
        and cutting whole row bands let 109 other cells into the channel's middle.
      - Each cut is the box of the group alone, and the floorplan check judges a channel over the joint box
-       of its blockages, with every cell in it.
-     - make check-floorplan-1.4 and check-routed on 1.4.
+       of its blockages, with every cell in it. Since 4bb7dc4 that box must span the banks' height and
+       every point of it without a blockage must lie in a spare group, since a lost piece had gone
+       unseen (runs/release_1.4.rst).
+     - make check-floorplan-1.4 and check-routed on 1.4; make check-floorplan-selftest-1.4.
      - closed by the own checks of 1.4 in the release run
    * - DR-53
      - low

@@ -129,7 +129,10 @@ pin escapes. Cells there are farther than 30 um from anything outside the channe
 stand in it. The detailed placer puts nothing in a blockage and found no room in the full strips (in
 the first trial it spread one group over 36 um), so a group whose centre falls in a blockage is put
 on legal sites inside it by the stage itself and fixed. Eighteen small cells take well under 1% of
-the channel's tracks, and the blockage is cut around the group's own box.
+the channel's tracks, and the blockage is cut around the group's own box. No filler goes into a
+blockage, so each row of such a group would be an n-well without a tap: the routed ECO puts a tap
+cell at the end of each of those rows, in a free site of the channel, after its repair
+(flow/1.4/channel_taps.tcl), so that nothing else moves.
 
 On the placed design this gives 122 groups for 113,383 logic cells, 12,521 of them in the control
 units: 2,196 spare cells and 249 um2, about 1.3% of the cell area of 1.3. Together with the revision

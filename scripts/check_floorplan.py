@@ -166,7 +166,7 @@ def check_keepouts(design, sizes, checker, halo, channel_density):
     # Where the pieces leave a gap in a channel, a spare group must stand in it
     groups = {}
     for name, (master, place) in design.components.items():
-        match = re.match(r"spare_(\d+)_", name)
+        match = re.match(r"(?:TAP_|FILLER_)?spare_(\d+)_", name)
         if match and place:
             width, height = sizes[master]
             box = groups.get(match.group(1), (place[0], place[1], place[0] + width, place[1] + height))
