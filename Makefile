@@ -450,7 +450,10 @@ picture-routed: $(PICTURE_RESULTS)/6_final.gds
 # clock-to-output. The models come from the func SDC without its set_driving_cell lines, since the
 # timing model would otherwise count the clock port's driver into every arc. The mode SDCs are written
 # out in full from constraints/, with the reference registers of the routed layout. The check holds the
-# models to sign-off's timing of the same layout (VIEWS_SIGNOFF).
+# models to sign-off's timing of the same layout (VIEWS_SIGNOFF). With VIEWS_REFERENCE_SIGNOFF the
+# reference registers are taken from that sign-off run's timing instead, nearest the mean at all three
+# corners: in 1.4 the one nearest the slow corner's mean was 5.2 ps from the mean at FF, over the
+# check's bound of 5 ps.
 VIEWS_ODB ?= $(RECOVERY_ECO_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_DEF ?= $(VIEWS_ODB:.odb=.def)
@@ -511,7 +514,7 @@ port-report:
 
 views: layout-$(SPARE)
 	$(MAKE) --no-print-directory views-release VIEWS_ODB=$(SPARE_ECO_RESULTS)/6_final.odb \
-	  VIEWS_SIGNOFF=$(SIGNOFF_OUT_SPARE) FUNC_SDC=$(SPARE_SDC)
+	  VIEWS_SIGNOFF=$(SIGNOFF_OUT_SPARE) FUNC_SDC=$(SPARE_SDC) VIEWS_REFERENCE_SIGNOFF=$(SIGNOFF_OUT_SPARE)
 	$(MAKE) --no-print-directory spare-map SPARE_MAP=build/views/$(TOP)_spares.tsv
 
 views-1.3: layout-$(GRADE)
@@ -541,6 +544,7 @@ $(VIEWS_SDC): $(FUNC_SDC)
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_REFERENCES) &: $(VIEWS_ODB) $(VIEWS_DIR)/$(TOP)_ss.lib $(FUNC_SDC) flow/write_views.tcl
 	$(call write_views,$(abspath $(VIEWS_ODB)),$(VIEWS_LIBS_ss),$(VIEWS_DIR)/$(TOP)_ss.spef)
+	$(if $(VIEWS_REFERENCE_SIGNOFF),python3 scripts/view_reference.py $(VIEWS_REFERENCE_SIGNOFF) $(VIEWS_REFERENCES))
 	grep -E '^views:' $(VIEWS_DIR)/$(TOP)_views.log
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SDC) flow/write_corner_views.tcl
