@@ -615,7 +615,7 @@ Findings
      - The script finds each leaf's clock by following the net through buffers and clock gates to its
        port.
      - make cts-1.4 reaches "Spare flops on the tree".
-     - closed by the layout of 1.4 in the release run
+     - closed by the layout of 1.4 in the release run of 45a749a
    * - DR-47
      - high
      - The shift simulation (scripts/scan_shift_sim.py) fails on any sequential cell that is on no chain,
@@ -625,7 +625,7 @@ Findings
        purpose, and their number must be the stage's (two flops a group), so that a scan flop that drops
        off a chain still fails it.
      - make scan-sim on the routed netlist of 1.4 (own checks of 1.4).
-     - closed by the own checks of 1.4 in the release run
+     - closed by the own checks of 1.4 in the release run of 45a749a
    * - DR-48
      - medium
      - The spare flops' clock pins were left open from global placement until the tree was built, so
@@ -634,7 +634,7 @@ Findings
      - The stage hangs the spare flops on the core_clk port; a PRE_CTS_TCL hook takes them off before
        the tree is built, and spare_clocks.tcl joins them to leaves after it.
      - The spare check (inputs) on the placed and routed DEF; sign-off's constrained check of 1.4.
-     - closed by the release run
+     - closed by the release run of 45a749a
    * - DR-49
      - medium
      - The stage wrote the cell names with Tcl's list quoting, which put names holding \[ or $ in braces,
@@ -643,7 +643,7 @@ Findings
        u_ingest.stream_exp[30]).
      - The dump is tab-separated with the names as the database gives them.
      - The place finder's count of control cells in the layout log; the spare check's reach.
-     - closed by the layout of 1.4 in the release run
+     - closed by the layout of 1.4 in the release run of 45a749a
    * - DR-50
      - medium
      - The crowding rule never acted: the densest candidate that the trial could take filled 0.734 of its
@@ -654,7 +654,7 @@ Findings
      - The threshold is 0.60, and the plan says that groups stand inside the array's box where the cover
        needs them.
      - Global-route overflow of 1.4 (figures-1.4, at most 104 tracks).
-     - closed by figures-1.4 in the release run
+     - closed by figures-1.4 in the release run of 45a749a (77 tracks)
    * - DR-51
      - medium
      - 81% of the flops are behind clock gates of the RTL and u_csr runs mostly on cfg_clk, so spare flops
@@ -665,7 +665,7 @@ Findings
        spare flop's clock by metal.
      - The spare check (clock pins on the core_clk or cfg_clk tree, with the count behind a gate); the
        qualification trial.
-     - closed by the spare check of the release run; the trial is recorded in runs/
+     - closed by the spare check of the release run of 45a749a; the trial is recorded in runs/
    * - DR-52
      - low
      - The blockage cut left 20 blockages where the floorplan check asks for 4 (its channels item failed),
@@ -675,7 +675,7 @@ Findings
        every point of it without a blockage must lie in a spare group, since a lost piece had gone
        unseen (runs/release_1.4.rst).
      - make check-floorplan-1.4 and check-routed on 1.4; make check-floorplan-selftest-1.4.
-     - closed by the own checks of 1.4 in the release run
+     - closed by the own checks of 1.4 in the release run of 45a749a
    * - DR-53
      - low
      - Only the revision tie cells were dont_touch; their nets and the read-mux gates that they feed were
@@ -683,7 +683,7 @@ Findings
      - The nets and their loads are dont_touch, and the ties are fixed (FIRM) after detailed placement.
      - The spare check's revision item on the routed DEF (each tie driving its read-mux pins, paired
        within 5 um).
-     - closed by the spare check of the release run
+     - closed by the spare check of the release run of 45a749a
    * - DR-54
      - low
      - Figures of the plan were wrong: a group has 33 tied inputs (18 and 15 on its two ties), the trial
@@ -691,4 +691,4 @@ Findings
        1.2 GHz (0.24 mW for 230), so the cost is more than leakage.
      - The plan gives the figures of the release run and the clock power of the spare flops.
      - Reading of the plan against the spare check's figures.
-     - closed with the plan of the release run
+     - closed with the plan of the release run of 45a749a

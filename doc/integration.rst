@@ -2,11 +2,78 @@ txbf integration notes
 ======================
 
 txbf is one flat ASAP7 macro of 470.178 x 120.960 um, a strip between the MAC on its north edge and the
-TX baseband on its south edge. It has two synchronous clocks, core_clk at 1.0625 GHz (1.2 GHz in release
-1.3) and cfg_clk at half that rate, one supply pair on M9, and full scan in eight chains. These notes
+TX baseband on its south edge. It has two synchronous clocks, core_clk at 1.0625 GHz (1.2 GHz in releases
+1.3 and 1.4) and cfg_clk at half that rate, one supply pair on M9, and full scan in eight chains. These notes
 give what the SoC must provide at the boundary, what the hand-off views contain and assume, and how to
 rebuild them. The ports and their protocols are given in the txbf interface document, and the layout in
 the txbf specification (Floorplan, Power grid).
+
+Release 1.4
+-----------
+
+Release 1.4 takes the place of 1.3 without change at the boundary. It is the 1.2 GHz grade laid out
+again with spare cells and a revision field that a metal-only change can set, so that the next fix of
+the block can keep the base masks. The outline, the pins with their layers, shapes and order, and the
+M9 supply straps are those of 1.3 (``make abstract-check`` compares the two abstracts), and the clocks,
+port budgets, function and every latency in cycles are unchanged. The ID register still reads version
+1. For the SoC four things change.
+
+The version field of the ID register, bits 15:8, now comes from eight tie cells (u_csr.u_revision)
+instead of a constant in the read logic. It reads 8'h01 in 1.4 and will read the metal revision of a
+later release, so software that must tell metal revisions apart reads it.
+
+The timing models, the SPEF and the netlist are new, because the block was laid out again. The
+precoder's control outputs keep these slacks against the 376 ps output budget at 833 ps, on sign-off's
+parasitics of the layout (``make port-report`` with the variables of 1.4):
+
+=================== ======= ============= ============= =============
+Ports               Release SS setup/hold TT setup/hold FF setup/hold
+=================== ======= ============= ============= =============
+pc_tlast, pc_tuser  1.4     108.4/98.8    153.9/92.3    204.1/67.3
+pc_tvalid           1.4     151.8/144.9   196.0/129.2   243.7/98.6
+pc_tlast, pc_tuser  1.3     47.9/160.2    168.6/135.3   216.3/103.2
+=================== ======= ============= ============= =============
+
+The scan chains keep their ports, their eight lengths of 3,082 flops and the lockup latch of chain 0,
+but the order within each chain is new, so test patterns must be generated again from the netlist of
+1.4. The 244 spare flops are on no chain.
+
+The block draws about 61 mW at TT on the sustained workload at 1.2 GHz (60.8 mW in sign-off, 60.3 mW
+for 1.3), of which 25.3 mW is in the banks; the plan estimates about 0.25 mW for the clock pins of
+the spare flops.
+
+Metal-only changes on 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed database of 1.4 holds 122 spare groups. Each has two INVx2, two NAND2x1, two NOR2x1, one
+AND2x2, one OR2x2, two AO22x1, one AO21x1, one OAI21x1, one XOR2x2, one BUFx4 and two DFFHQNx1 (LVT),
+with every input on one of the group's two TIELOx1 cells and every output open. Every logic cell of
+the core has a whole group within 30 um, and every cell of the control units (u_csr, u_seq, u_ingest,
+u_out) the centre of one within 15 um. The spare flops' clock pins are on leaves of the core_clk or cfg_clk tree, and a
+spare flop that a fix uses is not scanned.
+
+``make views`` writes the spare map, build/views/txbf_spares.tsv, from the routed DEF. It lists every
+spare with its master, group, centre and orientation, and for a flop the clock net it is on. A second
+table gives each revision bit: the tie cell that drives it, its net, and the cell of the other value
+placed beside it (spare_revision_B_lo or spare_revision_B_hi, open). To set a revision, the net of
+each bit that changes moves from its tie cell to the partner.
+
+A change is written as a list of create_net, disconnect and connect lines (pin and net) and made by
+the ECO stage, flow/eco_metal.tcl, on a copy of the routed database. The stage checks every name
+before it changes anything, routes only the nets whose pins changed, stops on any router violation,
+and reports setup and hold at SS, TT and FF before and after. The flow's final stage then writes the
+database, DEF, netlist and GDS. Sign-off of such a change uses a [frozen] table on the routed DEF of
+1.4 with base_layers, ports, pins, pin order and outline kept. ``make eco-trial-1.4`` and ``make
+signoff-eco-trial-1.4`` do all this for the qualification trial (flow/1.4/eco_trial.tsv), which set
+revision 2 and wired a spare AND2 and a spare flop into u_csr (runs/eco_trial_1.4.rst). Note that a
+revision change also changes which arcs of the read logic are live, so the hold slack into
+csr_rdata[15:8] at FF must be read again after it (a few ps in the trial).
+
+``make signoff`` lays out 1.4 from the synthesis of its patched copy (build/eco/1.4, with the patches
+of 1.1, 1.2 and 1.4) and 1.3 from that of its own, and runs the project's checks and the sign-off
+command on both; ``make signoff-older`` does the same for 1.2, 1.1 and 1.0.1. ``make views`` writes
+the views of 1.4 and the spare map into build/views/, and ``make views-1.3`` those of 1.3 into
+build/views_1.3/.
 
 Release 1.3
 -----------
@@ -43,13 +110,11 @@ The scan chains keep their ports, their eight lengths of 3,082 flops and the loc
 but the order of the flops within each chain is new, so test patterns must be generated again from the
 netlist of 1.3.
 
-Every release is rebuilt from one checkout. ``make signoff`` lays out 1.3 from the synthesis of its
-patched copy at 833 ps (build/eco/1.3, with the patches of 1.1 and 1.2) and 1.2 from that of its own,
-and runs the project's checks and the sign-off command on both, then does the same for 1.0.1 and the
-ECO of 1.1; ``make signoff-current`` gives 1.3 and 1.2 alone and ``make signoff-older`` the two older
-releases alone. ``make views`` writes the views of 1.3
-into build/views/, ``make views-1.2`` those of 1.2 into build/views_1.2/, and ``make views-1.1`` and
-``make views-1.0.1`` those of the older releases.
+Every release is rebuilt from one checkout. In release 1.3, ``make signoff`` laid out 1.3 from the
+synthesis of its patched copy at 833 ps (build/eco/1.3, with the patches of 1.1 and 1.2) and 1.2 from
+that of its own, ran the project's checks and the sign-off command on both, then did the same for
+1.0.1 and the ECO of 1.1, and ``make views`` wrote the views of 1.3. Since 1.4 these targets are those
+of its section, and ``make views-1.3`` writes the views of 1.3 into build/views_1.3/.
 
 Release 1.2
 -----------

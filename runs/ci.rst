@@ -152,3 +152,34 @@ beside two draws of the rule check at three jobs each (grade-function 30 s, earl
 
 A clean clone of f263dce, with the whole-die rule check and the records of the release run of fee1b63,
 passed 12 of 12 steps in 9 minutes 22 seconds on an idle machine (grade-function 34 s, early 432 s).
+
+Release 1.4 steps
+-----------------
+
+Release 1.4 adds three steps. spare-function (the lock, design and bench checks of
+signoff/txbf_1.4.toml on its patched copy, ``make copy-1.4``) starts once function has passed.
+spare-place lays out the 1.4 netlist through global placement with its spare stage, and check-spares
+then runs the floorplan check of 1.4, its self-test on the placed design of 1.4, the spare check and
+the spare check's self-test. A clean clone of 45a749a (``CI=true HOME=(empty) bash .ci/run``) passed
+15 of 15 steps in 8 minutes 37 seconds, beside the start of the release run of the same commit (its
+synthesis and layouts at eight threads) and a sign-off run of two checks at two jobs.
+
+========================== ========
+Step                       Time (s)
+========================== ========
+model-tests                4
+synth                      25
+place                      88
+check-floorplan            8
+check-floorplan-selftest   65
+spare-place                199
+equiv                      229
+check-spares               92
+function                   429
+grade-function             33
+eco-bench-selftest         36
+recovery-function          37
+eco-function               38
+spare-function             44
+early                      395
+========================== ========

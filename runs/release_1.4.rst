@@ -54,6 +54,28 @@ No. Run                                        Commit   Skew ps  Slew ps    Over
 
 The goals are at most 40 ps of skew, 60 ps of slew, 104 tracks and 3,000 hold buffers.
 
+The first release run
+---------------------
+
+The first release run, ``make signoff`` in a clean checkout of 74aee5a, stopped on one check of 1.4:
+28 of its checks passed and LVS failed on the wells::
+
+  FAIL  lvs          6 of 7 items passed, 835 s
+        fail wells: 28 n-wells reach no tap (fill every row): 397.17,21.33 um, 37.206,25.5825 um, ...
+
+Every place it named lies in a channel between paired banks, on a row of a spare group that the stage
+put into the channel's blockage. No filler goes into a blockage, and the blockage is cut around the
+group's own box only, so each row of such a group, with any cells that abut it, is an n-well island
+with no tap. In 1.3 nothing stood in those rows. Since 45a749a the routed ECO of 1.4 puts a tap at an
+end of each such island after its repair (flow/1.4/channel_taps.tcl), where a blockage sliver one site
+wide parts two groups it joins them with a filler first, and it cuts the blockage around each new
+cell, since the placement check refuses a fixed cell under a blockage. The first try put the taps in
+the stage after global placement, which moved the rest of the layout (skew 53.7 ps, slew 96.9 ps,
+overflow 119 tracks) and was dropped. Put in after the repair, the taps change nothing else: the own
+figures of run 28 came out again to the digit. The run of 45a749a records 51 taps and 3 fillers for
+the 75 rows of spare groups in the channels, the other 24 rows reaching the filled rows beside the
+channel.
+
 Spares and cells
 ----------------
 

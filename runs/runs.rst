@@ -37,6 +37,9 @@ No. Run                                       Commit   Stage   WNS ps   TNS ps  
 23  1.3: synthesis at 833 ps, 1.2 settings    492b9d3  GDS     +12.8 s  0        +2.0 s   89       0     118,463  19,563 s
 24  1.3: tree skew bounded, grid halo 0.9 um  ad86dda  GDS     0.0      0        +3.1     92       0     -        -
 25  1.3: leaves of 16, bank gates reach 60 um 190328d  GDS     +10.9 s  0        +2.6 s   103      0     118,323  19,608 s
+26  1.4: spares, tree bound 40 ps             0f30d19  GDS     -        -        -        108      0     -        -
+27  1.4: bound 60 ps, spares off late leaves  -        GDS     -        -        -        88       0     -        -
+28  1.4: spares by score, late leaves sized   45a749a  GDS     +14.7 s  0        +2.3 s   77       0     123,397  19,990 s
 === ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
 
 Figures marked s are sign-off's (extracted parasitics, every mode and corner). runs/layout.rst records
@@ -49,7 +52,10 @@ database of run 15 that adds 11 cells and routes 28 nets again without global ro
 has no overflow figure of its own (runs/eco_1.1.rst). Runs 17 to 22 lay out release 1.2 again inside the
 outline of 1.1 (runs/release_1.2.rst); their cells count the routed standard cells without taps, and the
 s figures of runs 18 and 22 come from sign-off's slack check on their routed databases, not a whole run.
-Runs 23 to 25 lay out release 1.3, the 1.2 GHz grade, at 833 ps (runs/release_1.3.rst). The s figures
+Runs 23 to 25 lay out release 1.3, the 1.2 GHz grade, at 833 ps (runs/release_1.3.rst). Runs 26 to 28
+lay out release 1.4 with its spare groups (runs/release_1.4.rst); run 28 was made at fdf0c83 and is the
+release run of 45a749a, with the taps of the channel groups that its routed ECO adds, and its s figures
+come from that run. The s figures
 of run 23 come from sign-off's slack, electrical, power, placement and routing checks, whose routing
 check found 3 end-of-line markers on M2 that the router's own count did not, and those of run 25 from a
 whole sign-off run of its routed database (29 checks passed, the record check waiting for a run with
@@ -84,6 +90,13 @@ Records
 - ir_1.2.rst: where the worst static drop of 1.2 lies and why it rose against 1.1.
 - release_1.3.rst: runs 23 to 25, the layout of release 1.3 at 833 ps: synthesis at the faster clock,
   the skew bound, the clusters of clock gates and the bank clocks under a balanced tree.
+- release_1.4.rst: runs 26 to 28, the layout of release 1.4 with spare groups: the clock tree and the
+  spare flops' leaves, the taps of the channel groups after the first release run, cell counts, and
+  the floorplan and shift checks seen failing.
+- eco_trial_1.4.rst: the qualification trial of 1.4, a metal-only change on a copy of its routed
+  database.
+- drc_cover_1.4.txt and drc_whole_1.4.txt: the draws of sign-off's rule check on the layout of 1.4 and
+  the kit's deck on the windows that they missed (make drc-cover-1.4, drc-whole-1.4).
 - drc_cover_1.2.txt and drc_cover_1.3.txt: the windows of each draw of sign-off's rule check on the
   layouts of 1.2 and 1.3 (make drc-cover-1.2, drc-cover-1.3).
 - drc_whole_1.2.txt and drc_whole_1.3.txt: the kit's deck on each window that those draws missed, and

@@ -71,3 +71,21 @@ txbf_1.3,sounding_overhead_cycles,-21404
 txbf_1.3,synth_cells,103753
 txbf_1.3,timed_endpoints,105936
 txbf_1.3,wire_length_um,1.21565e+06
+txbf_1.4,bench_group_cycles,858.3
+txbf_1.4,bench_lanes,3
+txbf_1.4,bench_sounding_cycles,110596
+txbf_1.4,bench_sounding_total_cycles,126520
+txbf_1.4,cell_area_um2,19989.5
+txbf_1.4,core_area_um2,54337.7
+txbf_1.4,die_area_um2,56872.7
+txbf_1.4,excepted_endpoints,0
+txbf_1.4,exceptions,2
+txbf_1.4,group_cycles_times_lanes,2574.9
+txbf_1.4,hold_slack_ns,0.002252
+txbf_1.4,period_ns,0.833
+txbf_1.4,power_mw,60.8476
+txbf_1.4,setup_slack_ns,0.014747
+txbf_1.4,sounding_overhead_cycles,-21404
+txbf_1.4,synth_cells,104129
+txbf_1.4,timed_endpoints,105936
+txbf_1.4,wire_length_um,1.24803e+06

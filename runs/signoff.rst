@@ -18,6 +18,36 @@ project's folder passes. Release 1.0 was the same run on 61efbbc, 66 minutes lon
 A run of e40b009 before 1.0.1 failed the grid check alone, on filler cells left off the supply nets
 (runs/closure.rst).
 
+Release 1.4, run of 45a749a
+---------------------------
+
+Since release 1.4 ``make signoff`` gives the two current releases, 1.4 and 1.3, and ``make
+signoff-older`` the others. The release run of 1.4 was made in a clean checkout of 45a749a laid out as
+CI's, with the locked files beside it and an empty build folder: ``make signoff THREADS=8
+SIGNOFF_JOBS=8`` from 04:24. It synthesized and laid out 1.4, 1.3 and 1.2 and ran the own checks of
+1.4, and at 05:13 the machine's memory ran out while a sign-off run of the qualification trial and two
+rule-check draws shared it: the kernel stopped the sign-off run of 1.4 after 7 of its checks had
+passed. The same command was started again at 05:14 in the same checkout. It found every layout up to
+date, ran the own checks of 1.4 again and the sign-off command on 1.4 (until 06:02) and 1.3 (until
+06:48), the port reports of both and the abstract check of 1.4 against 1.3, and ended with::
+
+   SIGNOFF PASS txbf_1.4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txbf_1.3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Both lock checks compared the 57 locked files, unchanged. runs/signoff_release_1.4.txt holds the
+summary of 1.4, whose 18 rows are new in runs/signoff.csv; the rows of txbf_1.3 came out equal to the byte to those of the
+release run of fee1b63, and runs/signoff_release_1.3.txt holds this run's summary of 1.3. The own checks of both databases
+passed but for the core_clk skew of 1.4 (43.9 ps against 40 ps), which signoff/pending lists, so make
+exited 2 on that step alone. The abstract check of 1.4 against 1.3 passed (402 pins with the same
+layers and shapes, the outline and the supply shapes on M9). ``make views`` (after pulling 5bda6eb,
+whose choice of the reference registers it needed) and ``make views-1.3`` then passed their check at
+SS, TT and FF in the same checkout (runs/views.rst). The routed DEF of 1.4 has the MD5 sum of that of
+the working folder on which the qualification trial and the rule-check draw ran, and the two GDS files
+differ only in the time stamps of their library and structure records.
+
+The first release run, of 74aee5a, had failed sign-off's LVS of 1.4 on 28 n-wells of the spare groups
+in the channels (runs/release_1.4.rst), with 28 checks passed; 45a749a adds their taps.
+
 All four releases, run of fee1b63
 ---------------------------------
 

@@ -312,3 +312,36 @@ The clock arrivals of the models (core_clk 333.9, 251.3 and 205.2 ps at SS, TT a
 In the clean checkout of the release run of fee1b63 (all four releases; runs/signoff.rst), ``make views``
 and ``make views-1.2`` ran again after ``make signoff`` (66 s for both) and passed their check at SS, TT
 and FF. Every check line of the views of 1.3 equals one of those above, line for line.
+
+Release 1.4
+-----------
+
+In the clean checkout of the release run of 45a749a, after pulling 5bda6eb, ``make views`` wrote the
+views of 1.4 into build/views/ with the spare map (build/views/txbf_spares.tsv: 2,196 spare cells and
+the 8 revision pairs) in 19 s, and its check passed at SS, TT and FF. Since 5bda6eb the reference
+register of each clock comes from sign-off's timing of the layout, the register nearest the mean at all
+three corners (scripts/view_reference.py). The one nearest the slow corner's mean, which the views of
+1.3 still use, was u_stack.g_bank[0].data_q[79] behind a bank's RVT clock gate, and it lay 5.2 ps from
+the mean at FF, over the check's bound of 5 ps, so the first ``make views`` of that checkout failed.
+The check's lines::
+
+   views: reference core_clk u_stack.g_bank[0].data_q[79]$_DFF_P_/CLK, mean clock arrival 339.2 ps
+   views: reference cfg_clk u_csr.irq_enable_q[1]$_DFFE_PP_/CLK, mean clock arrival 360.2 ps
+   views: TT against SS on 20088 table points: median 0.737, highest 0.767 at pc_tuser[9] early cell_fall (20.0, 0.2848) (394.66 against 514.24)
+   views: FF against SS on 20088 table points: median 0.586, highest 0.634 at pc_tuser[9] early cell_fall (20.0, 0.2848) (325.97 against 514.24)
+   views: build/views/txbf_shift.sdc stands alone, 796 port delays
+   views: sign-off in build/signoff/txbf_1.4 timed the same layout (build/flow/results/asap7/txbf/release_1.4_eco/6_final.def)
+   views: corner side   ports  worst model slack            outputs against sign-off      inputs against sign-off
+   views: SS reference registers against the mean: cfg_clk +0.4 ps, core_clk +0.0 ps; driver into the inputs 21.4 to 33.0 ps
+   views: SS     setup    379     49.3 ps pc_tready        251, median  -9.0,  -20.6 to  +20.2 ps  108, median  +5.8, up to  +29.6 ps (fb_tdata[62])
+   views: SS     hold     379     62.1 ps csr_wdata[5]     251, median  +2.7,  -13.9 to  +21.2 ps  118, median +43.3, up to  +66.6 ps (fb_tdata[51])
+   views: TT reference registers against the mean: cfg_clk +0.0 ps, core_clk +0.1 ps; driver into the inputs 13.8 to 21.9 ps
+   views: TT     setup    379    153.1 ps pc_tready        251, median  -6.6,  -13.9 to  +14.3 ps  109, median  +6.1, up to  +24.0 ps (fb_tdata[62])
+   views: TT     hold     379     40.1 ps csr_wdata[5]     251, median  +3.0,   -6.5 to  +14.5 ps  118, median +29.7, up to  +46.0 ps (fb_tdata[51])
+   views: FF reference registers against the mean: cfg_clk -0.2 ps, core_clk -0.1 ps; driver into the inputs 9.6 to 16.1 ps
+   views: FF     setup    379    204.9 ps pc_tready        251, median  -5.4,  -10.4 to  +10.9 ps  109, median  +5.4, up to  +20.4 ps (fb_tdata[62])
+   views: FF     hold     379     27.3 ps csr_wdata[5]     251, median  +2.2,   -6.5 to  +10.2 ps  118, median +22.7, up to  +35.2 ps (fb_tdata[51])
+   views: 1 passed, 0 failed
+
+``make views-1.3`` in the same checkout passed its check at SS, TT and FF as well. The views of 1.2,
+1.1 and 1.0.1 were not built again in this session; their targets are unchanged.
