@@ -10,8 +10,10 @@ trial is flow/1.4/eco_trial.tsv. ``make eco-trial-1.4`` copies the routed databa
 the final views with the flow's own final stage. ``make signoff-eco-trial-1.4`` runs
 signoff/txbf_1.4_trial.toml with ``--only frozen,routing,parasitics,corners,slack`` into
 build/signoff/txbf_1.4_trial. Both were first made at commit e28058d on the routed database of
-run 26, and then again at 74aee5a on the routed database of run 28 (fdf0c83), the layout of the
-release. Every figure below comes from the second pair of runs unless a line names another run.
+run 26, again at 74aee5a on that of run 28 (fdf0c83), and last at 5bda6eb on the routed database of
+the release, run 28 with the taps of the channel groups (45a749a), whose DEF has the MD5 sum of the
+release run's. The ECO stage gave the same figures to the digit on both databases of run 28, and the
+sign-off figures below come from the last run unless a line names another.
 
 The change
 ----------
@@ -67,8 +69,8 @@ nets_rerouted                      9          frozen check
 router violations                  0          ECO stage and sign-off's routing check
 routing: opens, shorts, rules      0, 0, 0    routing check, 128,818 signal nets
 antenna violations                 0          ECO stage (check_antennas), not sign-off
-ECO stage                          49 s       ``make eco-trial-1.4``, with the final views
-sign-off                           17.6 min   ``make signoff-eco-trial-1.4``, ``-j 4``
+ECO stage                          59 s       ``make eco-trial-1.4``, with the final views
+sign-off                           14.0 min   the command of ``make signoff-eco-trial-1.4`` with ``-j 8``
 ================================== ========== ===============================================
 
 The nine rerouted nets are exactly the nets whose pins changed (both revision nets, u_csr._0656_,
@@ -120,11 +122,11 @@ From the ECO stage (build/flow/logs/asap7/txbf/release_1.4_trial/6_0_eco_metal.l
 
 From sign-off::
 
-  PASS  frozen       5 of 5 items passed, 289 s
-  PASS  parasitics   3 of 3 items passed, 879 s
-  PASS  slack        36 of 36 items passed, 884 s
-  PASS  corners      11 of 11 items passed, 884 s
-  PASS  routing      6 of 6 items passed, 1058 s
+  PASS  frozen       5 of 5 items passed, 193 s
+  PASS  parasitics   3 of 3 items passed, 357 s
+  PASS  slack        36 of 36 items passed, 360 s
+  PASS  corners      11 of 11 items passed, 360 s
+  PASS  routing      6 of 6 items passed, 837 s
   figures: wire_length_um=1.248e+06 period_ns=0.833 setup_slack_ns=0.014746 hold_slack_ns=0.002252
   SIGNOFF PARTIAL txbf_1.4_trial (not signed off): 5 passed; not run: lock, design, bench, ...
 
