@@ -343,5 +343,8 @@ The check's lines::
    views: FF     hold     379     27.3 ps csr_wdata[5]     251, median  +2.2,   -6.5 to  +10.2 ps  118, median +22.7, up to  +35.2 ps (fb_tdata[51])
    views: 1 passed, 0 failed
 
-``make views-1.3`` in the same checkout passed its check at SS, TT and FF as well. The views of 1.2,
-1.1 and 1.0.1 were not built again in this session; their targets are unchanged.
+``make views-1.3`` in the same checkout passed its check at SS, TT and FF as well. For the views of
+1.2 the same checkout ran sign-off's slack check of signoff/txbf_1.2.toml on the routed 1.2 database that
+make signoff had built (``--only slack -j 4``: setup +21.9 ps and hold +1.9 ps, as in its release run),
+and ``make views-1.2`` then passed its check at SS, TT and FF, its reference registers 3.3 ps from the
+mean at most. The views of 1.1 and 1.0.1 were not built again; their targets are unchanged.
