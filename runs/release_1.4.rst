@@ -84,6 +84,32 @@ within 30 um of a whole group (``make check-spares-routed-1.4``). The routed dat
 standard cells without taps, filler and decap, 121,193 of them without the spares, against 118,323 in
 1.3. Synthesis gives 104,137 cells for 1.4 and 103,761 for 1.3; no spare exists before placement.
 
+Where the 2,870 cells come from was traced after the release (session of 2026-12-25, on the build
+databases of run 28 and of the 1.3 release layout, written out as DEF at each stage and counted by
+instance name, without spares, taps, filler and decap):
+
+====================  =========  =========  ======
+stage                   1.3        1.4       more
+====================  =========  =========  ======
+global placement        113,055    113,648    +593
+detailed placement      112,781    114,849  +2,068
+clock tree              117,794    119,788  +1,994
+routed                  118,308    121,161  +2,853
+routed repair           118,323    121,193  +2,870
+====================  =========  =========  ======
+
+The step is the setup repair at detailed placement (flow/1.2/place_repair.tcl, which
+flow/1.4/detail_place.tcl runs after the spare stage). In 1.4 it started from -209.7 ps on 153 endpoints, worst at u_seq's clock-gate
+enables and the stack's read-data registers, against -118.3 ps on 39 endpoints in 1.3; the
+legalisation before it moved the cells 33,390 um in all (36.8 um at most) against 26,160 um (30.1 um)
+in 1.3, the spare groups taking sites among the logic. To reach its goal the repair rewrote logic
+cones, which 1.3's did not: 5,911 cells with synthesis's names went and 6,084 rewritten ones came in
+(1.3: 253 and none), and it removed 2,197 buffers and put in 2,905 (1.3: 2,772 and 2,199). Of the
+2,870 cells in the routed database, 1,460 are logic (376 from synthesis, 1,084 from the rewrites up to
+the routed repair), 977 repair buffers, 340 clock-tree buffers (the spare flops' leaves and the leaf
+sizing of run 28), 85 hold buffers and 8 port and slew buffers. The spares' cost thus shows in cells
+at that step, not in slack at sign-off (setup +14.7 ps against +10.9 ps in 1.3).
+
 The checks seen failing
 -----------------------
 
