@@ -196,8 +196,8 @@ The command's notes that bound the figures of 1.0.1:
   runs. The project's own proofs have since shown 15, 18 and 97 equivalent to the original RTL
   (runs/function.rst), which the mutant check does not read.
 
-Whole-die rule check of 1.2 and 1.3
------------------------------------
+Whole-die rule check of 1.2, 1.3 and 1.4
+----------------------------------------
 
 Sign-off's rule check runs the kit's deck on 125 of the die's 624 windows of 10 um a draw, and
 ``--seed`` draws others. ``make drc-cover-1.2`` and ``make drc-cover-1.3`` (scripts/drc_cover.py) draw
@@ -234,7 +234,21 @@ Release Draws        Windows drawn   Stand-in on the other windows              
 1.3     3, 0 viol.   274 of 624      350 windows in 45.5 min, 0 judged markers;     624 of 624, clean
                                      900 bank-pin and 140 latch-up markers apart;
                                      272,166 cells within 30 um of a tap
+1.4     3, 0 viol.   275 of 624      349 windows, 0 judged markers; 872 bank-pin    624 of 624, clean
+                                     and 136 latch-up markers apart; 276,407 cells
+                                     within 30 um of a tap
 ======= ============ =============== ============================================= ==================
+
+The draws and the stand-in of 1.4 ran on this machine's build of the release layout (routed DEF MD5
+054b88f71c9ffbbe2e04a5f949281784, that of the release run of 45a749a; the GDS differs from the release
+run's only in the dates of its library and structures). The first two draws ran while the release was
+recorded, and a first run of the stand-in was stopped then, part way; the third draw (seed 3, 22 minutes
+with four jobs, 63 new windows) and the stand-in on the 349 windows left (14.9 minutes with six jobs, 181
+windows read again from reports of the stopped run on the same GDS and deck; 196 minutes of deck time in
+all) finished it on 2026-12-25 at cdc1dec. The rules not judged are those that the three draws list;
+in the windows of the stand-in LIG.LISD.S.7 has 596 markers against 20 on 1.3, and V1.S.4, absent on
+1.3, 134, both in the list of rules that stock blocks break, which sign-off does not judge either;
+where they come from was not traced.
 
 Both stand-in runs were made on this machine's build of the release layouts, whose routed DEFs have the
 MD5 sums of those of the release run of fee1b63, with the draws of the same layouts. The deck ran on each

@@ -347,4 +347,21 @@ The check's lines::
 1.2 the same checkout ran sign-off's slack check of signoff/txbf_1.2.toml on the routed 1.2 database that
 make signoff had built (``--only slack -j 4``: setup +21.9 ps and hold +1.9 ps, as in its release run),
 and ``make views-1.2`` then passed its check at SS, TT and FF, its reference registers 3.3 ps from the
-mean at most. The views of 1.1 and 1.0.1 were not built again; their targets are unchanged.
+mean at most. The views of 1.1 and 1.0.1 were not built in that checkout; see below.
+
+Views of 1.1 and 1.0.1 built again
+----------------------------------
+
+On 2026-12-25 the layouts of 1.0.1 and 1.1 were built again on main at cdc1dec (``make eco-idle
+THREADS=8 SIGNOFF_JOBS=4``: synthesis, layout and routed ECO of 1.0.1, sign-off's parasitics of it, and
+the ECO of 1.1, 18 minutes), and sign-off's slack check ran on each (``signoff run signoff/txbf.toml
+--only slack --out build/signoff/txbf -j 4`` and the same for signoff/txbf_1.1.toml into
+build/signoff/txbf_1.1). Both gave setup +27.8 ps and hold +8.6 ps, the figures of their release runs in
+runs/signoff.csv to the last digit. The check of 1.1 first stopped because the patched copy of 1.1
+(build/eco/1.1/design.json, which its configuration names) did not exist; ``make eco-copy`` made it, and
+the check then passed. ``make views-1.0.1`` (50 s with THREADS=4) and ``make views-1.1`` then passed their
+check at SS, TT and FF. Each check line of 1.0.1 equals the line of its release record above, with
+build/views_1.0.1 in place of build/views, and each of the twelve sign-off lines of 1.1 equals one of the
+record above. The models of 1.1 compare 20,189 table points between corners, those of 1.0.1 20,279; the
+cause of the difference was not followed.
+
