@@ -243,12 +243,12 @@ The draws and the stand-in of 1.4 ran on this machine's build of the release lay
 054b88f71c9ffbbe2e04a5f949281784, that of the release run of 45a749a; the GDS differs from the release
 run's only in the dates of its library and structures). The first two draws ran while the release was
 recorded, and a first run of the stand-in was stopped then, part way; the third draw (seed 3, 22 minutes
-with four jobs, 63 new windows) and the stand-in on the 349 windows left (14.9 minutes with six jobs, 181
-windows read again from reports of the stopped run on the same GDS and deck; 196 minutes of deck time in
-all) finished it on 2026-12-25 at cdc1dec. The rules not judged are those that the three draws list;
-in the windows of the stand-in LIG.LISD.S.7 has 596 markers against 20 on 1.3, and V1.S.4, absent on
-1.3, 134, both in the list of rules that stock blocks break, which sign-off does not judge either;
-where they come from was not traced.
+with four jobs, 63 new windows) and the stand-in on the 349 windows left (14.9 minutes with six jobs,
+181 windows read again from reports of the stopped run on the same GDS and deck; 196 minutes of deck
+time in all) finished it on 2026-12-25 at 11211d8 and cdc1dec, which differ in records only. The rules
+not judged are those that the three draws list; in the windows of the stand-in LIG.LISD.S.7 has 596
+markers against 20 on 1.3, and V1.S.4, absent on 1.3, 134, both in the list of rules that stock blocks
+break, which sign-off does not judge either; where they come from was not traced.
 
 Both stand-in runs were made on this machine's build of the release layouts, whose routed DEFs have the
 MD5 sums of those of the release run of fee1b63, with the draws of the same layouts. The deck ran on each

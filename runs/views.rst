@@ -352,7 +352,7 @@ mean at most. The views of 1.1 and 1.0.1 were not built in that checkout; see be
 Views of 1.1 and 1.0.1 built again
 ----------------------------------
 
-On 2026-12-25 the layouts of 1.0.1 and 1.1 were built again on main at cdc1dec (``make eco-idle
+On 2026-12-25 the layouts of 1.0.1 and 1.1 were built again on main at 11211d8 (``make eco-idle
 THREADS=8 SIGNOFF_JOBS=4``: synthesis, layout and routed ECO of 1.0.1, sign-off's parasitics of it, and
 the ECO of 1.1, 18 minutes), and sign-off's slack check ran on each (``signoff run signoff/txbf.toml
 --only slack --out build/signoff/txbf -j 4`` and the same for signoff/txbf_1.1.toml into
