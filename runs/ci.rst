@@ -183,3 +183,7 @@ eco-function               38
 spare-function             44
 early                      395
 ========================== ========
+
+A clean clone of 2daa132, with the whole-die rule check of 1.4 and the views of 1.1 and 1.0.1
+recorded, passed 15 of 15 steps in 7 minutes 54 seconds on an idle machine (spare-function 35 s,
+check-spares 83 s, early 357 s).
