@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
   dict set next $source [$inst getName]
 }
 
-# Repair may have put its own buffers in place of a scan output buffer
+# Repair may have put its own buffers, hold buffers among them, in place of a scan output buffer
 proc reaches_port {net port} {
   set frontier [list $net]
   for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
@@ -76,7 +76,8 @@ proc reaches_port {net port} {
       }
       foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+        if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match HB* $master]
+                                        || [string match INV* $master])} {
           lappend ahead [[[$iterm getInst] findITerm Y] getNet]
         }
       }
