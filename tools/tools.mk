@@ -197,6 +197,13 @@ PORT_LIBS="$(strip $(2))" LAYOUT_ODB=$(1) PORT_SDC=$(abspath $(FUNC_SDC)) PORT_S
   PORT_NAMES="$(4)" PORT_REPORT=$(5) $(LAYPNR) -exit scripts/port_timing.tcl > $(5).log 2>&1 || (tail $(5).log; exit 1)
 endef
 
+# Slack from scan_en by kind of endpoint in one mode and corner, on given parasitics
+# $(call scan_en_timing,ODB,LIBS,SPEF,SDC,REPORT)
+define scan_en_timing
+SCAN_EN_LIBS="$(strip $(2))" LAYOUT_ODB=$(1) SCAN_EN_SDC=$(abspath $(4)) SCAN_EN_SPEF=$(3) \
+  SCAN_EN_REPORT=$(5) $(LAYPNR) -exit scripts/scan_en_timing.tcl > $(5).log 2>&1 || (tail $(5).log; exit 1)
+endef
+
 # Analysis script on a layout database, reading its inputs from ENVIRONMENT
 # $(call layout_script,SCRIPT,LOG,ENVIRONMENT)
 define layout_script
