@@ -18,7 +18,8 @@ foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
 }
 
 # Scan shift is off in this mode: the scan flops take their functional data and the clock gates
-# follow their enables.
+# follow their enables. scan_en stays low through functional operation, and the shift mode times its
+# switching.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
@@ -50,7 +51,8 @@ set_output_delay {*}$core_ref -min 0 $pc_out
 set_input_delay {*}$core_ref -max 376 [get_ports pc_tready]
 set_input_delay {*}$core_ref -min 0 [get_ports pc_tready]
 
-# Core reset and scan, at 40% of the core period as at the abutments
+# Core reset and scan, at 40% of the core period as at the abutments. scan_en is held low above, so
+# its delay here reaches no path.
 set core_share [expr {0.4 * $core_period}]
 set core_misc_in [get_ports {core_rst_n scan_en scan_in[*]}]
 set_input_delay {*}$core_ref -max $core_share $core_misc_in

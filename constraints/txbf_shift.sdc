@@ -16,8 +16,9 @@ foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
   set_clock_uncertainty -from $launch -to $capture -hold [expr {8 + $port_skew}]
 }
 
-# Scan shift is on in this mode: every scan flop takes its scan input and the clock gates are held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, so that its rise and fall are timed at the shift period from the
+# tester budget below, setup and hold, to every scan flop's SE pin, every clock gate's test pin and the
+# gates in front of the banks' ce and we. The functional paths are timed at this period too.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
