@@ -124,6 +124,21 @@ SPARE_NETLIST := $(SPARE_SYNTH_DIR)/$(TOP).v
 SPARE_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(SPARE_VARIANT)
 SPARE_ECO_VARIANT := $(SPARE_VARIANT)_eco
 SPARE_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(SPARE_ECO_VARIANT)
+SPARE_SIGNOFF ?= signoff/$(TOP)_$(SPARE).toml
+
+# Release 1.4.1, release 1.4 with the ingest's repair, laid out again by the rules and flow of 1.4
+# under names of its own (see its block below)
+REPAIR := 1.4.1
+REPAIR_VARIANT := release_$(REPAIR)
+REPAIR_COPY := build/eco/$(REPAIR)
+REPAIR_PATCHES = $(SPARE_PATCHES) eco/txbf_$(REPAIR)_rtl.patch eco/txbf_$(REPAIR)_bench.patch
+REPAIR_SYNTH_DIR := $(FLOW_BUILD)/synth_eco_$(REPAIR)
+REPAIR_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(REPAIR_VARIANT)
+REPAIR_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(REPAIR_VARIANT)_eco
+SIGNOFF_OUT_REPAIR ?= build/signoff/$(TOP)_$(REPAIR)
+REPAIR_VARS = SPARE_COPY=$(REPAIR_COPY) SPARE_PATCHES="$(REPAIR_PATCHES)" \
+  SPARE_VARIANT=$(REPAIR_VARIANT) SPARE_SYNTH_DIR=$(REPAIR_SYNTH_DIR) SIGNOFF_OUT_SPARE=$(SIGNOFF_OUT_REPAIR) \
+  SPARE_SIGNOFF=signoff/$(TOP)_$(REPAIR).toml
 
 # Release 1.1: pc_tlast and pc_tuser are gated with pc_tvalid, as an ECO on the routed database of
 # 1.0.1, which the rules above still rebuild unchanged. The RTL and bench changes are patches in eco/
@@ -325,13 +340,14 @@ mutant-induct: $(MUTANT_DESIGN)
 # place (6), then beside early (4), equiv (1) and the two floorplan checks (1 each). With fewer than
 # 4 jobs early runs its two timing audits one after the other, which cost it over two minutes. The
 # release 1.1 steps (lock, design and bench on the patched copy, and the bench's own test on the
-# unpatched RTL) and the release 1.2, 1.3 and 1.4 steps (lock, design and bench on their patched
-# copies) wait for function, so that they take its cores. The synthesis and placement of 1.4 (6)
-# follow those of 1.0.1, and the floorplan and spare checks of its placed design follow them.
+# unpatched RTL), the release 1.2, 1.3 and 1.4 steps (lock, design and bench on their patched
+# copies) and the test of 1.4.1's bench on the RTL of 1.4 wait for function, so that they take its
+# cores. The synthesis and placement of 1.4.1 (6) follow those of 1.0.1, and the floorplan and spare
+# checks of its placed design and the lock, design and bench of its copy follow them.
 CI_OUT := build/ci
 CI_STEPS := model-tests function synth place check-floorplan check-floorplan-selftest early equiv \
             eco-function eco-bench-selftest recovery-function grade-function spare-function \
-            spare-place check-spares
+            report-tail-selftest spare-place check-spares repair-function
 CI_THREADS_function ?= 8
 CI_THREADS_synth ?= 6
 CI_THREADS_place ?= 6
@@ -383,19 +399,21 @@ grade-function: copy-$(GRADE)
 .PHONY: spare-function
 
 spare-function: copy-$(SPARE)
-	signoff run signoff/$(TOP)_$(SPARE).toml --only lock,design,bench --out $(CI_OUT)/spare-function -j $(THREADS)
+	signoff run $(SPARE_SIGNOFF) --only lock,design,bench --out $(CI_OUT)/function-$(SPARE_VARIANT) -j $(THREADS)
 
 ci-place: ci-synth
 ci-spare-place: ci-place
-ci-check-spares: ci-spare-place
+ci-check-spares ci-repair-function: ci-spare-place
 ci-check-floorplan ci-check-floorplan-selftest ci-early ci-equiv: ci-place
-ci-eco-function ci-eco-bench-selftest ci-recovery-function ci-grade-function ci-spare-function: ci-function
+ci-eco-function ci-eco-bench-selftest ci-recovery-function ci-grade-function ci-spare-function \
+  ci-report-tail-selftest ci-repair-function: ci-function
 
 # The place step also writes the floorplan and placed DEF files, so that the three steps that read
 # them do not each write them at the same time.
 CI_GOALS_place = place $(FLOORPLAN_DEF) $(PLACED_DEF)
-CI_GOALS_spare-place = place-$(SPARE) $(SPARE_FLOORPLAN_DEF) $(SPARE_PLACED_DEF)
-CI_GOALS_check-spares = check-floorplan-$(SPARE) check-floorplan-selftest-$(SPARE) check-spares-$(SPARE) check-spares-selftest
+CI_GOALS_spare-place = place-defs-$(REPAIR)
+CI_GOALS_check-spares = check-floorplan-$(REPAIR) check-floorplan-selftest-$(REPAIR) check-spares-$(REPAIR) \
+                        check-spares-selftest-$(REPAIR)
 
 $(addprefix ci-,$(CI_STEPS)): ci-%:
 	@echo "ci: start $*"
@@ -508,14 +526,39 @@ port-report:
 	$(foreach corner,ss tt ff,$(call port_timing,$(abspath $(PORT_REPORT_ODB)),$(VIEWS_LIBS_$(corner)),$(abspath $(PORT_REPORT_SIGNOFF))/parasitics/$(PORT_SPEF_$(corner)).spef,$(PORT_REPORT_NAMES),$(abspath $(PORT_REPORT_DIR))/$(corner).txt) && ) true
 	for corner in ss tt ff; do echo "corner $$corner"; cat $(PORT_REPORT_DIR)/$$corner.txt; done
 
-# The views of release 1.4 with its spare map, and those of 1.3, 1.2, 1.1 and 1.0.1, each from its
-# routed database and checked against its sign-off run
-.PHONY: views views-1.3 views-1.2 views-1.1 views-1.0.1
+# Setup and hold from scan_en in the shift mode, where it switches, at SS and FF on sign-off's
+# parasitics, by kind of endpoint: every scan flop's SE pin, every clock gate's test pin and the banks'
+# ce and we pins must be reached, with no negative slack. The self-test reads the func SDC, which holds
+# scan_en low, and must fail.
+SCAN_EN_ODB ?= $(REPAIR_ECO_RESULTS)/6_final.odb
+SCAN_EN_SIGNOFF ?= $(SIGNOFF_OUT_REPAIR)
+SCAN_EN_SDC ?= constraints/txbf_shift.sdc
+SCAN_EN_DIR ?= build/scan_en_$(REPAIR)
+.PHONY: scan-en-report scan-en-selftest
 
-views: layout-$(SPARE)
-	$(MAKE) --no-print-directory views-release VIEWS_ODB=$(SPARE_ECO_RESULTS)/6_final.odb \
+scan-en-report:
+	mkdir -p $(SCAN_EN_DIR)
+	$(foreach corner,ss ff,$(call scan_en_timing,$(abspath $(SCAN_EN_ODB)),$(VIEWS_LIBS_$(corner)),$(abspath $(SCAN_EN_SIGNOFF))/parasitics/$(PORT_SPEF_$(corner)).spef,$(SCAN_EN_SDC),$(abspath $(SCAN_EN_DIR))/$(corner).txt) && ) true
+	for corner in ss ff; do echo "corner $$corner"; cat $(SCAN_EN_DIR)/$$corner.txt; done
+
+scan-en-selftest:
+	! $(MAKE) --no-print-directory scan-en-report SCAN_EN_SDC=$(SPARE_SDC) SCAN_EN_DIR=build/scan_en_selftest
+	grep -q "not reached from scan_en" build/scan_en_selftest/ss.txt.log
+	@echo "scan-en-selftest: the report fails where the SDC holds scan_en low"
+
+# The views of release 1.4.1 and of 1.4, each with its spare map, and those of 1.3, 1.2, 1.1 and
+# 1.0.1, each from its routed database and checked against its sign-off run
+.PHONY: views views-1.4 views-1.3 views-1.2 views-1.1 views-1.0.1
+
+views: layout-$(REPAIR)
+	$(MAKE) --no-print-directory views-release VIEWS_ODB=$(REPAIR_ECO_RESULTS)/6_final.odb \
+	  VIEWS_SIGNOFF=$(SIGNOFF_OUT_REPAIR) FUNC_SDC=$(SPARE_SDC) VIEWS_REFERENCE_SIGNOFF=$(SIGNOFF_OUT_REPAIR)
+	$(MAKE) --no-print-directory spare-map SPARE_MAP=build/views/$(TOP)_spares.tsv $(REPAIR_VARS)
+
+views-1.4: layout-$(SPARE)
+	$(MAKE) --no-print-directory views-release VIEWS_ODB=$(SPARE_ECO_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.4 \
 	  VIEWS_SIGNOFF=$(SIGNOFF_OUT_SPARE) FUNC_SDC=$(SPARE_SDC) VIEWS_REFERENCE_SIGNOFF=$(SIGNOFF_OUT_SPARE)
-	$(MAKE) --no-print-directory spare-map SPARE_MAP=build/views/$(TOP)_spares.tsv
+	$(MAKE) --no-print-directory spare-map SPARE_MAP=build/views_1.4/$(TOP)_spares.tsv
 
 views-1.3: layout-$(GRADE)
 	$(MAKE) --no-print-directory views-release VIEWS_ODB=$(GRADE_ECO_RESULTS)/6_final.odb VIEWS_DIR=build/views_1.3 \
@@ -670,7 +713,7 @@ SIGNOFF_OUT_ECO ?= build/signoff/$(TOP)_$(RELEASE_ECO)
 SIGNOFF_OUT_RECOVERY ?= build/signoff/$(TOP)_$(RECOVERY)
 SIGNOFF_OUT_GRADE ?= build/signoff/$(TOP)_$(GRADE)
 SIGNOFF_OUT_SPARE ?= build/signoff/$(TOP)_$(SPARE)
-.PHONY: signoff signoff-current signoff-older signoff-all own-checks own-checks-eco drc-seeds
+.PHONY: signoff signoff-current signoff-spare signoff-1.4 signoff-older signoff-all own-checks own-checks-eco drc-seeds
 
 OWN_CHECKS := check-floorplan check-routed scan-sim reset-x reset-x-netlist clock-report route-report
 
@@ -691,17 +734,29 @@ own-checks-eco: eco-idle eco-synth
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) $(ECO_CHECK_VARS)
 
 # A failing own check does not hold back the sign-off runs; any failure fails the target. make signoff
-# gives the two current releases, 1.4 and 1.3, each with its own checks, then their port reports and
-# the abstract check of 1.4 against 1.3. The frozen checks of 1.4 and 1.3 read the routed layouts of
-# 1.3 and 1.2, so those are built too. make signoff-older gives 1.2, 1.1 and 1.0.1 as before (1.2 and
-# its port report, 1.0.1, 1.1, then the abstract check of 1.2 against 1.1); signoff-all runs both, in
-# about six hours on 8 threads.
-signoff signoff-current: layout-$(SPARE) synth-$(SPARE) layout-$(GRADE) synth-$(GRADE) layout-$(RECOVERY)
+# gives the current release, 1.4.1, with its own checks and port report, and the abstract check of
+# 1.4.1 against 1.4, whose routed layout is also the frozen start of 1.4.1. make signoff-1.4 gives 1.4
+# and 1.3 as they were released (the frozen checks of 1.4 and 1.3 read the routed layouts of 1.3 and
+# 1.2), make signoff-older 1.2, 1.1 and 1.0.1, and signoff-all all of them, in about eight hours on 8
+# threads.
+signoff signoff-current: layout-$(SPARE) layout-$(REPAIR) synth-$(REPAIR)
+	status=0; $(MAKE) --no-print-directory signoff-spare $(REPAIR_VARS) || status=1; \
+	$(MAKE) --no-print-directory abstract-lefs-$(REPAIR) || status=1; \
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_REFERENCE=build/views_1.4/$(TOP).lef \
+	  ABSTRACT_CANDIDATE=build/views/$(TOP).lef || status=1; \
+	exit $$status
+
+# One release laid out by the flow of 1.4: own checks, sign-off with --record and the port report
+signoff-spare: layout-$(SPARE) synth-$(SPARE)
 	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS_SPARE) $(SPARE_CHECK_VARS) || status=1; \
-	signoff run signoff/$(TOP)_$(SPARE).toml --record --out $(SIGNOFF_OUT_SPARE) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SPARE_SIGNOFF) --record --out $(SIGNOFF_OUT_SPARE) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k port-report $(SPARE_PORT_VARS) || status=1; \
+	exit $$status
+
+signoff-1.4: layout-$(SPARE) synth-$(SPARE) layout-$(GRADE) synth-$(GRADE) layout-$(RECOVERY)
+	status=0; $(MAKE) --no-print-directory signoff-spare || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_GRADE) $(GRADE_CHECK_VARS) || status=1; \
 	signoff run signoff/$(TOP)_$(GRADE).toml --record --out $(SIGNOFF_OUT_GRADE) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -k port-report $(SPARE_PORT_VARS) || status=1; \
 	$(MAKE) --no-print-directory -k port-report $(GRADE_PORT_VARS) || status=1; \
 	$(MAKE) --no-print-directory abstract-lefs || status=1; \
 	$(MAKE) --no-print-directory abstract-check || status=1; \
@@ -709,6 +764,7 @@ signoff signoff-current: layout-$(SPARE) synth-$(SPARE) layout-$(GRADE) synth-$(
 
 signoff-all:
 	status=0; $(MAKE) --no-print-directory signoff-current || status=1; \
+	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
 	$(MAKE) --no-print-directory signoff-older || status=1; \
 	exit $$status
 
@@ -797,16 +853,23 @@ drc-whole-selftest: layout-1.2
 
 # The LEF abstract of a new release against that of the release before it (by default 1.4 against
 # 1.3). The new release must be a drop-in replacement: the same outline, pins, layers and pin shapes.
-# abstract-lefs writes the abstracts of 1.3 and 1.4 as make views-1.3 and views do, abstract-lefs-1.2
-# and abstract-lefs-1.1 those of 1.2 and 1.1 as make views-1.2 and views-1.1 do.
+# abstract-lefs writes the abstracts of 1.3 and 1.4 as make views-1.3 and views-1.4 do,
+# abstract-lefs-1.4.1 those of 1.4 and 1.4.1 as make views-1.4 and views do, abstract-lefs-1.2 and
+# abstract-lefs-1.1 those of 1.2 and 1.1 as make views-1.2 and views-1.1 do.
 ABSTRACT_REFERENCE ?= build/views_1.3/$(TOP).lef
-ABSTRACT_CANDIDATE ?= build/views/$(TOP).lef
-.PHONY: abstract-check abstract-selftest abstract-lefs abstract-lefs-1.2 abstract-lefs-1.1
+ABSTRACT_CANDIDATE ?= build/views_1.4/$(TOP).lef
+.PHONY: abstract-check abstract-selftest abstract-lefs abstract-lefs-1.4.1 abstract-lefs-1.2 abstract-lefs-1.1
 
 abstract-lefs: layout-$(GRADE) layout-$(SPARE)
 	$(MAKE) --no-print-directory build/views_1.3/$(TOP).lef VIEWS_ODB=$(GRADE_ECO_RESULTS)/6_final.odb \
 	  VIEWS_DIR=build/views_1.3 FUNC_SDC=$(GRADE_SDC)
-	$(MAKE) --no-print-directory build/views/$(TOP).lef VIEWS_ODB=$(SPARE_ECO_RESULTS)/6_final.odb FUNC_SDC=$(SPARE_SDC)
+	$(MAKE) --no-print-directory build/views_1.4/$(TOP).lef VIEWS_ODB=$(SPARE_ECO_RESULTS)/6_final.odb \
+	  VIEWS_DIR=build/views_1.4 FUNC_SDC=$(SPARE_SDC)
+
+abstract-lefs-1.4.1: layout-$(SPARE) layout-$(REPAIR)
+	$(MAKE) --no-print-directory build/views_1.4/$(TOP).lef VIEWS_ODB=$(SPARE_ECO_RESULTS)/6_final.odb \
+	  VIEWS_DIR=build/views_1.4 FUNC_SDC=$(SPARE_SDC)
+	$(MAKE) --no-print-directory build/views/$(TOP).lef VIEWS_ODB=$(REPAIR_ECO_RESULTS)/6_final.odb FUNC_SDC=$(SPARE_SDC)
 
 abstract-lefs-1.2: layout-$(RECOVERY)
 	$(MAKE) --no-print-directory build/views_1.2/$(TOP).lef VIEWS_DIR=build/views_1.2
@@ -1129,7 +1192,8 @@ KEEP_SYNTH_SPARE = -o $(abspath $(SPARE_RESULTS))/1_2_yosys.v -o $(abspath $(SPA
 KEEP_SYNTH_SPARE_ECO = -o $(abspath $(SPARE_ECO_RESULTS))/1_2_yosys.v -o $(abspath $(SPARE_ECO_RESULTS))/1_2_yosys.sdc
 spare_layout = TXBF_REPAIR_HOOK=$(abspath $(GRADE_REPAIR_HOOK)) \
   $(call layout,$(SPARE_NETLIST),$(1),$(2),$(SPARE_CONFIG))
-.PHONY: copy-$(SPARE) synth-$(SPARE) place-$(SPARE) cts-$(SPARE) grt-$(SPARE) route-$(SPARE) layout-$(SPARE)
+.PHONY: copy-$(SPARE) synth-$(SPARE) place-$(SPARE) cts-$(SPARE) grt-$(SPARE) route-$(SPARE) layout-$(SPARE) \
+        place-defs-$(SPARE)
 
 copy-$(SPARE): $(SPARE_COPY)/design.json
 
@@ -1204,12 +1268,12 @@ OWN_CHECKS_SPARE := check-floorplan-$(SPARE) check-spares-$(SPARE) check-routed 
 SPARE_CHECK_VARS = FUNC_SDC=$(SPARE_SDC) ROUTED_RESULTS=$(SPARE_ECO_RESULTS) SLICE_SITES=$(RECOVERY_SLICE_SITES) \
   ROUTED_TIMING=$(FLOW_BUILD)/$(TOP)_$(SPARE_ECO_VARIANT)_routed_timing.txt \
   SCAN_DIR=$(FLOW_BUILD)/scan_$(SPARE_ECO_VARIANT) SCAN_UNSCANNED="spare_*_DFFHQNx1_* $$(grep -c -v '^\#' $(SPARE_RESULTS)/spare_groups.tsv | awk '{print 2 * $$1}')" \
-  RESET_X_DIR=build/reset_x_$(SPARE) \
+  RESET_X_DIR=build/reset_x_$(SPARE_VARIANT) \
   RESET_X_SOURCES="$(SPARE_COPY_RTL) $(SPARE_TIE_MODELS)" RESET_X_NETLIST=$(SPARE_NETLIST) \
   RESET_X_TB=$(SPARE_COPY)/tb/txbf_reset_x_tb.sv CLOCK_ODB=$(SPARE_ECO_RESULTS)/6_final.odb \
   CLOCK_REPORT=$(SPARE_CLOCKS)
 SPARE_PORT_VARS = FUNC_SDC=$(SPARE_SDC) PORT_REPORT_ODB=$(SPARE_ECO_RESULTS)/6_final.odb \
-  PORT_REPORT_SIGNOFF=$(SIGNOFF_OUT_SPARE) PORT_REPORT_DIR=build/ports_$(SPARE)
+  PORT_REPORT_SIGNOFF=$(SIGNOFF_OUT_SPARE) PORT_REPORT_DIR=build/ports_$(SPARE_VARIANT)
 CHECK_FLOORPLAN_SPARE = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) --config $(SPARE_CONFIG)
 .PHONY: own-checks-$(SPARE) check-floorplan-$(SPARE) check-floorplan-selftest-$(SPARE) figures-$(SPARE)
 
@@ -1226,6 +1290,8 @@ $(SPARE_FLOORPLAN_DEF): $(SPARE_RESULTS)/2_floorplan.odb
 
 $(SPARE_PLACED_DEF): $(SPARE_RESULTS)/3_place.odb
 	$(call write_def,$<,$@)
+
+place-defs-$(SPARE): $(SPARE_FLOORPLAN_DEF) $(SPARE_PLACED_DEF)
 
 check-floorplan-$(SPARE): $(SPARE_FLOORPLAN_DEF) $(SPARE_PLACED_DEF)
 	$(CHECK_FLOORPLAN_SPARE) $(SPARE_FLOORPLAN_DEF)
@@ -1250,7 +1316,7 @@ SPARE_REACH ?= 30
 CHECK_SPARES = python3 scripts/check_spares.py --lef $(CELL_LEFS) --config $(SPARE_CONFIG) \
   --groups-file $(SPARE_RESULTS)/spare_groups.tsv --sites $(RECOVERY_SLICE_SITES) --reach $(SPARE_REACH)
 SPARE_MAP ?= build/views/$(TOP)_spares.tsv
-.PHONY: check-spares-$(SPARE) check-spares-routed-$(SPARE) check-spares-selftest spare-map
+.PHONY: check-spares-$(SPARE) check-spares-routed-$(SPARE) check-spares-selftest check-spares-selftest-$(SPARE) spare-map
 
 check-spares-$(SPARE): $(SPARE_PLACED_DEF)
 	$(CHECK_SPARES) $(SPARE_PLACED_DEF)
@@ -1258,7 +1324,7 @@ check-spares-$(SPARE): $(SPARE_PLACED_DEF)
 check-spares-routed-$(SPARE): $(SPARE_ECO_RESULTS)/6_final.gds
 	$(CHECK_SPARES) $(SPARE_ECO_RESULTS)/6_final.def
 
-check-spares-selftest: $(SPARE_PLACED_DEF)
+check-spares-selftest check-spares-selftest-$(SPARE): $(SPARE_PLACED_DEF)
 	python3 scripts/check_spares_selftest.py scripts/check_spares.py $(SPARE_PLACED_DEF) \
 	  --lef $(CELL_LEFS) --config $(SPARE_CONFIG) --groups-file $(SPARE_RESULTS)/spare_groups.tsv \
 	  --sites $(RECOVERY_SLICE_SITES) --reach $(SPARE_REACH)
@@ -1294,3 +1360,34 @@ $(TRIAL_RESULTS)/6_final.gds: $(TRIAL_RESULTS)/6_1_fill.odb flow/final_rc.tcl
 signoff-eco-trial-$(SPARE): eco-trial-$(SPARE) synth-$(SPARE)
 	signoff run signoff/$(TOP)_$(SPARE)_trial.toml --only frozen,routing,parasitics,corners,slack \
 	  --out $(SIGNOFF_OUT_TRIAL) -j 4
+
+# Release 1.4.1: the rules of 1.4 on its own copy, synthesis, layout folders and sign-off run
+REPAIR_GOALS := copy synth place cts grt route layout place-defs own-checks figures check-floorplan \
+                check-floorplan-selftest check-spares check-spares-routed check-spares-selftest
+.PHONY: $(addsuffix -$(REPAIR),$(REPAIR_GOALS)) repair-function
+
+$(addsuffix -$(REPAIR),$(REPAIR_GOALS)):
+	$(MAKE) --no-print-directory $(patsubst %-$(REPAIR),%-$(SPARE),$@) $(REPAIR_VARS)
+
+repair-function:
+	$(MAKE) --no-print-directory spare-function $(REPAIR_VARS)
+
+# The bench of 1.4.1 on the RTL of 1.4: the run of the aborts, which carries the report-tail test, must
+# fail on that test, and every other run pass.
+TAIL_BENCH_ONLY := build/eco/$(SPARE)-report-tail
+TAIL_SELFTEST_OUT := build/eco/selftest-report-tail
+TAIL_MESSAGE := report tail after
+.PHONY: report-tail-selftest
+
+report-tail-selftest:
+	python3 scripts/eco_copy.py --out $(TAIL_BENCH_ONLY) $(addprefix --patch ,$(SPARE_PATCHES) eco/txbf_$(REPAIR)_bench.patch) \
+	  --add-file rtl/txbf_revision.sv=rtl/txbf_clock_gate.sv \
+	  --clock core_clk=0.833 --clock cfg_clk=1.666 --plusarg +period_ns=0.833
+	status=0; signoff run signoff/$(TOP)_$(REPAIR).toml -D copy=$(TAIL_BENCH_ONLY) --only design,bench \
+	  --out $(TAIL_SELFTEST_OUT) -j $(THREADS) || status=$$?; test $$status -eq 1
+	python3 -c 'import json, sys; checks = json.load(open("$(TAIL_SELFTEST_OUT)/report.json"))["checks"]; \
+	  failed = [item["text"] for check in checks.values() for item in check["items"] if item["status"] != "pass"]; \
+	  print(*failed, sep="\n"); sys.exit(not failed or any("test=abort" not in text for text in failed))'
+	grep -q -E '^BENCH FAIL .*$(TAIL_MESSAGE) (abort|error 1|error 4) ' $(TAIL_SELFTEST_OUT)/bench/run.test=abort*.log \
+	  || { echo "report-tail-selftest: the run of the aborts did not fail on the report tail"; exit 1; }
+	@echo "report-tail-selftest: the bench fails on the RTL of $(SPARE) through its report-tail test alone"
