@@ -118,11 +118,16 @@ fb_tlast before or after the expected last beat error 4 (the report ends at fb_t
                                                 follows up to fb_tlast is discarded)
 =============================================== ==================================================
 
-A report with fb_tlast on its header beat is a length error. After any error the sounding stops: the block
-discards every further beat up to and including each fb_tlast until software arms again, no compute
-starts, and STATUS.error holds the first error code. A discarded report of a wrong sounding number does
-not end the sounding, so an old report that is still queued in the MAC after an abort cannot enter the
-next sounding, provided that software changes the sounding number at each arm.
+A report with fb_tlast on its header beat is a length error. An error takes effect when the ingest reaches
+the beat that shows it. A header error takes effect at the first core_clk edge after the header's
+transfer. A body beat can wait behind the reconstructor's backlog, so a length error takes effect up to
+400 core_clk cycles after the transfer of its beat, and the block goes on collecting until then. After any
+error the sounding stops: the block discards every further beat up to and including each fb_tlast until
+software arms again, no compute starts, and STATUS.error holds the first error code. If the MAC is still
+inside a report when software arms again after an error or an abort, the rest of that report is
+discarded up to its fb_tlast. A discarded report of a wrong sounding number does not end the sounding, so
+an old report that is still queued in the MAC after an abort cannot enter the next sounding, provided that
+software changes the sounding number at each arm.
 
 fb_tready
 ~~~~~~~~~
@@ -136,7 +141,11 @@ armed, collecting reports                         high, except for back-pressure
                                                   reconstructor and a few cycles after each
                                                   fb_tlast while the report is closed
 all reports received, compute running             low
-stopped by an error or abort, until the next arm  high (reports are discarded)
+stopped by an error or abort, until the next arm  high from one cycle after the stop takes
+                                                  effect, except for one cycle after each
+                                                  fb_tlast (reports are discarded)
+after an arm refused with error 5                 unchanged (low after reset or done, high
+                                                  after a stop)
 ================================================= ============================================
 
 Precoder stream
@@ -196,20 +205,33 @@ Address   Register     Access Fields
 0x010     STATUS       RO     [0] busy, [1] done, [2] armed, [7:4] error code, [8] saturation
 0x014     IRQ_ENABLE   RW     [0] done, [1] error
 0x018     IRQ_STATUS   RW1C   [0] done, [1] error
-0x01C     CYCLES       RO     core cycles from the arm to done of the last sounding
+0x01C     CYCLES       RO     core cycles from the arm until busy falls, last sounding
 ========= ============ ====== ==========================================================================
 
-CTRL bits 0 and 1 read as zero. CTRL.sounding reads back as written. A CTRL write with neither command bit
-only sets the sounding number. The core compares reports with the number that it copied at the arm. Reset values are zero, except SIZES,
-which resets to one station of one column and one group (0x00000001).
+Bits outside the fields read as zero and ignore writes. CTRL bits 0 and 1 read as zero. CTRL.sounding reads
+back as written. A CTRL write with neither command bit only sets the sounding number. The core compares
+reports with the number that it copied at the arm. Reset values are zero, except SIZES, which resets to one
+station of one column and one group (0x00000001).
 
-STATUS.busy is high from the arm until the last precoder beat has been accepted, or, after an error or an
-abort, until both streams are idle. STATUS.done rises with the last accepted precoder beat of a sounding
-that had no error or abort. STATUS.armed is high while reports are being collected. STATUS.error and
-STATUS.saturation are cleared by an arm, and so is STATUS.done. An arm refused with error 5 clears them
-too before it sets the error. Error 6 leaves a running sounding alone, and its done still rises.
-CYCLES is a core-domain register, so a reset of the cfg domain alone leaves it at the last count. csr_irq is high while any bit of IRQ_STATUS is set with its
-IRQ_ENABLE bit. IRQ_STATUS.done is set with STATUS.done, and IRQ_STATUS.error with the first error.
+STATUS.busy is high from the arm until the last precoder beat has been accepted. After an error or an abort
+it falls once the reconstructor, the compute and the precoder stream have finished, whatever the feedback
+stream is doing. After an abort the precoder stream sends the beats that it holds, finishes the group that
+it has begun, ending with pc_tlast, and sends nothing more. STATUS.busy falls only when the last of these
+beats has been accepted, so a low pc_tready keeps it high. STATUS.done rises with the last accepted
+precoder beat of a sounding that had no error or abort. STATUS.armed is high while reports are being
+collected. STATUS.error and STATUS.saturation are cleared by an arm, and so is STATUS.done. An arm refused
+with error 5 clears them too before it sets the error. Error 6 leaves a running sounding alone, and its
+done still rises. csr_irq is high while any bit of IRQ_STATUS is set with its IRQ_ENABLE bit.
+IRQ_STATUS.done is set with STATUS.done, and IRQ_STATUS.error with the first error.
+
+CYCLES counts core_clk cycles from the arm's effect in the core until busy falls, so after a done, an error
+or an abort it keeps the count at which busy fell. An arm refused with error 5 leaves it, and a core reset
+clears it. CYCLES is a core-domain register, so a reset of the cfg domain alone leaves it at the last count.
+
+An arm or an abort acts in the core two core_clk cycles after its write response appears, and STATUS
+shows the arm from the response on. A change of the core's status shows in STATUS and IRQ_STATUS at the
+next cfg_clk edge, so STATUS.done and IRQ_STATUS.done follow the last precoder beat within four core_clk
+cycles.
 
 Error codes
 ~~~~~~~~~~~
@@ -232,16 +254,32 @@ Requests that meet
 ====================================================== ===========================================
 Case                                                   Outcome
 ====================================================== ===========================================
-write and read in the same cycle                       both are served; the read returns the value
-                                                       from before the write
+write and read in the same cycle                       both are served, and a read returns the
+                                                       registers as they stand when its address is
+                                                       taken. A read taken with the write returns
+                                                       the value from before the write, and one
+                                                       taken from the write's response on returns
+                                                       the new value
 arm and abort in one CTRL write                        abort wins, nothing is armed, the sounding
-                                                       number is taken
+                                                       number is taken, and no error 6 is raised,
+                                                       busy or not
 abort while idle                                       no effect
 arm while busy                                         error 6, the running sounding goes on
+write to SIZES, DIAG_LOAD or CTRL.arm as busy falls    refused with error 6 exactly when a STATUS
+                                                       read taken in the same cycle shows busy
+abort as the last precoder beat is accepted            a done if the abort's write response
+                                                       appears no earlier than the beat's
+                                                       transfer, otherwise aborted without a done
+abort as a report error takes effect                   either may win, so STATUS.error holds the
+                                                       code or stays 0
 write to IRQ_STATUS in the cycle that sets a bit       the new bit stays set
 write while either domain is in reset                  held off: csr_awready and csr_wready stay low
                                                        until one cfg_clk cycle after both resets
-                                                       have ended
+                                                       have ended. A write offered when a core
+                                                       reset begins can still be taken at the
+                                                       first cfg_clk edge after the reset's first
+                                                       edge, and it then acts one cfg_clk cycle
+                                                       after both resets have ended
 two reports on ``fb_`` (one transfer at a time)            handled in arrival order
 pc_tready low                                          compute stalls, nothing is dropped
 ====================================================== ===========================================
@@ -259,9 +297,14 @@ Reset      Effect
 core_rst_n Ends any sounding in the core domain without a done, clears the stack control, the skid
            buffer and the output, and holds fb_tready and pc_tvalid low from the second core_clk edge
            with core_rst_n low (the core takes the reset through one register). Registers of the cfg domain
-           keep their values. No command is issued when the reset ends: the core takes the current
-           state of the command toggles as its own.
+           keep their values, so IRQ_STATUS keeps its bits, and STATUS reads busy, armed, done and
+           saturation as 0 and keeps its error code. No command is issued when the reset ends: the core
+           takes the current state of the command toggles as its own. A reset whose first edge comes no
+           more than two core_clk cycles after the last precoder beat can end the sounding without a
+           done. The ingest takes the first beat after the reset as a header, so the MAC must be reset
+           with the core domain, or resume with a header beat.
 cfg_rst_n  Returns every register above to its reset value and clears the interrupt. The core domain
            goes on with the sounding it has, and no command is issued when the reset ends. STATUS
-           reads the core's state again once the reset has ended.
+           reads the core's state again once the reset has ended. A done or error that is present when
+           the reset ends, or arrives during it, sets no IRQ_STATUS bit, and STATUS shows it.
 ========== ===========================================================================================

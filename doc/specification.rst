@@ -319,9 +319,19 @@ Cycle counts
 ~~~~~~~~~~~~
 
 The sustained workload is two 8x4 stations over 128 groups with pc_tready held high. The testbench reports
-LANES, group_cycles, sounding_cycles and sounding_total_cycles as the architecture defines them. The
-limits are group_cycles x LANES at most 3,200, sounding_cycles at most 396,000/LANES + 5,000 and
-sounding_total_cycles at most 159,375 (150 us).
+LANES and three counts of core_clk cycles, each taken between the transfers of two beats:
+
+===================== ===================== ================================= =====================
+Count                 From                  To                                Limit
+===================== ===================== ================================= =====================
+group_cycles          last beat of group 0  last beat of group 127, over 127  3,200/LANES
+sounding_cycles       last feedback beat    last precoder beat                396,000/LANES + 5,000
+sounding_total_cycles first feedback beat   last precoder beat                159,375 (150 us)
+===================== ===================== ================================= =====================
+
+The limits hold for every sounding of 128 groups and up to eight streams with pc_tready held high,
+whatever its station layout. The compute time depends only on the number of streams, and eight stations
+of one column are the slowest to ingest.
 
 The reconstructor has sixteen real multipliers. For an 8x4 station a group needs 60 column rotations of
 eight real multiplies and 60 phase steps of four, 720 multiplies or 45 cycles, so two stations take about
@@ -379,7 +389,9 @@ reset too.
 
 While either reset is low, and for one cfg_clk cycle after both are high, the core loads its copies of the
 command toggles from the live toggles and issues no command. This way a reset of one domain alone never
-arms or aborts a sounding. While the core domain is in reset, the CSR block holds off writes.
+arms or aborts a sounding. While the core domain is in reset, the CSR block holds off writes. Only a write
+already offered as the reset begins can still be taken, at the first cfg_clk edge after the reset's first
+edge, and it waits in a register until the core has left reset.
 
 At power-up both resets must be asserted, with cfg_rst_n asserted no later than core_rst_n is released.
 Until the cfg domain has been reset, its command toggles and CSR state are arbitrary, and a core that
@@ -395,12 +407,19 @@ Modes
 Mode         scan_en   Clocks
 ============ ========= =====================================================================
 func         0         core_clk 941 ps, cfg_clk 1,882 ps (release 1.3: 833 ps and 1,666 ps)
-shift        1         both clock ports at 10 ns, scan chains shift
+shift        switches  both clock ports at 10 ns, scan chains shift while scan_en is 1 and
+                       capture while it is 0
 ============ ========= =====================================================================
+
+scan_en stays at 0 through functional operation, and the func constraints hold it there. In a scan
+test it switches around each capture cycle at the shift clock, so the shift constraints leave it free
+and time it from its 3,000 ps tester budget, setup and hold at SS and FF, to every scan flop's SE pin,
+every clock gate's test pin and the gates in front of the banks' ce and we.
 
 Release 1.3 is the 1.2 GHz grade of the same design. Its clocks keep their 2:1 ratio and phase, every
 latency and throughput in cycles is unchanged, and the port budgets of the abutments and of AXI4-Lite
-stand in ps, while those of core_rst_n and scan stay at 40% of the core period.
+stand in ps, while those of core_rst_n and scan stay at 40% of the core period (that of scan_en reaches no
+path, since the func mode holds it at 0).
 
 Every flip-flop becomes a scan flip-flop after the floorplan. Eight chains are stitched by location and
 balanced to within one flop, with a lockup latch wherever a chain passes from one clock tree to the other.
