@@ -802,15 +802,16 @@ DRC_COVER_PARALLEL ?= 2
 DRC_COVER_DRAWS_1.2 = 8
 DRC_COVER_DRAWS_1.3 = 3
 DRC_COVER_DRAWS_1.4 = 3
+DRC_COVER_DRAWS_1.4.1 = 3
 DRC_WHOLE_JOBS ?= 6
 DRC_DECK = $(ASAP7)/drc/asap7.lydrc
 DRC_WHOLE_ARGS = --deck $(DRC_DECK) --macro-lef $(ASAP7_LEF)/fakeram_256x128.lef \
   $(foreach vt,L SL R,--cell-lef $(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --jobs $(DRC_WHOLE_JOBS)
-.PHONY: drc-cover-1.2 drc-cover-1.3 drc-cover-1.4 drc-whole-1.2 drc-whole-1.3 drc-whole-1.4 drc-die-1.2 drc-die-1.3 \
-  drc-die-1.4 drc-whole-selftest drc-whole-compare-1.2 drc-whole-compare-1.3 drc-whole-compare-1.4
+.PHONY: drc-cover-1.2 drc-cover-1.3 drc-cover-1.4 drc-cover-1.4.1 drc-whole-1.2 drc-whole-1.3 drc-whole-1.4 \
+  drc-whole-1.4.1 drc-die-1.2 drc-die-1.3 drc-die-1.4 drc-die-1.4.1 drc-whole-selftest drc-whole-compare-1.2 drc-whole-compare-1.3 drc-whole-compare-1.4
 
 # Static pattern rules, since make finds no implicit rule for a phony target
-DRC_RELEASES := 1.2 1.3 1.4
+DRC_RELEASES := 1.2 1.3 1.4 1.4.1
 
 $(addprefix drc-cover-,$(DRC_RELEASES)): drc-cover-%: layout-%
 	python3 scripts/drc_cover.py --config signoff/$(TOP)_$*.toml --out build/signoff/drc_cover_$* \

@@ -8,6 +8,48 @@ give what the SoC must provide at the boundary, what the hand-off views contain 
 rebuild them. The ports and their protocols are given in the txbf interface document, and the layout in
 the txbf specification (Floorplan, Power grid).
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 takes the place of 1.4 without change at the boundary. It is release 1.4 with the
+ingest's handling of report boundaries repaired and scan_en timed in the shift mode, laid out again in
+the same footprint by the same flow. The outline, the pins with their layers, shapes and order, and the
+M9 supply straps are those of 1.4 (``make abstract-check`` compares the two abstracts), and the clocks,
+port budgets and every latency in cycles are unchanged. The ID register still reads version 1, so
+software cannot tell 1.4.1 from 1.4 by it. For the SoC four things change.
+
+After a sounding stops on an abort or an error, the MAC may still be inside a report when software arms
+the next sounding. The rest of that report is now discarded up to its fb_tlast (txbf interface, Report
+checks), where 1.4 could take one of its body beats as a header. Software needs no change, and it must
+still change the sounding number at each arm.
+
+scan_en is timed in the shift mode at 10 ns, setup and hold at SS and FF, from its tester budget of
+3,000 ps (minimum 0) to every scan flop's SE pin, every clock gate's test pin and the banks' ce and we
+gates. It must stay low during functional operation, where the func SDC holds it at 0, so its func
+budget in the table of Port timing reaches no path.
+
+The timing models, the SPEF, the netlist and the spare map are new, because the block was laid out
+again. The spare groups (129 in 1.4.1) were placed again by the queries of 1.4, so a metal-only change
+is written against the spare map of 1.4.1. The precoder's control outputs keep these slacks against
+the 376 ps output budget at 833 ps, on sign-off's parasitics (``make port-report`` with the variables
+of 1.4.1):
+
+=================== ======= ============= ============= =============
+Ports               Release SS setup/hold TT setup/hold FF setup/hold
+=================== ======= ============= ============= =============
+pc_tlast, pc_tuser  1.4.1   57.1/141.9    159.6/86.7    208.6/64.1
+pc_tvalid           1.4.1   87.4/193.1    192.2/121.5   243.9/87.9
+pc_tlast, pc_tuser  1.4     108.4/98.8    153.9/92.3    204.1/67.3
+=================== ======= ============= ============= =============
+
+The scan chains keep their ports, their eight lengths and the lockup latch of chain 0, but the order
+within each chain is new, so test patterns must be generated again from the netlist of 1.4.1.
+
+``make signoff`` lays out 1.4 and 1.4.1, runs the project's checks and the sign-off command on 1.4.1
+and compares its abstract with that of 1.4; ``make signoff-1.4`` signs off 1.4 and 1.3 as released.
+``make views`` writes the views of 1.4.1 and its spare map into build/views/, and ``make views-1.4``
+those of 1.4 into build/views_1.4/.
+
 Release 1.4
 -----------
 
@@ -69,11 +111,11 @@ revision 2 and wired a spare AND2 and a spare flop into u_csr (runs/eco_trial_1.
 revision change also changes which arcs of the read logic are live, so the hold slack into
 csr_rdata[15:8] at FF must be read again after it (a few ps in the trial).
 
-``make signoff`` lays out 1.4 from the synthesis of its patched copy (build/eco/1.4, with the patches
-of 1.1, 1.2 and 1.4) and 1.3 from that of its own, and runs the project's checks and the sign-off
-command on both; ``make signoff-older`` does the same for 1.2, 1.1 and 1.0.1. ``make views`` writes
-the views of 1.4 and the spare map into build/views/, and ``make views-1.3`` those of 1.3 into
-build/views_1.3/.
+``make signoff-1.4`` lays out 1.4 from the synthesis of its patched copy (build/eco/1.4, with the
+patches of 1.1, 1.2 and 1.4) and 1.3 from that of its own, and runs the project's checks and the
+sign-off command on both; ``make signoff-older`` does the same for 1.2, 1.1 and 1.0.1. ``make
+views-1.4`` writes the views of 1.4 and its spare map into build/views_1.4/, and ``make views-1.3``
+those of 1.3 into build/views_1.3/.
 
 Release 1.3
 -----------
@@ -316,7 +358,11 @@ last row are 333.2 ps, and the others stand.
 
 The budgets are the external delays of the func SDC, counted from the mean clock arrival at the block's
 registers, with a minimum delay of 0 everywhere, a BUFx2_ASAP7_75t_R driving every input and 4 fF on
-every output. In the shift mode every port has a budget of 3,000 ps at 10 ns.
+every output. In the shift mode every port has a budget of 3,000 ps at 10 ns. scan_en must stay low
+in functional operation, and the func SDC holds it at 0, so its func budget reaches no path. Since
+1.4.1 the shift mode leaves it free and times it from its 3,000 ps budget, setup and hold at SS and
+FF, to every scan flop's SE pin, every clock gate's test pin and the banks' ce and we gates. The
+release runs of 1.4 and older held it at 1 in the shift mode, so they did not time it.
 
 Every signal port but scan_en has one buffer of its own in the row next to its pin, no more than 10 um
 away, and nothing else on the port's net (flow/port_buffers.tcl; ``make check-routed`` holds the

@@ -187,3 +187,37 @@ early                      395
 A clean clone of 2daa132, with the whole-die rule check of 1.4 and the views of 1.1 and 1.0.1
 recorded, passed 15 of 15 steps in 7 minutes 54 seconds on an idle machine (spare-function 35 s,
 check-spares 83 s, early 357 s).
+
+Release 1.4.1
+-------------
+
+Since 58767a6 CI places 1.4.1 instead of 1.4 (spare-place and check-spares read the copy, synthesis and
+layout folders of 1.4.1), keeps the lock, design and bench checks of 1.4 (spare-function) and adds two
+steps that wait for function: repair-function, the lock, design and bench checks of
+signoff/txbf_1.4.1.toml on its patched copy, which also waits for spare-place since both write that
+copy, and report-tail-selftest, the bench of 1.4.1 on the RTL of 1.4, which must fail in the run of the
+aborts on the report-tail test and pass in every other run. A clean clone of 58767a6 (``CI=true
+HOME=(empty) bash .ci/run``) passed 17 of 17 steps in 7 minutes 39 seconds, beside the layouts of 1.4
+and 1.4.1 in the release run of the same commit (eight threads).
+
+========================== ========
+Step                       Time (s)
+========================== ========
+model-tests                4
+synth                      21
+place                      75
+check-floorplan            6
+check-floorplan-selftest   52
+spare-place                183
+equiv                      217
+check-spares               79
+early                      307
+function                   412
+grade-function             29
+eco-bench-selftest         30
+eco-function               30
+recovery-function          30
+spare-function             30
+repair-function            38
+report-tail-selftest       40
+========================== ========

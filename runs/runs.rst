@@ -40,6 +40,8 @@ No. Run                                       Commit   Stage   WNS ps   TNS ps  
 26  1.4: spares, tree bound 40 ps             0f30d19  GDS     -        -        -        108      0     -        -
 27  1.4: bound 60 ps, spares off late leaves  -        GDS     -        -        -        88       0     -        -
 28  1.4: spares by score, late leaves sized   45a749a  GDS     +14.7 s  0        +2.3 s   77       0     123,397  19,990 s
+29  1.4.1: report tail mended, scan_en timed  -        CTS     -        -        -        -        -     -        -
+30  1.4.1: scan reorder past hold buffers     58767a6  GDS     +16.0 s  0        +2.5 s   108      0     120,938  19,775 s
 === ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
 
 Figures marked s are sign-off's (extracted parasitics, every mode and corner). runs/layout.rst records
@@ -55,7 +57,9 @@ s figures of runs 18 and 22 come from sign-off's slack check on their routed dat
 Runs 23 to 25 lay out release 1.3, the 1.2 GHz grade, at 833 ps (runs/release_1.3.rst). Runs 26 to 28
 lay out release 1.4 with its spare groups (runs/release_1.4.rst); run 28 was made at fdf0c83 and is the
 release run of 45a749a, with the taps of the channel groups that its routed ECO adds, and its s figures
-come from that run. The s figures
+come from that run. Runs 29 and 30 lay out release 1.4.1 by the flow of 1.4 (runs/release_1.4.1.rst);
+run 29 stopped in the clock tree stage on the scan reorder, and run 30 is the release run of 58767a6,
+whose s figures come from that run. The s figures
 of run 23 come from sign-off's slack, electrical, power, placement and routing checks, whose routing
 check found 3 end-of-line markers on M2 that the router's own count did not, and those of run 25 from a
 whole sign-off run of its routed database (29 checks passed, the record check waiting for a run with
@@ -95,6 +99,8 @@ Records
   the floorplan and shift checks seen failing.
 - eco_trial_1.4.rst: the qualification trial of 1.4, a metal-only change on a copy of its routed
   database.
+- release_1.4.1.rst: runs 29 and 30, release 1.4.1: the report tail and its test, scan_en timed in
+  the shift mode, the scan reorder past hold buffers, and the own figures against 1.4.
 - drc_cover_1.4.txt and drc_whole_1.4.txt: the draws of sign-off's rule check on the layout of 1.4 and
   the kit's deck on the windows that they missed (make drc-cover-1.4, drc-whole-1.4).
 - drc_cover_1.2.txt and drc_cover_1.3.txt: the windows of each draw of sign-off's rule check on the
