@@ -125,6 +125,7 @@ SPARE_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(SPARE_VARIANT)
 SPARE_ECO_VARIANT := $(SPARE_VARIANT)_eco
 SPARE_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/$(SPARE_ECO_VARIANT)
 SPARE_SIGNOFF ?= signoff/$(TOP)_$(SPARE).toml
+SPARE_TIE_MODELS := $(SPARE_COPY)/tie_cells_slvt.v
 
 # Release 1.4.1, release 1.4 with the ingest's repair, laid out again by the rules and flow of 1.4
 # under names of its own (see its block below)
@@ -747,7 +748,7 @@ signoff signoff-current: layout-$(SPARE) layout-$(REPAIR) synth-$(REPAIR)
 	exit $$status
 
 # One release laid out by the flow of 1.4: own checks, sign-off with --record and the port report
-signoff-spare: layout-$(SPARE) synth-$(SPARE)
+signoff-spare: layout-$(SPARE) synth-$(SPARE) $(SPARE_TIE_MODELS)
 	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS_SPARE) $(SPARE_CHECK_VARS) || status=1; \
 	signoff run $(SPARE_SIGNOFF) --record --out $(SIGNOFF_OUT_SPARE) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k port-report $(SPARE_PORT_VARS) || status=1; \
@@ -1263,7 +1264,6 @@ SPARE_FLOORPLAN_DEF := $(FLOW_BUILD)/$(TOP)_$(SPARE_VARIANT)_floorplan.def
 SPARE_PLACED_DEF := $(FLOW_BUILD)/$(TOP)_$(SPARE_VARIANT)_placed.def
 SPARE_CLOCKS := $(FLOW_BUILD)/$(TOP)_$(SPARE_ECO_VARIANT)_clocks.txt
 SPARE_CONGESTION := build/flow/reports/asap7/$(TOP)/$(SPARE_VARIANT)/congestion_post_recover_power.rpt
-SPARE_TIE_MODELS := $(SPARE_COPY)/tie_cells_slvt.v
 OWN_CHECKS_SPARE := check-floorplan-$(SPARE) check-spares-$(SPARE) check-routed check-spares-routed-$(SPARE) \
                     scan-sim reset-x reset-x-netlist clock-report route-report figures-$(SPARE)
 SPARE_CHECK_VARS = FUNC_SDC=$(SPARE_SDC) ROUTED_RESULTS=$(SPARE_ECO_RESULTS) SLICE_SITES=$(RECOVERY_SLICE_SITES) \
