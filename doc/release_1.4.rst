@@ -207,7 +207,7 @@ Qualification
 -------------
 
 On a scratch copy of the routed 1.4 database a scripted metal-only change (flow/eco_metal.tcl, the
-ECO stage that the next release will use) sets the revision to 2 and connects spare cells into the
+ECO stage of a metal-only change on 1.4) sets the revision to 2 and connects spare cells into the
 logic of u_csr, with a spare flop moved between the two clock trees by metal alone. The trial moves
 one from its cfg_clk leaf to the core_clk leaf of the register it feeds, because the cfg_clk leaves
 near u_csr's spare flops also clock error_seen, whose hold slack is below 5 ps

@@ -89,3 +89,21 @@ txbf_1.4,sounding_overhead_cycles,-21404
 txbf_1.4,synth_cells,104129
 txbf_1.4,timed_endpoints,105936
 txbf_1.4,wire_length_um,1.24803e+06
+txbf_1.4.1,bench_group_cycles,858.3
+txbf_1.4.1,bench_lanes,3
+txbf_1.4.1,bench_sounding_cycles,110596
+txbf_1.4.1,bench_sounding_total_cycles,126520
+txbf_1.4.1,cell_area_um2,19775.1
+txbf_1.4.1,core_area_um2,54337.7
+txbf_1.4.1,die_area_um2,56872.7
+txbf_1.4.1,excepted_endpoints,0
+txbf_1.4.1,exceptions,1
+txbf_1.4.1,group_cycles_times_lanes,2574.9
+txbf_1.4.1,hold_slack_ns,0.002476
+txbf_1.4.1,period_ns,0.833
+txbf_1.4.1,power_mw,60.4674
+txbf_1.4.1,setup_slack_ns,0.01598
+txbf_1.4.1,sounding_overhead_cycles,-21404
+txbf_1.4.1,synth_cells,104506
+txbf_1.4.1,timed_endpoints,132935
+txbf_1.4.1,wire_length_um,1.23406e+06

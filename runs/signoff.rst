@@ -18,6 +18,38 @@ project's folder passes. Release 1.0 was the same run on 61efbbc, 66 minutes lon
 A run of e40b009 before 1.0.1 failed the grid check alone, on filler cells left off the supply nets
 (runs/closure.rst).
 
+Release 1.4.1, runs of 58767a6 and 640ad9f
+-------------------------------------------
+
+Since release 1.4.1 ``make signoff`` gives the current release alone: the layouts of 1.4 (the frozen
+start) and 1.4.1, the own checks of 1.4.1, the sign-off command with ``--record``, the port report and
+the abstract check of 1.4.1 against 1.4. ``make signoff-1.4`` gives 1.4 and 1.3 as before.
+
+The first release run, ``make signoff THREADS=8 SIGNOFF_JOBS=8`` in a clean checkout of 58767a6 laid
+out as CI's with the locked files beside it, gave ``SIGNOFF PASS txbf_1.4.1: 29 passed``, but the own
+check reset-x stopped on ``build/eco/1.4.1/tie_cells_slvt.v: cannot read this file``: make signoff did
+not write the SLVT tie cell models that the four-state RTL run reads, which only make own-checks-1.4
+did. 640ad9f adds them to the target. The release run of 640ad9f, in a new clean checkout laid out the
+same way with an empty build folder, took 47.8 minutes (layouts and own checks 12 minutes, sign-off 36)
+and ended with::
+
+   SIGNOFF PASS txbf_1.4.1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The lock check compared the locked files, unchanged. runs/signoff_release_1.4.1.txt holds the summary,
+whose 18 rows are new in runs/signoff.csv and equal to the byte to those that the run of 58767a6
+recorded. Every own check of 1.4.1 passed (floorplan and spare checks on the placed and routed design,
+slice sites, chains, port cells, scan shift through the eight chains, the four-state runs of the RTL and
+netlist with 442 checks each, clock and route reports) but the global-route overflow (108 tracks
+against 104), which signoff/pending lists, so make exited 2 on that step alone. The port report gives
+pc_tlast and pc_tuser +57.1 ps at SS (pc_tuser[8]), and the abstract check of 1.4.1 against 1.4 passed
+(402 pins with the same layers and shapes, the outline and the supply shapes on M9). The routed DEFs
+of 1.4.1 and 1.4 have the MD5 sums 9998f5ab1f2a3dbba452c163840055e5, as in the working build, and
+054b88f71c9ffbbe2e04a5f949281784, as in the release run of 45a749a.
+
+Against the release run of 1.4, the crossings check now searches the shift mode too (4 items against
+2), because scan_en is no longer held at 1 there, and the slack check times scan_en's paths in it;
+setup and hold remain set by the func mode (+16.0 ps at SS and +2.5 ps at FF).
+
 Release 1.4, run of 45a749a
 ---------------------------
 

@@ -365,3 +365,22 @@ build/views_1.0.1 in place of build/views, and each of the twelve sign-off lines
 record above. The models of 1.1 compare 20,189 table points between corners, those of 1.0.1 20,279; the
 cause of the difference was not followed.
 
+
+Release 1.4.1
+-------------
+
+``make views`` (now the views of 1.4.1) ran in the checkout of the release run of 640ad9f, after it,
+against that run's sign-off (build/signoff/txbf_1.4.1), and passed its check at SS, TT and FF with the
+reference registers taken from sign-off's timing. The shift SDC of the views stands alone with 796
+port delays and leaves scan_en free, as the project's shift SDC now does. The spare map lists 2,322
+spare cells and the 8 revision pairs.
+
+::
+
+  views: SS     setup    379     54.1 ps pc_tready        251, median  -6.9,  -18.3 to  +17.8 ps  108, median +11.5, up to  +27.4 ps (fb_tlast)
+  views: SS     hold     379     55.2 ps csr_wdata[1]     251, median  +4.6,   -4.9 to  +20.7 ps  119, median +45.6, up to  +52.1 ps (fb_tdata[63])
+  views: FF     hold     379     27.9 ps csr_wdata[1]     251, median  +2.7,   -5.3 to   +8.7 ps  119, median +24.4, up to  +28.2 ps (fb_tdata[63])
+  views: 1 passed, 0 failed
+
+The views of 1.4 are now written by ``make views-1.4`` into build/views_1.4/; they were not built again
+in this checkout.
