@@ -48,8 +48,8 @@ clock gate's test pin (2,322) and the ce and we pins of the eight banks, with se
 and hold +103.2 ps at FF. Nothing needed repair, so the flow keeps its false path, whose comment now
 names the mode that times the paths.
 
-On 1.4.1 ``make scan-en-report`` (scripts/scan_en_timing.tcl, on sign-off's parasitics of the work
-run below) finds every one of those pins reached from scan_en:
+On 1.4.1 ``make scan-en-report`` (scripts/scan_en_timing.tcl), run in the checkout of the release run
+of 640ad9f on that run's parasitics, finds every one of those pins reached from scan_en:
 
 ============== ======= ================== ==================
 Endpoints      Pins    Setup at SS, ps    Hold at FF, ps
@@ -76,7 +76,8 @@ the scan reorder's walk to the port followed buffers and inverters only. df757d6
 buffers too, as the walk back from each scan input did. The layout of 1.4 built with the new script
 has the MD5 sum of its release run (054b88f7...).
 
-Run 30 reached GDS. Against run 28, the layout of 1.4:
+Run 30 reached GDS, and the release runs of 58767a6 and 640ad9f repeated it to the MD5 sum of the routed
+DEF (9998f5ab...). Against run 28, the layout of 1.4:
 
 ================================ =============== ===============
 Figure                           1.4 (run 28)    1.4.1 (run 30)
@@ -94,3 +95,22 @@ between x = 200 and 250 um in the triangular array, mostly horizontal, on the cu
 rows that hold the overflow of 1.2 (runs/release_1.2.rst). In 1.4 a variant of run 28 with only the
 early leaves left alone gave 111 tracks, so the figure moves by some 30 tracks with the placement. No
 attempt was made on 1.4.1; signoff/pending lists it. Detailed routing ends with 0 violations.
+
+Sign-off of the release run of 640ad9f (runs/signoff.rst) against that of 1.4:
+
+================================ =============== ===============
+Figure                           1.4             1.4.1
+================================ =============== ===============
+setup, all modes and corners     +14.7 ps        +16.0 ps
+hold, all modes and corners      +2.3 ps         +2.5 ps
+power at TT on the workload      60.8 mW         60.5 mW
+cell area with the spares        19,990 um2      19,775 um2
+static IR drop, VDD and VSS      1.29%, 1.26%    1.30%, 1.27%
+mutants, all and control         29/30, 17/20    28/30, 17/20
+pc_tlast, pc_tuser at SS         +108.4 ps       +57.1 ps
+================================ =============== ===============
+
+The five mutants that survive in 1.4.1 (15, 18, 93, 94 and 97) are the five that the project has
+listed since 1.0.1 (runs/function.rst); none lies in the ingest. Sign-off now times 132,940 endpoints
+against 105,940 in 1.4 and counts one exception against two, since the shift mode no longer holds
+scan_en by case analysis.

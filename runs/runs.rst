@@ -41,7 +41,7 @@ No. Run                                       Commit   Stage   WNS ps   TNS ps  
 27  1.4: bound 60 ps, spares off late leaves  -        GDS     -        -        -        88       0     -        -
 28  1.4: spares by score, late leaves sized   45a749a  GDS     +14.7 s  0        +2.3 s   77       0     123,397  19,990 s
 29  1.4.1: report tail mended, scan_en timed  -        CTS     -        -        -        -        -     -        -
-30  1.4.1: scan reorder past hold buffers     58767a6  GDS     +16.0 s  0        +2.5 s   108      0     120,938  19,775 s
+30  1.4.1: scan reorder past hold buffers     640ad9f  GDS     +16.0 s  0        +2.5 s   108      0     120,938  19,775 s
 === ========================================= ======== ======= ======== ======== ======== ======== ===== ======== ========
 
 Figures marked s are sign-off's (extracted parasitics, every mode and corner). runs/layout.rst records
@@ -58,8 +58,8 @@ Runs 23 to 25 lay out release 1.3, the 1.2 GHz grade, at 833 ps (runs/release_1.
 lay out release 1.4 with its spare groups (runs/release_1.4.rst); run 28 was made at fdf0c83 and is the
 release run of 45a749a, with the taps of the channel groups that its routed ECO adds, and its s figures
 come from that run. Runs 29 and 30 lay out release 1.4.1 by the flow of 1.4 (runs/release_1.4.1.rst);
-run 29 stopped in the clock tree stage on the scan reorder, and run 30 is the release run of 58767a6,
-whose s figures come from that run. The s figures
+run 29 stopped in the clock tree stage on the scan reorder, and run 30 is the release run of 640ad9f,
+whose s figures come from that run (the run of 58767a6 gave the same layout and figures). The s figures
 of run 23 come from sign-off's slack, electrical, power, placement and routing checks, whose routing
 check found 3 end-of-line markers on M2 that the router's own count did not, and those of run 25 from a
 whole sign-off run of its routed database (29 checks passed, the record check waiting for a run with
