@@ -103,6 +103,7 @@ Records
   the shift mode, the scan reorder past hold buffers, and the own figures against 1.4.
 - drc_cover_1.4.txt and drc_whole_1.4.txt: the draws of sign-off's rule check on the layout of 1.4 and
   the kit's deck on the windows that they missed (make drc-cover-1.4, drc-whole-1.4).
+- drc_cover_1.4.1.txt and drc_whole_1.4.1.txt: the same for the layout of 1.4.1 (make drc-die-1.4.1).
 - drc_cover_1.2.txt and drc_cover_1.3.txt: the windows of each draw of sign-off's rule check on the
   layouts of 1.2 and 1.3 (make drc-cover-1.2, drc-cover-1.3).
 - drc_whole_1.2.txt and drc_whole_1.3.txt: the kit's deck on each window that those draws missed, and

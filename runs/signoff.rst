@@ -269,6 +269,9 @@ Release Draws        Windows drawn   Stand-in on the other windows              
 1.4     3, 0 viol.   275 of 624      349 windows, 0 judged markers; 872 bank-pin    624 of 624, clean
                                      and 136 latch-up markers apart; 276,407 cells
                                      within 30 um of a tap
+1.4.1   3, 0 viol.   273 of 624      351 windows in 40.4 min, 0 judged markers;     624 of 624, clean
+                                     864 bank-pin and 136 latch-up markers apart;
+                                     273,170 cells within 30 um of a tap
 ======= ============ =============== ============================================= ==================
 
 The draws and the stand-in of 1.4 ran on this machine's build of the release layout (routed DEF MD5
@@ -281,6 +284,13 @@ time in all) finished it on 2026-12-25 at 11211d8 and cdc1dec, which differ in r
 not judged are those that the three draws list; in the windows of the stand-in LIG.LISD.S.7 has 596
 markers against 20 on 1.3, and V1.S.4, absent on 1.3, 134, both in the list of rules that stock blocks
 break, which sign-off does not judge either; where they come from was not traced.
+
+The draws and the stand-in of 1.4.1 (``make drc-die-1.4.1``) ran after the release run of 640ad9f on
+the working build of the same layout (routed DEF MD5 9998f5ab1f2a3dbba452c163840055e5, that of the
+release run): three draws of sign-off's check (seeds 1 to 3, two at a time with four jobs each, 125, 87
+and 61 new windows) and the stand-in on the 351 windows left (40.4 minutes with six jobs, 236.6
+minutes of deck time). In the stand-in's windows LIG.LISD.S.7 has 668 markers and V1.S.4 144, as on
+1.4 and in rules that sign-off does not judge.
 
 Both stand-in runs were made on this machine's build of the release layouts, whose routed DEFs have the
 MD5 sums of those of the release run of fee1b63, with the draws of the same layouts. The deck ran on each
