@@ -142,7 +142,9 @@ armed, collecting reports                         high, except for back-pressure
                                                   fb_tlast while the report is closed
 all reports received, compute running             low
 stopped by an error or abort, until the next arm  high from one cycle after the stop takes
-                                                  effect, except for one cycle after each
+                                                  effect, or from two when a report whose
+                                                  fb_tlast has been taken is still being
+                                                  closed, except for one cycle after each
                                                   fb_tlast (reports are discarded)
 after an arm refused with error 5                 unchanged (low after reset or done, high
                                                   after a stop)
@@ -215,9 +217,10 @@ station of one column and one group (0x00000001).
 
 STATUS.busy is high from the arm until the last precoder beat has been accepted. After an error or an abort
 it falls once the reconstructor, the compute and the precoder stream have finished, whatever the feedback
-stream is doing. After an abort the precoder stream sends the beats that it holds, finishes the group that
-it has begun, ending with pc_tlast, and sends nothing more. STATUS.busy falls only when the last of these
-beats has been accepted, so a low pc_tready keeps it high. STATUS.done rises with the last accepted
+stream is doing. After an abort the precoder stream sends the beats that it holds (up to four, which can
+begin the next group, or hold whole groups when K is one or two), then finishes the last group
+begun, ending with pc_tlast, and sends nothing more. STATUS.busy falls only when the last of these beats
+has been accepted, so a low pc_tready keeps it high. STATUS.done rises with the last accepted
 precoder beat of a sounding that had no error or abort. STATUS.armed is high while reports are being
 collected. STATUS.error and STATUS.saturation are cleared by an arm, and so is STATUS.done. An arm refused
 with error 5 clears them too before it sets the error. Error 6 leaves a running sounding alone, and its

@@ -101,6 +101,9 @@ Records
   database.
 - release_1.4.1.rst: runs 29 and 30, release 1.4.1: the report tail and its test, scan_en timed in
   the shift mode, the scan reorder past hold buffers, and the own figures against 1.4.
+- interface_1.4.1.rst: simulations of release 1.4.1 that corrected two statements of the txbf
+  interface, fb_tready after a stop that meets a report being closed and the precoder beats after an
+  abort.
 - drc_cover_1.4.txt and drc_whole_1.4.txt: the draws of sign-off's rule check on the layout of 1.4 and
   the kit's deck on the windows that they missed (make drc-cover-1.4, drc-whole-1.4).
 - drc_cover_1.4.1.txt and drc_whole_1.4.1.txt: the same for the layout of 1.4.1 (make drc-die-1.4.1).
