@@ -225,3 +225,7 @@ report-tail-selftest       40
 A clean clone of 88e9a6a, with the release records of 1.4.1, passed 17 of 17 steps in 8 minutes 29
 seconds beside the draws of sign-off's rule check on the layout of 1.4.1 (two at a time, four jobs each); its slowest
 steps were function (456 s) and early (380 s).
+
+A clean clone of a1c6dc1, with the interface corrections of issue 35, passed 17 of 17 steps in 7
+minutes 58 seconds beside one draw of sign-off's rule check (four jobs); its slowest steps were function
+(426 s) and early (355 s).

@@ -292,6 +292,13 @@ and 61 new windows) and the stand-in on the 351 windows left (40.4 minutes with 
 minutes of deck time). In the stand-in's windows LIG.LISD.S.7 has 668 markers and V1.S.4 144, as on
 1.4 and in rules that sign-off does not judge.
 
+The 'tool:' row of 1.4.1 was tried again on 2026-12-26 at a1c6dc1 with signoff 1.6d, the version of the
+release run, on the same build (``signoff run signoff/txbf_1.4.1.toml --only drc --seed 4``, 19.7
+minutes with four jobs). The fourth draw passed with 0 violations on its 125 windows, 36 of them new, so
+four draws reach 309 of 624 windows, and the command's help still says that a die of over 36 windows is
+checked on a fifth of them a run. The draw is not in runs/drc_cover_1.4.1.txt, whose three draws set the
+windows of the stand-in, so the stand-in checked the 36 windows as well.
+
 Both stand-in runs were made on this machine's build of the release layouts, whose routed DEFs have the
 MD5 sums of those of the release run of fee1b63, with the draws of the same layouts. The deck ran on each
 window once (21.7 minutes for 1.2 and 45.5 for 1.3 with six jobs; 126 and 267 minutes of deck time); the
